@@ -40,7 +40,7 @@ proc read_lane {stage} {
     read_db $build/$stage.odb
 
     # Metal1 carries the cells' pins and the rails
-    set_routing_layers -signal Metal2-Metal4
+    set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
   }
   source $platform/setRC.tcl
 
@@ -54,6 +54,25 @@ proc read_lane {stage} {
 proc read_constraints {} {
   read_sdc $::env(LANE_SDC)
   unset_case_analysis [get_ports scan_en]
+}
+
+# Once the tree is built, the port budgets count from the registers' mean
+# clock arrival, which the SDC finds only with clock_tree_built set
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+proc report_corner_slacks {} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    puts [format "Corner %-4s  setup %7.3f ns  tns %8.3f ns  hold %7.3f ns  tns %8.3f ns" \
+            $corner [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
 }
 
 # The lane sits in the south-west quadrant as R0, so its north and east
