@@ -396,6 +396,21 @@ module sterna_vsr (
   end
 
   // ==========================================================================
+  // Read return
+  // ==========================================================================
+
+  // Banks 2m and 2m+1 face each other across channel m and never return in
+  // the same cycle, so their read data is selected beside the macros and one
+  // 64-bit bus a channel runs to the channel mouth.
+  logic [7:0]       channel_rd_valid;
+  logic [7:0][63:0] channel_rd_data;
+
+  for (genvar m = 0; m < 8; m++) begin : g_channel
+    assign channel_rd_valid[m] = bank_rd_valid[2*m] | bank_rd_valid[2*m+1];
+    assign channel_rd_data[m]  = bank_rd_valid[2*m+1] ? bank_rd_data[2*m+1] : bank_rd_data[2*m];
+  end
+
+  // ==========================================================================
   // Streamer
   // ==========================================================================
 
@@ -412,8 +427,8 @@ module sterna_vsr (
     .str_addr      (str_addr),
     .str_urgent    (str_urgent),
     .str_grant     (str_grant),
-    .bank_rd_valid (bank_rd_valid),
-    .bank_rd_data  (bank_rd_data),
+    .channel_valid  (channel_rd_valid),
+    .channel_data   (channel_rd_data),
     .pix_tvalid    (pix_tvalid),
     .pix_tready    (pix_tready),
     .pix_tdata     (pix_tdata),

@@ -143,9 +143,9 @@ module vsr_distributor (
 
   // Two entries behind a registered tri_tready: the spare takes the beat
   // that arrives in the cycle after the head stalls. The skid runs on clk
-  // but is emptied by the gated stages, which is safe because beats are
-  // taken only between the coefficient load and the tlast beat, while
-  // dist_clk runs.
+  // but is emptied into the cull skid on dist_clk, which is safe because
+  // beats are taken only between the coefficient load and the tlast beat,
+  // while dist_clk runs.
 
   logic         open;
   logic         open_next;
@@ -157,12 +157,14 @@ module vsr_distributor (
   logic         spare_valid_next;
   logic [117:0] spare_data;
   logic         head_free;
-  logic         advance;
+  logic         send;
+  logic [1:0]   credits;
+  logic         credit_return;
 
   assign tri_tready = tready_q & rst_n;
   assign push       = tri_tvalid & tri_tready;
   assign open_next  = (open | load_done) & ~(push & tri_tlast);
-  assign head_free  = ~head_valid | advance;
+  assign head_free  = ~head_valid | send;
 
   assign spare_valid_next = head_free ? (spare_valid & push) : (spare_valid | push);
 
@@ -197,10 +199,68 @@ module vsr_distributor (
   end
 
   // ==========================================================================
+  // Transport to the cull (clk to dist_clk)
+  // ==========================================================================
+
+  // The head beat crosses the west arm to the cull skid in a cycle of its
+  // own. The cull skid has two entries, and the west edge holds a credit for
+  // each free one, so the cull's stall never reaches back across the arm
+  // within a cycle. A credit returns two edges after its entry is emptied,
+  // and the cull takes two cycles a beat, so two entries keep it busy.
+  // credit_return is a level on dist_clk, which keeps running for several
+  // cycles after the last beat has left the cull skid, so it is cleared
+  // before the gate closes.
+  assign send = head_valid & (credits != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 2'd2;
+    end else begin
+      credits <= credits - 2'(send) + 2'(credit_return);
+    end
+  end
+
+  logic         cull_valid;
+  logic [117:0] cull_data;
+  logic         cull_spare_valid;
+  logic [117:0] cull_spare_data;
+  logic         cull_free;
+  logic         advance;
+
+  assign cull_free = ~cull_valid | advance;
+
+  always_ff @(posedge dist_clk) begin
+    if (!rst_n) begin
+      cull_valid       <= 1'b0;
+      cull_spare_valid <= 1'b0;
+      credit_return    <= 1'b0;
+    end else begin
+      if (cull_free) begin
+        cull_valid <= cull_spare_valid | send;
+      end
+      cull_spare_valid <= cull_free ? (cull_spare_valid & send) : (cull_spare_valid | send);
+      credit_return    <= advance;
+    end
+  end
+
+  always_ff @(posedge dist_clk) begin
+    if (cull_free) begin
+      if (cull_spare_valid) begin
+        cull_data <= cull_spare_data;
+      end else if (send) begin
+        cull_data <= head_data;
+      end
+    end
+    if (send & (cull_spare_valid | ~cull_free)) begin
+      cull_spare_data <= head_data;
+    end
+  end
+
+  // ==========================================================================
   // Cull (dist_clk)
   // ==========================================================================
 
-  // The head beat is measured against plane 0 in its first cycle and
+  // The cull beat is measured against plane 0 in its first cycle and
   // against plane 5 in its second, with one set of three distance units.
 
   logic                     second;
@@ -272,12 +332,12 @@ module vsr_distributor (
   endfunction
 
   for (genvar v = 0; v < 3; v++) begin : g_vertex
-    assign distance[v] = plane_distance(cull_cos, cull_sin, head_data[36*v +: 12], head_data[36*v+12 +: 12], second);
+    assign distance[v] = plane_distance(cull_cos, cull_sin, cull_data[36*v +: 12], cull_data[36*v+12 +: 12], second);
     assign outside[v]  = distance[v][26] ^ second;
   end
 
-  assign advance     = head_valid & second & s1_accept;
-  assign second_next = second ? ~advance : head_valid;
+  assign advance     = cull_valid & second & s1_accept;
+  assign second_next = second ? ~advance : cull_valid;
 
   always_ff @(posedge dist_clk) begin
     if (!rst_n) begin
@@ -295,7 +355,7 @@ module vsr_distributor (
   end
 
   always_ff @(posedge dist_clk) begin
-    if (head_valid & ~second) begin
+    if (cull_valid & ~second) begin
       behind <= &outside;
     end
   end
@@ -358,10 +418,10 @@ module vsr_distributor (
 
   always_ff @(posedge dist_clk) begin
     if (advance) begin
-      s1_last       <= head_data[117];
-      s1_empty      <= head_data[116];
+      s1_last       <= cull_data[117];
+      s1_empty      <= cull_data[116];
       s1_culled     <= behind | (&outside);
-      lane_tri_data <= head_data[115:0];
+      lane_tri_data <= cull_data[115:0];
     end
   end
 

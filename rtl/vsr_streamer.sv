@@ -15,8 +15,8 @@ module vsr_streamer (
   output logic [8:0]        str_addr,
   output logic              str_urgent,
   input  logic              str_grant,
-  input  logic [15:0]       bank_rd_valid,
-  input  logic [15:0][63:0] bank_rd_data,
+  input  logic [7:0]        channel_valid,
+  input  logic [7:0][63:0]  channel_data,
   output logic              pix_tvalid,
   input  logic              pix_tready,
   output logic [63:0]       pix_tdata,
@@ -131,24 +131,21 @@ module vsr_streamer (
   // Channel mouth registers
   // ==========================================================================
 
-  // Banks 2m and 2m+1 share the mouth of channel m. They never return in the
-  // same cycle, because the streamer holds at most one read grant a cycle.
+  // One register at the mouth of each bank channel
   logic [7:0]       mouth_valid;
   logic [7:0][63:0] mouth_data;
 
-  for (genvar channel = 0; channel < 8; channel++) begin : g_mouth
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        mouth_valid[channel] <= 1'b0;
-      end else begin
-        mouth_valid[channel] <= bank_rd_valid[2*channel] | bank_rd_valid[2*channel+1];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mouth_valid <= 8'd0;
+    end else begin
+      mouth_valid <= channel_valid;
     end
+  end
 
-    // Loaded on every edge, since the gather qualifies each mouth with its valid
-    always_ff @(posedge clk) begin
-      mouth_data[channel] <= bank_rd_valid[2*channel] ? bank_rd_data[2*channel] : bank_rd_data[2*channel+1];
-    end
+  // Loaded on every edge, since the gather qualifies each mouth with its valid
+  always_ff @(posedge clk) begin
+    mouth_data <= channel_data;
   end
 
   // ==========================================================================

@@ -55,6 +55,6 @@ bench: bench-build
 	    printf '%-14s FAIL  %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
 	    failed=1; \
 	  fi; \
-	  grep -h '^FIGURE\|^spread window' $$log | sed 's/^/    /'; \
+	  { grep -h '^FIGURE\|^spread window' $$log || true; } | sed 's/^/    /'; \
 	done; \
 	exit $$failed

@@ -30,13 +30,14 @@ repair_tie_fanout -separation $tie_separation [get_lib_pins */sg13g2_tiehi/L_HI]
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The core holds the cells at 58% utilization, counted after scan
-# replacement and tie insertion, which add about a fifth to the synthesized
-# area. A core 0.9 times as high as it is wide keeps the lane inside its
-# quadrant of the top (864 x 784 um between the die edges and the 50 um
-# channels beside the arms). Sides are whole sites across and whole rows up,
-# and the die adds a margin of whole tracks for the pins.
-set utilization 0.58
+# The outline is sized for 57% of the cells after scan replacement and tie
+# insertion, which add about a fifth to the synthesized area. Placement
+# repair adds about 2% more, so the placed lane sits near 58%. A core 0.9
+# times as high as it is wide keeps the lane close to its quadrant of the
+# top, and the top's I/O strips grow by the few microns it overhangs. Sides
+# are whole sites across and whole rows up, and the die adds a margin of
+# whole tracks for the pins.
+set utilization 0.57
 set aspect      0.9
 set site_width  0.48
 set row_height  3.78
