@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 THREADS     ?= 4
 export THREADS
 
-.PHONY: all ci signoff-ci early-ci help
+.PHONY: all ci signoff-ci early-ci own-checks help
 all: help
 
 help:
@@ -19,14 +19,23 @@ help:
 
 include model/model.mk
 include tb/tb.mk
+include tb/xcheck.mk
+include tb/scan.mk
 include formal/formal.mk
 include flow/flow.mk
+include flow/lane_back.mk
 include flow/top.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-ci: model-test signoff-ci ci-flow early-ci
+ci: model-test signoff-ci ci-flow early-ci own-checks
+
+# The project's own checks: update latency, four-state outputs after reset,
+# and the lane's scan chains, each with its fault demonstration
+own-checks: ci-flow
+	$(MAKE) --no-print-directory latency xcheck
+	$(MAKE) --no-print-directory scan-flush scan-flush-broken scan-flush-case
 
 signoff-ci:
 	signoff run signoff/sterna_vsr.toml --only lock,design,bench,mutants -j $(THREADS)
