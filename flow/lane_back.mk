@@ -65,10 +65,10 @@ $(LANE_BUILD)/6_final.gds: $(STAMPS)/gds-lane
 	  --reference-dir $(LANE_BUILD) --map-files $(LANE_PLATFORM)/sg13g2.map
 	klayout -zz -rd design_name=vsr_lane -rd in_def=$(LANE_BUILD)/6_final.def \
 	  -rd in_files=$(LANE_PLATFORM)/gds/sg13g2_stdcell.gds -rd seal_file= \
-	  -rd out_file=$@.new -rd tech_file=$(LANE_BUILD)/klayout.lyt -rd layer_map= \
+	  -rd out_file=$(LANE_BUILD)/6_final.new.gds -rd tech_file=$(LANE_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_LOGS)/6_gds.log
 	! grep -E "ERROR|WARN" $(LANE_LOGS)/6_gds.log
-	mv $@.new $@
+	mv $(LANE_BUILD)/6_final.new.gds $@
 
 # ---------------------------------------------------------------------------
 # Routed views

@@ -8,6 +8,7 @@ read_built_constraints
 
 set reports $build/reports
 file mkdir $reports
+file delete -force {*}[glob -nocomplain $reports/5_1_congestion*.rpt]
 
 # ---------------------------------------------------------------------------
 # Global routing
