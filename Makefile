@@ -25,6 +25,7 @@ include formal/formal.mk
 include flow/flow.mk
 include flow/lane_back.mk
 include flow/top.mk
+include flow/flat.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration

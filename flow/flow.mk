@@ -65,8 +65,15 @@ $(STAMPS)/place-lane: $(LANE_BUILD)/2_floorplan.odb FORCE
 $(STAMPS)/abstract-lane: $(LANE_BUILD)/$(LANE_ABSTRACT_SOURCE).odb FORCE
 	$(call stamp,$< $(LANE_SCRIPTS)/abstract.tcl $(LANE_SCRIPTS)/setup.tcl,$(LANE_ABSTRACT_SOURCE))
 
-$(STAMPS)/synth-top: $(LANE_VIEWS) FORCE
-	$(call stamp,$(TOP_RTL) $(LANE_VIEWS) design.json designs/vsr_lane.json \
+# The top's synthesis reads the lane as a black box, so it follows only the
+# lane's pins, not its timing
+$(LANE_BUILD)/vsr_lane.ports: $(LANE_VIEWS)
+	grep -o 'pin *( *"\?[^)"]*"\?)\|direction *: *[a-z]*' $(LANE_BUILD)/vsr_lane_slow.lib > $@.new
+	test -s $@.new
+	mv $@.new $@
+
+$(STAMPS)/synth-top: $(LANE_BUILD)/vsr_lane.ports FORCE
+	$(call stamp,$(TOP_RTL) $(LANE_BUILD)/vsr_lane.ports design.json designs/vsr_lane.json \
 	             flow/sterna_vsr/config.mk constraints/sterna_vsr.func.sdc)
 
 # ---------------------------------------------------------------------------

@@ -12,6 +12,7 @@ TOP_NETLIST  ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC      ?= constraints/sterna_vsr.func.sdc
 LANE_LEF     ?= build/vsr_lane/vsr_lane.lef
 LANE_LIB     ?= build/vsr_lane/vsr_lane_slow.lib
+LANE_LIB_FAST ?= build/vsr_lane/vsr_lane_fast.lib
 LANE_ODB     ?= build/vsr_lane/3_place.odb
 
 # ---------------------------------------------------------------------------
@@ -31,19 +32,21 @@ TOP_MIN_LAYER ?= Metal2
 TOP_MAX_LAYER ?= Metal5
 
 # ---------------------------------------------------------------------------
-# SRAM timing view
+# SRAM timing views
 # ---------------------------------------------------------------------------
 # The SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a pF
-# library, which stops repair_design (RSZ-0169). A run-time copy carries the
+# library, which stops repair_design (RSZ-0169). Run-time copies carry the
 # intended 0.064 pF, the last load index of the output tables.
-TOP_SRAM_LIB := $(TOP_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+TOP_SRAM_LIB      := $(TOP_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+TOP_SRAM_LIB_FAST := $(TOP_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-$(TOP_SRAM_LIB): $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+$(TOP_BUILD)/lib/%.lib: $(TOP_PLATFORM)/lib/%.lib
 	mkdir -p $(dir $@)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 	grep -q 'max_capacitance  : 0.064' $@
 
-TOP_ENV = TOP_SRAM_LIB=$(TOP_SRAM_LIB) TOP_BUILD=$(TOP_BUILD) TOP_REPORTS=$(TOP_REPORTS) \
+TOP_ENV = TOP_SRAM_LIB=$(TOP_SRAM_LIB) TOP_SRAM_LIB_FAST=$(TOP_SRAM_LIB_FAST) \
+          LANE_LIB_FAST=$(LANE_LIB_FAST) TOP_BUILD=$(TOP_BUILD) TOP_REPORTS=$(TOP_REPORTS) \
           TOP_PLATFORM=$(TOP_PLATFORM) TOP_NETLIST=$(TOP_NETLIST) \
           TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
           BANK_CHANNEL=$(BANK_CHANNEL) WEST_STRIP=$(WEST_STRIP) \
@@ -52,38 +55,106 @@ TOP_ENV = TOP_SRAM_LIB=$(TOP_SRAM_LIB) TOP_BUILD=$(TOP_BUILD) TOP_REPORTS=$(TOP_
 
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: floorplan-top place-top groute-top images-top check-top \
+.PHONY: floorplan-top place-top cts-top groute-top route-top final-top images-top check-top \
         check-top-grid check-top-floorplan check-top-demo clean-top
+
+TOP_FINAL = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
+            $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.sdc
+LANE_GDS ?= build/vsr_lane/6_final.gds
 
 floorplan-top: $(TOP_BUILD)/2_pdn.odb
 place-top:     $(TOP_BUILD)/3_place.odb
-groute-top:    $(TOP_BUILD)/4_groute.odb
+cts-top:       $(TOP_BUILD)/4_cts.odb
+groute-top:    $(TOP_BUILD)/5_1_groute.odb
+route-top:     $(TOP_BUILD)/5_route.odb
+final-top:     $(TOP_FINAL) $(TOP_BUILD)/6_final.gds
 
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(LANE_LEF) \
-                              $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/geometry.tcl
+# Each stage follows a content stamp of its inputs (see flow.mk), so a new
+# checkout with new file dates rebuilds only what changed.
+TOP_STAMPS := $(TOP_BUILD)/stamps
+
+$(TOP_STAMPS)/floorplan: $(TOP_NETLIST) $(LANE_LEF) FORCE
+	$(call stamp,$(TOP_NETLIST) $(LANE_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/geometry.tcl)
+
+$(TOP_STAMPS)/macros: $(TOP_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$< $(TOP_SCRIPTS)/macros.tcl $(TOP_SCRIPTS)/geometry.tcl)
+
+$(TOP_STAMPS)/pins: $(TOP_BUILD)/2_macros.odb FORCE
+	$(call stamp,$< $(TOP_SCRIPTS)/pins.tcl $(TOP_SCRIPTS)/pin_sides.tcl)
+
+$(TOP_STAMPS)/pdn: $(TOP_BUILD)/2_pins.odb FORCE
+	$(call stamp,$< $(TOP_SCRIPTS)/pdn.tcl)
+
+$(TOP_STAMPS)/place: $(TOP_BUILD)/2_pdn.odb $(TOP_SRAM_LIB) FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_SRAM_LIB) $(LANE_LIB) $(TOP_SCRIPTS)/place.tcl \
+	             $(TOP_SCRIPTS)/scan.tcl $(TOP_SCRIPTS)/pin_sides.tcl $(TOP_SCRIPTS)/timing.tcl)
+
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/3_place.odb $(TOP_SRAM_LIB_FAST) FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_SRAM_LIB_FAST) $(LANE_LIB) $(LANE_LIB_FAST) \
+	             $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/geometry.tcl)
+
+$(TOP_STAMPS)/groute: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/timing.tcl)
+
+$(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_groute.odb FORCE
+	$(call stamp,$< $(TOP_SCRIPTS)/route.tcl,THREADS=$(THREADS))
+
+$(TOP_STAMPS)/final: $(TOP_BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/timing.tcl)
+
+$(TOP_STAMPS)/gds: $(TOP_BUILD)/6_final.def $(LANE_GDS) FORCE
+	$(call stamp,$< $(LANE_GDS) $(TOP_PLATFORM)/sg13g2.lyt $(TOP_PLATFORM)/sg13g2.map \
+	             $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds \
+	             $(TOP_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/2_floorplan.log $(TOP_SCRIPTS)/floorplan.tcl
 
-$(TOP_BUILD)/2_macros.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS)/macros.tcl \
-                           $(TOP_SCRIPTS)/geometry.tcl
+$(TOP_BUILD)/2_macros.odb: $(TOP_STAMPS)/macros
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/2_macros.log $(TOP_SCRIPTS)/macros.tcl
 
-$(TOP_BUILD)/2_pins.odb: $(TOP_BUILD)/2_macros.odb $(TOP_SCRIPTS)/pins.tcl \
-                         $(TOP_SCRIPTS)/pin_sides.tcl
+$(TOP_BUILD)/2_pins.odb: $(TOP_STAMPS)/pins
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/2_pins.log $(TOP_SCRIPTS)/pins.tcl
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_pins.odb $(TOP_SCRIPTS)/pdn.tcl
+$(TOP_BUILD)/2_pdn.odb: $(TOP_STAMPS)/pdn
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/2_pdn.log $(TOP_SCRIPTS)/pdn.tcl
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_SDC) $(TOP_SRAM_LIB) $(TOP_SCRIPTS)/place.tcl \
-                          $(TOP_SCRIPTS)/pin_sides.tcl $(TOP_SCRIPTS)/timing.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/3_place.log $(TOP_SCRIPTS)/place.tcl
 
-$(TOP_BUILD)/4_groute.odb: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/groute.tcl
-	$(TOP_OPENROAD) -log $(TOP_LOGS)/4_groute.log $(TOP_SCRIPTS)/groute.tcl
+# The clock tree and later stages load the slow and fast corners together
+TOP_OPENROAD_2 = TOP_CORNERS="slow fast" $(TOP_OPENROAD)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_OPENROAD_2) -log $(TOP_LOGS)/4_cts.log $(TOP_SCRIPTS)/cts.tcl
+
+$(TOP_BUILD)/5_1_groute.odb: $(TOP_STAMPS)/groute
+	$(TOP_OPENROAD_2) -log $(TOP_LOGS)/5_1_groute.log $(TOP_SCRIPTS)/groute.tcl
+
+$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route
+	$(TOP_OPENROAD_2) -log $(TOP_LOGS)/5_route.log $(TOP_SCRIPTS)/route.tcl
+
+$(TOP_FINAL) &: $(TOP_STAMPS)/final
+	$(TOP_OPENROAD_2) -log $(TOP_LOGS)/6_final.log $(TOP_SCRIPTS)/finish.tcl
+
+# KLayout finds the LEF files relative to the DEF's folder, so the layer
+# file is written there
+$(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(TOP_PLATFORM)/sg13g2.lyt --output $(TOP_BUILD)/klayout.lyt \
+	  --lef-files $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(abspath $(LANE_LEF)) \
+	  --reference-dir $(TOP_BUILD) --map-files $(TOP_PLATFORM)/sg13g2.map
+	klayout -zz -rd design_name=sterna_vsr -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(LANE_GDS)" \
+	  -rd seal_file= -rd out_file=$@.new -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_LOGS)/6_gds.log
+	! grep -E "ERROR|WARN" $(TOP_LOGS)/6_gds.log
+	mv $@.new $@
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -133,4 +204,4 @@ check-top-demo: $(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/3_place.odb
 
 clean-top:
 	rm -rf $(TOP_BUILD)/2_*.odb $(TOP_BUILD)/3_*.odb $(TOP_BUILD)/4_*.odb \
-	       $(TOP_REPORTS) $(TOP_LOGS)
+	       $(TOP_REPORTS) $(TOP_LOGS) $(TOP_STAMPS)

@@ -184,16 +184,14 @@ module vsr_distributor (
     end
   end
 
-  // Stored beat: {tlast, empty, intensity and vertices}
+  // Stored beat: {tlast, empty, intensity and vertices}. An empty entry
+  // takes the bus on every edge and its valid flag says whether a beat was
+  // taken, so tri_tvalid, which arrives late, drives no data enable.
   always_ff @(posedge clk) begin
     if (head_free) begin
-      if (spare_valid) begin
-        head_data <= spare_data;
-      end else if (push) begin
-        head_data <= {tri_tlast, tri_tdata[127], tri_tdata[115:0]};
-      end
+      head_data <= spare_valid ? spare_data : {tri_tlast, tri_tdata[127], tri_tdata[115:0]};
     end
-    if (push & (spare_valid | ~head_free)) begin
+    if (head_free | ~spare_valid) begin
       spare_data <= {tri_tlast, tri_tdata[127], tri_tdata[115:0]};
     end
   end

@@ -8,11 +8,20 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $::env(LANE_LEF)
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 read_verilog $::env(TOP_NETLIST)
 link_design sterna_vsr
 
 source [file join [file dirname [info script]] geometry.tcl]
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+# Every flop becomes its scan twin here, because scan_replace crashes on
+# this kit once the power grid exists. The chains are stitched after the
+# first global placement.
+scan_replace
 
 # ---------------------------------------------------------------------------
 # Die and rows

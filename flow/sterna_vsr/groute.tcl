@@ -1,10 +1,13 @@
 # ===========================================================================
-# groute.tcl : top-level global route and congestion report
+# groute.tcl : top-level global route, congestion and repair
 # ===========================================================================
 
-read_db $::env(TOP_BUILD)/3_place.odb
+read_db $::env(TOP_BUILD)/4_cts.odb
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -22,6 +25,53 @@ set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# ---------------------------------------------------------------------------
+# Diodes at the lanes
+# ---------------------------------------------------------------------------
+# The lane's abstract carries no antenna areas, so the top's check cannot
+# see a lane input's gate or a lane output's driver. Every net into a lane
+# gets a diode beside the lane pin, and every gate that a lane drives gets
+# one beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+proc add_diode {net x y group} {
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block $::diode_master "lane_diode_$::diode_count"]
+  incr ::diode_count
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  if {$group != "NULL"} {
+    $group addInst $diode
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != $lane_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [$box yMin] NULL
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y [[$load getInst] getGroup]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 81 "$diode_count diodes added at the lanes"
+global_connect
+detailed_placement -max_displacement {600 600}
 
 # ---------------------------------------------------------------------------
 # Route
@@ -145,7 +195,61 @@ close $out
 puts [exec cat $::env(TOP_REPORTS)/congestion_zones.rpt]
 
 estimate_parasitics -global_routing
+puts "At global route"
 report_worst_slack -max
-report_tns
+report_tns -max
+report_worst_slack -min
 
-write_db $::env(TOP_BUILD)/4_groute.odb
+# Detailed routing starts only from a global route without overflow
+set overflow 0
+foreach zone [array names edges] {
+  incr overflow $edges($zone)
+}
+if {$overflow > 0} {
+  write_db $::env(TOP_BUILD)/5_1_groute_overflow.odb
+  utl::error FLW 80 "global route overflows on $overflow edges, see congestion_zones.rpt"
+}
+
+# ---------------------------------------------------------------------------
+# Repair on the routed estimates
+# ---------------------------------------------------------------------------
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {600 600}
+global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_design.rpt
+
+estimate_parasitics -global_routing
+set setup_margin 0.05
+set hold_margin  0.03
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement -max_displacement {600 600}
+global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_timing.rpt
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(TOP_REPORTS)/5_1_antennas.rpt
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+puts "After repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -digits 3 > $::env(TOP_REPORTS)/5_1_groute_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \
+  -digits 3 > $::env(TOP_REPORTS)/5_1_groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $::env(TOP_REPORTS)/5_1_groute_electrical.rpt
+report_design_area
+
+write_db $::env(TOP_BUILD)/5_1_groute.odb

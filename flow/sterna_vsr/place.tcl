@@ -6,10 +6,10 @@ read_db $::env(TOP_BUILD)/2_pdn.odb
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
+source [file join [file dirname [info script]] scan.tcl]
+
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
-
-buffer_ports
 
 # Synthesis leaves one tie cell per constant and module, with up to some
 # thousand loads (reset pins, SRAM mask and test pins). Each load gets a
@@ -163,11 +163,18 @@ if {$fifo_count == 0} {
   utl::error FLW 43 "no streamer FIFO cells (u_stream*/...fifo...) found"
 }
 
-# The centre holds the distributor, crossbar, window controller, registers
-# and the rest of the streamer, by unit name
+# The AXI4-Lite registers sit whole in the west strip beside their pins,
+# since their 7.5 ns budgets leave no time to cross the arm. The centre
+# holds the registers of the distributor, crossbar, window controller and
+# the rest of the streamer, by unit name. Their logic follows below.
+set centre_units {^(u_dist|u_xbar|u_win|u_stream)}
 foreach inst [$block getInsts] {
-  if {![info exists owner($inst)] && ![[$inst getMaster] isBlock] &&
-      [regexp {^(u_dist|u_xbar|u_win|u_regs|u_stream)} [$inst getName]]} {
+  if {[info exists owner($inst)] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^u_regs} [$inst getName]]} {
+    set owner($inst) west_strip
+  } elseif {[regexp $centre_units [$inst getName]] && [is_register $inst]} {
     set owner($inst) centre
   }
 }
@@ -184,9 +191,17 @@ while {[llength $work]} {
     if {[info exists owner($inst)] || [is_register $inst]} {
       continue
     }
-    set owners [neighbour_owners $inst out]
-    if {[llength $owners] != 1} {
-      set owners [neighbour_owners $inst in]
+    # The read-return select of a channel is driven by both of its banks
+    # and stays in the channel, on the side of the lower bank.
+    set owners [neighbour_owners $inst in]
+    if {[llength $owners] == 2 && [regexp {^bank([0-9]+) bank([0-9]+)$} [lsort -dictionary $owners] -> low high]
+        && $high == $low + 1 && $low % 2 == 0} {
+      set owners [list bank$low]
+    } else {
+      set owners [neighbour_owners $inst out]
+      if {[llength $owners] != 1} {
+        set owners [neighbour_owners $inst in]
+      }
     }
     if {[llength $owners] == 1} {
       set owner($inst) [lindex $owners 0]
@@ -194,6 +209,15 @@ while {[llength $work]} {
     }
   }
   set work $next
+}
+
+# Logic of the centre's units that joins no fence by its neighbours, such
+# as a select between two fences, stays in the centre
+foreach inst [$block getInsts] {
+  if {![info exists owner($inst)] && ![[$inst getMaster] isBlock] &&
+      [regexp $centre_units [$inst getName]]} {
+    set owner($inst) centre
+  }
 }
 
 foreach inst [array names owner] {
@@ -251,6 +275,14 @@ foreach name [lsort -dictionary [array names fence_box]] {
 # A first pass without the pins gives the pin placer real cell positions.
 global_placement -skip_io -density 0.60
 
+# ---------------------------------------------------------------------------
+# Scan chains and port buffers
+# ---------------------------------------------------------------------------
+# The chains follow the first placement, and the port buffers come after
+# them, so that the scan ports are buffered like the rest.
+stitch_top_chains
+buffer_ports
+
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 3
 
 # Timing-driven mode stops in its virtual buffering (RSZ-2008) and the
@@ -262,41 +294,85 @@ write_db $::env(TOP_BUILD)/3_global_place.odb
 # ---------------------------------------------------------------------------
 # Repair and legalisation
 # ---------------------------------------------------------------------------
-estimate_parasitics -placement
-set placed_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_cells [$inst getName] 1
-}
-repair_design
-
-# Repair buffers join no group, so each one that lands in a fence joins the
-# fence's group.
+# Repair cells join no group, and the legaliser keeps every cell of no group
+# out of the fences, so a buffer inside a channel would be pushed into a lane
+# channel hundreds of microns away. Each new cell joins the fence that holds
+# it, or else the fence of the cell that drives it.
 set fences {}
 foreach group [$block getGroups] {
   foreach box [[$group getRegion] getBoundaries] {
     lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] != "NULL" || [dict exists $placed_cells [$inst getName]]} {
-    continue
+
+proc driver_group {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getSigType] != "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver != "NULL" && [[$driver getInst] getGroup] != "NULL"} {
+      return [[$driver getInst] getGroup]
+    }
   }
-  lassign [$inst getLocation] x y
-  foreach fence $fences {
-    lassign $fence group x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      $group addInst $inst
+  return "NULL"
+}
+
+proc join_fences {} {
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] != "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set target "NULL"
+    foreach fence $::fences {
+      lassign $fence group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set target $group
+        break
+      }
+    }
+    if {$target == "NULL" && ![info exists ::free_cell([$inst getName])]} {
+      set target [driver_group $inst]
+    }
+    if {$target != "NULL"} {
+      $target addInst $inst
       incr joined
-      break
+    }
+  }
+  return $joined
+}
+
+# Cells that the placer left outside every fence stay free, and so do the
+# buffers that they drive
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] == "NULL"} {
+    lassign [$inst getLocation] x y
+    set inside 0
+    foreach fence $fences {
+      lassign $fence group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      set free_cell([$inst getName]) 1
     }
   }
 }
+estimate_parasitics -placement
+repair_design
+utl::info FLW 42 "[join_fences] repair cells joined a fence"
 foreach group [$block getGroups] {
   set name [$group getName]
   note_fence $name $fence_box($name) [$group getInsts]
 }
-utl::info FLW 42 "$joined repair buffers joined their fence"
 
 detailed_placement -max_displacement {600 600}
 
@@ -304,6 +380,7 @@ detailed_placement -max_displacement {600 600}
 # long select and reset nets that repair_design buffers only for slew.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+utl::info FLW 44 "[join_fences] setup repair cells joined a fence"
 detailed_placement -max_displacement {600 600}
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,106 @@
+# ===========================================================================
+# cts.tcl : top-level clock trees and timing repair
+# ===========================================================================
+
+read_db $::env(TOP_BUILD)/3_place.odb
+source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
+                   -clock  Metal3-$::env(TOP_MAX_LAYER)
+set_wire_rc -clock  -layer Metal4
+set_wire_rc -signal -layer Metal3
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+# Each arm's bank-group gate stands at the arm's mouth, midway between its
+# two channels, and the gates of the crossbar, distributor and streamer in
+# the centre. The tree builder then hangs each gated tree from there.
+proc move_gate {pattern x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] getName] == "sg13g2_slgcp_1"} {
+      $inst setLocation [um $x] [um $y]
+      $inst setPlacementStatus PLACED
+      utl::info FLW 70 [format "clock gate %s at %.1f %.1f" [$inst getName] $x $y]
+      return
+    }
+  }
+  utl::error FLW 71 "no clock gate matches $pattern"
+}
+
+set centre_x [expr {($centre_x0 + $centre_x1) / 2}]
+set centre_y [expr {($centre_y0 + $centre_y1) / 2}]
+set mouth_inset 20.0
+move_gate {g_arm_gate?0?*} [expr {$centre_x0 + $mouth_inset}] $centre_y
+move_gate {g_arm_gate?1?*} $centre_x [expr {$centre_y1 - $mouth_inset}]
+move_gate {g_arm_gate?2?*} [expr {$centre_x1 - $mouth_inset}] $centre_y
+move_gate {g_arm_gate?3?*} $centre_x [expr {$centre_y0 + $mouth_inset}]
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+# The kit limits every net to a fanout of 8, clock nets included. The lanes'
+# clock pins and the SRAMs are balanced with the insertion delay of their
+# Liberty views.
+set cluster_size    8
+set buffer_distance 150
+clock_tree_synthesis -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size $cluster_size \
+  -distance_between_buffers $buffer_distance -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+
+# The SDC is read again, now that the port delays find their reference pins
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+detailed_placement
+estimate_parasitics -placement
+puts "Before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+# Setup aims past zero, since global routing reads worse than placement on
+# this kit. Hold is repaired at both corners, with a small margin for the
+# routed wires.
+set setup_margin 0.2
+set hold_margin  0.05
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement -max_displacement {600 600}
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+set reports $::env(TOP_REPORTS)
+puts "After repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner $top_corners {
+  report_clock_skew -scenes $corner > $reports/4_cts_skew_$corner.rpt
+  report_clock_latency -scenes $corner > $reports/4_cts_latency_$corner.rpt
+}
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -digits 3 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \
+  -digits 3 > $reports/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $reports/4_cts_electrical.rpt
+report_design_area
+
+write_db $::env(TOP_BUILD)/4_cts.odb

@@ -1,0 +1,41 @@
+# ===========================================================================
+# route.tcl : top-level detailed routing, antennas and filler cells
+# ===========================================================================
+
+read_db $::env(TOP_BUILD)/5_1_groute.odb
+source [file join [file dirname [info script]] timing.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set reports $::env(TOP_REPORTS)
+
+# ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+set route_args [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 \
+  -bottom_routing_layer $::env(TOP_MIN_LAYER) -top_routing_layer $::env(TOP_MAX_LAYER) \
+  -verbose 1]
+detailed_route {*}$route_args
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 5
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+# ---------------------------------------------------------------------------
+# Filler cells
+# ---------------------------------------------------------------------------
+# Plain fill only, since the kit's decap cells break M1.b beside routed wires
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_design_area
+
+write_db $::env(TOP_BUILD)/5_route.odb
