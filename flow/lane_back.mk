@@ -27,7 +27,7 @@ $(STAMPS)/groute-lane: $(LANE_BUILD)/4_cts.odb FORCE
 
 $(STAMPS)/route-lane: $(LANE_BUILD)/5_1_groute.odb FORCE
 	$(call stamp,$< $(LANE_SCRIPTS)/route.tcl $(LANE_SCRIPTS)/setup.tcl \
-	             constraints/vsr_lane.func.sdc,THREADS=$(THREADS))
+	             constraints/vsr_lane.func.sdc)
 
 $(STAMPS)/final-lane: $(LANE_BUILD)/5_route.odb FORCE
 	$(call stamp,$< $(LANE_SCRIPTS)/finish.tcl $(LANE_SCRIPTS)/setup.tcl \
@@ -67,7 +67,7 @@ $(LANE_BUILD)/6_final.gds: $(STAMPS)/gds-lane
 	  -rd in_files=$(LANE_PLATFORM)/gds/sg13g2_stdcell.gds -rd seal_file= \
 	  -rd out_file=$(LANE_BUILD)/6_final.new.gds -rd tech_file=$(LANE_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_LOGS)/6_gds.log
-	! grep -E "ERROR|WARN" $(LANE_LOGS)/6_gds.log
+	! grep -iE "error|warn" $(LANE_LOGS)/6_gds.log
 	mv $(LANE_BUILD)/6_final.new.gds $@
 
 # ---------------------------------------------------------------------------

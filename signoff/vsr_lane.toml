@@ -10,6 +10,14 @@ odb   = "build/vsr_lane/6_final.odb"
 gds   = "build/vsr_lane/6_final.gds"
 
 # ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The lane is tested where it stands in the top's bench, whose banks hold
+# the kit's SRAM
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]

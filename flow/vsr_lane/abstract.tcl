@@ -38,6 +38,12 @@ if {[string index $source 0] < 4} {
 }
 set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
+# The final database has extracted parasitics, earlier ones the placement
+# estimate
+if {[string index $source 0] >= 6} {
+  read_spef $build/$source.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name vsr_lane_$view -cell_name vsr_lane \
   $build/vsr_lane_$view.lib
