@@ -32,6 +32,10 @@ include flow/flat.mk
 # ---------------------------------------------------------------------------
 ci: model-test signoff-ci ci-flow early-ci own-checks
 
+# CI synthesizes the top against lane views from the placed lane, which
+# carry the same pins as the routed lane's, so it needs no lane routing
+ci: LANE_ABSTRACT_SOURCE := 3_place
+
 # The project's own checks: update latency, four-state outputs after reset,
 # and the lane's scan chains, each with its fault demonstration
 own-checks: ci-flow

@@ -197,6 +197,14 @@ computes plane 0 in one cycle and plane 5 in the next with six multipliers,
 so the distributor takes at most one beat every two cycles. A culled
 triangle therefore costs two cycles of the triangle stream.
 
+Beats are taken into a two-entry input skid in the west I/O strip behind a
+registered ``tri_tready``. Each beat then crosses the west arm in a cycle of
+its own into a two-entry skid at the cull in the centre. The input skid
+sends a beat only while it holds a credit for a free cull entry, and a
+credit returns two cycles after its entry empties, so the cull's stall never
+reaches the west edge within one cycle. The two entries keep the cull busy
+at its rate of one beat every two cycles.
+
 The distributor deals the surviving triangles round robin. At each window
 start a pointer is set to lane 0. A triangle goes to the first lane at or
 after the pointer that can take it, and the pointer moves to the lane after
@@ -354,9 +362,11 @@ counting fastest and then z, that is word k = 32 z + c. ``pix_tlast`` is set
 on word 4,095. The streamer's read requests use the same slots as the lanes
 at the lowest priority, and an aging counter raises a request above the lanes
 once it has waited STREAM_AGE cycles. The merge value of a stream read is
-zero, so every word is cleared as it is read. The read data returns to the
-centre with a fixed latency through a register at each channel mouth (8 in
-all, shared by the two banks of a channel) and a gather register. A read is
+zero, so every word is cleared as it is read. The two banks of a channel
+never return in the same cycle, so their read data is selected beside the
+macros and one 64-bit bus a channel runs to the channel mouth. The data
+returns to the centre with a fixed latency through a register at each
+channel mouth (8 in all) and a gather register. A read is
 written into the output buffer 7 cycles after its grant. The output buffer
 holds 10 words, which covers the credit round trip of 10 cycles at one beat
 a cycle. The streamer reserves a place in it before each read. A window

@@ -12,7 +12,7 @@ STAMPS       := build/stamps
 # Options
 # ---------------------------------------------------------------------------
 LANE_TIMING_DRIVEN   ?= 1
-LANE_ABSTRACT_SOURCE ?= 3_place
+LANE_ABSTRACT_SOURCE ?= 6_final
 
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS)
 ORFS_RESULTS = orfs/results/ihp-sg13g2/$(1)/base

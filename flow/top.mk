@@ -94,10 +94,12 @@ $(TOP_STAMPS)/place: $(TOP_BUILD)/2_pdn.odb $(TOP_SRAM_LIB) FORCE
 
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/3_place.odb $(TOP_SRAM_LIB_FAST) FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SRAM_LIB_FAST) $(LANE_LIB) $(LANE_LIB_FAST) \
-	             $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/geometry.tcl)
+	             $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/geometry.tcl \
+	             $(TOP_SCRIPTS)/fences.tcl)
 
 $(TOP_STAMPS)/groute: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/timing.tcl)
+	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/timing.tcl \
+	             $(TOP_SCRIPTS)/fences.tcl)
 
 $(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_groute.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS)/route.tcl,THREADS=$(THREADS))

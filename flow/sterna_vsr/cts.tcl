@@ -5,6 +5,7 @@
 read_db $::env(TOP_BUILD)/3_place.odb
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] fences.tcl]
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
@@ -18,25 +19,33 @@ set_wire_rc -signal -layer Metal3
 # Each arm's bank-group gate stands at the arm's mouth, midway between its
 # two channels, and the gates of the crossbar, distributor and streamer in
 # the centre. The tree builder then hangs each gated tree from there.
-proc move_gate {pattern x y} {
+proc move_gate {arm x y} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]] && [[$inst getMaster] getName] == "sg13g2_slgcp_1"} {
+    if {[[$inst getMaster] getName] == "sg13g2_slgcp_1" &&
+        [instance_index g_arm_gate [$inst getName]] == $arm} {
       $inst setLocation [um $x] [um $y]
       $inst setPlacementStatus PLACED
+      set centre [[ord::get_db_block] findGroup centre]
+      if {[$inst getGroup] != $centre} {
+        if {[$inst getGroup] != "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        $centre addInst $inst
+      }
       utl::info FLW 70 [format "clock gate %s at %.1f %.1f" [$inst getName] $x $y]
       return
     }
   }
-  utl::error FLW 71 "no clock gate matches $pattern"
+  utl::error FLW 71 "no clock gate for arm $arm"
 }
 
 set centre_x [expr {($centre_x0 + $centre_x1) / 2}]
 set centre_y [expr {($centre_y0 + $centre_y1) / 2}]
 set mouth_inset 20.0
-move_gate {g_arm_gate?0?*} [expr {$centre_x0 + $mouth_inset}] $centre_y
-move_gate {g_arm_gate?1?*} $centre_x [expr {$centre_y1 - $mouth_inset}]
-move_gate {g_arm_gate?2?*} [expr {$centre_x1 - $mouth_inset}] $centre_y
-move_gate {g_arm_gate?3?*} $centre_x [expr {$centre_y0 + $mouth_inset}]
+move_gate 0 [expr {$centre_x0 + $mouth_inset}] $centre_y
+move_gate 1 $centre_x [expr {$centre_y1 - $mouth_inset}]
+move_gate 2 [expr {$centre_x1 - $mouth_inset}] $centre_y
+move_gate 3 $centre_x [expr {$centre_y0 + $mouth_inset}]
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -44,15 +53,18 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # The kit limits every net to a fanout of 8, clock nets included. The lanes'
 # clock pins and the SRAMs are balanced with the insertion delay of their
-# Liberty views.
+# Liberty views. Dummy loads are left out, because the tree builder finds no
+# master for its sg13g2_inv_16 dummy in this database (CTS-0118).
 set cluster_size    8
 set buffer_distance 150
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
-  -distance_between_buffers $buffer_distance -repair_clock_nets
+  -distance_between_buffers $buffer_distance -repair_clock_nets \
+  -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
+utl::info FLW 72 "[join_new_cells] clock cells joined a fence"
 
 # The SDC is read again, now that the port delays find their reference pins
 set ::clock_tree_built 1
@@ -75,6 +87,7 @@ set setup_margin 0.2
 set hold_margin  0.05
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+utl::info FLW 73 "[join_new_cells] repair cells joined a fence"
 
 detailed_placement -max_displacement {600 600}
 optimize_mirroring

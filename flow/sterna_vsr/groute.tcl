@@ -5,6 +5,7 @@
 read_db $::env(TOP_BUILD)/4_cts.odb
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] fences.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -215,6 +216,7 @@ if {$overflow > 0} {
 # ---------------------------------------------------------------------------
 repair_design
 global_route -start_incremental
+join_new_cells
 detailed_placement -max_displacement {600 600}
 global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_design.rpt
 
@@ -224,6 +226,7 @@ set hold_margin  0.03
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+join_new_cells
 detailed_placement -max_displacement {600 600}
 global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_timing.rpt
 
@@ -231,6 +234,8 @@ global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/conges
 # Antennas
 # ---------------------------------------------------------------------------
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+join_new_cells
+detailed_placement -max_displacement {600 600}
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(TOP_REPORTS)/5_1_antennas.rpt
