@@ -1,0 +1,15 @@
+name,figure,value
+vsr_lane,bench_pixel_steps,225071
+vsr_lane,bench_window_cycles,56770
+vsr_lane,cell_area_um2,429195
+vsr_lane,core_area_um2,666538
+vsr_lane,die_area_um2,680552
+vsr_lane,excepted_endpoints,0
+vsr_lane,exceptions,2
+vsr_lane,hold_slack_ns,0.052787
+vsr_lane,period_ns,8.333
+vsr_lane,power_mw,32.6166
+vsr_lane,setup_slack_ns,0.857058
+vsr_lane,synth_cells,22025
+vsr_lane,timed_endpoints,12540
+vsr_lane,wire_length_um,748484
