@@ -120,6 +120,51 @@ def straddle_triangle(rng, s0):
     return model.Triangle(vertices, rng.randrange(0x40, 0x100))
 
 
+def height_sum(t, z_i, z_j):
+    # Crossing height in 2^-20 rows, before the row offset
+    return t * (z_j - z_i) + (z_i << 16)
+
+
+RISES = sorted(range(-1024, 1025), key=abs)
+
+
+def rounding_triangle(rng, s0):
+    # The crossing parameter is rounded down, so t * dz can end one or two
+    # units below a multiple of 2^16. Raising both vertices of such an edge
+    # until the crossing is in the top sixteenth of its row puts the height
+    # just under a row boundary, where any error in the low bits of the sum
+    # moves the end up a row.
+    planes = model.window_planes(s0)
+    boundary = 1 << 20
+    while True:
+        triangle = random_wedge_triangle(rng, s0, 1, 16)
+        for sin_value, cos_value in planes:
+            terms = [model.plane_terms(v, sin_value, cos_value) for v in triangle.vertices]
+            for i, j in model.EDGES:
+                if (terms[i][0] < 0) == (terms[j][0] < 0):
+                    continue
+                t = model.crossing_parameter(terms[i][0], terms[j][0])
+                rise = next((dz for dz in RISES if (t * dz) % (1 << 16) >= (1 << 16) - 2), None)
+                if rise is None:
+                    continue
+                z_i = triangle.vertices[i][2]
+                z_i += (15 - z_i - ((t * rise) >> 16)) % 16
+                z_j = z_i + rise
+                if not (-2048 <= z_i <= 2047 and -2048 <= z_j <= 2047):
+                    continue
+
+                vertices = [list(v) for v in triangle.vertices]
+                vertices[i][2] = z_i
+                vertices[j][2] = z_j
+                lifted = model.Triangle(tuple(tuple(v) for v in vertices), triangle.intensity)
+                q, w = model.crossing(terms[i][0], terms[i][1], z_i,
+                                      terms[j][0], terms[j][1], z_j)
+                if model.culled(lifted, planes) or not model.in_range((q, w + 1)):
+                    continue
+                assert height_sum(t, z_i, z_j) % boundary >= boundary - 2
+                return lifted
+
+
 def strip(s0, start, end, intensity):
     # Two thin triangles over the window on the plane tangent at the window
     # centre. Every plane cuts them along the radial-vertical line from start
@@ -332,9 +377,14 @@ def culled_tail_case():
 
 def sweep_case():
     rng = random.Random(511)
+    rounding = random.Random(1021)
     case = Case("sweep", 0xFF)
+
+    # The rounding triangles lead each window, so that lane 0 takes the first
     for s0 in (126, 254, 382, 510, 0):
-        case.add(s0, [random_wedge_triangle(rng, s0, 1, 16) for _ in range(32)])
+        triangles = [rounding_triangle(rounding, s0) for _ in range(4)]
+        triangles.extend(random_wedge_triangle(rng, s0, 1, 16) for _ in range(32))
+        case.add(s0, triangles)
     return case
 
 

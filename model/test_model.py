@@ -221,7 +221,11 @@ def read_hex(path):
 
 
 def case_names():
-    return sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []
+    # Other benches keep their own inputs beside the model's cases
+    if not os.path.isdir(CASES):
+        return []
+    return sorted(name for name in os.listdir(CASES)
+                  if os.path.isfile(os.path.join(CASES, name, "meta.hex")))
 
 
 def test_cases_present():
@@ -261,6 +265,42 @@ def test_case_files_agree(name):
     result = model.render_beats(scene, windows[0], meta[2])
     assert [meta[3], meta[4], meta[5]] == [result.steps, result.dealt, result.updates]
     assert image[:4096] == [f"{word:016X}" for word in result.image]
+
+
+def rounded_end(triangle, s0):
+    # A crossing one or two units of 2^-20 rows below a row boundary, with
+    # its end and the pixel above it in the image
+    boundary = 1 << 20
+    for sin_value, cos_value in model.window_planes(s0):
+        terms = [model.plane_terms(v, sin_value, cos_value) for v in triangle.vertices]
+        for i, j in model.EDGES:
+            if (terms[i][0] < 0) == (terms[j][0] < 0):
+                continue
+            z_i = triangle.vertices[i][2]
+            z_j = triangle.vertices[j][2]
+            t = model.crossing_parameter(terms[i][0], terms[j][0])
+            q, w = model.crossing(terms[i][0], terms[i][1], z_i, terms[j][0], terms[j][1], z_j)
+            height = t * (z_j - z_i) + (z_i << 16)
+            if height % boundary >= boundary - 2 and model.in_range((q, w + 1)):
+                return True
+    return False
+
+
+def rounding_windows(folder):
+    windows = [int(v, 16) for v in read_hex(os.path.join(folder, "windows.hex"))]
+    beats = [int(v, 16) for v in read_hex(os.path.join(folder, "beats.hex"))]
+    found = [False] * len(windows)
+    window = 0
+    for beat in beats:
+        triangle, last = model.unpack_beat(beat)
+        if triangle is not None and rounded_end(triangle, windows[window]):
+            found[window] = True
+        window += last
+    return found
+
+
+def test_sweep_rounding():
+    assert all(rounding_windows(os.path.join(CASES, "sweep")))
 
 
 def test_workload_load():
