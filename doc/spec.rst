@@ -476,9 +476,13 @@ registers and the streamer's gather. The central square is 50 um wider than
 an arm on each side, 1,080 um in all, so each lane meets the centre along a
 50 um channel instead of at a point. The west and east arms stand back 80 um
 from the die edge, which leaves an I/O strip along each of those edges for
-the port buffers and the first and last registers of the streams. The die is
-then 2 x (784.48 + 80) + 1,080 = 2,809 um wide and 2 x 784.48 + 1,080 =
-2,649 um high, an aspect of 1.06.
+the port buffers and the first and last registers of the streams. Each lane
+keeps 50 um from the two arms beside it, so a lane wider than its quadrant
+pushes the west and east arms further from the die edge. The lane is
+869.76 um wide (section 8.3), which overhangs the 784.48 + 80 um left for it
+by 5.28 um, so the I/O strips are 85.28 um wide. The die is then
+2 x (784.48 + 85.28) + 1,080.36 = 2,819.88 um wide and 2 x 784.48 + 1,080.36
+= 2,649.32 um high, an aspect of 1.06.
 
 8.2 Pins and layers
 -------------------
@@ -509,6 +513,22 @@ the project's own lists every supply shape on Metal5 over a macro.
 
 The static drop limit of 3% a rail is shared as 2% at the top level and 1%
 in the lane, since the drops of the two levels add.
+
+8.3 Lane outline
+----------------
+
+The lane's outline is sized for 57% utilization of its cells after scan
+replacement and tie insertion, with a core 0.9 times as high as it is wide.
+Repair buffers at placement bring the placed lane to 59%, inside the target
+of 58% +/- 2, and the clock tree raises it to 64%. The outlines are given in
+the following table.
+
+=============== ======================= ======== ==========================
+Level           Die (um)                Aspect   Utilization
+=============== ======================= ======== ==========================
+vsr_lane        869.76 x 782.46         1.11     59% placed, 64% with tree
+sterna_vsr      2,819.88 x 2,649.32     1.06     see the run records
+=============== ======================= ======== ==========================
 
 9. Clock structure and idle power
 =================================

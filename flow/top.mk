@@ -10,6 +10,7 @@ TOP_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 TOP_NETLIST  ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC      ?= constraints/sterna_vsr.func.sdc
+TOP_SHIFT_SDC ?= constraints/sterna_vsr.shift.sdc
 LANE_LEF     ?= build/vsr_lane/vsr_lane.lef
 LANE_LIB     ?= build/vsr_lane/vsr_lane_slow.lib
 LANE_LIB_FAST ?= build/vsr_lane/vsr_lane_fast.lib
@@ -48,7 +49,7 @@ $(TOP_BUILD)/lib/%.lib: $(TOP_PLATFORM)/lib/%.lib
 TOP_ENV = TOP_SRAM_LIB=$(TOP_SRAM_LIB) TOP_SRAM_LIB_FAST=$(TOP_SRAM_LIB_FAST) \
           LANE_LIB_FAST=$(LANE_LIB_FAST) TOP_BUILD=$(TOP_BUILD) TOP_REPORTS=$(TOP_REPORTS) \
           TOP_PLATFORM=$(TOP_PLATFORM) TOP_NETLIST=$(TOP_NETLIST) \
-          TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
+          TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
           BANK_CHANNEL=$(BANK_CHANNEL) WEST_STRIP=$(WEST_STRIP) \
           EAST_STRIP=$(EAST_STRIP) TOP_MIN_LAYER=$(TOP_MIN_LAYER) \
           TOP_MAX_LAYER=$(TOP_MAX_LAYER)
@@ -93,13 +94,11 @@ $(TOP_STAMPS)/place: $(TOP_BUILD)/2_pdn.odb $(TOP_SRAM_LIB) FORCE
 	             $(TOP_SCRIPTS)/scan.tcl $(TOP_SCRIPTS)/pin_sides.tcl $(TOP_SCRIPTS)/timing.tcl)
 
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/3_place.odb $(TOP_SRAM_LIB_FAST) FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SRAM_LIB_FAST) $(LANE_LIB) $(LANE_LIB_FAST) \
-	             $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/geometry.tcl \
-	             $(TOP_SCRIPTS)/fences.tcl)
+	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SRAM_LIB_FAST) $(LANE_LIB) $(LANE_LIB_FAST) \
+	             $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/geometry.tcl)
 
 $(TOP_STAMPS)/groute: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/timing.tcl \
-	             $(TOP_SCRIPTS)/fences.tcl)
+	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/timing.tcl)
 
 $(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_groute.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS)/route.tcl,THREADS=$(THREADS))

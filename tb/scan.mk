@@ -54,3 +54,20 @@ scan-flush-broken: $(SCAN_NEEDS)
 scan-flush-case:
 	$(call scan_flush,$(SCAN_CASE),scan_top,scan_top)
 	$(call scan_flush,$(SCAN_CASE),scan_top,scan_top_broken_cut) --break cut
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+# The top's netlist with the lane's netlist for its four instances. All
+# twelve chains are flushed, and the reset synchronizer stages must each
+# shift a 0 and a 1.
+SCAN_TOP_ODB ?= build/sterna_vsr/3_place.odb
+SCAN_TOP_V   := $(SCAN_DIR)/sterna_vsr_$(basename $(notdir $(SCAN_TOP_ODB))).v
+
+.PHONY: scan-flush-top
+scan-flush-top: scan-netlist
+	@test -f $(SCAN_TOP_ODB) || { echo "$(SCAN_TOP_ODB) not found"; exit 1; }
+	printf 'read_db %s\nwrite_verilog %s\n' $(SCAN_TOP_ODB) $(SCAN_TOP_V) > $(SCAN_DIR)/write_top.tcl
+	openroad -no_init -no_splash -exit -threads $(THREADS) $(SCAN_DIR)/write_top.tcl \
+	  > $(SCAN_DIR)/write_top.log 2>&1 || { tail -n 20 $(SCAN_DIR)/write_top.log; exit 1; }
+	$(call scan_flush,$(SCAN_TOP_V) $(SCAN_NETLIST),sterna_vsr,sterna_vsr)

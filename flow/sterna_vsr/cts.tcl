@@ -5,9 +5,26 @@
 read_db $::env(TOP_BUILD)/3_place.odb
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] timing.tcl]
-source [file join [file dirname [info script]] fences.tcl]
 
 set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Fences
+# ---------------------------------------------------------------------------
+# The fences have done their work once every cell is legally placed in its
+# own. The legaliser keeps cells of no group out of every fence, so clock,
+# hold and antenna cells would be pushed far from their loads. They are
+# removed, and new cells go to the nearest free sites.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  if {$region != "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
                    -clock  Metal3-$::env(TOP_MAX_LAYER)
 set_wire_rc -clock  -layer Metal4
@@ -25,13 +42,6 @@ proc move_gate {arm x y} {
         [instance_index g_arm_gate [$inst getName]] == $arm} {
       $inst setLocation [um $x] [um $y]
       $inst setPlacementStatus PLACED
-      set centre [[ord::get_db_block] findGroup centre]
-      if {[$inst getGroup] != $centre} {
-        if {[$inst getGroup] != "NULL"} {
-          [$inst getGroup] removeInst $inst
-        }
-        $centre addInst $inst
-      }
       utl::info FLW 70 [format "clock gate %s at %.1f %.1f" [$inst getName] $x $y]
       return
     }
@@ -54,24 +64,25 @@ detailed_placement
 # The kit limits every net to a fanout of 8, clock nets included. The lanes'
 # clock pins and the SRAMs are balanced with the insertion delay of their
 # Liberty views. Dummy loads are left out, because the tree builder finds no
-# master for its sg13g2_inv_16 dummy in this database (CTS-0118).
+# master for its sg13g2_inv_16 dummy in this database (CTS-0118). The clock
+# nets keep the default spacing, since global routing spent most of its time
+# taking the tree's wider rule off congested nets (GRT-0273).
 set cluster_size    8
 set buffer_distance 150
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
   -distance_between_buffers $buffer_distance -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load -apply_ndr none
 
 set_propagated_clock [all_clocks]
-utl::info FLW 72 "[join_new_cells] clock cells joined a fence"
 
 # The SDC is read again, now that the port delays find their reference pins
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-detailed_placement
+detailed_placement -max_displacement {600 600}
 estimate_parasitics -placement
 puts "Before repair"
 report_worst_slack -max
@@ -87,7 +98,15 @@ set setup_margin 0.2
 set hold_margin  0.05
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-utl::info FLW 73 "[join_new_cells] repair cells joined a fence"
+
+# Shift mode holds scan_en at 1, which times the chains' SCD pins that the
+# functional case analysis leaves out. Their hold is repaired from the
+# shift SDC, and the functional constraints are read back afterwards.
+read_sdc $::env(TOP_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 
 detailed_placement -max_displacement {600 600}
 optimize_mirroring

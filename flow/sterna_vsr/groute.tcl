@@ -5,7 +5,6 @@
 read_db $::env(TOP_BUILD)/4_cts.odb
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] timing.tcl]
-source [file join [file dirname [info script]] fences.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -36,16 +35,13 @@ set_global_routing_layer_adjustment Metal5 0.15
 # one beside it.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
-proc add_diode {net x y group} {
+proc add_diode {net x y} {
   set block [ord::get_db_block]
   set diode [odb::dbInst_create $block $::diode_master "lane_diode_$::diode_count"]
   incr ::diode_count
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  if {$group != "NULL"} {
-    $group addInst $diode
-  }
 }
 
 foreach inst [$block getInsts] {
@@ -59,12 +55,12 @@ foreach inst [$block getInsts] {
     }
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
-      add_diode $net [$box xMin] [$box yMin] NULL
+      add_diode $net [$box xMin] [$box yMin]
     } else {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
           lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y [[$load getInst] getGroup]
+          add_diode $net $x $y
         }
       }
     }
@@ -216,7 +212,6 @@ if {$overflow > 0} {
 # ---------------------------------------------------------------------------
 repair_design
 global_route -start_incremental
-join_new_cells
 detailed_placement -max_displacement {600 600}
 global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_design.rpt
 
@@ -226,7 +221,6 @@ set hold_margin  0.03
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-join_new_cells
 detailed_placement -max_displacement {600 600}
 global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_timing.rpt
 
@@ -234,7 +228,6 @@ global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/conges
 # Antennas
 # ---------------------------------------------------------------------------
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-join_new_cells
 detailed_placement -max_displacement {600 600}
 global_connect
 check_placement -verbose

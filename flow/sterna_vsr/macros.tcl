@@ -51,6 +51,32 @@ foreach inst [$block getInsts] {
   set bank_inst($bank) $inst
 }
 
+# Every signal pin of the macro is a Metal2 square in one strip along its
+# pin edge, at no common pitch. The strip is moved onto a track that runs
+# along it, a Metal3 track for an unrotated macro and a Metal2 track for a
+# turned one, so that the router reaches every pin. Without this, the pins
+# of the turned macros that no Metal3 track crossed had no access point
+# (DRT-0418, about 130 a macro).
+set track_pitch(Metal2) [um 0.48]
+set track_pitch(Metal3) [um 0.42]
+foreach bank [array names bank_inst] {
+  set inst $bank_inst($bank)
+  set box [[$inst findITerm {A_ADDR[0]}] getBBox]
+  lassign [$inst getLocation] x y
+  if {[string match *90* [$inst getOrient]] || [string match *270* [$inst getOrient]]} {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set shift  [expr {round(double($centre) / $track_pitch(Metal2)) * $track_pitch(Metal2) - $centre}]
+    set x [expr {$x + $shift}]
+  } else {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shift  [expr {round(double($centre) / $track_pitch(Metal3)) * $track_pitch(Metal3) - $centre}]
+    set y [expr {$y + $shift}]
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 if {[llength $placed_banks] != 16} {
   utl::error FLW 21 "found [llength $placed_banks] SRAM macros, expected 16"
 }
@@ -131,6 +157,13 @@ foreach inst [$block getInsts] {
     remove_rows_in $block $x0 $y0 $x1 $y1
   }
 }
+
+# The rows along the south and north die edges go, because their outer
+# supply rails would lie half outside the die (GRT-0041)
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+remove_rows_in $block [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $row_height}]
+remove_rows_in $block [$die xMin] [expr {[$die yMax] - $row_height}] [$die xMax] [$die yMax]
 
 set gap_count 0
 foreach arm {0 1 2 3} {
