@@ -52,28 +52,23 @@ foreach inst [$block getInsts] {
 }
 
 # Every signal pin of the macro is a Metal2 square in one strip along its
-# pin edge, at no common pitch. The strip is moved onto a track that runs
-# along it, a Metal3 track for an unrotated macro and a Metal2 track for a
-# turned one, so that the router reaches every pin. Without this, the pins
-# of the turned macros that no Metal3 track crossed had no access point
-# (DRT-0418, about 130 a macro).
-set track_pitch(Metal2) [um 0.48]
-set track_pitch(Metal3) [um 0.42]
+# pin edge, at no common pitch. On a turned macro the strip runs north to
+# south, and only the pins that a Metal3 track happened to cross had an
+# access point (DRT-0418, about 130 a macro). Each turned macro therefore
+# moves by less than a pitch so that a Metal2 track runs along its strip.
+# The unrotated macros reach every pin from the Metal2 tracks already.
+set track_pitch [um 0.48]
 foreach bank [array names bank_inst] {
   set inst $bank_inst($bank)
+  if {![string match *90* [$inst getOrient]] && ![string match *270* [$inst getOrient]]} {
+    continue
+  }
   set box [[$inst findITerm {A_ADDR[0]}] getBBox]
   lassign [$inst getLocation] x y
-  if {[string match *90* [$inst getOrient]] || [string match *270* [$inst getOrient]]} {
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set shift  [expr {round(double($centre) / $track_pitch(Metal2)) * $track_pitch(Metal2) - $centre}]
-    set x [expr {$x + $shift}]
-  } else {
-    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    set shift  [expr {round(double($centre) / $track_pitch(Metal3)) * $track_pitch(Metal3) - $centre}]
-    set y [expr {$y + $shift}]
-  }
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set shift  [expr {round(double($centre) / $track_pitch) * $track_pitch - $centre}]
   $inst setPlacementStatus PLACED
-  $inst setLocation $x $y
+  $inst setLocation [expr {$x + $shift}] $y
   $inst setPlacementStatus FIRM
 }
 
@@ -157,13 +152,6 @@ foreach inst [$block getInsts] {
     remove_rows_in $block $x0 $y0 $x1 $y1
   }
 }
-
-# The rows along the south and north die edges go, because their outer
-# supply rails would lie half outside the die (GRT-0041)
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-remove_rows_in $block [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $row_height}]
-remove_rows_in $block [$die xMin] [expr {[$die yMax] - $row_height}] [$die xMax] [$die yMax]
 
 set gap_count 0
 foreach arm {0 1 2 3} {

@@ -261,19 +261,6 @@ lassign [arm_box 1] x0 y0 x1 y1
 set centre_y1 $y0
 set fence_box(centre) [list [lindex [arm_box 0] 2] $centre_y0 [lindex [arm_box 2] 0] $centre_y1]
 
-# Each box shrinks to whole rows and sites, since the legaliser fails a cell
-# in a row that a fence's edge cuts (DPL-0008)
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach name [array names fence_box] {
-  lassign $fence_box($name) x0 y0 x1 y1
-  set fence_box($name) [list \
-    [expr {int(ceil(double($x0) / $site_width)) * $site_width}] \
-    [expr {int(ceil(double($y0) / $row_height)) * $row_height}] \
-    [expr {int(floor(double($x1) / $site_width)) * $site_width}] \
-    [expr {int(floor(double($y1) / $row_height)) * $row_height}]]
-}
-
 foreach name [lsort -dictionary [array names fence_box]] {
   if {![info exists members($name)]} {
     utl::error FLW 41 "no cells found for fence $name"
@@ -396,7 +383,10 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100
 utl::info FLW 44 "[join_fences] setup repair cells joined a fence"
 detailed_placement -max_displacement {600 600}
 optimize_mirroring
-check_placement -verbose
+if {[catch {check_placement -verbose} message]} {
+  write_db $::env(TOP_BUILD)/3_place_failed.odb
+  utl::error FLW 45 "placement is not legal, see 3_place_failed.odb: $message"
+}
 
 # Every cell in a fence's box after legalisation, members or not
 foreach name [lsort -dictionary [array names fence_box]] {
