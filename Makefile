@@ -26,6 +26,7 @@ include flow/flow.mk
 include flow/lane_back.mk
 include flow/top.mk
 include flow/flat.mk
+include flow/power.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
