@@ -394,7 +394,7 @@ rendering.
 The display shows 8,000 slices a second, which is 2,000 windows a second and
 60,000 cycles a window. A lane tests one triangle against six planes in
 6 x TEST_INTERVAL cycles. TEST_INTERVAL is 3, the setting that brings the
-lane nearest its planned 17,000 cells (section 13). Four lanes then test
+lane nearest its planned 17,000 cells (section 14). Four lanes then test
 4,096 triangles in 18,432 cycles. The walks overlap the tests through a
 segment queue in each lane, and they bind first. A lane walks at most one
 pixel step a cycle and receives a quarter of the triangles.
@@ -619,14 +619,31 @@ non-negative increments commute. The crossing parameter t never exceeds
 65,535, since num is at most den, so its clamp costs no logic. Bits 126 to
 116 of a triangle beat, and every bit of an empty beat, are ignored.
 
-13. Size
+13. RTL freeze
+==============
+
+The RTL is frozen from the commit that declares it in the README. The
+outlines of the die and of the lane are fixed from then on, at the sizes
+given in the following table. A later change of the RTL needs a reason from
+a report, a review or a failing test, written in its commit.
+
+=============== ======================= =================================================
+Level           Outline (um)            Utilization
+=============== ======================= =================================================
+vsr_lane        869.76 x 782.46         57% of the outline sized, 59% placed, 64% with
+                                        the clock tree
+sterna_vsr      2,819.88 x 2,649.32     as placed, 16 SRAMs and 4 lanes in the cross
+                                        floorplan of section 8
+=============== ======================= =================================================
+
+14. Size
 ========
 
 The unit counts of the first syntheses are given in the following table.
 They were made with Yosys (``synth -flatten``, ``dfflibmap``, ``abc``) on
 each unit alone, the lane mapped to the slow-corner library and the top's
 units to the typical one, before scan insertion. The counts of the flow's
-own synthesis of each level are in section 13.1.
+own synthesis of each level are in section 14.1.
 
 ===================== ========== ========== ==========================================
 Unit                  Cells      Flip-flops Note
@@ -640,7 +657,7 @@ vsr_streamer          3,749      1,294
 vsr_distributor       6,756      542        cull in two cycles
 ===================== ========== ========== ==========================================
 
-13.1 Flow synthesis
+14.1 Flow synthesis
 -------------------
 
 The counts of the flow's own synthesis (ORFS with ``read_slang``, mapped to
@@ -649,13 +666,14 @@ count leaves out the 16 macros and the four lanes, which are black boxes
 there.
 
 =============== ========= ======================== ===========================
-Level           Cells     Without ABC's buffers    Limit (1.5 x planned cells)
+Level           Cells     Buffers and ties aside   Limit (1.5 x planned cells)
 =============== ========= ======================== ===========================
-vsr_lane        22,025    20,537                   51,000
-sterna_vsr      44,456    41,242                   45,000
+vsr_lane        22,025    20,535                   51,000
+sterna_vsr      47,201    43,780                   45,000
 =============== ========= ======================== ===========================
 
-The top is well above the 15,000 cells that the plan estimated. The
+The second column is the count that the sign-off's size check compares with
+its limit. The top is well above the 15,000 cells that the plan estimated. The
 crossbar (12,005 cells), the distributor with its cull multipliers (10,813)
 and the streamer (5,076) are the largest units. Every flip-flop of the kit
 has a reset pin, so each flip-flop without a reset carries a tie cell, which

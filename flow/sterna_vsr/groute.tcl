@@ -19,10 +19,26 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
                    -clock  $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 
-# Metal2 and Metal3 keep the larger reserve for the detailed router, whose
-# run time follows their crowding.
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.30
+# The global router counts those slots as capacity and sent wires through
+# them, which the detailed router cannot use. Blockages on Metal2 to Metal4
+# over every SRAM leave it Metal5 alone there.
+set tech [[ord::get_db] getTech]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != $sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Metal2 and Metal3 keep a reserve for pin access and the detailed router,
+# whose run time follows their crowding. At 0.30 the north and south bank
+# channels, whose long wires run on Metal2 and Metal4, overflowed.
+set_global_routing_layer_adjustment Metal2 0.20
+set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -73,11 +89,10 @@ detailed_placement -max_displacement {600 600}
 # ---------------------------------------------------------------------------
 # Route
 # ---------------------------------------------------------------------------
-# Five rip-up rounds only. While the overflow cannot be removed, further
-# rounds detour nets over the lanes: 20 rounds doubled the wirelength
-# (10.8 to 19.3 m) and raised the overflow from 180,780 to 806,669.
+# Thirty rip-up rounds. In the earlier floorplan, whose overflow could not
+# be removed, 20 rounds only detoured nets over the lanes.
 pin_access
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(TOP_REPORTS)/congestion.rpt
 
 write_guides $::env(TOP_BUILD)/4_groute.guide

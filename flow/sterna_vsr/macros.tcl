@@ -56,8 +56,11 @@ foreach inst [$block getInsts] {
 # south, and only the pins that a Metal3 track happened to cross had an
 # access point (DRT-0418, about 130 a macro). Each turned macro therefore
 # moves by less than a pitch so that a Metal2 track runs along its strip.
-# The unrotated macros reach every pin from the Metal2 tracks already.
+# It moves away from the arm's middle, so that the lane channels beside the
+# arm never grow past 50 um. The unrotated macros reach every pin from the
+# Metal2 tracks already.
 set track_pitch [um 0.48]
+set arm_middle  [um [expr {($centre_x0 + $centre_x1) / 2}]]
 foreach bank [array names bank_inst] {
   set inst $bank_inst($bank)
   if {![string match *90* [$inst getOrient]] && ![string match *270* [$inst getOrient]]} {
@@ -66,7 +69,11 @@ foreach bank [array names bank_inst] {
   set box [[$inst findITerm {A_ADDR[0]}] getBBox]
   lassign [$inst getLocation] x y
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set shift  [expr {round(double($centre) / $track_pitch) * $track_pitch - $centre}]
+  if {[[$inst getBBox] xMin] < $arm_middle} {
+    set shift [expr {int(floor(double($centre) / $track_pitch)) * $track_pitch - $centre}]
+  } else {
+    set shift [expr {int(ceil(double($centre) / $track_pitch)) * $track_pitch - $centre}]
+  }
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x + $shift}] $y
   $inst setPlacementStatus FIRM
