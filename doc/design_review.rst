@@ -52,7 +52,8 @@ The findings on the plan are listed in the following table.
      - The centre is 50 um wider than an arm on each side, lane channels run
        straight into it and hold the skids and repeaters, and coefficients
        arrive over a narrow bus so a lane has about 200 pins.
-     - top floorplan and placement run, top global route
+     - top placement (top-place-9) and global route (top-groute-6, overflow
+       in the lane channels listed in the run record)
    * - R4
      - ``rst_n`` falls while a lane is walking, its enable register resets
        to 0 and the lane never sees the reset, so it resumes a stale update
@@ -66,7 +67,8 @@ The findings on the plan are listed in the following table.
        whole clock domain, so a flush pattern reads back as zeros.
      - serious
      - The synchronized resets are held inactive while ``scan_en`` is 1.
-     - chain flush test on the placed netlist (not written yet)
+     - chain flush of the placed top with its lanes (make scan-flush-top,
+       all 12 chains and both stages of each synchronizer)
    * - R6
      - A window with no triangles has no beat to carry ``tlast``, so it
        never completes and ``win_ready`` stays low.
@@ -98,8 +100,8 @@ The findings on the plan are listed in the following table.
      - serious
      - The west and east arms stand back 80 um from the die edge to leave
        I/O strips, and the west pins spread along the whole arm.
-     - top floorplan and placement run, port budget items of the sign-off
-       run
+     - top placement (top-place-9, west-strip fence), port budget items of
+       the sign-off run
    * - R11
      - Two bank controllers of about 220 flip-flops each fill 64% of a
        60 um channel before the merge logic, hold buffers and pin escapes.
@@ -107,7 +109,8 @@ The findings on the plan are listed in the following table.
      - The channel width follows the bank controller's synthesized area at
        about 60% density, planned at 100 um, and the die grows to about
        2,810 by 2,650 um.
-     - top floorplan and placement run, top global route
+     - top placement (top-place-9) and global route (top-groute-6, overflow
+       in the bank channels listed in the run record)
    * - R12
      - Metal5 supply stripes over the west and east arms take the only
        signal layer over the macros.
@@ -123,7 +126,7 @@ The findings on the plan are listed in the following table.
      - minor
      - A return register at each channel mouth, counted in the streamer's
        fixed latency.
-     - top floorplan and placement run (placed timing of the return path)
+     - top placement (top-place-9, no failing endpoint at the slow corner)
    * - R14
      - At one pixel a cycle a lane closes a 1,024-triangle window in 60,000
        cycles only below about 58 pixels a triangle, which a legal scene
@@ -140,7 +143,8 @@ The findings on the plan are listed in the following table.
      - minor
      - Those registers get clock gates of their own, and the idle estimate
        lists every ungated register.
-     - idle-power measurement from the final netlist (not run yet)
+     - make power (idle 1.1% of full load on the placed top with the routed
+       lanes, the top's clock tree left out)
 
 2. Interface review
 ===================
@@ -176,7 +180,8 @@ Their findings are listed in the following table.
      - serious
      - The specification holds a lane port budget table, and the
        constraints of both levels use it.
-     - lane and top sign-off timing, flat timing (not run yet)
+     - lane sign-off (lane-signoff-3); top sign-off and flat timing of the
+       routed top not run yet
    * - S4
      - The coordinate scale and the word order of the pixel stream are not
        defined, so no image can be compared.

@@ -30,6 +30,23 @@ top-place-3    sterna_vsr placement        -1.01     -9.96     --     --        
 top-groute-3   sterna_vsr global route     -12.50    -369.51   --     211,029    --    see note
 top-place-4    sterna_vsr placement        -1.05     -2.54     --     --         --    see note
 top-groute-4   sterna_vsr global route     -14.72    -566.21   --     133,916    --    see note
+lane-place-3   vsr_lane   placement        +0.86     0.00      --     --         --    393,801
+lane-cts-1     vsr_lane   clock tree       +0.878    0.00      +0.056 --         --    429,176
+lane-groute-2  vsr_lane   global route     +0.082    0.00      +0.053 0          --    429,195
+lane-final-1   vsr_lane   extracted        +1.005    0.00      +0.057 --         0     429,195
+lane-signoff-3 vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-synth-2    sterna_vsr synthesis                                                    see note
+top-place-5    sterna_vsr placement        -19.30    -2,232    --     --         --    see note
+top-place-6    sterna_vsr placement        +0.07     0.00      --     --         --    see note
+top-place-7    sterna_vsr placement        +0.01     0.00      --     --         --    see note
+top-cts-2      sterna_vsr clock tree       0.00      0.00      +0.03  --         --    see note
+top-groute-5   sterna_vsr global route     --        --        --     stopped    --    see note
+top-place-8    sterna_vsr placement        stopped   --        --     --         --    see note
+top-place-9    sterna_vsr placement        +0.07     0.00      --     --         --    see note
+top-cts-3      sterna_vsr clock tree       -0.10     -0.13     +0.02  --         --    see note
+top-groute-6   sterna_vsr global route     -0.86     -71.92    -1.06  38,054     --    see note
+top-place-10   sterna_vsr placement        +0.10     0.00      --     --         --    see note
+top-cts-4      sterna_vsr clock tree       +0.01     0.00      +0.03  --         --    see note
 ============== ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -62,6 +79,26 @@ The runs differ as follows.
   (``u_dist/head_data`` to ``u_dist/s1_culled``), with 3 failing endpoints.
 * top-groute-4: global route of top-place-4 with the adjustments of 0.3.
 
+* lane-place-3 to lane-signoff-3: the lane outline sized at 57%, its
+  clock tree, routing and final views (record: lane clock tree, routing and
+  first sign-off). lane-signoff-3 is the full sign-off run on commit
+  6f48fb8, SIGNOFF PASS with 28 checks passing. Hold is at the fast corner.
+* top-synth-2: the read return selected in each channel and the
+  distributor's transport stage, 47,201 cells, 43,780 without buffers and
+  ties (the sign-off's size count, limit 45,000).
+* top-place-5 to top-groute-6 (record: top placement, clock tree and
+  routing): top-place-5 lost its repair cells out of the fences;
+  top-place-6 fixed that, with scan chains stitched, on commit a5f7b0f;
+  top-place-7 used the routed lane's views; top-cts-2 was the first clock
+  tree, hold at both corners with 3,363 hold buffers; top-groute-5 found
+  779 SRAM pins without access; top-place-8 failed legalisation with the
+  edge rows removed; top-place-9 and top-cts-3 have every SRAM pin on a
+  track; top-groute-6 overflowed, mostly through the SRAMs' Metal2 and
+  Metal4 slots, and stopped before detailed routing. top-place-10 and
+  top-cts-4 move the turned macros away from their arm's middle, which keeps
+  the lane channels at 50 um or less, and repair shift-mode hold too (2,784
+  hold buffers).
+
 The standard-cell area of the top runs is not separated from the macros in
 the placement report (5.8 mm2 of instances with the macros and lanes, 78%
 of the core).
@@ -78,6 +115,7 @@ RTL                                                 window_cycles
 first integration                                   56,388
 one grant per lane a cycle, two-cycle cull          56,775
 TEST_INTERVAL 3                                     56,769
+transport stage between the west skid and the cull  56,770
 =================================================== ===============
 
 The limit is 60,000 cycles. The window holds 225,071 pixel steps.

@@ -1,0 +1,173 @@
+..
+   ===========================================================================
+   top_route.rst : top-level placement closure, clock tree and routing
+   ===========================================================================
+
+=================================================
+Run record: top placement, clock tree and routing
+=================================================
+
+1. Placement closure
+====================
+
+1.1 Read return and west-edge transport
+---------------------------------------
+
+The previous global routes overflowed on the west half, where the banks'
+16 x 65-bit read return and the triangle bus ran to the centre. Two RTL
+changes went in before this run. The two banks of a channel now share one
+64-bit return bus, selected beside the macros, so a channel carries 64 return
+wires instead of 128. The distributor's head beat now crosses the west arm
+into a two-entry skid at the cull under credit flow control, so the cull's
+stall no longer reaches the west edge within a cycle, and ``tri_tvalid``
+drives no data enable in the west skid. The bench passes unchanged, with
+56,770 window cycles (one more than before, for the transport stage).
+
+1.2 Cells pushed out of the fences
+----------------------------------
+
+The first placement with these changes read -3.76 ns before setup repair
+and -19.30 ns after the last legalisation, on cull paths whose gates each
+drove about 0.16 pF.
+
+.. code-block:: text
+
+   2    0.158    2.034    1.620    5.001 ^ u_dist/_14159_/X (sg13g2_xor2_1)
+   ...
+                                  -19.304   slack (VIOLATED)
+
+The loads were ``rebuffer`` cells of the setup repair, 400 to 900 um away in
+the lane channels. The legaliser keeps every cell of no group out of the
+fences, and only the buffers of ``repair_design`` had been added to a
+fence. Every repair cell now joins the fence that holds it, or else its
+driver's fence. The streamer's FIFO write logic had been assigned to the
+centre by its unit name, 780 um from its registers in the east strip, so
+only registers are now assigned by unit name and logic follows its
+neighbours. The AXI4-Lite registers moved whole into the west strip beside
+their pins, and the select of a channel's read return stays in the channel.
+
+1.3 Scan enable in placement
+----------------------------
+
+With ``scan_en`` free during repair, functional paths from ``scan_en``
+through the reset synchronizers to the AXI4-Lite outputs read -6.46 ns.
+They are false in func mode, where ``scan_en`` is 0, so placement keeps the
+functional case analysis and the shift mode's hold is left to the sign-off
+of that mode.
+
+1.4 Result
+----------
+
+The placed top then met its target at the slow corner.
+
+.. code-block:: text
+
+   worst slack max 0.07
+   tns max 0.00
+
+With the lane views written from the routed lane, the same scripts gave
++0.01 ns. The scan chains 8 to 11 hold 2,458, 2,458, 2,457 and 75 flops,
+and all twelve chains of the design flush (``make scan-flush-top``).
+
+2. Clock tree
+=============
+
+The tree builder made the following trees, with the arm gates moved to the
+arm mouths. The lanes' clock pins and the 16 SRAMs are balanced with the
+insertion delay of their Liberty views.
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 11 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 306 sinks.
+   [INFO CTS-0010]  Clock net "xbar_clk" has 1654 sinks.
+   [INFO CTS-0010]  Clock net "stream_clk" has 1295 sinks.
+   [INFO CTS-0010]  Clock net "dist_clk" has 530 sinks.
+   [INFO CTS-0011]  Clock net "arm_clk\[0\]_regs" for registers has 897 sinks.
+   [INFO CTS-0010]  Clock net "lite_clk" has 75 sinks.
+
+Two faults stopped the first runs. The tree builder found no master for its
+``sg13g2_inv_16`` dummy loads (CTS-0118), so the tree is built without
+them. The legaliser then could not place 124 clock buffers (DPL-0036),
+and after those had joined their fences, not a hold buffer in bank 15
+(DPL-0017). The fences are therefore removed at the start of the clock tree
+stage, once every cell is legally placed in its own, and new cells take the
+nearest free sites.
+
+After the tree and repair the slow-corner setup slack was 0.00 ns and the
+hold slack +0.03 ns with both corners loaded. Hold repair inserted 3,363
+buffers. The ungated registers on ``clk`` (window controller, input
+registers, reset registers) reach 2.95 ns of clock latency, against about
+1.0 ns at the gates' clock pins, because their 306 sinks lie across the
+whole die. ``lite_clk`` is not balanced against ``clk``, so the paths from
+the AXI4-Lite registers into the core need hold buffers.
+
+3. Global route
+===============
+
+3.1 Pins off the routing grid
+-----------------------------
+
+The first global route of the tree reported 779 SRAM pins without an access
+point, all on turned macros of the north and south arms.
+
+.. code-block:: text
+
+   [WARNING DRT-0418] Term u_bank\[12\].bank/u_sram/u_macro/A_DIN[56] has no pins on routing grid
+
+Every signal pin of the macro is a 0.26 um Metal2 square in one strip along
+the pin edge, at no common pitch. On a turned macro the strip runs north
+to south, and only the pins that a Metal3 track happened to cross had an
+access point. Each turned macro now moves by less than one Metal2 pitch so
+that a Metal2 track runs along its strip, and the pin access report then
+lists no macro pin without an access point.
+
+.. code-block:: text
+
+   #macroGenAp            = 11499
+   #macroNoAp             = 0
+
+The move first went to the nearest track. That widened the four lane
+channels beside the north and south arms to 50.11 and 50.23 um, which the
+floorplan check rejects against the 50 um limit, so each macro now moves
+away from its arm's middle. Moving the unrotated macros onto Metal3 tracks
+as well, and removing the rows along the south and north die edges, whose
+outer rails lie half outside the die (GRT-0041), left 820 cells failing the
+legaliser's region check (DPL-0008), so neither is done. The GRT-0041
+warnings stay.
+
+3.2 Clock rules
+---------------
+
+The tree's non-default rule (double spacing) cost most of the first global
+route's time, which took it off one congested clock net after another
+(GRT-0273). The clock nets now keep the default rule.
+
+3.3 Overflow through the SRAMs
+------------------------------
+
+With every pin reachable, the global route of top-cts-3 overflowed on
+38,054 edges, against 133,916 before the read-return change. More than half
+lay over the SRAMs, on Metal2 and Metal4 as well as Metal5, and most of the
+rest in the north and south bank channels.
+
+.. code-block:: text
+
+   zone               gcells   horizontal     vertical
+   bank channel         1590           10         3311
+   lane channel          494          244          620
+   over SRAMs          14317        11203         9795
+   over lanes           1111          417          935
+   east I/O strip        276            1          607
+
+   Metal2          400410        220487           55.07%             1 /  5 / 7923
+   Metal4          480292        226449           47.15%             1 /  5 / 18092
+
+The macros' obstructions leave narrow slots on Metal2 and Metal4, which the
+global router counted as capacity although the detailed router cannot use
+them. Metal2 to Metal4 are now blocked over every SRAM, so that only
+Metal5 crosses them. The long wires of the north and south channels run on
+the vertical layers Metal2 and Metal4, whose reserves of 0.30 and 0.15 left
+them less room than the horizontal Metal3 and Metal5 of the west and east
+channels, so Metal2 and Metal3 now keep 0.20. The route takes 30 rip-up
+rounds.
