@@ -53,6 +53,6 @@ signoff-ci:
 	signoff run signoff/sterna_vsr.toml --only lock,design,bench,mutants -j $(THREADS)
 	signoff run signoff/vsr_lane.toml --only lock,design
 
-early-ci: ci-flow
+early-ci: ci-flow ci-top
 	signoff run signoff/vsr_lane.toml --early build/vsr_lane/3_place.odb
-	signoff run signoff/sterna_vsr.toml --early build/sterna_vsr/1_synth.v
+	signoff run signoff/sterna_vsr.toml --early build/sterna_vsr/3_place.odb

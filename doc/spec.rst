@@ -562,6 +562,12 @@ standard-cell power must stay below 15% of full load. Hold between the
 gated lanes and the ungated top is closed on the top's clock tree against
 the lanes' Liberty latency.
 
+The clock tree stage places each arm's gate at the arm's mouth, builds the
+trees with leaf clusters of 8 sinks (the kit's fanout limit), and balances
+the lanes' clock pins and the SRAMs with the insertion delay of their
+Liberty views. Hold is then repaired at the slow and fast corners, in the
+functional mode and in shift mode.
+
 10. Test
 ========
 
@@ -578,6 +584,14 @@ Chains       Registers
 ============ ==========================================
 
 No chain ends on the first stage of a reset synchronizer.
+
+The lane's two chains are stitched by the flow's DFT commands in placement
+order, 1,558 flip-flops each. The top's chains are stitched by the flow's
+own script after the first global placement, along a serpentine over the
+die in 40 um bands, and cut into equal parts (2,458, 2,458 and 2,457
+flip-flops on ``clk``, 75 on ``lite_clk``). Each chain is flushed on the
+placed netlist with patterns that put 0 and 1 through every stage of both
+reset synchronizers.
 
 11. Verification
 ================

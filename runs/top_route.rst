@@ -69,6 +69,30 @@ With the lane views written from the routed lane, the same scripts gave
 +0.01 ns. The scan chains 8 to 11 hold 2,458, 2,458, 2,457 and 75 flops,
 and all twelve chains of the design flush (``make scan-flush-top``).
 
+1.5 Read return
+---------------
+
+The streamer's read return has a register at each channel mouth and a
+gather register in the centre. At placement (top-place-10, ideal clocks,
+slow corner) the worst path into a mouth register starts at a bank's
+``rd_valid``, which selects the channel's bus beside the macros, and the
+worst path out of a mouth register ends at the gather.
+
+.. code-block:: text
+
+   Startpoint: u_bank[3].bank/rd_valid$_SDFF_PN0_
+   Endpoint: u_streamer/mouth_data[122]$_DFF_P_
+        1    0.129    0.968    3.280 v _2182_/Y (sg13g2_nand2_1)
+                                4.063   slack (MET)
+
+   Startpoint: u_streamer/mouth_data[405]$_DFF_P_
+   Endpoint: u_streamer/gather_data[21]$_DFF_P_
+        1    0.131    1.826    2.993 v u_streamer/_3592_/Y (sg13g2_nand3_1)
+                                1.447   slack (MET)
+
+The gather's four-level OR drives the long wires between the mouths, which
+lie on all four edges of the centre, so it is the tighter of the two stages.
+
 2. Clock tree
 =============
 
@@ -171,3 +195,30 @@ the vertical layers Metal2 and Metal4, whose reserves of 0.30 and 0.15 left
 them less room than the horizontal Metal3 and Metal5 of the west and east
 channels, so Metal2 and Metal3 now keep 0.20. The route takes 30 rip-up
 rounds.
+
+3.4 After the blockages
+-----------------------
+
+On top-cts-4, with the SRAM slots blocked and 12 rip-up rounds
+(top-groute-7), the overflow fell to 20,432 edges. The rounds beyond the
+thirteenth had not ended after ten minutes in two runs of 30, so the route
+takes 12.
+
+.. code-block:: text
+
+   zone               gcells   horizontal     vertical
+   bank channel         2680            7         4698
+   lane channel          572          166          693
+   over SRAMs          10154         6550         7254
+   over lanes            903          186          745
+
+   Metal2          472369        250212           52.97%             0 /  4 / 4288
+   Metal4          480504        197297           41.06%             1 /  4 / 9112
+   Total          2175458        908292           41.75%             8 / 10 / 20432
+
+The bank channels now overflow along the north and south channels, on the
+vertical layers. The nets named most often in the congested gcells are the
+banks' read data to their channel select (``bank_rd_data``), the macros'
+``A_DOUT`` and ``A_DIN`` nets and the write increments. The slack at this
+global route is -4.84 ns from the detours, and detailed routing was not
+started.
