@@ -52,7 +52,7 @@ The findings on the plan are listed in the following table.
      - The centre is 50 um wider than an arm on each side, lane channels run
        straight into it and hold the skids and repeaters, and coefficients
        arrive over a narrow bus so a lane has about 200 pins.
-     - top placement (top-place-9) and global route (top-groute-6, overflow
+     - top placement (top-place-9) and global route (top-groute-8, overflow
        in the lane channels listed in the run record)
    * - R4
      - ``rst_n`` falls while a lane is walking, its enable register resets
@@ -109,8 +109,8 @@ The findings on the plan are listed in the following table.
      - The channel width follows the bank controller's synthesized area at
        about 60% density, planned at 100 um, and the die grows to about
        2,810 by 2,650 um.
-     - top placement (top-place-9) and global route (top-groute-6, overflow
-       in the bank channels listed in the run record)
+     - top placement (top-place-9) and global route (top-groute-8, overflow
+       in the north and south bank channels, listed in the run record)
    * - R12
      - Metal5 supply stripes over the west and east arms take the only
        signal layer over the macros.

@@ -636,19 +636,21 @@ non-negative increments commute. The crossing parameter t never exceeds
 13. RTL freeze
 ==============
 
-The RTL is frozen from the commit that declares it in the README. The
-outlines of the die and of the lane are fixed from then on, at the sizes
-given in the following table. A later change of the RTL needs a reason from
-a report, a review or a failing test, written in its commit.
+The RTL is frozen from the commit that declares it in the README, and so is
+the lane's outline. A later change of the RTL needs a reason from a report,
+a review or a failing test, written in its commit. The die's outline is not
+frozen yet, because the top's global route still overflows in the north and
+south arms and a wider channel there would move it. The outlines are given
+in the following table.
 
-=============== ======================= =================================================
-Level           Outline (um)            Utilization
-=============== ======================= =================================================
-vsr_lane        869.76 x 782.46         57% of the outline sized, 59% placed, 64% with
-                                        the clock tree
-sterna_vsr      2,819.88 x 2,649.32     as placed, 16 SRAMs and 4 lanes in the cross
-                                        floorplan of section 8
-=============== ======================= =================================================
+=============== ======================= ========= =========================================
+Level           Outline (um)            Frozen    Utilization
+=============== ======================= ========= =========================================
+vsr_lane        869.76 x 782.46         yes       sized for 57%, 59% placed, 64% with the
+                                                  clock tree
+sterna_vsr      2,819.88 x 2,649.32     no        16 SRAMs and 4 lanes in the cross
+                                                  floorplan of section 8
+=============== ======================= ========= =========================================
 
 14. Size
 ========

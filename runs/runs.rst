@@ -48,6 +48,7 @@ top-groute-6   sterna_vsr global route     -0.86     -71.92    -1.06  38,054    
 top-place-10   sterna_vsr placement        +0.10     0.00      --     --         --    see note
 top-cts-4      sterna_vsr clock tree       +0.01     0.00      +0.03  --         --    see note
 top-groute-7   sterna_vsr global route     -4.84     -1,762    -1.27  20,432     --    see note
+top-groute-8   sterna_vsr global route     -3.64     -1,216    -1.66  9,880      --    see note
 ============== ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -98,7 +99,9 @@ The runs differ as follows.
   Metal4 slots, and stopped before detailed routing. top-place-10 and
   top-cts-4 move the turned macros away from their arm's middle, which keeps
   the lane channels at 50 um or less, and repair shift-mode hold too (2,784
-  hold buffers). top-groute-7 blocks Metal2 to Metal4 over the SRAMs.
+  hold buffers). top-groute-7 blocks Metal2 to Metal4 over the SRAMs, and
+  top-groute-8 lowers the layer reserves. Both stop before detailed
+  routing, with all their overflow in the north and south arms.
 
 The standard-cell area of the top runs is not separated from the macros in
 the placement report (5.8 mm2 of instances with the macros and lanes, 78%

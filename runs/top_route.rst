@@ -222,3 +222,40 @@ banks' read data to their channel select (``bank_rd_data``), the macros'
 ``A_DOUT`` and ``A_DIN`` nets and the write increments. The slack at this
 global route is -4.84 ns from the detours, and detailed routing was not
 started.
+
+3.5 Smaller reserves
+--------------------
+
+With reserves of 0.10 on Metal2, 0.15 on Metal3, 0.05 on Metal4 and 0.10 on
+Metal5 (top-groute-8) the overflow fell to 9,880 edges, and the slack at
+global route was -3.64 ns.
+
+.. code-block:: text
+
+   zone               gcells   horizontal     vertical
+   bank channel         1612            0         2260
+   lane channel          300          100          308
+   over SRAMs           5259         4446         2488
+   over lanes            254           44          212
+
+   Total          2384751        881694           36.97%             9 /  8 / 9880
+
+Every congested gcell but 254 lies in the north and south arms, whose
+macros are turned, and the west and east arms route without overflow. In a
+turned arm the pins of a macro are reached along the one Metal2 track that
+runs along the pin strip, and leave it on Metal3, while the channel's long
+wires run on the same vertical layers, Metal2 and Metal4. In the west and
+east arms each pin has a Metal2 track of its own into the channel, and the
+long wires run on Metal3 and Metal5. The north and south channels therefore
+need more room than the west and east ones. A wider north and south
+channel, or a return bus and request path that leave the channel on the
+horizontal layers, is the next change to try. Either changes the die
+outline, which is therefore not frozen yet.
+
+4. What was not run
+===================
+
+Detailed routing, fill, GDS, the hand-off views, extraction, flat timing
+and the full sign-off run of the top were not started, because no global
+route of the top has been free of overflow. The top's early sign-off run
+on top-place-10 passes its lock, constraint and exception items.

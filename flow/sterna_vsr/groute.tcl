@@ -34,13 +34,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Metal2 and Metal3 keep a reserve for pin access and the detailed router,
-# whose run time follows their crowding. At 0.30 the north and south bank
-# channels, whose long wires run on Metal2 and Metal4, overflowed.
-set_global_routing_layer_adjustment Metal2 0.20
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# The reserves are small. The north and south bank channels, whose long
+# wires run on the vertical Metal2 and Metal4, overflowed along their length
+# at 0.30 and 0.20 on Metal2 with 0.15 on Metal4.
+set_global_routing_layer_adjustment Metal2 0.10
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.10
 
 # ---------------------------------------------------------------------------
 # Diodes at the lanes
@@ -89,10 +89,10 @@ detailed_placement -max_displacement {600 600}
 # ---------------------------------------------------------------------------
 # Route
 # ---------------------------------------------------------------------------
-# Thirty rip-up rounds. In the earlier floorplan, whose overflow could not
-# be removed, 20 rounds only detoured nets over the lanes.
+# Twelve rip-up rounds. In two runs of 30, the fourteenth had not ended
+# after ten minutes.
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 12 -allow_congestion -verbose \
   -congestion_report_file $::env(TOP_REPORTS)/congestion.rpt
 
 write_guides $::env(TOP_BUILD)/4_groute.guide

@@ -18,8 +18,11 @@ passes its full sign-off run (SIGNOFF PASS, run lane-signoff-3). The top is
 placed with its clock tree, and its global route still overflows, so it has
 no detailed route, no GDS and no full sign-off run yet.
 
-The RTL is frozen. The lane's outline is 869.76 x 782.46 um and the die's
-2,819.88 x 2,649.32 um (specification, section 13).
+The RTL is frozen from this commit on, and so is the lane's outline of
+869.76 x 782.46 um. The die's outline, now 2,819.88 x 2,649.32 um, is not
+frozen yet, because the top's global route still overflows in the north and
+south arms and a wider channel there would move it (specification,
+section 13).
 
 ## Targets and results
 
@@ -38,7 +41,7 @@ The measured figures below name the run that made them (runs/runs.rst).
 | Channels between partitions | at most 50 um | 16 channels of 50 um or less, the wider ones hold logic | make check-top-floorplan on top-place-10 |
 | Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-3 |
 | Cells, top | 30,000 (x1.5 synthesized) | 47,201 (43,780 without buffers and ties) | top-synth-2 |
-| Global route overflow, top | none | 38,054 edges before the SRAM slots were blocked | top-groute-6 |
+| Global route overflow, top | none | 9,880 edges, all but 254 gcells in the north and south arms | top-groute-8 |
 | Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.117%; top not run | lane-signoff-3 |
 | Idle standard-cell power | 15% of full load | 1.1% (2.06 of 193.7 mW, top's clock tree and wires left out) | make power |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30, 19 of 20; lane 30 of 30, 20 of 20 | signoff mutants |
@@ -85,7 +88,7 @@ tests, and `rumur` runs the Murphi models.
 
 Closed: the specification, interface specification and review table; the
 reference model and its generated cases; the RTL of every unit at full size,
-frozen; the testbench with eleven passing runs; the Murphi models
+frozen with the lane's outline; the testbench with eleven passing runs; the Murphi models
 (`make model`, outside CI); constraints by level and mode; the lane from
 synthesis to GDS with SIGNOFF PASS in both modes (lane-signoff-3, commit
 6f48fb8); the top's placement inside its timing target with its scan chains;
@@ -94,12 +97,13 @@ twelve chains; the idle-power measurement.
 
 Open:
 
-* The top's global route overflows (top-groute-6: 38,054 edges, most over
-  the SRAMs through slots that only the global router counted, and in the
-  north and south bank channels). The SRAM slots are now blocked and the
-  channel reserves lowered; the route with those changes is recorded in
-  runs/top_route.rst when it has run. Detailed routing, GDS, the top's
-  hand-off views and its full sign-off run in both modes have not been made.
+* The top's global route overflows on 9,880 edges (top-groute-8), all in
+  the north and south arms, whose macros are turned; the west and east arms
+  route clean. The record (runs/top_route.rst) gives the cause found so far
+  and the next change to try, a wider channel in those arms, which moves the
+  die outline. Detailed routing, GDS, the top's hand-off views and its full
+  sign-off run in both modes have not been made, and every sign-off check
+  that needs them is listed in signoff/pending.
 * Flat timing (`make flat-sta`) has run on the lane alone and on the placed
   top with estimated parasitics only, not on the routed top.
 * The top's supply rails along the south and north die edges lie half
@@ -116,6 +120,9 @@ Open:
   netlist.
 
 The figures in this README come from the runs named in the table. The lane
-figures come from commit 6f48fb8, the top's from commits c24cc08 (placement,
-clock tree) and 388ac05 (global route), and the checks from the commit of
-this README.
+figures come from commit 6f48fb8. The top's placement and clock tree
+(top-place-10, top-cts-4) come from commit 68ee9a9 and its last global
+route (top-groute-8) from the commit of this README, which changed only the
+global route's layer reserves. The own checks (latency, four-state, scan
+flush, power) were run on the RTL frozen here; CI reruns the latency,
+four-state and scan checks on every landing.
