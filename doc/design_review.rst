@@ -52,7 +52,7 @@ The findings on the plan are listed in the following table.
      - The centre is 50 um wider than an arm on each side, lane channels run
        straight into it and hold the skids and repeaters, and coefficients
        arrive over a narrow bus so a lane has about 200 pins.
-     - top placement (top-place-9) and global route (top-groute-8, overflow
+     - top placement (top-place-10) and global route (top-groute-8, overflow
        in the lane channels listed in the run record)
    * - R4
      - ``rst_n`` falls while a lane is walking, its enable register resets
@@ -100,7 +100,7 @@ The findings on the plan are listed in the following table.
      - serious
      - The west and east arms stand back 80 um from the die edge to leave
        I/O strips, and the west pins spread along the whole arm.
-     - top placement (top-place-9, west-strip fence), port budget items of
+     - top placement (top-place-10, west-strip fence), port budget items of
        the sign-off run
    * - R11
      - Two bank controllers of about 220 flip-flops each fill 64% of a
@@ -109,7 +109,7 @@ The findings on the plan are listed in the following table.
      - The channel width follows the bank controller's synthesized area at
        about 60% density, planned at 100 um, and the die grows to about
        2,810 by 2,650 um.
-     - top placement (top-place-9) and global route (top-groute-8, overflow
+     - top placement (top-place-10) and global route (top-groute-8, overflow
        in the north and south bank channels, listed in the run record)
    * - R12
      - Metal5 supply stripes over the west and east arms take the only
@@ -126,7 +126,7 @@ The findings on the plan are listed in the following table.
      - minor
      - A return register at each channel mouth, counted in the streamer's
        fixed latency.
-     - top placement (top-place-9, no failing endpoint at the slow corner)
+     - top placement (top-place-10, no failing endpoint at the slow corner)
    * - R14
      - At one pixel a cycle a lane closes a 1,024-triangle window in 60,000
        cycles only below about 58 pixels a triangle, which a legal scene
