@@ -33,14 +33,11 @@ include flow/power.mk
 # ---------------------------------------------------------------------------
 ci: model-test signoff-ci ci-flow early-ci own-checks ci-top
 
-# CI synthesizes the top against lane views from the placed lane, which
-# carry the same pins as the routed lane's, so it needs no lane routing
-ci: LANE_ABSTRACT_SOURCE := 3_place
 
 # The top through placement, held to its floorplan targets, with every
 # scan chain of the design flushed
 ci-top: ci-flow
-	$(MAKE) --no-print-directory place-top check-top LANE_ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
+	$(MAKE) --no-print-directory place-top check-top
 	$(MAKE) --no-print-directory scan-flush-top
 
 # The project's own checks: update latency, four-state outputs after reset,

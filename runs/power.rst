@@ -270,3 +270,17 @@ case were run, and the full window covers the first 8,042 cycles of a
 standard-cell figures. The check of capped activity compares each pin with
 its own slew, which differs slightly from the one the timer uses, and so
 allows 10%.
+
+Clock tree of the top
+=====================
+
+``make power POWER_RUN=cts`` with the top's database after its clock tree
+(run top-cts-4, written to a netlist by ``write_verilog``) and the routed
+lane with its SPEF gave the following closing lines. The top's clock tree
+is now in both windows, and the top's wire capacitance is still left out.
+
+.. code-block:: text
+
+     pass  idle / full load = 4.43 / 229.94 mW = 1.9% (below 15%)
+   POWER PASS
+   7 passed, 0 failed

@@ -43,7 +43,7 @@ The measured figures below name the run that made them (runs/runs.rst).
 | Cells, top | 30,000 (x1.5 synthesized) | 47,201 (43,780 without buffers and ties) | top-synth-2 |
 | Global route overflow, top | none | 9,880 edges, all but 254 gcells in the north and south arms | top-groute-8 |
 | Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.117%; top not run | lane-signoff-3 |
-| Idle standard-cell power | 15% of full load | 1.1% (2.06 of 193.7 mW, top's clock tree and wires left out) | make power |
+| Idle standard-cell power | 15% of full load | 1.9% (4.43 of 229.9 mW, with the top's clock tree, its wire capacitance left out) | make power on top-cts-4 |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30, 19 of 20; lane 30 of 30, 20 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | passes | lane-signoff-3 |
 | Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes, 78 of 78 checks | make scan-flush-top |
@@ -115,9 +115,8 @@ Open:
 * One mutant of the top survives (102, the hold of the lane clock enable
   after a window) with no effect at the ports, and low-bit mutants of the
   lane's radial crossing sum would not be caught (runs/mutants.rst).
-* The idle-power figure leaves out the top's clock tree and wire
-  capacitance, and the four-state simulation ran on the RTL, not on a
-  netlist.
+* The idle-power figure leaves out the top's wire capacitance, and the
+  four-state simulation ran on the RTL, not on a netlist.
 
 The figures in this README come from the runs named in the table. The lane
 figures come from commit 6f48fb8. The top's placement and clock tree
