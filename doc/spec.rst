@@ -636,9 +636,9 @@ non-negative increments commute. The crossing parameter t never exceeds
 13. RTL freeze
 ==============
 
-The RTL is frozen from the commit that declares it in the README, and so is
-the lane's outline. A later change of the RTL needs a reason from a report,
-a review or a failing test, written in its commit. The die's outline is not
+The RTL is frozen from commit 4b1f042, which declares it in the README,
+and so is the lane's outline. A later change of the RTL needs a reason from
+a report, a review or a failing test, written in its commit. The die's outline is not
 frozen yet, because the top's global route still overflows in the north and
 south arms and a wider channel there would move it. The outlines are given
 in the following table.

@@ -18,7 +18,7 @@ passes its full sign-off run (SIGNOFF PASS, run lane-signoff-3). The top is
 placed with its clock tree, and its global route still overflows, so it has
 no detailed route, no GDS and no full sign-off run yet.
 
-The RTL is frozen from this commit on, and so is the lane's outline of
+The RTL is frozen from commit 4b1f042 on, and so is the lane's outline of
 869.76 x 782.46 um. The die's outline, now 2,819.88 x 2,649.32 um, is not
 frozen yet, because the top's global route still overflows in the north and
 south arms and a wider channel there would move it (specification,
@@ -46,7 +46,7 @@ The measured figures below name the run that made them (runs/runs.rst).
 | Idle standard-cell power | 15% of full load | 1.9% (4.43 of 229.9 mW, with the top's clock tree, its wire capacitance left out) | make power on top-cts-4 |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30, 19 of 20; lane 30 of 30, 20 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | passes | lane-signoff-3 |
-| Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes, 78 of 78 checks | make scan-flush-top |
+| Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes, 78 of 78 checks | make scan-flush-top, in CI |
 | Control outputs after reset | no unknown value | 7,525 cycles, none unknown (Icarus, RTL) | make xcheck |
 
 ## Use
