@@ -479,10 +479,13 @@ from the die edge, which leaves an I/O strip along each of those edges for
 the port buffers and the first and last registers of the streams. Each lane
 keeps 50 um from the two arms beside it, so a lane wider than its quadrant
 pushes the west and east arms further from the die edge. The lane is
-869.76 um wide (section 8.3), which overhangs the 784.48 + 80 um left for it
-by 5.28 um, so the I/O strips are 85.28 um wide. The die is then
-2 x (784.48 + 85.28) + 1,080.36 = 2,819.88 um wide and 2 x 784.48 + 1,080.36
-= 2,649.32 um high, an aspect of 1.06.
+869.76 um wide (section 8.4), which overhangs the 784.48 + 80 um left for it
+by 5.28 um, so the west I/O strip is 85.28 um wide. The east I/O strip also
+holds the streamer's output FIFO with its pointers, which filled 85% of an
+85.28 um strip and overflowed its vertical routing at global route (run
+top-groute-11), so it is 120 um wide. The die is then
+85.28 + 2 x 784.48 + 1,080.36 + 120 = 2,854.60 um wide and
+2 x 784.48 + 1,080.36 = 2,649.32 um high, an aspect of 1.08.
 
 8.2 Pins and layers
 -------------------
@@ -514,7 +517,24 @@ the project's own lists every supply shape on Metal5 over a macro.
 The static drop limit of 3% a rail is shared as 2% at the top level and 1%
 in the lane, since the drops of the two levels add.
 
-8.3 Lane outline
+8.3 Registers at the turned macros' pins
+----------------------------------------
+
+The read data register of each bank stands at its ``A_DOUT`` pin and the
+forwarding register at its ``A_DIN`` pin (section 5). In the west and east
+arms the placer keeps them within 35 um of their pins. In the north and
+south arms it did not: they drifted 165 um along the channel on average,
+the merge logic went with them, and about 470 nets crossed the middle of a
+north channel against 290 in a west one, which overflowed the global route
+along the north and south channels. The tie cells of the turned macros'
+BIST and mask pins also stood 250 um from their pins. The placement stage
+therefore fixes these 1,024 registers and 1,656 tie cells beside their pins
+for both global placements and releases them for legalisation. Fixing the
+west and east arms' registers as well made the legaliser push the rest of
+their channels up to 60 um along them and overflowed those channels, so
+only the turned macros get this (runs top-groute-9 to -11).
+
+8.4 Lane outline
 ----------------
 
 The lane's outline is sized for 57% utilization of its cells after scan
@@ -527,7 +547,7 @@ the following table.
 Level           Die (um)                Aspect   Utilization
 =============== ======================= ======== ==========================
 vsr_lane        869.76 x 782.46         1.11     59% placed, 64% with tree
-sterna_vsr      2,819.88 x 2,649.32     1.06     see the run records
+sterna_vsr      2,854.60 x 2,649.32     1.08     see the run records
 =============== ======================= ======== ==========================
 
 9. Clock structure and idle power
@@ -562,8 +582,14 @@ standard-cell power must stay below 15% of full load. Hold between the
 gated lanes and the ungated top is closed on the top's clock tree against
 the lanes' Liberty latency.
 
-The clock tree stage places each arm's gate at the arm's mouth, builds the
-trees with leaf clusters of 8 sinks (the kit's fanout limit), and balances
+The clock tree stage places each arm's gate at the arm's mouth and gives
+each of the arm's two channels a root buffer of its own at the channel's
+mouth, driven by the gate, with the channel's registers and its two SRAM
+clock pins. An arm's channels lie on either side of two macros that no wire
+crosses, and one tree for the whole arm had branches from one channel to
+the other that the global route took round through the centre (run
+top-groute-15). The stage builds the trees with leaf clusters of 8 sinks
+(the kit's fanout limit), and balances
 the lanes' clock pins and the SRAMs with the insertion delay of their
 Liberty views. Hold is then repaired at the slow and fast corners, in the
 functional mode and in shift mode.
@@ -587,8 +613,10 @@ No chain ends on the first stage of a reset synchronizer.
 
 The lane's two chains are stitched by the flow's DFT commands in placement
 order, 1,558 flip-flops each. The top's chains are stitched by the flow's
-own script after the first global placement, along a serpentine over the
-die in 40 um bands, and cut into equal parts (2,458, 2,458 and 2,457
+own script after the first global placement, along a serpentine in 40 um
+bands, and cut into equal parts. The bands run east to west between the
+south and north arms and north to south in those arms, along their
+channels, so that no chain crosses a turned macro within a band (2,458, 2,458 and 2,457
 flip-flops on ``clk``, 75 on ``lite_clk``). Each chain is flushed on the
 placed netlist with patterns that put 0 and 1 through every stage of both
 reset synchronizers.

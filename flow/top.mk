@@ -22,15 +22,27 @@ LANE_ODB     ?= build/vsr_lane/3_place.odb
 # Two placed bank controllers, with their tie cells and repair buffers, fill
 # 80 um of channel at 60% density. The channel keeps 100 um because global
 # routing along it is already near capacity.
+# The strips beside the west and east arms are at least as wide as the
+# lanes' set-back (85.28 um). The east strip holds the streamer's output
+# FIFO and its pointers, which filled 85% of an 85 um strip and overflowed
+# its vertical routing at global route (run top-groute-11), so it is 120 um.
 BANK_CHANNEL ?= 100
 WEST_STRIP   ?= 80
-EAST_STRIP   ?= 80
+EAST_STRIP   ?= 120
 
 # ---------------------------------------------------------------------------
 # Routing layers
 # ---------------------------------------------------------------------------
 TOP_MIN_LAYER ?= Metal2
 TOP_MAX_LAYER ?= Metal5
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Overflowing edges that the global route may leave for detailed routing:
+# none. The variable is there to start a detailed route from an
+# overflowing global route by hand, in a build folder of its own.
+TOP_GROUTE_OVERFLOW ?= 0
 
 # ---------------------------------------------------------------------------
 # SRAM timing views
@@ -52,7 +64,7 @@ TOP_ENV = TOP_SRAM_LIB=$(TOP_SRAM_LIB) TOP_SRAM_LIB_FAST=$(TOP_SRAM_LIB_FAST) \
           TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
           BANK_CHANNEL=$(BANK_CHANNEL) WEST_STRIP=$(WEST_STRIP) \
           EAST_STRIP=$(EAST_STRIP) TOP_MIN_LAYER=$(TOP_MIN_LAYER) \
-          TOP_MAX_LAYER=$(TOP_MAX_LAYER)
+          TOP_MAX_LAYER=$(TOP_MAX_LAYER) TOP_GROUTE_OVERFLOW=$(TOP_GROUTE_OVERFLOW)
 
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -78,10 +90,10 @@ final-top:     $(TOP_FINAL) $(TOP_BUILD)/6_final.gds
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
 $(TOP_STAMPS)/floorplan: $(TOP_NETLIST) $(LANE_LEF) FORCE
-	$(call stamp,$(TOP_NETLIST) $(LANE_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/geometry.tcl)
+	$(call stamp,$(TOP_NETLIST) $(LANE_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/geometry.tcl,BANK_CHANNEL=$(BANK_CHANNEL) WEST_STRIP=$(WEST_STRIP) EAST_STRIP=$(EAST_STRIP))
 
 $(TOP_STAMPS)/macros: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< $(TOP_SCRIPTS)/macros.tcl $(TOP_SCRIPTS)/geometry.tcl)
+	$(call stamp,$< $(TOP_SCRIPTS)/macros.tcl $(TOP_SCRIPTS)/geometry.tcl,BANK_CHANNEL=$(BANK_CHANNEL))
 
 $(TOP_STAMPS)/pins: $(TOP_BUILD)/2_macros.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS)/pins.tcl $(TOP_SCRIPTS)/pin_sides.tcl)
@@ -98,7 +110,7 @@ $(TOP_STAMPS)/cts: $(TOP_BUILD)/3_place.odb $(TOP_SRAM_LIB_FAST) FORCE
 	             $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/geometry.tcl)
 
 $(TOP_STAMPS)/groute: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/timing.tcl)
+	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/timing.tcl,TOP_GROUTE_OVERFLOW=$(TOP_GROUTE_OVERFLOW))
 
 $(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_groute.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS)/route.tcl,THREADS=$(THREADS))

@@ -249,8 +249,108 @@ east arms each pin has a Metal2 track of its own into the channel, and the
 long wires run on Metal3 and Metal5. The north and south channels therefore
 need more room than the west and east ones. A wider north and south
 channel, or a return bus and request path that leave the channel on the
-horizontal layers, is the next change to try. Either changes the die
-outline, which is therefore not frozen yet.
+horizontal layers, was the next change to try; section 3.6 shows that the
+cause was elsewhere.
+
+3.6 Registers and ties away from the turned macros' pins
+--------------------------------------------------------
+
+Counting the nets of top-groute-8's placement that have pins on both sides
+of a line across a channel gave about 470 across the middle of a north
+channel against 290 across a west one. The extra nets were the SRAMs'
+``A_DIN`` and ``A_DOUT`` nets, the merge logic's nets and about 160 nets of
+tie cells. On average the read data and forwarding registers of a turned
+macro stood 165 um from their pins (35 um on an unturned one), and its
+tie cells 250 um (4 to 8 um).
+
+.. code-block:: text
+
+   u_bank[0].bank/u_sram/u_macro MX   mean 36.2 um  max 100.1 um  (pin to register)
+   u_bank[4].bank/u_sram/u_macro R90  mean 168.9 um max 455.2 um
+   TIE u_bank[4].bank n=207 mean=276.8 max=344.5
+   TIE u_bank[0].bank n=207 mean=4.2 max=8.0
+
+``repair_tie_fanout`` puts a turned macro's ties where the pins would lie
+on an unturned macro, and the placer leaves them there. The placement
+stage now fixes each read data and forwarding register, and each tie of an
+SRAM pin, beside its pin for both global placements, and releases them for
+legalisation. The runs that settled this are listed in the following table
+(global route before its repair, both corners loaded).
+
+============== ================================================= ========== ========== =========
+Run            Change                                            Overflow   WNS (ns)   Hold (ns)
+============== ================================================= ========== ========== =========
+top-groute-9   registers fixed in all four arms                  33,478     -2.10      -1.51
+top-groute-10  and ties                                          12,608     -2.13      -1.73
+top-groute-11  registers and ties of the turned macros only      1,485      -1.85      -2.19
+============== ================================================= ========== ========== =========
+
+In top-groute-9 and -10 the legaliser pushed the west and east channels'
+other cells up to 60 um along them, past the fixed rows at the pin edge,
+and those channels overflowed where they had been clear; a run that kept
+the fixed cells through legalisation failed its region check (run
+top-place-14). The north and south channels were clear from top-groute-10
+on. Top-groute-11 also had the first buffered ``scan_en``: it had been held
+by case analysis in both modes, so ``buffer_ports`` and ``repair_design``
+had left one net of 7,466 loads with 180 ns of slew at the ``SCE`` pins.
+It is now free during both and held again before setup repair.
+
+3.7 East I/O strip
+------------------
+
+The 1,485 edges of top-groute-11 lay in the east I/O strip and over the
+east arm's macros beside it, on the nets of the streamer's output FIFO
+(``pix_tdata``, ``fifo_data`` and the pointer decodes). The FIFO filled 85%
+of the 85.28 um strip, and its pointers sat in the centre, 800 um away.
+The strip is now 120 um wide, the die 2,854.60 um, and the pointers join
+the FIFO in the strip (top-place-15, top-cts-5). The global route then
+overflowed on 89 edges (top-groute-12), each a wire on Metal5 over a
+turned macro in a gcell that the global router counts with no Metal5
+capacity beside the supply via pads.
+
+3.8 Channel roots of the arm clocks
+-----------------------------------
+
+Metal5 without reserve left 79 edges (top-groute-13) and 30 rip-up rounds
+10 (top-groute-14). Four of those ten were branches of the arm clock trees
+from one channel of an arm to the other. An arm's two channels lie on
+either side of two macros that no wire can cross, so the router took the
+other such branches round through the centre: with the same 30 rounds and
+the last ten edges let through (top-groute-15), the slack at global route
+was -2.90 ns and the hold slack -3.44 ns, and the incremental route after
+the first repair stopped on its congestion (GRT-0232). Each channel now has a root
+buffer at its mouth, driven by the arm's gate, which takes the channel's
+450 clock pins (448 registers and two SRAMs), and the tree builder builds a
+tree for each (top-cts-6).
+
+.. code-block:: text
+
+   [INFO FLW-0073] channel root arm_root_1_0: 450 clock pins
+   [INFO CTS-0011]  Clock net "arm_clk_1_0_regs" for registers has 448 sinks.
+
+The global route of top-cts-6 has no overflow. The first such run
+(top-groute-16) was stopped after the route, since its zone table had read
+the previous run's congestion report, which the router does not write when
+nothing overflows; the stage now deletes it first. Top-groute-17 is the
+same route with the table fixed.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          539152        223343           41.42%             0 /  0 /  0
+   Metal3          644420        237521           36.86%             0 /  0 /  0
+   Metal4          576493        143944           24.97%             0 /  0 /  0
+   Metal5          825523        125683           15.22%             0 /  0 /  0
+   Total          2585588        730491           28.25%             0 /  0 /  0
+
+The wire length fell from 7.72 m (top-groute-8) to 6.47 m. The slack at
+global route before its repair is -0.53 ns and the hold slack -1.22 ns,
+with both corners loaded. After the stage's repair and antenna diodes
+(0 antenna violations in the global route's check) it is -0.22 ns
+(TNS -1.02 ns) and the hold slack -0.24 ns (TNS -0.35 ns). The worst hold
+path runs from the distributor's ``tri_count`` into the scan input of the
+window controller's ``win_taken``, with 0.62 ns between their clock
+arrivals; hold repair gave up on it within its setup margin (RSZ-0064).
 
 4. What was not run
 ===================

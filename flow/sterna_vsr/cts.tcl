@@ -56,6 +56,81 @@ move_gate 0 [expr {$centre_x0 + $mouth_inset}] $centre_y
 move_gate 1 $centre_x [expr {$centre_y1 - $mouth_inset}]
 move_gate 2 [expr {$centre_x1 - $mouth_inset}] $centre_y
 move_gate 3 $centre_x [expr {$centre_y0 + $mouth_inset}]
+
+# ---------------------------------------------------------------------------
+# Channel roots
+# ---------------------------------------------------------------------------
+# An arm's two channels lie on either side of two macros, which no wire can
+# cross: Metal2 to Metal4 are blocked over the SRAMs, the west and east
+# macros leave only the horizontal Metal5, and the supply via pads over the
+# turned macros leave the global router no Metal5 there. One tree for the
+# whole arm had branches from one channel to the other, which the global
+# route took round through the centre (setup -2.90 ns and hold -3.44 ns at
+# global route, run top-groute-15). Each channel therefore gets a root
+# buffer at its mouth, driven by the arm's gate, with the channel's
+# registers and its two SRAM clock pins, and a tree of its own.
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+bank_macros macro
+proc gate_output {arm} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == "sg13g2_slgcp_1" &&
+        [instance_index g_arm_gate [$inst getName]] == $arm} {
+      return [[$inst findITerm GCLK] getNet]
+    }
+  }
+  utl::error FLW 72 "no clock gate for arm $arm"
+}
+foreach arm {0 1 2 3} {
+  set gate_net [gate_output $arm]
+  foreach pair {0 1} {
+    set low  [$macro([expr {4 * $arm + 2 * $pair}]) getBBox]
+    set high [$macro([expr {4 * $arm + 2 * $pair + 1}]) getBBox]
+    set margin [um 2]
+    if {$arm == 0 || $arm == 2} {
+      set box [list [$low xMin] [expr {[$low yMax] - $margin}] [$low xMax] [expr {[$high yMin] + $margin}]]
+      set root_y [expr {([$low yMax] + [$high yMin]) / 2}]
+      set root_x [expr {$arm == 0 ? [$low xMax] - [um $mouth_inset] : [$low xMin] + [um $mouth_inset]}]
+    } else {
+      set box [list [expr {[$low xMax] - $margin}] [$low yMin] [expr {[$high xMin] + $margin}] [$low yMax]]
+      set root_x [expr {([$low xMax] + [$high xMin]) / 2}]
+      set root_y [expr {$arm == 3 ? [$low yMax] - [um $mouth_inset] : [$low yMin] + [um $mouth_inset]}]
+    }
+    lassign $box x0 y0 x1 y1
+    set root [odb::dbInst_create $block $root_master "arm_root_${arm}_${pair}"]
+    set net  [odb::dbNet_create $block "arm_clk_${arm}_${pair}"]
+    $net setSigType CLOCK
+    set moved 0
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inst [$iterm getInst]
+        set pin  [$iterm getMTerm]
+        $iterm disconnect
+        [$inst findITerm [$pin getName]] connect $net
+        incr moved
+      }
+    }
+    [$root findITerm A] connect $gate_net
+    [$root findITerm X] connect $net
+    $root setLocation $root_x $root_y
+    $root setPlacementStatus PLACED
+    utl::info FLW 73 "channel root arm_root_${arm}_${pair}: $moved clock pins"
+    if {$moved == 0} {
+      utl::error FLW 74 "no clock pins in channel $pair of arm $arm"
+    }
+  }
+  set rest 0
+  foreach iterm [$gate_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr rest
+    }
+  }
+  utl::info FLW 75 "arm $arm gate keeps [expr {$rest - 2}] clock pins beside its two channel roots"
+}
+global_connect
 detailed_placement
 
 # ---------------------------------------------------------------------------

@@ -40,7 +40,11 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment Metal2 0.10
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.10
+# Metal5 is the only layer over the SRAMs, where no cell pin needs it, and
+# is a fifth used. At 0.10 its only overflow was 1 or 2 tracks in the
+# gcells of the supply via pads over the turned macros, where wires cross
+# from one channel of an arm to the other (89 edges, run top-groute-12).
+set_global_routing_layer_adjustment Metal5 0.0
 
 # ---------------------------------------------------------------------------
 # Diodes at the lanes
@@ -89,10 +93,12 @@ detailed_placement -max_displacement {600 600}
 # ---------------------------------------------------------------------------
 # Route
 # ---------------------------------------------------------------------------
-# Twelve rip-up rounds. In two runs of 30, the fourteenth had not ended
-# after ten minutes.
+# Thirty rip-up rounds. With some thousand overflowing edges the fourteenth
+# had not ended after ten minutes (runs top-groute-7 and -8); with the
+# channels clear, 30 rounds take three minutes (run top-groute-14).
 pin_access
-global_route -congestion_iterations 12 -allow_congestion -verbose \
+file delete -force $::env(TOP_REPORTS)/congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(TOP_REPORTS)/congestion.rpt
 
 write_guides $::env(TOP_BUILD)/4_groute.guide
@@ -183,17 +189,23 @@ proc zone_of {x y} {
   return "other"
 }
 
-set report [open $::env(TOP_REPORTS)/congestion.rpt]
-foreach line [split [read $report] "\n"] {
-  regexp {violation type: (\w+) congestion} $line -> kind
-  regexp {overflow:(\d+)} $line -> overflow
-  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-    set zone [zone_of [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]]
-    incr edges($zone,$kind) $overflow
-    incr cells($zone)
+# The router writes the report only when something overflows, and the old
+# one was deleted before the route
+if {[file exists $::env(TOP_REPORTS)/congestion.rpt]} {
+  set report [open $::env(TOP_REPORTS)/congestion.rpt]
+  foreach line [split [read $report] "\n"] {
+    regexp {violation type: (\w+) congestion} $line -> kind
+    regexp {overflow:(\d+)} $line -> overflow
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set zone [zone_of [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]]
+      incr edges($zone,$kind) $overflow
+      incr cells($zone)
+    }
   }
+  close $report
+} else {
+  utl::info FLW 85 "no congestion report: the global route has no overflow"
 }
-close $report
 set out [open $::env(TOP_REPORTS)/congestion_zones.rpt w]
 puts $out [format "%-16s %8s %12s %12s" zone gcells horizontal vertical]
 foreach zone {"channel mouth" "bank channel" "lane channel" "over SRAMs" "over lanes" \
@@ -212,12 +224,14 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# Detailed routing starts only from a global route without overflow
+# Detailed routing starts only from a global route with no more overflow
+# than TOP_GROUTE_OVERFLOW allows (see top.mk)
 set overflow 0
 foreach zone [array names edges] {
   incr overflow $edges($zone)
 }
-if {$overflow > 0} {
+utl::info FLW 82 "global route overflow: $overflow edges, allowed $::env(TOP_GROUTE_OVERFLOW)"
+if {$overflow > $::env(TOP_GROUTE_OVERFLOW)} {
   write_db $::env(TOP_BUILD)/5_1_groute_overflow.odb
   utl::error FLW 80 "global route overflows on $overflow edges, see congestion_zones.rpt"
 }
@@ -225,10 +239,12 @@ if {$overflow > 0} {
 # ---------------------------------------------------------------------------
 # Repair on the routed estimates
 # ---------------------------------------------------------------------------
+# The incremental routes after each repair allow the overflow that the
+# first one left (GRT-0232 otherwise), and count it again below.
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {600 600}
-global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion_design.rpt
 
 estimate_parasitics -global_routing
 set setup_margin 0.05
@@ -237,7 +253,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement -max_displacement {600 600}
-global_route -end_incremental -congestion_report_file $::env(TOP_REPORTS)/congestion_timing.rpt
+file delete -force $::env(TOP_REPORTS)/congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion_timing.rpt
 
 # ---------------------------------------------------------------------------
 # Antennas
@@ -247,6 +264,24 @@ detailed_placement -max_displacement {600 600}
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(TOP_REPORTS)/5_1_antennas.rpt
+
+# Overflow after the repairs, from the last incremental route's report
+# (the router writes no report when nothing overflows)
+set overflow 0
+if {[file exists $::env(TOP_REPORTS)/congestion_timing.rpt]} {
+  set report [open $::env(TOP_REPORTS)/congestion_timing.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {overflow:(\d+)} $line -> count]} {
+      incr overflow $count
+    }
+  }
+  close $report
+}
+utl::info FLW 83 "global route overflow after repair: $overflow edges, allowed $::env(TOP_GROUTE_OVERFLOW)"
+if {$overflow > $::env(TOP_GROUTE_OVERFLOW)} {
+  write_db $::env(TOP_BUILD)/5_1_groute_overflow.odb
+  utl::error FLW 84 "global route overflows on $overflow edges after repair"
+}
 
 # ---------------------------------------------------------------------------
 # Reports

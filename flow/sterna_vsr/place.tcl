@@ -154,7 +154,7 @@ foreach inst [port_registers $east_ports] {
 }
 set fifo_count 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_stream[^./]*[./].*fifo} [$inst getName]]} {
+  if {[regexp {^u_stream[^./]*[./].*(fifo|write_pointer|read_pointer|beat_count)} [$inst getName]]} {
     set owner($inst) east_strip
     incr fifo_count
   }
@@ -256,10 +256,10 @@ lassign [arm_box 2] x0 y0 x1 y1
 set fence_box(east_strip) [list $x1 $y0 [$die xMax] $y1]
 
 lassign [arm_box 3] x0 y0 x1 y1
-set centre_y0 $y1
+set fence_y0 $y1
 lassign [arm_box 1] x0 y0 x1 y1
-set centre_y1 $y0
-set fence_box(centre) [list [lindex [arm_box 0] 2] $centre_y0 [lindex [arm_box 2] 0] $centre_y1]
+set fence_y1 $y0
+set fence_box(centre) [list [lindex [arm_box 0] 2] $fence_y0 [lindex [arm_box 2] 0] $fence_y1]
 
 foreach name [lsort -dictionary [array names fence_box]] {
   if {![info exists members($name)]} {
@@ -268,6 +268,150 @@ foreach name [lsort -dictionary [array names fence_box]] {
   make_fence $name $fence_box($name) $members($name)
   note_fence $name $fence_box($name) $members($name)
 }
+
+# ---------------------------------------------------------------------------
+# Registers at the macro pins
+# ---------------------------------------------------------------------------
+# The read data register stands at each A_DOUT pin and the forwarding
+# register at each A_DIN pin (specification, bank pipeline). Left to the
+# placer, these registers of the turned macros in the north and south arms
+# drifted along their channel, 165 um from their pins on average, the merge
+# logic went with them, and about 470 nets crossed the middle of a north
+# channel against 290 in a west one (global placement of run top-groute-8).
+# Each of them is fixed beside its pin for both global placements, in the
+# first free place going away from the macro, and released for
+# legalisation. In the west and east arms the placer already keeps them
+# within 35 um of their pins, and fixing them there as well made the
+# legaliser push the rest of the channel up to 60 um along it, which
+# overflowed the west and east channels (runs top-groute-9 and -10), so
+# only the turned macros get this.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set row_origin [microns [lindex [[lindex [$block getRows] 0] getOrigin] 1]]
+set anchored {}
+
+# First free slot of a cell of width w: along the row from x (step dx) on
+# a vertical pin edge, or from row to row (step dy) on a horizontal one
+proc anchor_slot {x y w dx dy} {
+  for {set step 0} {$step < 40} {incr step} {
+    set cx [expr {$x + $step * $dx}]
+    set cy [expr {$y + $step * $dy}]
+    set key [format %.2f $cy]
+    set free 1
+    if {[info exists ::anchor_row($key)]} {
+      foreach span $::anchor_row($key) {
+        lassign $span a b
+        if {$cx < $b && $cx + $w > $a} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {$free} {
+      lappend ::anchor_row($key) [list $cx [expr {$cx + $w}]]
+      return [list $cx $cy]
+    }
+  }
+  return {}
+}
+
+# Place of a cell beside a pin at (px, py) on the edge of a macro whose box
+# is mx0 my0 mx1 my1; the pin edge is the one nearest the pin
+proc anchor_place {inst px py mx0 my0 mx1 my1} {
+  set w [microns [[$inst getMaster] getWidth]]
+  set halo 1.0
+  set edges [list [list [expr {abs($px - $mx1)}] east] [list [expr {abs($px - $mx0)}] west] \
+                  [list [expr {abs($py - $my1)}] north] [list [expr {abs($py - $my0)}] south]]
+  set side [lindex [lsort -real -index 0 $edges] 0 1]
+  set h  $::row_height
+  set y0 $::row_origin
+  set sw $::site_width
+  # Along the edge the cell stays within the macro's extent, which is also
+  # its fence's
+  set row_y [expr {$y0 + floor(($py - $y0) / $h) * $h}]
+  set row_y [expr {max($row_y, $y0 + ceil(($my0 - $y0) / $h) * $h)}]
+  set row_y [expr {min($row_y, $y0 + floor(($my1 - $h - $y0) / $h) * $h)}]
+  set col_x [expr {$sw * round(($px - $w / 2) / $sw)}]
+  set col_x [expr {max($col_x, $sw * ceil($mx0 / $sw))}]
+  set col_x [expr {min($col_x, $sw * floor(($mx1 - $w) / $sw))}]
+  switch $side {
+    east  { set slot [anchor_slot [expr {$sw * ceil(($mx1 + $halo) / $sw)}] $row_y $w $w 0] }
+    west  { set slot [anchor_slot [expr {$sw * floor(($mx0 - $halo - $w) / $sw)}] $row_y $w [expr {-$w}] 0] }
+    north { set slot [anchor_slot $col_x [expr {$y0 + ceil(($my1 + $halo - $y0) / $h) * $h}] $w 0 $h] }
+    south { set slot [anchor_slot $col_x [expr {$y0 + floor(($my0 - $halo - $y0) / $h - 1) * $h}] $w 0 [expr {-$h}]] }
+  }
+  if {$slot == {}} {
+    utl::error FLW 47 "no free place for [$inst getName] beside its SRAM pin at $px $py"
+  }
+  return $slot
+}
+
+proc anchor_bank {sram} {
+  return [expr {[string match *90* [$sram getOrient]] || [string match *270* [$sram getOrient]]}]
+}
+foreach bank [lsort -integer [array names macro]] {
+  set sram $macro($bank)
+  if {![anchor_bank $sram]} continue
+  set box  [$sram getBBox]
+  lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] mx0 my0 mx1 my1
+  foreach iterm [$sram getITerms] {
+    if {![regexp {^A_(DOUT|DIN)\[[0-9]+\]$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    set register_inst ""
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell != $sram && [info exists ::register($cell)] && [[$other getMTerm] getName] == "D"} {
+        set register_inst $cell
+        break
+      }
+    }
+    if {$register_inst == ""} {
+      utl::error FLW 46 "no register at [$sram getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign [$iterm getAvgXY] ok px py
+    lassign [anchor_place $register_inst [microns $px] [microns $py] $mx0 $my0 $mx1 $my1] x y
+    $register_inst setLocation [um $x] [um $y]
+    $register_inst setPlacementStatus FIRM
+    lappend anchored $register_inst
+  }
+}
+utl::info FLW 48 "[llength $anchored] registers fixed beside their SRAM pins"
+
+# The tie cells of the turned macros' test and mask pins. repair_tie_fanout
+# puts them where the pins would lie on an unturned macro, 250 um along the
+# channel from them on average, and the placer leaves them there, so each
+# one beside its pin is fixed here too.
+set tie_count 0
+foreach bank [lsort -integer [array names macro]] {
+  set sram $macro($bank)
+  if {![anchor_bank $sram]} continue
+  set box  [$sram getBBox]
+  lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] mx0 my0 mx1 my1
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+        || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set tie [$driver getInst]
+    lassign [$iterm getAvgXY] ok px py
+    lassign [anchor_place $tie [microns $px] [microns $py] $mx0 $my0 $mx1 $my1] x y
+    $tie setLocation [um $x] [um $y]
+    $tie setPlacementStatus FIRM
+    lappend anchored $tie
+    incr tie_count
+  }
+}
+utl::info FLW 49 "$tie_count tie cells fixed beside their SRAM pins"
 
 # ---------------------------------------------------------------------------
 # Global placement
@@ -281,6 +425,12 @@ global_placement -skip_io -density 0.60
 # The chains follow the first placement, and the port buffers come after
 # them, so that the scan ports are buffered like the rest.
 stitch_top_chains
+
+# Scan enable is held by case analysis in both modes, and buffer_ports and
+# repair_design pass over a constant input, which left one net of 7,466
+# loads with a slew of 180 ns at the SCE pins. It is freed for both, and
+# held again before setup repair.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 3
@@ -290,6 +440,9 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 3
 # is driven by wirelength.
 global_placement -density 0.60
 write_db $::env(TOP_BUILD)/3_global_place.odb
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # ---------------------------------------------------------------------------
 # Repair and legalisation
@@ -368,6 +521,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 utl::info FLW 42 "[join_fences] repair cells joined a fence"
 foreach group [$block getGroups] {
   set name [$group getName]

@@ -86,6 +86,9 @@ proc scan_connect {inst pin net} {
 proc stitch_top_chains {} {
   set block [ord::get_db_block]
   set band [ord::microns_to_dbu $::scan_band]
+  set south_end   [ord::microns_to_dbu $::centre_y0]
+  set north_start [ord::microns_to_dbu $::centre_y1]
+  set column_count [expr {[[$block getDieArea] xMax] / $band + 1}]
 
   # Scan flops by clock root, lanes aside
   foreach inst [$block getInsts] {
@@ -97,9 +100,20 @@ proc stitch_top_chains {} {
     if {![dict exists $::scan_chains $root]} {
       utl::error FLW 61 "scan flop [$inst getName] is clocked from '$root'"
     }
+    # Rows of bands across the die between the south and north arms, and
+    # columns of bands along the north and south channels, which run north
+    # to south: rows there would cross every channel of the arm.
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
+    if {$y < $south_end} {
+      set row [expr {$x / $band}]
+      set key [expr {$row % 2 ? -$y : $y}]
+    } elseif {$y >= $north_start} {
+      set row [expr {$x / $band + 2 * $column_count}]
+      set key [expr {$row % 2 ? -$y : $y}]
+    } else {
+      set row [expr {($y - $south_end) / $band + $column_count}]
+      set key [expr {$row % 2 ? -$x : $x}]
+    }
     lappend flops($root) [list $row $key $inst]
   }
 
@@ -109,7 +123,8 @@ proc stitch_top_chains {} {
       utl::error FLW 62 "no scan flops on $root"
     }
 
-    # One serpentine over the die in bands, cut into equal chains
+    # One serpentine over the die in bands, cut into equal chains; a row
+    # number orders the south columns, the middle rows and the north columns
     set order {}
     foreach entry [lsort -command scan_compare $flops($root)] {
       lappend order [lindex $entry 2]
