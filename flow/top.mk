@@ -68,7 +68,7 @@ TOP_ENV = TOP_SRAM_LIB=$(TOP_SRAM_LIB) TOP_SRAM_LIB_FAST=$(TOP_SRAM_LIB_FAST) \
 
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: floorplan-top place-top cts-top groute-top route-top final-top images-top check-top \
+.PHONY: floorplan-top place-top cts-top groute-top route-top eco-top final-top images-top image-top-route check-top \
         check-top-grid check-top-floorplan check-top-demo clean-top
 
 TOP_FINAL = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
@@ -80,6 +80,7 @@ place-top:     $(TOP_BUILD)/3_place.odb
 cts-top:       $(TOP_BUILD)/4_cts.odb
 groute-top:    $(TOP_BUILD)/5_1_groute.odb
 route-top:     $(TOP_BUILD)/5_route.odb
+eco-top:       $(TOP_BUILD)/5_eco.odb
 final-top:     $(TOP_FINAL) $(TOP_BUILD)/6_final.gds
 
 # ---------------------------------------------------------------------------
@@ -115,7 +116,10 @@ $(TOP_STAMPS)/groute: $(TOP_BUILD)/4_cts.odb FORCE
 $(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_groute.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS)/route.tcl,THREADS=$(THREADS))
 
-$(TOP_STAMPS)/final: $(TOP_BUILD)/5_route.odb FORCE
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/timing.tcl,THREADS=$(THREADS))
+
+$(TOP_STAMPS)/final: $(TOP_BUILD)/5_eco.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/timing.tcl)
 
 $(TOP_STAMPS)/gds: $(TOP_BUILD)/6_final.def $(LANE_GDS) FORCE
@@ -151,6 +155,10 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_STAMPS)/groute
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route
 	$(TOP_OPENROAD_2) -log $(TOP_LOGS)/5_route.log $(TOP_SCRIPTS)/route.tcl
 
+# Timing repair on the routed database, from its own extraction
+$(TOP_BUILD)/5_eco.odb: $(TOP_STAMPS)/eco
+	$(TOP_OPENROAD_2) -log $(TOP_LOGS)/5_eco.log $(TOP_SCRIPTS)/eco.tcl
+
 $(TOP_FINAL) &: $(TOP_STAMPS)/final
 	$(TOP_OPENROAD_2) -log $(TOP_LOGS)/6_final.log $(TOP_SCRIPTS)/finish.tcl
 
@@ -180,6 +188,12 @@ images-top: $(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/3_place.odb
 	IMAGE_ODB=$(TOP_BUILD)/3_place.odb IMAGE_VIEW=cells IMAGE_FILE=$(abspath $(TOP_REPORTS))/placement.png \
 	  $(TOP_IMAGE) $(TOP_SCRIPTS)/images.tcl
 	test -s $(TOP_REPORTS)/floorplan.png && test -s $(TOP_REPORTS)/placement.png
+
+# The routed top, with its wires and supply grid, for the documentation
+image-top-route: $(TOP_BUILD)/6_final.odb
+	IMAGE_ODB=$< IMAGE_VIEW=grid IMAGE_FILE=$(abspath doc/img/sterna_vsr_route.png) \
+	  $(TOP_IMAGE) $(TOP_SCRIPTS)/images.tcl
+	test -s doc/img/sterna_vsr_route.png
 
 # ---------------------------------------------------------------------------
 # Project checks

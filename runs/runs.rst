@@ -49,6 +49,21 @@ top-place-10   sterna_vsr placement        +0.10     0.00      --     --        
 top-cts-4      sterna_vsr clock tree       +0.01     0.00      +0.03  --         --    see note
 top-groute-7   sterna_vsr global route     -4.84     -1,762    -1.27  20,432     --    see note
 top-groute-8   sterna_vsr global route     -3.64     -1,216    -1.66  9,880      --    see note
+top-place-11   sterna_vsr placement        +0.10     0.00      --     --         --    see note
+top-groute-9   sterna_vsr global route     -2.10     -238.09   -1.51  33,478     --    see note
+top-place-12   sterna_vsr placement        +0.07     0.00      --     --         --    see note
+top-groute-10  sterna_vsr global route     -2.13     -296.26   -1.73  12,608     --    see note
+top-place-13   sterna_vsr placement        +0.08     0.00      --     --         --    see note
+top-groute-11  sterna_vsr global route     -1.85     -64.75    -2.19  1,485      --    see note
+top-place-14   sterna_vsr placement        failed    --        --     --         --    see note
+top-place-15   sterna_vsr placement        +0.09     0.00      --     --         --    see note
+top-cts-5      sterna_vsr clock tree       -0.08     -0.08     +0.04  --         --    see note
+top-groute-12  sterna_vsr global route     -0.80     -11.84    -1.45  89         --    see note
+top-groute-13  sterna_vsr global route     --        --        --     79         --    see note
+top-groute-14  sterna_vsr global route     --        --        --     10         --    see note
+top-groute-15  sterna_vsr global route     -2.90     -1,001    -3.44  10         --    see note
+top-cts-6      sterna_vsr clock tree       -0.05     -0.05     +0.04  --         --    see note
+top-groute-17  sterna_vsr global route     -0.22     -1.02     -0.24  0          --    see note
 ============== ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -102,6 +117,20 @@ The runs differ as follows.
   hold buffers). top-groute-7 blocks Metal2 to Metal4 over the SRAMs, and
   top-groute-8 lowers the layer reserves. Both stop before detailed
   routing, with all their overflow in the north and south arms.
+* top-place-11 to top-groute-17 (record: top placement, clock tree and
+  routing, sections 3.6 to 3.8), all on the RTL of top-synth-2: read data
+  and forwarding registers fixed beside their SRAM pins in all arms
+  (top-place-11), with the SRAM pins' tie cells (top-place-12), then in the
+  turned arms only, with ``scan_en`` buffered (top-place-13); the same with
+  the fixed cells kept through legalisation failed its region check twice
+  (top-place-14); the east strip widened to 120 um with the FIFO pointers
+  in it (top-place-15, top-cts-5, top-groute-12); Metal5 without reserve
+  (top-groute-13); 30 rip-up rounds (top-groute-14, and top-groute-15 let
+  its last 10 edges through); a clock root buffer for each bank channel
+  (top-cts-6). Top-groute-17 is the first global route of the top without
+  overflow. Global-route figures are before the stage's repair, except
+  top-groute-17's, which are after it. Top-groute-16 was the same route as
+  top-groute-17, stopped for a stale congestion report.
 
 The standard-cell area of the top runs is not separated from the macros in
 the placement report (5.8 mm2 of instances with the macros and lanes, 78%

@@ -10,12 +10,14 @@ set_propagated_clock [all_clocks]
 
 set reports $::env(TOP_REPORTS)
 
+# The router takes its layers from set_routing_layers
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
+                   -clock  $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+
 # ---------------------------------------------------------------------------
 # Detailed routing
 # ---------------------------------------------------------------------------
-set route_args [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 \
-  -bottom_routing_layer $::env(TOP_MIN_LAYER) -top_routing_layer $::env(TOP_MAX_LAYER) \
-  -verbose 1]
+set route_args [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # ---------------------------------------------------------------------------
