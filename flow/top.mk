@@ -44,6 +44,12 @@ TOP_MAX_LAYER ?= Metal5
 # overflowing global route by hand, in a build folder of its own.
 TOP_GROUTE_OVERFLOW ?= 0
 
+# The ECO stage on the routed top. Its incremental detailed route stopped on
+# wires read back from the routed database (DRT-1010, non-orthogonal wire,
+# run top-eco-1), so TOP_ECO_REPAIR=0 passes the routed database on as it
+# is until that is solved.
+TOP_ECO_REPAIR ?= 1
+
 # ---------------------------------------------------------------------------
 # SRAM timing views
 # ---------------------------------------------------------------------------
@@ -64,7 +70,8 @@ TOP_ENV = TOP_SRAM_LIB=$(TOP_SRAM_LIB) TOP_SRAM_LIB_FAST=$(TOP_SRAM_LIB_FAST) \
           TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
           BANK_CHANNEL=$(BANK_CHANNEL) WEST_STRIP=$(WEST_STRIP) \
           EAST_STRIP=$(EAST_STRIP) TOP_MIN_LAYER=$(TOP_MIN_LAYER) \
-          TOP_MAX_LAYER=$(TOP_MAX_LAYER) TOP_GROUTE_OVERFLOW=$(TOP_GROUTE_OVERFLOW)
+          TOP_MAX_LAYER=$(TOP_MAX_LAYER) TOP_GROUTE_OVERFLOW=$(TOP_GROUTE_OVERFLOW) \
+          TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)
 
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -117,7 +124,7 @@ $(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_groute.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS)/route.tcl,THREADS=$(THREADS))
 
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/timing.tcl,THREADS=$(THREADS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/timing.tcl,THREADS=$(THREADS) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR))
 
 $(TOP_STAMPS)/final: $(TOP_BUILD)/5_eco.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/timing.tcl)
@@ -163,7 +170,10 @@ $(TOP_FINAL) &: $(TOP_STAMPS)/final
 	$(TOP_OPENROAD_2) -log $(TOP_LOGS)/6_final.log $(TOP_SCRIPTS)/finish.tcl
 
 # KLayout finds the LEF files relative to the DEF's folder, so the layer
-# file is written there
+# file is written there. The SRAM's LEF also holds its bit-cell kit cells,
+# which have no GDS of their own and are never placed: their messages pass
+# only for cells that the DEF does not place. def2stream.py exits with the
+# number of errors, so its status is read from its log instead.
 $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(TOP_PLATFORM)/sg13g2.lyt --output $(TOP_BUILD)/klayout.lyt \
@@ -172,10 +182,15 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds
 	  --reference-dir $(TOP_BUILD) --map-files $(TOP_PLATFORM)/sg13g2.map
 	klayout -zz -rd design_name=sterna_vsr -rd in_def=$(TOP_BUILD)/6_final.def \
 	  -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(LANE_GDS)" \
-	  -rd seal_file= -rd out_file=$@.new -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_LOGS)/6_gds.log
-	! grep -E "ERROR|WARN" $(TOP_LOGS)/6_gds.log
-	mv $@.new $@
+	  -rd seal_file= -rd out_file=$(TOP_BUILD)/6_final.new.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_LOGS)/6_gds.log || true
+	grep -q "No orphan cells in the final layout" $(TOP_LOGS)/6_gds.log
+	test -s $(TOP_BUILD)/6_final.new.gds
+	! grep -E "ERROR|WARN" $(TOP_LOGS)/6_gds.log | grep -v "has no matching GDS/OAS cell"
+	for cell in $$(sed -n "s/.*LEF Cell '\([^']*\)' has no matching GDS.*/\1/p" $(TOP_LOGS)/6_gds.log); do \
+	  if grep -q "^ *- [^ ]* $$cell " $(TOP_BUILD)/6_final.def; then echo "placed cell $$cell has no GDS"; exit 1; fi; \
+	done
+	mv $(TOP_BUILD)/6_final.new.gds $@
 
 # ---------------------------------------------------------------------------
 # Pictures

@@ -17,6 +17,13 @@ set block   [ord::get_db_block]
 set build   $::env(TOP_BUILD)
 set reports $::env(TOP_REPORTS)
 
+# TOP_ECO_REPAIR=0 passes the routed database on unchanged
+if {$::env(TOP_ECO_REPAIR) == 0} {
+  utl::warn FLW 96 "TOP_ECO_REPAIR=0: the routed database goes on without timing repair"
+  write_db $build/5_eco.odb
+  exit
+}
+
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
                    -clock  $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 
