@@ -52,8 +52,8 @@ The findings on the plan are listed in the following table.
      - The centre is 50 um wider than an arm on each side, lane channels run
        straight into it and hold the skids and repeaters, and coefficients
        arrive over a narrow bus so a lane has about 200 pins.
-     - top placement (top-place-10) and global route (top-groute-8, overflow
-       in the lane channels listed in the run record)
+     - top placement (top-place-15) and global route (top-groute-17, no
+       overflow in the lane channels)
    * - R4
      - ``rst_n`` falls while a lane is walking, its enable register resets
        to 0 and the lane never sees the reset, so it resumes a stale update
@@ -100,8 +100,8 @@ The findings on the plan are listed in the following table.
      - serious
      - The west and east arms stand back 80 um from the die edge to leave
        I/O strips, and the west pins spread along the whole arm.
-     - top placement (top-place-10, west-strip fence), port budget items of
-       the sign-off run
+     - top placement (top-place-15, west-strip fence), port budget items of
+       the sign-off run (top-signoff-1)
    * - R11
      - Two bank controllers of about 220 flip-flops each fill 64% of a
        60 um channel before the merge logic, hold buffers and pin escapes.
@@ -109,8 +109,8 @@ The findings on the plan are listed in the following table.
      - The channel width follows the bank controller's synthesized area at
        about 60% density, planned at 100 um, and the die grows to about
        2,810 by 2,650 um.
-     - top placement (top-place-10) and global route (top-groute-8, overflow
-       in the north and south bank channels, listed in the run record)
+     - top placement (top-place-15) and global route (top-groute-17, no
+       overflow in the bank channels), routed layout picture (top-route-1)
    * - R12
      - Metal5 supply stripes over the west and east arms take the only
        signal layer over the macros.

@@ -666,18 +666,21 @@ non-negative increments commute. The crossing parameter t never exceeds
 
 The RTL is frozen from commit 4b1f042, which declares it in the README,
 and so is the lane's outline. A later change of the RTL needs a reason from
-a report, a review or a failing test, written in its commit. The die's outline is not
-frozen yet, because the top's global route still overflows in the north and
-south arms and a wider channel there would move it. The outlines are given
-in the following table.
+a report, a review or a failing test, written in its commit. The die's
+outline is frozen from the commit that records the top's first detailed
+route (run top-route-1): the east I/O strip was widened to 120 um for the
+streamer's FIFO (section 8.1), and the global route is free of overflow
+with it. The outlines are given in the following table; the top's
+utilization counts the SRAMs and lanes with the standard cells, as the
+sign-off run reports it.
 
 =============== ======================= ========= =========================================
 Level           Outline (um)            Frozen    Utilization
 =============== ======================= ========= =========================================
 vsr_lane        869.76 x 782.46         yes       sized for 57%, 59% placed, 64% with the
                                                   clock tree
-sterna_vsr      2,819.88 x 2,649.32     no        16 SRAMs and 4 lanes in the cross
-                                                  floorplan of section 8
+sterna_vsr      2,854.60 x 2,649.32     yes       82.4% of the core with the 16 SRAMs and
+                                                  4 lanes, routed (run top-signoff-1)
 =============== ======================= ========= =========================================
 
 14. Size

@@ -64,6 +64,10 @@ top-groute-14  sterna_vsr global route     --        --        --     10        
 top-groute-15  sterna_vsr global route     -2.90     -1,001    -3.44  10         --    see note
 top-cts-6      sterna_vsr clock tree       -0.05     -0.05     +0.04  --         --    see note
 top-groute-17  sterna_vsr global route     -0.22     -1.02     -0.24  0          --    see note
+top-route-1    sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-1      sterna_vsr ECO              -0.37     -2.81     -0.02  --         --    see note
+lane-signoff-4 vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-signoff-1  sterna_vsr sign-off (FAIL)  -0.640    --        -0.002 --         fail  see note
 ============== ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -131,6 +135,14 @@ The runs differ as follows.
   overflow. Global-route figures are before the stage's repair, except
   top-groute-17's, which are after it. Top-groute-16 was the same route as
   top-groute-17, stopped for a stale congestion report.
+* top-route-1 to top-signoff-1 (record: top placement, clock tree and
+  routing, section 4): the detailed route of top-groute-17, 0 router
+  violations after antenna repair; top-eco-1 is the ECO stage's reading of
+  the routed top on its own extraction (its repair stopped on DRT-1010);
+  lane-signoff-4 is the lane's full run repeated at the default place for
+  the top's levels check, with the same figures as lane-signoff-3;
+  top-signoff-1 is the top's first full sign-off run, both modes, on commit
+  6f3465d; five DRC rules fail, and its hold slack is -0.0015 ns.
 
 The standard-cell area of the top runs is not separated from the macros in
 the placement report (5.8 mm2 of instances with the macros and lanes, 78%

@@ -352,10 +352,114 @@ path runs from the distributor's ``tri_count`` into the scan input of the
 window controller's ``win_taken``, with 0.62 ns between their clock
 arrivals; hold repair gave up on it within its setup margin (RSZ-0064).
 
-4. What was not run
+4. Detailed route, GDS and the first sign-off run
+=================================================
+
+4.1 Detailed route (top-route-1)
+--------------------------------
+
+Detailed routing of top-groute-17 on 8 threads took 1 hour 36 minutes, 18
+of them in pin access. It started from 59,652 violations, mostly Metal2
+shorts and spacing, fell to 2,716 in the third round and to 2 in the
+eighth, and ended with none in round 64.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 59652.
+   [INFO DRT-0199]   Number of violations = 2716.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 5397655 um.
+
+The router's antenna check then found 163 nets; one round of diodes and a
+second detailed route (another 18 minutes of pin access) left none, and
+114,180 filler cells went in.
+
+4.2 ECO stage (top-eco-1)
+-------------------------
+
+On its own extraction the routed top read -0.37 ns of setup slack
+(TNS -2.81 ns) and -0.02 ns of hold slack. The ECO stage resized 36 cells,
+added 16 hold buffers and 4 other cells, and took the wires off the 318
+nets that they touch, but its detailed route stopped at once:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(116.64, 1123.92) end=(117.645, 1125.95), layer Metal2 on net net1029
+
+The router reads the wires of 125 untouched nets wrongly from the
+database: each has a path point with an explicit extension (``( * 1125950 0 )``
+in the DEF), which it joins with the previous point into a diagonal. Those
+nets would have to be rerouted as well. Until that is done, the stage runs
+with ``TOP_ECO_REPAIR=0`` and passes the routed database on unchanged, and
+the final views, the GDS and the sign-off run below come from the routed
+database without repair.
+
+4.3 Sign-off (top-signoff-1)
+----------------------------
+
+``signoff run signoff/sterna_vsr.toml`` on commit 6f3465d ran every check
+of both modes in 45 minutes (DRC alone 45 minutes of it, in parallel with
+the rest). The verdict was FAIL, because the pending file still held the
+rows of checks that now pass; those rows are gone. The checks that pass on
+the routed top are lock, design, size, bench, coverage, mutants, gatesim,
+equiv, rtl, crossings, placement, macros, grid, antenna, power, ir,
+corners, parasitics, levels (with the lane's own full run of this
+session), exceptions, constrained, sdc and goals. The structure check's
+only misses were ports that the specification leaves unread or constant,
+now listed under ``[[allow]]`` with their reasons. The rest fail as
+follows.
+
+.. code-block:: text
+
+   OPEN  routing  fail shorts: 2 shorts: VSS to scan_in[4] on Metal2 at 875.553 0.048 um, VSS to scan_out[5] on Metal2 at 1923.908 0.048 um
+   OPEN  drc      fail rule/NW.b1: 1727 ... (1708.50, 1984.50); rule/NBL.d: 1836; rule/NBL.c: 46; rule/TM1.b: 9 at (921.51, 785.00) ...; rule/M2.a: 2 at (1923.90, 0.07)
+   OPEN  lvs      fail shorts: 1 shorts: VSS with scan_in[4] with scan_out[5]
+   OPEN  slack    fail setup/func/slow_1p08V_125C: -0.64027 ns, tri_tdata[24] to u_dist/spare_data[24]$_DFFE_PP_/D; 111 of 16695 endpoints miss
+                  fail hold/func/fast_1p32V_m40C: -0.001489 ns, u_regs/stream_age[6]$_SDFFE_PN0P_/Q to u_streamer/str_urgent$_SDFF_PN0_/D
+   OPEN  clocks   fail port_skew/func/slow_1p08V_125C/clk: 1.4689 ns (at most 0.5), u_dist/spare_data[65]$_DFFE_PP_/CLK at 4.649, mean 3.18
+                  fail slew/func/typ_1p20V_25C: 227.34 ps (at most 150), u_streamer/beat_count[6]$_SDFF_PN0_/CLK
+   OPEN  electrical  slew: 125 pins over at the slow corner, worst u_bank[4].bank/u_sram/u_macro/A_ADDR[1] 2.062 ns (at most 0.5952)
+
+The causes, as far as they were read:
+
+* The two shorts and the M2.a markers lie on the south die edge, where the
+  supply rail of the first row lies half outside the die (GRT-0041) and the
+  south-edge pins ``scan_in[4]`` and ``scan_out[5]`` sit on it.
+* NW.b1, NBL.c and NBL.d lie along the SRAM edges: the placement keeps a
+  1 um halo around each macro, and the kit wants 1.8 to 3.2 um between a
+  macro's buried n-layer and a cell's n-well. Cells fixed at the turned
+  macros' pins (section 3.6) stand at that halo along the whole pin edge.
+* TM1.b lies where the turned macros' TopMetal1 stripes end beside the
+  core grid's at the south arm's mouth (y = 785 um).
+* The setup misses are the triangle input budget into the distributor's
+  spare registers, which sit at the end of the distributor's gated tree,
+  1.5 ns later than the mean clock arrival of the port registers; the same
+  spread fails the clocks check's port skew.
+
+Each of these needs a new placement (a halo of at least 3.2 um, pins off
+the edge rail, the grid's stripe ends) or a working ECO route, so none was
+fixed in this session. The figures of the run are in the following table.
+
+============================ ==================== ==========================
+Figure                       Value                Limit
+============================ ==================== ==========================
+die                          2,854.60 x 2,649.32  aspect 1.0 to 1.25
+utilisation                  82.4%                (macros and lanes counted)
+placed cells (top)           68,368
+wire length                  5.42 m
+setup slack, slow            -0.640 ns            >= 0
+hold slack, fast             -0.0015 ns           >= 0
+hold slack, slow             +0.088 ns            >= 0
+port skew, slow              1.47 ns              0.5 ns
+IR drop                      0.104% (1.25 mV)     2%
+power                        228.4 mW             (150.0 mW in the SRAMs)
+clock power                  35.2 mW
+============================ ==================== ==========================
+
+5. What was not run
 ===================
 
-Detailed routing, fill, GDS, the hand-off views, extraction, flat timing
-and the full sign-off run of the top were not started, because no global
-route of the top has been free of overflow. The top's early sign-off run
-on top-place-10 passes its lock, constraint and exception items.
+The ECO repair of the routed top (section 4.2), and with it a sign-off run
+free of timing misses. No second full sign-off run was made after the
+pending rows were written.

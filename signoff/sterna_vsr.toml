@@ -36,6 +36,34 @@ name = "shift"
 sdc  = ["constraints/sterna_vsr.shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Ports that the specification leaves unread or constant
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "AXI4-Lite registers are word-aligned; the two byte-address bits select nothing (interface specification, register map)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "the writable registers are 8 bits wide in the low byte, so the upper write data and their byte enables change nothing (interface specification, register map)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["tri_tdata[116]", "tri_tdata[117]", "tri_tdata[118]", "tri_tdata[119]", "tri_tdata[120]", "tri_tdata[121]", "tri_tdata[122]", "tri_tdata[123]", "tri_tdata[124]", "tri_tdata[125]", "tri_tdata[126]"]
+reason = "reserved bits of the triangle beat, ignored (specification, triangle beat fields)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2), so bit 0 is always 0 (interface specification, AXI4-Lite ports)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_rdata[18]", "axil_rdata[19]", "axil_rdata[21]", "axil_rdata[23]", "axil_rdata[24]", "axil_rdata[27]", "axil_rdata[29]", "axil_rdata[31]"]
+reason = "bits that read as 0 in every register of the map, the identification constant included (interface specification, register map)"
+
+# ---------------------------------------------------------------------------
 # Inserted test logic
 # ---------------------------------------------------------------------------
 [[inserted]]
