@@ -407,8 +407,9 @@ equiv, rtl, crossings, placement, macros, grid, antenna, power, ir,
 corners, parasitics, levels (with the lane's own full run of this
 session), exceptions, constrained, sdc and goals. The structure check's
 only misses were ports that the specification leaves unread or constant,
-now listed under ``[[allow]]`` with their reasons. The rest fail as
-follows.
+now listed under ``[[allow]]`` with their reasons; a run of that check
+alone on the same database with them (``--only structure``) passed 7 of 7
+items. The rest fail as follows.
 
 .. code-block:: text
 
