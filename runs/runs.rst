@@ -68,6 +68,7 @@ top-route-1    sterna_vsr detailed route   --        --        --     --        
 top-eco-1      sterna_vsr ECO              -0.37     -2.81     -0.02  --         --    see note
 lane-signoff-4 vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
 top-signoff-1  sterna_vsr sign-off (FAIL)  -0.640    --        -0.002 --         fail  see note
+top-signoff-2  sterna_vsr sign-off (OPEN)  -0.640    --        -0.002 --         fail  see note
 ============== ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -143,6 +144,9 @@ The runs differ as follows.
   the top's levels check, with the same figures as lane-signoff-3;
   top-signoff-1 is the top's first full sign-off run, both modes, on commit
   6f3465d; five DRC rules fail, and its hold slack is -0.0015 ns.
+  top-signoff-2 is the same full run on commit ffca5b5, with the pending
+  list and the allowed ports of that commit: SIGNOFF OPEN, 24 checks
+  passing and every failing item on the pending list.
 
 The standard-cell area of the top runs is not separated from the macros in
 the placement report (5.8 mm2 of instances with the macros and lanes, 78%

@@ -458,9 +458,21 @@ power                        228.4 mW             (150.0 mW in the SRAMs)
 clock power                  35.2 mW
 ============================ ==================== ==========================
 
+4.4 Sign-off with the pending list (top-signoff-2)
+--------------------------------------------------
+
+The same full run on commit ffca5b5, on the same layout, ended with every
+failing item on the pending list:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sterna_vsr (not signed off): 24 passed; open: routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, faults
+
+Its figures equal top-signoff-1's.
+
 5. What was not run
 ===================
 
 The ECO repair of the routed top (section 4.2), and with it a sign-off run
-free of timing misses. No second full sign-off run was made after the
-pending rows were written.
+free of timing misses, and a new placement for the SRAM-edge and die-edge
+faults.

@@ -16,8 +16,9 @@ streamer, the window controller and the AXI4-Lite registers.
 The design is **not signed off**. The lane is routed, has its GDS and
 passes its full sign-off run (SIGNOFF PASS, runs lane-signoff-3 and
 lane-signoff-4). The top is routed with no router violations and has its
-GDS, hand-off views and a first full sign-off run in both modes
-(top-signoff-1), which does not pass: setup misses by 0.64 ns on input
+GDS, hand-off views and full sign-off runs in both modes (top-signoff-1,
+and top-signoff-2 with SIGNOFF OPEN: every failing item is on the pending
+list), which do not pass: setup misses by 0.64 ns on input
 paths into the distributor, hold by 1.5 ps, the port registers' clock
 arrivals spread 1.47 ns, and DRC, LVS and the routing check find faults at
 the SRAM edges and the south die edge (signoff/pending, runs/top_route.rst
@@ -109,7 +110,7 @@ chains; the idle-power measurement.
 
 Open:
 
-* The top does not pass sign-off (top-signoff-1, runs/top_route.rst
+* The top does not pass sign-off (top-signoff-2, SIGNOFF OPEN, runs/top_route.rst
   section 4, signoff/pending): setup -0.64 ns on 111 triangle input paths
   into the distributor, hold -1.5 ps on one path, port-register clock
   spread 1.47 ns against 0.5 ns, 125 slew and 67 capacitance misses, and
@@ -136,7 +137,7 @@ Open:
 
 The figures in this README come from the runs named in the table. The top's
 placement, routing and sign-off figures (top-place-15 to top-signoff-1,
-flat-sta-2) come from commit 6f3465d, whose flow files are those of this
+flat-sta-2) come from commit 6f3465d, and top-signoff-2 from ffca5b5 on the same layout; 6f3465d's flow files are those of this
 README's commit apart from the pending list and the `[[allow]]` entries of
 signoff/sterna_vsr.toml; the lane's from commit 6f48fb8, repeated on
 6f3465d (lane-signoff-4). The own checks (latency, four-state, scan flush,
