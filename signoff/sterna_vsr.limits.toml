@@ -87,3 +87,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_window_cycles"
 max    = 60000
+
+# Die outline, fixed at RTL freeze: 2,854.60 x 2,649.32 um
+[[goal]]
+figure = "die_area_um2"
+min    = 7562748
+max    = 7562750

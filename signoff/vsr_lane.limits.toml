@@ -34,3 +34,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Lane outline, fixed at RTL freeze: 869.76 x 782.46 um
+[[goal]]
+figure = "die_area_um2"
+min    = 680552
+max    = 680553
