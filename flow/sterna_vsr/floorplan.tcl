@@ -26,11 +26,12 @@ scan_replace
 # ---------------------------------------------------------------------------
 # Die and rows
 # ---------------------------------------------------------------------------
-# The core fills the die. The north and south arms and the lanes stand on
-# the die edge, and the pins sit over the I/O strips.
+# The north and south arms and the lanes stand on the die edge, outside the
+# core, and the pins sit over the I/O strips.
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list $core_inset_x $core_inset_y \
+                   [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]]
 
 # ---------------------------------------------------------------------------
 # Routing tracks

@@ -113,6 +113,27 @@ set arm_origin(1) [list [expr {$centre_x0 + $centre_margin}] $centre_y1]
 set arm_origin(2) [list $centre_x1 [expr {$centre_y0 + $centre_margin}]]
 set arm_origin(3) [list [expr {$centre_x0 + $centre_margin}] $south_setback]
 
+# ---------------------------------------------------------------------------
+# Core inset and macro keep-out
+# ---------------------------------------------------------------------------
+# The core lies one row and eight sites inside the die, so that the edge rows'
+# supply rails and their vias stay inside the die and clear of the edge pins,
+# which reach 0.72 um in. Both are multiples of the Metal1 to Metal5 track
+# pitches, so the cells' pins stay on tracks.
+set site_width  0.48
+set row_height  3.78
+set core_inset_x [expr {8 * $site_width}]
+set core_inset_y $row_height
+
+# The SRAM's n-well reaches 0.225 um past its outline and a cell's n-well
+# 0.39 um past its own. The rule deck asks for 3.2 um of p-well between
+# nBuLay regions of different nets (NBL.c), the widest of NW.b1 (1.8),
+# NBL.d (2.2) and NBL.c, so the keep-out is their sum rounded up to sites.
+set well_spacing        3.2
+set macro_well_overhang 0.225
+set cell_well_overhang  0.39
+set macro_halo [expr {$site_width * ceil(($well_spacing + $macro_well_overhang + $cell_well_overhang) / $site_width)}]
+
 proc report_geometry {file_name} {
   set rows [list \
     [list "SRAM macro (length x width)"     "$::macro_length x $::macro_width"] \
@@ -128,6 +149,8 @@ proc report_geometry {file_name} {
     [list "south and north set-back"        $::south_setback] \
     [list "minimum lane channel"            $::lane_gap] \
     [list "die (width x height)"            "$::die_width x $::die_height"] \
+    [list "core inset (x, y)"               "$::core_inset_x $::core_inset_y"] \
+    [list "macro keep-out"                  $::macro_halo] \
     [list "die aspect"                      [format %.3f [expr {$::die_width / $::die_height}]]] \
     [list "centre square origin"            "$::centre_x0 $::centre_y0"]]
   set out [open $file_name w]

@@ -240,8 +240,11 @@ if {$overflow > $::env(TOP_GROUTE_OVERFLOW)} {
 # Repair on the routed estimates
 # ---------------------------------------------------------------------------
 # The incremental routes after each repair allow the overflow that the
-# first one left (GRT-0232 otherwise), and count it again below.
-repair_design
+# first one left (GRT-0232 otherwise), and count it again below. Slew and
+# capacitance keep a margin for detours and antenna diodes.
+set slew_margin 20
+set cap_margin  20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement -max_displacement {600 600}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion_design.rpt

@@ -118,7 +118,7 @@ if {[llength $placed_lanes] != 4} {
 # ---------------------------------------------------------------------------
 # Rows and keep-outs
 # ---------------------------------------------------------------------------
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # The gap between the two pairs of an arm is a routing channel only: its
 # rows are removed so that neither cells nor rails enter it.

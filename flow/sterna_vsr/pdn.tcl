@@ -26,8 +26,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # along the pin edge, VDDARRAY! beyond it).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 45.6 -offset 10.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 30.0 -offset 6.0  -extend_to_boundary
+# Stripe offsets count from the core, which lies 3.84 um (x) and 3.78 um (y)
+# inside the die: TopMetal1 starts 10 um and TopMetal2 6 um from the die edge.
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 45.6 -offset 6.16 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 30.0 -offset 2.22 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -43,9 +45,11 @@ define_pdn_grid -macro -name sram_west_east -cells RM_IHPSG13_1P_512x64_c2_bm_bi
   -orient {R0 MX R180 MY} -grid_over_pg_pins
 add_pdn_connect -grid sram_west_east -layers {Metal4 TopMetal2}
 
-# Turned macros need TopMetal1 across their pins, at the same pitch
+# Turned macros need TopMetal1 across their pins, at the same pitch. Their
+# stripes end at the macro's edge, where the core's own, on another pitch,
+# began 1.23 um away (TM1.b wants 1.64), so the core grid keeps 3 um off.
 define_pdn_grid -macro -name sram_north_south -cells RM_IHPSG13_1P_512x64_c2_bm_bist \
-  -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
+  -orient {R90 R270 MXR90 MYR90} -grid_over_boundary -halo 3.0
 add_pdn_stripe -grid sram_north_south -layer TopMetal1 -width 4.0 -pitch 30.0 -offset 2.0
 add_pdn_connect -grid sram_north_south -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram_north_south -layers {TopMetal1 TopMetal2}

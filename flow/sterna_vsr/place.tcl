@@ -319,7 +319,7 @@ proc anchor_slot {x y w dx dy} {
 # is mx0 my0 mx1 my1; the pin edge is the one nearest the pin
 proc anchor_place {inst px py mx0 my0 mx1 my1} {
   set w [microns [[$inst getMaster] getWidth]]
-  set halo 1.0
+  set halo $::macro_halo
   set edges [list [list [expr {abs($px - $mx1)}] east] [list [expr {abs($px - $mx0)}] west] \
                   [list [expr {abs($py - $my1)}] north] [list [expr {abs($py - $my0)}] south]]
   set side [lindex [lsort -real -index 0 $edges] 0 1]
@@ -381,6 +381,42 @@ foreach bank [lsort -integer [array names macro]] {
   }
 }
 utl::info FLW 48 "[llength $anchored] registers fixed beside their SRAM pins"
+
+# The address select and the enables of a turned macro drive pins with a
+# slew limit of 0.595 ns from across the channel. Left free, the address
+# select of bank 4 stood so far away that its pin saw 2.06 ns after routing
+# (run top-signoff-2), so each of these drivers is fixed beside its pin too.
+set control_count 0
+foreach bank [lsort -integer [array names macro]] {
+  set sram $macro($bank)
+  if {![anchor_bank $sram]} continue
+  set box  [$sram getBBox]
+  lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] mx0 my0 mx1 my1
+  foreach iterm [$sram getITerms] {
+    if {![regexp {^A_(ADDR\[[0-9]+\]|MEN|WEN|REN)$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 6} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    set cell [$driver getInst]
+    if {[string match sg13g2_tie* [[$cell getMaster] getName]] || [$cell getPlacementStatus] == "FIRM"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok px py
+    lassign [anchor_place $cell [microns $px] [microns $py] $mx0 $my0 $mx1 $my1] x y
+    $cell setLocation [um $x] [um $y]
+    $cell setPlacementStatus FIRM
+    lappend anchored $cell
+    incr control_count
+  }
+}
+utl::info FLW 50 "$control_count address and enable drivers fixed beside their SRAM pins"
 
 # The tie cells of the turned macros' test and mask pins. repair_tie_fanout
 # puts them where the pins would lie on an unturned macro, 250 um along the
@@ -519,8 +555,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Liberty's limits are the sign-off bars, and routed wires come out longer
+# than the placement's estimate, so repair keeps a margin below them.
+set slew_margin 20
+set cap_margin  20
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 utl::info FLW 42 "[join_fences] repair cells joined a fence"
 foreach group [$block getGroups] {
