@@ -115,10 +115,10 @@ $(TOP_STAMPS)/place: $(TOP_BUILD)/2_pdn.odb $(TOP_SRAM_LIB) FORCE
 
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/3_place.odb $(TOP_SRAM_LIB_FAST) FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SRAM_LIB_FAST) $(LANE_LIB) $(LANE_LIB_FAST) \
-	             $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/geometry.tcl)
+	             $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/geometry.tcl)
 
 $(TOP_STAMPS)/groute: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/timing.tcl,TOP_GROUTE_OVERFLOW=$(TOP_GROUTE_OVERFLOW))
+	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(TOP_SCRIPTS)/timing.tcl,TOP_GROUTE_OVERFLOW=$(TOP_GROUTE_OVERFLOW))
 
 $(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_groute.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS)/route.tcl,THREADS=$(THREADS))
@@ -127,7 +127,7 @@ $(TOP_STAMPS)/eco: $(TOP_BUILD)/5_route.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/timing.tcl,THREADS=$(THREADS) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR))
 
 $(TOP_STAMPS)/final: $(TOP_BUILD)/5_eco.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/timing.tcl)
+	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(TOP_SCRIPTS)/timing.tcl)
 
 $(TOP_STAMPS)/gds: $(TOP_BUILD)/6_final.def $(LANE_GDS) FORCE
 	$(call stamp,$< $(LANE_GDS) $(TOP_PLATFORM)/sg13g2.lyt $(TOP_PLATFORM)/sg13g2.map \

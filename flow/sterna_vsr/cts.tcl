@@ -130,6 +130,82 @@ foreach arm {0 1 2 3} {
   }
   utl::info FLW 75 "arm $arm gate keeps [expr {$rest - 2}] clock pins beside its two channel roots"
 }
+
+# ---------------------------------------------------------------------------
+# Strip and centre roots
+# ---------------------------------------------------------------------------
+# The ungated registers stand in the west strip (the distributor's input
+# registers and the window port) and in the centre. One tree for both
+# crossed the west arm, and after routing its west leaves came 1.2 ns after
+# every other group (4.67 ns against about 3.2, run top-signoff-2). Each
+# region gets a root buffer and a tree of its own, and so do the streamer's
+# registers in the east strip and the lite registers, so that each group's
+# latency can be set at its root.
+proc register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$iterm isOutputSignal] && ![$master isBlock] &&
+                ![string match sg13g2_*lgcp* [$master getName]] && ![string match *_root_* [[$iterm getInst] getName]]}]
+}
+
+proc add_region_root {net name box} {
+  set block [ord::get_db_block]
+  lassign $box x0 y0 x1 y1
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![register_clock_pin $iterm]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend pins $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $pins] == 0} {
+    utl::error FLW 76 "no clock pins of [$net getName] for root $name"
+  }
+  set root [odb::dbInst_create $block $::root_master $name]
+  set root_net [odb::dbNet_create $block "${name}_clk"]
+  $root_net setSigType CLOCK
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $root_net
+  }
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $root_net
+  set count [llength $pins]
+  $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $root setPlacementStatus PLACED
+  utl::info FLW 77 "clock root $name: $count clock pins of [$net getName]"
+}
+
+proc gate_net {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+      return [[$inst findITerm GCLK] getNet]
+    }
+  }
+  utl::error FLW 78 "no clock gate $pattern"
+}
+
+set die [$block getDieArea]
+lassign [arm_box 0] west_x0 west_y0 west_x1 west_y1
+lassign [arm_box 2] east_x0 east_y0 east_x1 east_y1
+lassign [arm_box 1] north_x0 north_y0 north_x1 north_y1
+lassign [arm_box 3] south_x0 south_y0 south_x1 south_y1
+set west_box   [list [$die xMin] [$die yMin] $west_x0 [$die yMax]]
+set east_box   [list $east_x1 [$die yMin] [$die xMax] [$die yMax]]
+set centre_box [list $west_x1 $south_y1 $east_x0 $north_y0]
+
+set clock_net [[$block findBTerm clk] getNet]
+add_region_root $clock_net clk_root_west   $west_box
+add_region_root $clock_net clk_root_centre $centre_box
+add_region_root [gate_net u_stream*] strip_root_east $east_box
+add_region_root [[$block findBTerm lite_clk] getNet] lite_root_west $west_box
+
 global_connect
 detailed_placement
 
@@ -156,6 +232,23 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Group latencies
+# ---------------------------------------------------------------------------
+# The tree builder balances the trees below one clock net, but not the lite
+# clock against the core clock, nor the region roots against each other.
+# Every group is brought to the latest one's mean latency, a lane's with its
+# Liberty insertion delay, from its own root.
+source [file join [file dirname [info script]] clock_groups.tcl]
+set lane_insertion [liberty_insertion $::env(LANE_LIB) clk]
+set clock_tolerance 0.1
+estimate_parasitics -placement
+report_clock_groups $::env(TOP_REPORTS)/4_cts_groups_before.rpt $lane_insertion
+set trim_count [trim_clock_groups $lane_insertion $clock_tolerance cts -placement]
+utl::info FLW 106 "$trim_count clock delay buffers at the group roots"
+global_connect
+report_clock_groups $::env(TOP_REPORTS)/4_cts_groups.rpt $lane_insertion
 
 detailed_placement -max_displacement {600 600}
 estimate_parasitics -placement

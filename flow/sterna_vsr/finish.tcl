@@ -54,3 +54,7 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/6_final_electrical.rpt
 report_design_area
+
+# Clock latency by group at the slow corner
+source [file join [file dirname [info script]] clock_groups.tcl]
+report_clock_groups $reports/6_final_groups.rpt [liberty_insertion $::env(LANE_LIB) clk]

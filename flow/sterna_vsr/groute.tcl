@@ -237,6 +237,26 @@ if {$overflow > $::env(TOP_GROUTE_OVERFLOW)} {
 }
 
 # ---------------------------------------------------------------------------
+# Group latencies on the routed estimates
+# ---------------------------------------------------------------------------
+# Routed clock wires run longer than the placement's estimate, and more so
+# across the arms, so each group's latency is set again from the global
+# route, in the same way as after the tree.
+source [file join [file dirname [info script]] clock_groups.tcl]
+set lane_insertion [liberty_insertion $::env(LANE_LIB) clk]
+set clock_tolerance 0.1
+report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups_before.rpt $lane_insertion
+global_route -start_incremental
+set trim_count [trim_clock_groups $lane_insertion $clock_tolerance groute -global_routing]
+utl::info FLW 107 "$trim_count clock delay buffers at the group roots"
+global_connect
+detailed_placement -max_displacement {600 600}
+file delete -force $::env(TOP_REPORTS)/congestion_clock.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion_clock.rpt
+estimate_parasitics -global_routing
+report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups.rpt $lane_insertion
+
+# ---------------------------------------------------------------------------
 # Repair on the routed estimates
 # ---------------------------------------------------------------------------
 # The incremental routes after each repair allow the overflow that the

@@ -1,0 +1,298 @@
+# ===========================================================================
+# clock_groups.tcl : clock latency by group and at the port registers
+# ===========================================================================
+
+# A group is the set of clock sinks below one clock gate, channel or strip
+# root, or below a clock port with no gate between. Clock buffers and
+# inverters are followed up to that point.
+proc clock_group_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 200} {incr depth} {
+    if {$net == "NULL"} {
+      return "unconnected"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : [$net getName]}]
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [regexp {^(arm|strip|clk|lite)_root_} $name]} {
+      return $name
+    }
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      return $name
+    }
+    set net [$input getNet]
+  }
+  utl::error FLW 100 "clock path of [[$iterm getInst] getName] does not end"
+}
+
+# Insertion delay of a hardened block's clock pin, the mean of the rise and
+# fall values of its max_clock_tree_path arc in a Liberty file
+proc liberty_insertion {file_name pin} {
+  set channel [open $file_name]
+  set state pin
+  set values {}
+  while {[gets $channel line] >= 0} {
+    switch $state {
+      pin     { if {[string first "pin(\"$pin\")" $line] >= 0} { set state arc } }
+      arc     { if {[string first max_clock_tree_path $line] >= 0} { set state values } }
+      values  {
+        if {[regexp {values\("([0-9.]+)"\)} $line -> value]} {
+          lappend values $value
+          if {[llength $values] == 2} break
+        }
+      }
+    }
+  }
+  close $channel
+  if {[llength $values] != 2} {
+    utl::error FLW 101 "no max_clock_tree_path of pin $pin in $file_name"
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Clock sinks: register and SRAM clock pins, and the lanes' clock pins with
+# their insertion delay. Returns a list of {group pin arrival}.
+proc clock_sinks {insertion} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "CLOCK" || [$iterm isOutputSignal]} {
+        continue
+      }
+      set pin_name [$mterm getName]
+      set offset 0.0
+      set group ""
+      if {[$master getName] == "vsr_lane"} {
+        if {$pin_name != "clk"} continue
+        set offset $insertion
+        set group [$inst getName]
+      } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
+        continue
+      } elseif {[$master isBlock]} {
+        if {$pin_name != "A_CLK"} continue
+      } elseif {![info exists ::clock_pin_of([$master getName])] || $::clock_pin_of([$master getName]) != $pin_name} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/$pin_name]
+      if {$pin == ""} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival == "" || $arrival > 1e10} continue
+      if {$group == ""} {
+        set group [clock_group_root $iterm]
+      }
+      lappend sinks [list $group [$inst getName]/$pin_name [expr {$arrival + $offset}]]
+    }
+  }
+  return $sinks
+}
+
+# Clock pins of the sequential cells by master
+proc find_clock_pins {} {
+  foreach cell [all_registers -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[info exists ::clock_pin_of([$master getName])] || [$master isBlock]} continue
+    foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+      set ::clock_pin_of([$master getName]) [get_property $pin lib_pin_name]
+    }
+  }
+  foreach master {sg13g2_slgcp_1 sg13g2_lgcp_1} {
+    set ::clock_pin_of($master) CLK
+  }
+}
+
+# Registers at the ports: the first register behind each input and the last
+# one ahead of each output
+proc port_register_pins {} {
+  set pins {}
+  set inputs  [get_ports -quiet * -filter "direction == input"]
+  set outputs [get_ports -quiet * -filter "direction == output"]
+  set clocks  [get_ports -quiet {clk lite_clk scan_en}]
+  set starts {}
+  foreach port $inputs {
+    if {[lsearch $clocks $port] < 0} {
+      lappend starts $port
+    }
+  }
+  set cells [concat [get_fanout -from $starts -endpoints_only -only_cells -flat] \
+                    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  foreach cell [lsort -unique $cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst == "NULL" || [[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {[info exists ::clock_pin_of($master)]} {
+      lappend pins [$inst getName]/$::clock_pin_of($master)
+    }
+  }
+  return $pins
+}
+
+proc report_clock_groups {file_name insertion} {
+  find_clock_pins
+  set sinks [clock_sinks $insertion]
+  foreach sink $sinks {
+    lassign $sink group pin arrival
+    lappend arrivals($group) $arrival
+    set arrival_of($pin) $arrival
+  }
+  set out [open $file_name w]
+  puts $out [format "%-36s %6s %8s %8s %8s %8s" group sinks min mean max spread]
+  set means {}
+  foreach group [lsort -dictionary [array names arrivals]] {
+    set values [lsort -real $arrivals($group)]
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    set mean [expr {$sum / [llength $values]}]
+    lappend means $group $mean
+    puts $out [format "%-36s %6d %8.3f %8.3f %8.3f %8.3f" $group [llength $values] \
+      [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+
+  set port_values {}
+  set port_pins {}
+  foreach pin [port_register_pins] {
+    if {[info exists arrival_of($pin)]} {
+      lappend port_values $arrival_of($pin)
+      lappend port_pins [list $arrival_of($pin) $pin]
+    }
+  }
+  if {[llength $port_values]} {
+    set port_values [lsort -real $port_values]
+    set sum 0.0
+    foreach value $port_values {
+      set sum [expr {$sum + $value}]
+    }
+    set mean [expr {$sum / [llength $port_values]}]
+    set worst 0.0
+    foreach value $port_values {
+      set worst [expr {max($worst, abs($value - $mean))}]
+    }
+    puts $out ""
+    puts $out [format "port registers %d, min %.3f, mean %.3f, max %.3f, largest distance from the mean %.3f" \
+      [llength $port_values] [lindex $port_values 0] $mean [lindex $port_values end] $worst]
+    set port_pins [lsort -real -index 0 $port_pins]
+    foreach item [concat [lrange $port_pins 0 4] [lrange $port_pins end-4 end]] {
+      puts $out [format "  %8.3f %s" {*}$item]
+    }
+  }
+  close $out
+  puts [exec cat $file_name]
+  return $means
+}
+
+# ---------------------------------------------------------------------------
+# Latency trim
+# ---------------------------------------------------------------------------
+# Mean latency of each group of at least eight sinks, and of each lane
+proc clock_group_means {insertion} {
+  find_clock_pins
+  foreach sink [clock_sinks $insertion] {
+    lassign $sink group pin arrival
+    lappend arrivals($group) $arrival
+  }
+  set means {}
+  foreach group [array names arrivals] {
+    if {[llength $arrivals($group)] < 8 && ![string match u_lane* $group]} continue
+    set sum 0.0
+    foreach value $arrivals($group) {
+      set sum [expr {$sum + $value}]
+    }
+    lappend means $group [expr {$sum / [llength $arrivals($group)]}]
+  }
+  return $means
+}
+
+# Clock input of a group's root: a lane's clock pin, a gate's clock pin or
+# a root buffer's input
+proc clock_group_input {group} {
+  set inst [[ord::get_db_block] findInst $group]
+  if {$inst == "NULL"} {
+    return "NULL"
+  }
+  foreach pin {clk CLK A} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm != "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc insert_clock_delay {iterm count name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set source [$iterm getNet]
+  set inst   [$iterm getInst]
+  set pin    [[$iterm getMTerm] getName]
+  lassign [$iterm getAvgXY] ok x y
+  $iterm disconnect
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    set net [odb::dbNet_create $block ${name}_${stage}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $net
+  }
+  [$inst findITerm $pin] connect $source
+}
+
+# Every group that arrives more than tolerance before the latest one gets a
+# chain of buffers at its root, in two passes toward the same target: the
+# first with a stage delay on the long side, so that no group passes the
+# target, and the second with the stage delay that the first measured.
+proc trim_clock_groups {insertion tolerance tag parasitics} {
+  set stage_delay 0.16
+  set inserted 0
+  array set mean [clock_group_means $insertion]
+  set target 0.0
+  foreach group [array names mean] {
+    set target [expr {max($target, $mean($group))}]
+  }
+  utl::info FLW 102 [format "clock trim target %.3f ns" $target]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    if {$pass == 2} {
+      array unset mean
+      array set mean [clock_group_means $insertion]
+      set measured {}
+      foreach group [array names padded] {
+        lappend measured [expr {($mean($group) - $before($group)) / $padded($group)}]
+      }
+      if {[llength $measured]} {
+        set stage_delay [expr {max(0.05, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
+      }
+      utl::info FLW 103 [format "clock trim: %.3f ns a stage measured" $stage_delay]
+    }
+    array unset padded
+    array unset before
+    foreach group [lsort -dictionary [array names mean]] {
+      set gap [expr {$target - $mean($group)}]
+      set count [expr {int(floor($gap / $stage_delay + 0.25))}]
+      set input [clock_group_input $group]
+      if {$gap <= $tolerance || $count == 0 || $input == "NULL"} {
+        utl::info FLW 104 [format "clock trim pass %d: %-32s %.3f ns, %.3f ns early" $pass $group $mean($group) $gap]
+        continue
+      }
+      set name [string map {/ _ \\ {} [ {} ] {} . _} "trim_${tag}${pass}_$group"]
+      insert_clock_delay $input $count $name
+      set padded($group) $count
+      set before($group) $mean($group)
+      incr inserted $count
+      utl::info FLW 105 [format "clock trim pass %d: %-32s %.3f ns, %.3f ns early, %d buffers" \
+        $pass $group $mean($group) $gap $count]
+    }
+    estimate_parasitics $parasitics
+  }
+  return $inserted
+}
