@@ -479,13 +479,23 @@ from the die edge, which leaves an I/O strip along each of those edges for
 the port buffers and the first and last registers of the streams. Each lane
 keeps 50 um from the two arms beside it, so a lane wider than its quadrant
 pushes the west and east arms further from the die edge. The lane is
-869.76 um wide (section 8.4), which overhangs the 784.48 + 80 um left for it
+869.76 um wide (section 8.5), which overhangs the 784.48 + 80 um left for it
 by 5.28 um, so the west I/O strip is 85.28 um wide. The east I/O strip also
 holds the streamer's output FIFO with its pointers, which filled 85% of an
 85.28 um strip and overflowed its vertical routing at global route (run
 top-groute-11), so it is 120 um wide. The die is then
 85.28 + 2 x 784.48 + 1,080.36 + 120 = 2,854.60 um wide and
 2 x 784.48 + 1,080.36 = 2,649.32 um high, an aspect of 1.08.
+
+The macros and lanes stand on the die edge, but the core with its rows lies
+3.84 um (eight sites) inside the die on the west and east and 3.78 um (one
+row) on the south and north. The rails of the outermost rows, 0.44 um wide,
+and their stacked vias then lie inside the die and clear of the edge pins,
+which reach 0.72 um into the die. With the core on the die edge, the south
+row's VSS rail lay half outside the die and was shorted to the pins
+``scan_in[4]`` and ``scan_out[5]`` (run top-signoff-2). The grid's stripe
+offsets are counted from the core, so they are given less the inset and the
+stripes stay where they were.
 
 8.2 Pins and layers
 -------------------
@@ -534,7 +544,43 @@ west and east arms' registers as well made the legaliser push the rest of
 their channels up to 60 um along them and overflowed those channels, so
 only the turned macros get this (runs top-groute-9 to -11).
 
-8.4 Lane outline
+The address select and the three enables of each turned macro, whose pins
+have a slew limit of 0.595 ns at the slow corner, are fixed beside their
+pins in the same way (96 cells). Left to the placer, the address select of
+bank 4 stood so far from its pin that the pin saw 2.06 ns after routing.
+
+8.4 Macro keep-out
+------------------
+
+No cell may stand within 3.84 um of a macro. The kit asks for 3.2 um of
+p-well between nBuLay regions of different nets (NBL.c), which is the
+widest of the three well rules at a macro's edge (NW.b1 asks for 1.8 um and
+NBL.d for 2.2 um). The SRAM's n-well reaches 0.225 um past its outline and
+a cell's n-well 0.39 um past its own, so 3.815 um must lie between the
+outlines, rounded up to eight sites. The same keep-out applies to the rows
+cut around every macro and to the registers and tie cells fixed beside the
+turned macros' pins. With 1 um, 1,727 NW.b1, 1,836 NBL.d and 46 NBL.c
+markers lay along the SRAM edges (run top-signoff-2).
+
+The wider keep-out costs each bank channel the rows given in the following
+table. The cells of a bank controller (about 25,200 um2 with its ties and
+repair buffers, placement stage) fill 74% of the half channel that is left
+in the west and east arms and 71% in the north and south arms, so every
+channel still holds its logic.
+
+================ ======================= ================= ==================
+Channel          Rows with 1 um          Rows with 3.84 um Site area (um2)
+================ ======================= ================= ==================
+west and east    25 rows of 784.5 um     23 rows           74,133 to 68,203
+north and south  206 rows of 98.2 um     205 rows of 92.3  75,875 to 71,043
+================ ======================= ================= ==================
+
+The core's TopMetal1 stripes keep 3 um from the turned macros, whose own
+TopMetal1 stripes end at the macro's edge on another pitch. At 1.13 um the
+stripe ends at the south arm's mouth stood 1.23 um apart, against the
+1.64 um of TM1.b.
+
+8.5 Lane outline
 ----------------
 
 The lane's outline is sized for 57% utilization of its cells after scan

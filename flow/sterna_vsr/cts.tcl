@@ -234,6 +234,35 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
+# West root from the port
+# ---------------------------------------------------------------------------
+# The clock port lies on the west edge beside the west root, but the tree
+# builder feeds that root from the centre, across the west arm, and the
+# global route took the branch round the arm: 0.8 ns later than every other
+# group (run top-groute-18). The branch is removed, and the root is fed from
+# the port through a delay chain that the latency trim below sizes.
+proc feed_from_port {root_name port_name} {
+  set block [ord::get_db_block]
+  set input [[$block findInst $root_name] findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  $input connect [[$block findBTerm $port_name] getNet]
+  set removed 0
+  while {$net != "NULL" && [$net getBTermCount] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} break
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  utl::info FLW 79 "$root_name fed from port $port_name, $removed tree buffers removed"
+}
+feed_from_port clk_root_west clk
+
+# ---------------------------------------------------------------------------
 # Group latencies
 # ---------------------------------------------------------------------------
 # The tree builder balances the trees below one clock net, but not the lite
