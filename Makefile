@@ -27,6 +27,8 @@ include flow/lane_back.mk
 include flow/top.mk
 include flow/flat.mk
 include flow/power.mk
+include flow/views.mk
+include flow/signoff.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,462 @@
+..
+   ===========================================================================
+   integration.rst : Sterna-VSR integration notes
+   ===========================================================================
+
+===============================
+Sterna-VSR integration notes
+===============================
+
+1. Design
+=========
+
+Sterna-VSR is placed in the controller as one hard macro, ``sterna_vsr``,
+with an outline of 2,854.60 x 2,649.32 um. It contains four copies of the
+hardened lane ``vsr_lane`` (869.76 x 782.46 um), the 16 slice-buffer SRAMs
+and the top-level logic. The controller sees the top level only. The lane's
+views are handed over as well, because the top's views rest on them and
+flat timing reads them.
+
+The design is not signed off. The figures in these notes come from the
+runs named with them: top-signoff-2 for the top (commit ffca5b5),
+lane-signoff-4 for the lane and flat-sta-2 for flat timing. Section 9
+lists what is estimated or still open, and section 7.4 gives the command
+that prints the budget tables again from a later run.
+
+2. Clocks
+=========
+
+The clock ports are listed in the following table.
+
+========== ========= ========= ============================================
+Port       Frequency Period    Source
+========== ========= ========= ============================================
+clk        120 MHz   8.333 ns  core clock
+lite_clk   60 MHz    16.667 ns the core clock's source divided by two
+========== ========= ========= ============================================
+
+``lite_clk`` must be divided synchronously from the source of ``clk``, so
+that every rising edge of ``lite_clk`` coincides with a rising edge of
+``clk`` at the pins. The two clocks are timed as related clocks, and the
+crossings between them have no synchronizer (Sterna-VSR specification,
+section 2.1). The AXI4-Lite ports are timed against ``lite_clk`` as it
+arrives at their registers, so their phase at the boundary is that of
+``lite_clk``, which is in phase with ``clk`` at the pins. Nothing else in
+the block is asynchronous.
+
+The insertion delays inside the block are given in the following table
+(ns, min and max of rise and fall), as the hand-off Liberty views carry
+them (section 7). The port budgets of section 4 count from the mean clock
+arrival at the block's registers, which lies this far behind the clock
+pin.
+
+========== ======== ============ ============ ============
+Level      Clock    Slow         Typical      Fast
+========== ======== ============ ============ ============
+sterna_vsr clk      2.62 to 4.59 1.75 to 3.18 1.24 to 2.31
+sterna_vsr lite_clk 0.35 to 0.38 0.22 to 0.25 0.16 to 0.17
+vsr_lane   clk      1.28 to 1.43 0.82 to 0.94 0.57 to 0.65
+========== ======== ============ ============ ============
+
+The block's ``lite_clk`` tree is about 3 ns shorter than its ``clk`` tree,
+so the crossings between the two clocks depend on the phase at the pins.
+The worst crossing paths of top-signoff-2 (func mode) are given in the
+following table (ns).
+
+============= ====== ====== ======
+Crossing      Corner Setup  Hold
+============= ====== ====== ======
+clk->lite_clk slow   -0.599 4.369
+clk->lite_clk fast   4.442  1.819
+lite_clk->clk slow   5.003  0.719
+lite_clk->clk fast   7.099  -0.001
+============= ====== ====== ======
+
+A lag of ``lite_clk`` behind ``clk`` at the pins adds to the setup slack
+of the paths into ``lite_clk`` and to the hold slack of the paths out of
+it, and takes the same from the other two. With these figures every
+crossing would pass at the slow and fast corners with ``lite_clk`` lagging
+``clk`` by 0.60 to 1.82 ns, and none passes with the edges aligned. The block therefore does not yet
+meet the aligned phase that the specification states (section 9).
+
+3. Resets
+=========
+
+Each clock domain has an active-low reset that is synchronous in assertion
+and in release. Each pin is sampled by a two-stage synchronizer in its own
+domain, so the controller may drive the resets from any register of the
+matching clock. The resets are listed in the following table (Sterna-VSR
+specification, section 2.2).
+
+========== ======== =============================== ===================================
+Reset      Clock    Minimum length                  Domain in reset after assertion
+========== ======== =============================== ===================================
+rst_n      clk      8 cycles of clk (4 of lite_clk) top within 4 cycles, lanes within 5
+lite_rst_n lite_clk 4 cycles of lite_clk (8 of clk) within 3 cycles of lite_clk
+========== ======== =============================== ===================================
+
+Either reset can be asserted alone, and both can be asserted together.
+
+``rst_n`` alone abandons any window that is being rendered or streamed.
+``pix_tvalid`` falls, and ``tri_tready`` and ``win_ready`` stay low while
+the core is in reset. After release the window controller clears both
+halves of the slice buffer in 512 cycles, and ``win_ready`` stays low until
+the clear has finished. The AXI4-Lite registers keep their values, and no
+event is recorded in them.
+
+``lite_rst_n`` alone returns the AXI4-Lite registers to their reset values.
+``awready``, ``wready`` and ``arready`` stay low and no response is given
+during the reset. The core keeps running, and a window in progress
+completes with the filter weight that it took at its start. An event that
+falls inside the register reset is lost, and the counts restart from 0
+(Sterna-VSR interface specification, section 4).
+
+While ``scan_en`` is 1 the synchronized resets are held inactive, so that
+shifting never clears the chains.
+
+4. Port timing
+==============
+
+4.1 Top level
+-------------
+
+The budgets of the top's ports are given in the following table. They are
+external input and output delays, counted from the mean clock arrival at
+the block's port registers, with a minimum of 0.0 ns. Every input is
+specified with an ``sg13g2_buf_4`` driver.
+
+============================================ ======== =========== =========
+Ports                                        Clock    Budget (ns) Load (fF)
+============================================ ======== =========== =========
+tri_tvalid, tri_tdata, tri_tlast, tri_tready clk      4.2         20
+win_valid, win_slice, win_ready              clk      4.2         20
+rst_n                                        clk      4.2
+pix_tvalid, pix_tdata, pix_tlast, pix_tready clk      3.3         10
+``axil_*``, lite_rst_n                       lite_clk 7.5         10
+scan_en, scan_in, scan_out in func           both     3.0         10
+scan_en, scan_in, scan_out in shift          both     10.0        10
+============================================ ======== =========== =========
+
+The measured slack of each interface in the functional mode is given in
+the following table (ns, run top-signoff-2). Setup and hold are the worst
+paths from the inputs or to the outputs at each corner, with the budgets
+above, the sign-off extraction and 5% derates.
+
+=================== === ======== ===== ====== ========== ========= ========== =========
+Interface           Dir Clock    Ports Budget Setup slow Hold slow Setup fast Hold fast
+=================== === ======== ===== ====== ========== ========= ========== =========
+Core reset          in  clk      1     4.2    0.980      1.671     2.822      0.512
+Triangle stream     in  clk      130   4.2    -0.640     1.160     2.303      0.246
+Triangle stream     out clk      1     4.2    1.101      1.806     2.765      0.775
+Window start        in  clk      10    4.2    0.469      1.240     2.593      0.377
+Window start        out clk      1     4.2    1.102      1.646     2.765      0.700
+Pixel stream        in  clk      1     3.3    -0.172     0.663     2.996      0.111
+Pixel stream        out clk      66    3.3    1.986      0.649     3.775      0.242
+Register reset      in  lite_clk 1     7.5    7.987      0.586     8.592      0.167
+AXI4-Lite           in  lite_clk 65    7.5    4.201      0.541     7.249      0.174
+AXI4-Lite           out lite_clk 41    7.5    5.433      0.748     7.666      0.257
+Scan enable         in  both     1     3.0    none       none      none       none
+Scan chains 0 to 10 in  clk      11    3.0    1.248      0.658     3.488      0.176
+Scan chains 0 to 10 out clk      11    3.0    1.091      1.307     3.329      0.407
+Scan chain 11       in  lite_clk 1     3.0    11.270     1.563     12.663     0.502
+Scan chain 11       out lite_clk 1     3.0    11.109     1.899     12.460     0.766
+=================== === ======== ===== ====== ========== ========= ========== =========
+
+Two input budgets are not met at the slow corner: the triangle stream
+(-0.640 ns at ``tri_tdata[24]``, into the distributor's input registers)
+and ``pix_tready`` (-0.172 ns, into the streamer's output registers). The
+distributor's input registers receive their clock up to 1.47 ns after the
+mean arrival that the budgets count from. The cause of the ``pix_tready``
+miss has not been analysed. ``scan_en`` is held by case analysis in both modes,
+so no path is timed from it. In shift mode the scan ports have at least
+25.76 ns of setup slack and 0.176 ns of hold slack.
+
+4.2 Lane
+--------
+
+The lane's ports have budgets of 3.0 ns at every port in the functional
+mode, and 10.0 ns at the scan ports in shift mode, counted from the mean
+clock arrival at the lane's registers (Sterna-VSR specification, section
+7.1). The measured slack in the functional mode is given in the following
+table (ns, run lane-signoff-4).
+
+====================== === ===== ===== ====== ========== ========= ========== =========
+Interface              Dir Clock Ports Budget Setup slow Hold slow Setup fast Hold fast
+====================== === ===== ===== ====== ========== ========= ========== =========
+Reset and clock enable in  clk   2     3.0    2.193      0.835     4.023      0.260
+Coefficient bus        in  clk   21    3.0    1.854      0.395     3.853      0.119
+Triangle port          in  clk   118   3.0    1.691      0.271     3.819      0.079
+Triangle port          out clk   1     3.0    4.314      0.615     4.784      0.208
+Update port            in  clk   1     3.0    1.476      0.558     3.720      0.175
+Update port            out clk   34    3.0    4.213      0.516     4.747      0.178
+Scan                   in  clk   3     3.0    3.768      0.236     4.555      0.053
+Scan                   out clk   2     3.0    3.612      0.559     4.550      0.186
+====================== === ===== ===== ====== ========== ========= ========== =========
+
+Every lane port meets its budget. In shift mode the lane's scan ports have
+28.28 ns of setup slack and 0.053 ns of hold slack.
+
+4.3 Lane boundary in flat timing
+--------------------------------
+
+Flat timing joins the netlists and extraction of both levels and times the
+paths across the lane boundary directly, without the lane's Liberty view.
+The worst boundary paths of run flat-sta-2 are given in the following
+table (ns).
+
+===== ====== ================= ================ =================== ==================
+Mode  Corner Into lanes, setup Into lanes, hold Out of lanes, setup Out of lanes, hold
+===== ====== ================= ================ =================== ==================
+func  slow   0.948             0.625            0.292               1.244
+func  fast   3.341             0.165            3.386               0.427
+shift slow   25.615            0.625            25.659              1.244
+shift fast   28.008            0.165            28.053              0.427
+===== ====== ================= ================ =================== ==================
+
+Every boundary path passes. The tightest are the update port into the
+crossbar (0.292 ns of setup) and the scan inputs of lane 0 (0.165 ns of
+hold).
+
+5. Pins and layers
+==================
+
+The top's signal pins are 0.20 um wide and reach 0.72 um into the outline,
+at a pitch of 3.36 um or more. Their places are given in the following
+table, with x and y counted from the lower left corner of the outline
+(R0).
+
+================================================ ===== ====== ========================
+Ports                                            Edge  Layer  Span (um)
+================================================ ===== ====== ========================
+``tri_*``, ``win_*``, ``axil_*``, clocks, resets west  Metal3 y = 861.84 to 1,812.72
+``pix_*``                                        east  Metal3 y = 1,221.36 to 1,533.84
+``scan_en``, ``scan_in``                         south Metal2 x = 872.06 to 919.10
+``scan_out``                                     south Metal2 x = 1,903.58 to 1,947.26
+================================================ ===== ====== ========================
+
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole
+outline, so the controller routes nothing across the block. The lane's
+abstract blocks Metal1 to TopMetal1, and its pins lie within 250 um of its
+north-east corner, on Metal4 along the north edge and on Metal3 along the
+east edge.
+
+The top's obstructions and layout reach 0.63 um below the south edge of the
+outline, and the layout 0.24 um beyond the west edge and 0.20 um beyond
+the east edge, because the supply rails of the rows along the die edges lie
+half outside the die. The controller must keep that margin clear until
+the top is placed again (section 9).
+
+6. Supply
+=========
+
+``VDD`` and ``VSS`` are block pins on TopMetal2, the top layer of the kit.
+They are the block's own horizontal TopMetal2 stripes, 4.0 um wide at a
+pitch of 30 um for each net, which run over the full width of the outline
+and end on the west and east edges (88 stripes of ``VDD`` and 89 of
+``VSS``). The controller joins them at those edges or by TopMetal2
+stripes laid exactly on them. The same pins also have short shapes where
+the TopMetal1 stripes reach the north and south edges and where Metal1
+rails reach the west edge. These lie under the obstructions and must not
+be used.
+
+Inside the block TopMetal2 crosses the lanes' TopMetal1 pins and the SRAMs'
+supply pins through stacked vias, and the rows are fed from TopMetal1. The
+static drop limit of 3% a rail is shared between the levels as in the
+following table, since their drops add (Sterna-VSR specification,
+section 8.2). The drop is measured from the block pins on their highest
+layer, so any drop in the controller's grid up to those pins comes on top
+and belongs to the controller's own budget.
+
+========== ===== ====================== ==============
+Level      Share Worst drop             Run
+========== ===== ====================== ==============
+sterna_vsr 2%    0.094% VDD, 0.104% VSS top-signoff-2
+vsr_lane   1%    0.117% VDD, 0.099% VSS lane-signoff-4
+========== ===== ====================== ==============
+
+7. Views
+========
+
+7.1 Files
+---------
+
+``make views`` writes the views of both levels to ``build/views/vsr_lane``
+and ``build/views/sterna_vsr`` (``VIEWS_DIR``). Every view but the GDS is
+written from the level's final database, ``6_final.odb``, in an OpenROAD
+session of its own, and up to ``THREADS`` sessions run at once. The GDS is
+the flow's own, streamed from the DEF of that database. The files of each level
+are listed in the following table, where ``LEVEL`` is ``vsr_lane`` or
+``sterna_vsr``.
+
+========================== ===================================================
+File                       Content
+========================== ===================================================
+LEVEL.gds                  layout, the GDS streamed by the flow from the final DEF
+LEVEL.lef                  abstract, ``write_abstract_lef -bloat_occupied_layers``
+LEVEL.v                    netlist without filler cells
+LEVEL_slow.lib             timing model at the slow corner
+LEVEL_typ.lib              timing model at the typical corner
+LEVEL_fast.lib             timing model at the fast corner
+LEVEL_slow.spef            parasitics, max RC
+LEVEL_typ.spef             parasitics, nominal RC
+LEVEL_fast.spef            parasitics, min RC
+LEVEL.func.sdc             constraints of the functional mode
+LEVEL.shift.sdc            constraints of the scan shift mode
+========================== ===================================================
+
+The inputs are the make variables ``VIEWS_LANE_FROM`` and
+``VIEWS_TOP_FROM``, the folders of the final databases, which default to
+the lane's and the top's build folders. ``make views`` never starts the
+layout stages, so ``final-lane`` and ``final-top`` must have run first.
+
+7.2 Corners
+-----------
+
+The corners of the views are given in the following table.
+
+====== ================================== =================================================== ==============
+Corner Standard cells                     SRAM                                                RC
+====== ================================== =================================================== ==============
+slow   ``sg13g2_stdcell_slow_1p08V_125C`` ``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C`` nominal x 1.12
+typ    ``sg13g2_stdcell_typ_1p20V_25C``   ``RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C``   nominal
+fast   ``sg13g2_stdcell_fast_1p32V_m40C`` ``RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C`` nominal x 0.88
+====== ================================== =================================================== ==============
+
+The kit's extraction rules are nominal only. The slow and fast SPEF files
+scale every capacitance of the nominal extraction by 1.12 and 0.88, which
+is how the sign-off timing forms max and min RC, and keep the nominal
+resistance. The slow and fast SPEF and Liberty files say so in their first
+line. The kit has no SRAM view at -40 C, so the fast corner takes the
+-55 C one.
+
+7.3 Timing models
+-----------------
+
+Each Liberty view is written by ``write_timing_model`` in a session that
+holds its own corner alone, with the corner's SPEF and the functional SDC.
+With several corners loaded, the fast view would get the slow corner's
+clock-to-output time, which hides hold misses in the parent. The session
+changes the SDC in two ways. The clock ports get no driving cell, because
+the model would count it into every arc. The output loads are left out,
+because the model would add them to every clock-to-output table on top of
+the load that the parent finds. ``scan_en`` is left free, so the model
+carries the functional and the shift arcs. The input constraints are
+scalar values, taken at the slew of the SDC's ``sg13g2_buf_4`` driver.
+
+The top's model reads the lane's hand-off model of the same corner. Its
+arcs through the lanes, which are the scan chains 0 to 7, therefore rest on
+the lane's timing model. It has combinational arcs from ``scan_en`` to
+``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready`` and
+``axil_rvalid``, through the reset hold of scan mode. ``scan_en`` is
+static in functional operation.
+
+The lane's hand-off models differ from the lane models that the top's own
+flow and run top-signoff-2 read, which were written at nominal RC with no
+input driver. At the slow corner the hand-off model's setup constraints
+are up to 169 ps larger, its hold constraints up to 97 ps smaller and its
+clock-to-output times up to 95 ps longer. At the typical and fast corners
+the differences are 49 ps or less.
+
+Each recipe checks its file before keeping it, and ``make views`` fails
+otherwise. The checks are given in the following table.
+
+======= =========================================================================
+View    Check
+======= =========================================================================
+GDS     one top cell of the level's name, the expected count of lanes and SRAMs,
+        no layout outside the outline
+LEF     a pin of the right direction for every port, ``VDD`` and ``VSS`` on
+        TopMetal2 (TopMetal1 for the lane), obstructions on every layer from
+        Metal1 up, none outside the outline
+Netlist one module of the level's name with every port, the expected count of
+        lanes and SRAMs
+Liberty the library and cell names, every port with its direction, each clock
+        as a clock pin with arcs, setup, hold and clock-to-output arcs
+SPEF    the design name, every port, one net for each routed signal net of the
+        database
+SDC     every clock, a -min and a -max delay on every port, ``scan_en`` held at
+        0 (func) or 1 (shift)
+======= =========================================================================
+
+``VIEWS_OVERHANG`` (um) lets a known overhang of the layout through the
+GDS and LEF checks, which still print it. The top needs
+``VIEWS_OVERHANG=0.63`` until the overhang of section 5 is removed.
+
+``make views VIEWS_TOP_FROM=build/top_prev VIEWS_OVERHANG=0.63 THREADS=4``
+wrote every view of both levels from the database of run top-signoff-2 and
+the lane's final database, and passed all its checks in 2 min 12 s. The
+hand-off netlist of the top equals the flow's ``6_final.v``, and the lane's
+LEF equals the one that the top was built with. Without
+``VIEWS_OVERHANG`` the top's LEF check fails on the 0.63 um overhang.
+
+7.4 Budget tables
+-----------------
+
+``make budgets`` prints the tables of section 4 from the output folders of
+the sign-off runs and of ``make flat-sta``. It times each port group
+again from the run's own layout database and extraction, one session for
+each level, mode and corner, and takes about one minute. It first checks
+that the lane's Liberty views are those that the top's run read. The run
+names only label the output. The tables of these notes were printed by::
+
+   make budgets BUDGETS_TOP_OUT=build/signoff_prev/sterna_vsr \
+     BUDGETS_LANE_OUT=build/signoff_prev/vsr_lane \
+     BUDGETS_TOP_RUN=top-signoff-2 BUDGETS_LANE_RUN=lane-signoff-4 \
+     BUDGETS_FLAT_RUN=flat-sta-2
+
+The worst slack of each group equals the sign-off run's own figures where
+both report the same path (-0.640 ns at ``tri_tdata[24]``, 1.091 ns at
+``scan_out[5]``).
+
+8. Scan
+=======
+
+Every flip-flop is a scan flip-flop, and the chains are stitched to the
+top's ``scan_in`` and ``scan_out`` as given in the following table.
+
+======== =================================== ==============================
+Chains   Registers                           Length
+======== =================================== ==============================
+0 to 7   lane L owns chains 2L and 2L+1       1,558 flip-flops each
+8 to 10  top level, clk domain               2,458, 2,458 and 2,457
+11       top level, lite_clk domain          75
+======== =================================== ==============================
+
+In shift mode ``scan_en`` is 1 and both clocks run at 25 MHz (40 ns) with
+aligned rising edges. ``scan_en`` holds the synchronized resets inactive
+and opens every clock gate through its test enable. The scan ports have a
+budget of 10.0 ns in shift mode and 3.0 ns in the functional mode, where
+they are static. No chain ends on the first stage of a reset synchronizer.
+The constraints of shift mode are ``sterna_vsr.shift.sdc`` among the views.
+
+9. Estimates and open items
+===========================
+
+The following figures are estimates:
+
+* the slow and fast parasitics of both levels, and the timing models and
+  budgets made from them, which take the nominal extraction with its
+  capacitance scaled by 1.12 and 0.88;
+* the fast corner of the top, which reads the SRAM's -55 C view;
+* the top's timing model on the paths through the lanes, which rests on
+  the lane's timing model, and every scalar input constraint of both
+  models, which holds only for an input slew near that of ``sg13g2_buf_4``.
+
+No view rests on a typical-only or abstract SRAM model. The kit provides
+the SRAM's timing at all three corners.
+
+The following items are open:
+
+* The block is not signed off (runs top-signoff-1 and top-signoff-2, with
+  SIGNOFF OPEN). The figures of these notes come from runs before the
+  final ones and must be printed again from the final runs.
+* The triangle stream inputs miss their budget by 0.640 ns and
+  ``pix_tready`` by 0.172 ns at the slow corner (section 4.1).
+* The crossings between ``clk`` and ``lite_clk`` miss with the edges
+  aligned at the pins, by 0.599 ns of setup into ``lite_clk`` at the slow
+  corner and 1 ps of hold out of it at the fast corner (section 2).
+* The layout reaches up to 0.63 um outside the outline at the south, west
+  and east edges (section 5), and the south-edge pins ``scan_in[4]`` and
+  ``scan_out[5]`` are shorted to ``VSS`` there, which DRC and LVS report.
+* The lane's hand-off timing models are not those that the top's own
+  timing read (section 7.3). The top's run has not been repeated with them.
