@@ -8,6 +8,7 @@ FLAT_BLOCKS  ?= u_lane0 u_lane1 u_lane2 u_lane3
 FLAT_MODES   ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_SCRIPT  := flow/flat/flat_sta.tcl
+FLAT_VERDICT := flow/flat/verdict.awk
 
 # ---------------------------------------------------------------------------
 # Netlists and parasitics
@@ -65,9 +66,9 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_DESIGN=$(FLAT_DESI
 
 FLAT_STA = sta -no_init -no_splash -threads 1 -exit $(FLAT_SCRIPT)
 
-.PHONY: flat-sta flat-sta-demo
+.PHONY: flat-sta flat-sta-demo flat-verdict-cases
 
-$(FLAT_BUILD)/%/figures.txt: $(TOP_SRAM_LIB) $(TOP_SRAM_LIB_FAST) FORCE
+$(FLAT_BUILD)/%/figures.txt: $(FLAT_LIBS_slow) $(FLAT_LIBS_fast) FORCE
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/crossings.txt
 	$(call flat_env,$(call flat_mode,$*),$(call flat_corner,$*),$(@D)) \
@@ -75,11 +76,12 @@ $(FLAT_BUILD)/%/figures.txt: $(TOP_SRAM_LIB) $(TOP_SRAM_LIB_FAST) FORCE
 	test -s $@ && test -f $(@D)/crossings.txt
 
 # ---------------------------------------------------------------------------
-# Figures table
+# Figures table and verdict
 # ---------------------------------------------------------------------------
-# Negative slack does not fail the target. The figures go to the run record.
 # The sessions run in parallel in a second make, which reads the make file
-# that this one was started with.
+# that this one was started with. The table is written in full before the
+# verdict, which fails on any setup or hold miss and on a session whose row
+# is missing or unreadable.
 flat-sta:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(THREADS) \
 	  $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/figures.txt)
@@ -90,18 +92,38 @@ flat-sta:
 	  cat $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/figures.txt); } > $(FLAT_BUILD)/figures.txt
 	cat $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/crossings.txt) > $(FLAT_BUILD)/crossings.txt
 	cat $(FLAT_BUILD)/crossings.txt $(FLAT_BUILD)/figures.txt
-	@echo "FLAT-STA DONE"
+	awk -v sessions="$(FLAT_SESSIONS)" -f $(FLAT_VERDICT) $(FLAT_BUILD)/figures.txt \
+	  | tee $(FLAT_BUILD)/verdict.txt
+
+# ---------------------------------------------------------------------------
+# Verdict cases
+# ---------------------------------------------------------------------------
+# Figures tables in tests/cases/flat_verdict. Only passing.txt may pass.
+FLAT_CASES := tests/cases/flat_verdict
+
+flat-verdict-cases:
+	test -f $(FLAT_CASES)/passing.txt
+	for table in $(FLAT_CASES)/*.txt; do \
+	  if awk -v sessions="func_slow func_fast shift_slow shift_fast" -f $(FLAT_VERDICT) $$table \
+	    > /dev/null; then result=pass; else result=fail; fi; \
+	  case $$table in */passing.txt) expected=pass ;; *) expected=fail ;; esac; \
+	  echo "$$result  $$table"; \
+	  [ $$result = $$expected ]; \
+	done
+	@echo "FLAT VERDICT CASES DONE"
 
 # ---------------------------------------------------------------------------
 # Failing inputs
 # ---------------------------------------------------------------------------
 # Each faulty input must stop the session with its own message: a missing
-# lane netlist, a lane SPEF without its second net, and an SDC with a port
-# that does not exist. The target fails otherwise.
+# lane netlist, a lane SPEF without its second net, an SDC with a port that
+# does not exist, and the fast corner's libraries in a slow session. A copy
+# of the functional SDC with both clock periods cut to 60% must then fail
+# flat-sta itself. The target fails otherwise.
 FLAT_DEMO := $(FLAT_BUILD)/demo
 flat_demo = $(call flat_env,func,slow,$(FLAT_DEMO)/$(1))
 
-flat-sta-demo: $(TOP_SRAM_LIB) $(TOP_SRAM_LIB_FAST)
+flat-sta-demo: $(FLAT_LIBS_slow) $(FLAT_LIBS_fast) flat-verdict-cases
 	mkdir -p $(FLAT_DEMO)
 	awk '/^\*D_NET/ { nets++ } nets == 2 && !/^\*END/ { next } \
 	     nets == 2 && /^\*END/ { nets++; next } { print }' \
@@ -116,4 +138,15 @@ flat-sta-demo: $(TOP_SRAM_LIB) $(TOP_SRAM_LIB_FAST)
 	if $(call flat_demo,sdc) FLAT_SDC=$(FLAT_DEMO)/extra_port.sdc \
 	  $(FLAT_STA) > $(FLAT_DEMO)/sdc.log 2>&1; then exit 1; fi
 	grep "constraints: .*pix_tspare" $(FLAT_DEMO)/sdc.log
+	if $(call flat_demo,corner) FLAT_LIBS="$(FLAT_LIBS_slow) $(FLAT_LIBS_fast)" \
+	  $(FLAT_STA) > $(FLAT_DEMO)/corner.log 2>&1; then exit 1; fi
+	grep "corners: .* is not a library of the slow corner" $(FLAT_DEMO)/corner.log
+	sed -e 's/-period 8.333 /-period 5.000 /' -e 's/-period 16.666 /-period 10.000 /' \
+	  $(FLAT_SDC_func) > $(FLAT_DEMO)/short_period.sdc
+	test $$(grep -c -e '-period 5.000 ' -e '-period 10.000 ' $(FLAT_DEMO)/short_period.sdc) -eq 2
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-sta \
+	  FLAT_BUILD=$(FLAT_DEMO)/period FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SDC_func=$(FLAT_DEMO)/short_period.sdc > $(FLAT_DEMO)/period.log 2>&1; then exit 1; fi
+	grep -A3 '^mode' $(FLAT_DEMO)/period.log
+	grep "^FLAT-STA FAIL" $(FLAT_DEMO)/period.log
 	@echo "FLAT-STA DEMO DONE"

@@ -3,11 +3,12 @@
 # ===========================================================================
 
 POWER_DIR          := build/power
-POWER_RUN          ?= synth
+POWER_RUN          ?= routed
 POWER_WORK         := $(POWER_DIR)/$(POWER_RUN)
-POWER_TOP_NETLIST  ?= build/sterna_vsr/1_synth.v
-POWER_LANE_NETLIST ?= build/vsr_lane/1_synth.v
-POWER_LANE_SPEF    ?=
+POWER_TOP_NETLIST  ?= $(TOP_BUILD)/6_final.v
+POWER_TOP_SPEF     ?= $(TOP_BUILD)/6_final.spef
+POWER_LANE_NETLIST ?= $(LANE_BUILD)/6_final.v
+POWER_LANE_SPEF    ?= $(LANE_BUILD)/6_final.spef
 POWER_CASE         ?= workload
 POWER_CYCLES       ?= 4096
 POWER_LIMIT        ?= 15
@@ -17,6 +18,8 @@ POWER_CLOCK_SLEW   ?= 0.1
 POWER_SCOPE        ?= vsr_power_tb/dut
 POWER_IDLE         ?= $(POWER_WORK)/idle.vcd
 POWER_FULL         ?= $(POWER_WORK)/full.vcd
+POWER_GATES_ON     ?= $(POWER_WORK)/gates_on.vcd
+POWER_DEMOS        ?= busy scope gates spef
 POWER_THREADS      ?= 4
 
 VERILATOR ?= verilator
@@ -38,11 +41,13 @@ POWER_CELLS    := $(POWER_DIR)/cells.v
 POWER_SIM      := $(POWER_WORK)/obj/Vvsr_power_tb
 POWER_BENCH    := tb/vsr_power_tb.sv tb/vsr_power_gate.v
 POWER_CASE_DIR := tests/cases/$(POWER_CASE)
-POWER_SPEF      = $(if $(POWER_LANE_SPEF),$(foreach lane,0 1 2 3,u_lane$(lane) $(POWER_LANE_SPEF)))
+POWER_TOP_RC    = $(if $(POWER_TOP_SPEF),$(POWER_WORK)/parasitics/sterna_vsr.spef)
+POWER_LANE_RC   = $(if $(POWER_LANE_SPEF),$(POWER_WORK)/parasitics/vsr_lane.spef)
+POWER_SPEF      = $(if $(POWER_LANE_RC),$(foreach lane,0 1 2 3,u_lane$(lane) $(POWER_LANE_RC)))
 
 power_fail = { echo "POWER FAIL"; echo "0 passed, 1 failed"; exit 1; }
 
-.PHONY: power power-tools power-netlists power-demo power-force
+.PHONY: power power-tools power-netlists power-parasitics power-demo power-force
 
 # ---------------------------------------------------------------------------
 # Tools
@@ -57,11 +62,12 @@ power-tools:
 	done
 
 # ---------------------------------------------------------------------------
-# Netlists
+# Netlists and parasitics
 # ---------------------------------------------------------------------------
-# The netlists are copied, or written from a database, into the power folder
-# so that the simulation and the timer read the same files while the flow
-# rewrites its own. A copy is replaced only when its content changes.
+# The netlists and SPEF are copied, or written from a database, into the
+# power folder so that the simulation and the timer read the same files
+# while the flow rewrites its own. A copy is replaced only when its content
+# changes.
 define power_take
 	@test -f $(1) || { echo "$(1) not found"; $(power_fail); }
 	@mkdir -p $(@D)
@@ -75,6 +81,12 @@ define power_take
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "took $@ from $(1)"; fi
 endef
 
+define power_copy
+	@test -f $(1) || { echo "$(1) not found"; $(power_fail); }
+	@mkdir -p $(@D)
+	@cmp -s $(1) $@ || { cp $(1) $@.new && mv $@.new $@ && echo "took $@ from $(1)"; }
+endef
+
 power-force:
 
 $(POWER_WORK)/netlist/sterna_vsr.v: power-force
@@ -84,6 +96,14 @@ $(POWER_WORK)/netlist/vsr_lane.v: power-force
 	$(call power_take,$(POWER_LANE_NETLIST))
 
 power-netlists: $(POWER_NETLISTS)
+
+$(POWER_WORK)/parasitics/sterna_vsr.spef: power-force
+	$(call power_copy,$(POWER_TOP_SPEF))
+
+$(POWER_WORK)/parasitics/vsr_lane.spef: power-force
+	$(call power_copy,$(POWER_LANE_SPEF))
+
+power-parasitics: $(POWER_TOP_RC) $(POWER_LANE_RC)
 
 # Yosys leaves the clock gate out of the models, tb/vsr_power_gate.v has it
 $(POWER_CELLS): $(POWER_CELL_LIB)
@@ -110,6 +130,7 @@ $(POWER_SIM): $(POWER_NETLISTS) $(POWER_CELLS) $(POWER_BENCH)
 # One run for each window. The dump is renamed only after the run passes.
 $(POWER_WORK)/%.vcd: $(POWER_SIM) $(wildcard $(POWER_CASE_DIR)/*.hex)
 	@$(POWER_SIM) +window=$* +dump=$@.part +cycles=$(POWER_CYCLES) +case=$(POWER_CASE) \
+	  $(if $(filter gates_on,$*),+gates_on) \
 	  > $(POWER_WORK)/$*.log 2>&1 || true; \
 	if [ "$$(grep -v '^- ' $(POWER_WORK)/$*.log | tail -n 1)" != "POWER BENCH PASS" ]; then \
 	  grep -m1 'POWER BENCH FAIL' $(POWER_WORK)/$*.log || tail -n 5 $(POWER_WORK)/$*.log; $(power_fail); \
@@ -124,14 +145,15 @@ $(POWER_WORK)/%.vcd: $(POWER_SIM) $(wildcard $(POWER_CASE_DIR)/*.hex)
 POWER_ENV = POWER_LIBS="$(POWER_CELL_LIB) $(POWER_SRAM_LIB)" POWER_NETLISTS="$(POWER_NETLISTS)" \
             POWER_TOP=sterna_vsr POWER_SDC=constraints/sterna_vsr.func.sdc \
             POWER_LIMIT=$(POWER_LIMIT) POWER_ANNOTATED=$(POWER_ANNOTATED) POWER_VOLTAGE=$(POWER_VOLTAGE) \
-            POWER_SPEF="$(POWER_SPEF)"
+            POWER_TOP_SPEF="$(POWER_TOP_RC)" POWER_SPEF="$(POWER_SPEF)"
 
-# $(1) run name, $(2) idle window, $(3) full window, $(4) scope, $(5) clock slew
-power_run = $(POWER_ENV) POWER_SCOPE=$(4) POWER_IDLE=$(2) POWER_FULL=$(3) POWER_CLOCK_SLEW=$(5) \
+# $(1) run name, $(2) idle window, $(3) full window, $(4) scope, $(5) clock slew,
+# $(6) further settings
+power_run = $(POWER_ENV) POWER_SCOPE=$(4) POWER_IDLE=$(2) POWER_FULL=$(3) POWER_CLOCK_SLEW=$(5) $(6) \
             POWER_REPORTS=$(POWER_WORK)/$(1) POWER_SUMMARY=$(POWER_WORK)/$(1)/summary.txt \
             $(STA) -no_init -no_splash -exit flow/power/power.tcl > $(POWER_WORK)/$(1).log 2>&1
 
-power: power-tools $(POWER_IDLE) $(POWER_FULL)
+power: power-tools power-parasitics $(POWER_IDLE) $(POWER_FULL)
 	@grep -h '^case' $(POWER_WORK)/idle.log
 	@grep -h '^window' $(POWER_WORK)/idle.log $(POWER_WORK)/full.log
 	@mkdir -p $(POWER_WORK)/typical
@@ -145,20 +167,29 @@ power: power-tools $(POWER_IDLE) $(POWER_FULL)
 # ---------------------------------------------------------------------------
 # Fault demonstration
 # ---------------------------------------------------------------------------
-# Passes only when the check fails three times: with the full-load window
-# given as the idle one, with a scope that matches no instance, and with the
-# clock pins left at their slews without a tree.
-power-demo: power-tools $(POWER_IDLE) $(POWER_FULL)
-	@mkdir -p $(POWER_WORK)/demo_busy $(POWER_WORK)/demo_scope $(POWER_WORK)/demo_slew
+# Passes only when the check fails on every input in POWER_DEMOS:
+#   busy   the full-load window given as the idle one
+#   scope  a scope that matches no instance
+#   gates  an idle window with every clock gate held open (+gates_on)
+#   spef   the top's SPEF read without the lanes', which needs POWER_TOP_SPEF
+#   slew   clock pins left at their slews, which fails only without a tree
+POWER_DEMO_WINDOWS = $(POWER_IDLE) $(POWER_FULL) $(if $(filter gates,$(POWER_DEMOS)),$(POWER_GATES_ON))
+
+power-demo: power-tools power-parasitics $(POWER_DEMO_WINDOWS)
+	@test -n "$(strip $(POWER_DEMOS))" || { echo "POWER_DEMOS is empty"; echo "POWER DEMO FAIL"; exit 1; }
 	@failed=0; \
-	for demo in busy scope slew; do \
-	  idle=$(POWER_IDLE); scope=$(POWER_SCOPE); slew=$(POWER_CLOCK_SLEW); \
+	for demo in $(POWER_DEMOS); do \
+	  idle=$(POWER_IDLE); scope=$(POWER_SCOPE); slew=$(POWER_CLOCK_SLEW); lanes="$(POWER_SPEF)"; \
 	  case $$demo in \
 	    busy)  idle=$(POWER_FULL) ;; \
 	    scope) scope=vsr_power_tb/nothing ;; \
+	    gates) idle=$(POWER_GATES_ON) ;; \
+	    spef)  lanes="" ;; \
 	    slew)  slew=1000 ;; \
+	    *)     echo "demo $$demo unknown"; echo "POWER DEMO FAIL"; exit 1 ;; \
 	  esac; \
-	  if $(call power_run,demo_$$demo,$$idle,$(POWER_FULL),$$scope,$$slew); then status=0; else status=1; fi; \
+	  mkdir -p $(POWER_WORK)/demo_$$demo; \
+	  if $(call power_run,demo_$$demo,$$idle,$(POWER_FULL),$$scope,$$slew,POWER_SPEF="$$lanes"); then status=0; else status=1; fi; \
 	  echo "demo $$demo:"; \
 	  if [ -s $(POWER_WORK)/demo_$$demo/summary.txt ]; then sed 's/^/    /' $(POWER_WORK)/demo_$$demo/summary.txt; fi; \
 	  if [ $$status -eq 1 ] && grep -q '^POWER FAIL' $(POWER_WORK)/demo_$$demo/summary.txt; then \

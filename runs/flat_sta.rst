@@ -72,7 +72,7 @@ top's SPEF names are those expected from the top's flow, which does not
 route yet.
 
 A session stops with an error in the cases of the following table. Negative
-slack never stops it.
+slack never stops a session, but it fails the target (section 7).
 
 =================================================== ==============================================================
 Case                                                Message
@@ -83,6 +83,7 @@ a lane instance is not a hierarchical instance      ``link: NAME is not a hierar
 a SPEF names a net or pin that is not in the design ``parasitics: N messages match 'not found|Error'``
 a driver is unannotated or partially annotated      ``parasitics: N drivers unannotated and M partially``
 an SDC object matches nothing                       ``constraints: N messages match 'not found|no valid objects'``
+a library is named for another corner               ``corners: PATH is not a library of the CORNER corner``
 =================================================== ==============================================================
 
 A driver on no net is not counted as unannotated. Such drivers are the
@@ -93,8 +94,8 @@ Each session writes ``setup.rpt``, ``hold.rpt``, ``tns.rpt``,
 ``annotation.rpt``, the four crossing reports
 (``top_to_lane_setup.rpt`` and so on, 10 paths each), ``crossings.txt`` and
 ``figures.txt`` to ``build/flat/MODE_CORNER/``. The target prints the worst
-crossing path of each kind and the figures table, and ends with
-``FLAT-STA DONE``. A path from the top to a lane is one through a lane
+crossing path of each kind and the figures table, and then the verdict
+(section 7). A path from the top to a lane is one through a lane
 input pin, and a path from a lane to the top one through a lane output pin.
 
 The runs below were made with a make file in ``build/flat`` that includes
@@ -251,9 +252,129 @@ boundary paths between the top and the lanes pass in every mode and
 corner, with 0.165 ns of hold margin into the lanes and 0.29 ns of setup
 margin out of them at the worst.
 
-7. Not covered
+7. Verdict (runs flat-sta-3, flat-sta-lane-1, flat-sta-demo-1)
+==============================================================
+
+7.1 Rule
+--------
+
+``make flat-sta`` passes only when no endpoint misses setup or hold in any
+mode at any corner. Once the table is written, ``flow/flat/verdict.awk``
+reads it and prints one line for each session, then ``FLAT-STA PASS`` or
+``FLAT-STA FAIL``, and the target exits non-zero on a fail. The lines also
+go to ``verdict.txt`` in the build folder, next to ``figures.txt``, whose
+format is unchanged. A session fails the verdict in the cases of the
+following table.
+
+====================================================== ==============================================
+Case                                                   Line
+====================================================== ==============================================
+setup or hold WNS below zero, or a failing endpoint    ``FAIL  setup WNS ns, N failing; hold ...``
+WNS given as ``--`` (no constrained path)              ``FAIL  no slack to judge``
+a row without its 12 fields                            ``FAIL  row of N fields, 12 expected``
+a row of a session not run, or a row repeated          ``FAIL  row not expected or repeated``
+a session run without a row in the table               ``FAIL  no row in the table``
+====================================================== ==============================================
+
+The failing count is judged as well as the WNS, because a slack of less
+than 0.5 ps is printed as ``-0.000``. The crossing columns are not judged
+apart, since every crossing path is also a path of the design.
+
+``make flat-verdict-cases`` runs the verdict on the tables in
+``tests/cases/flat_verdict`` and passes only when ``passing.txt`` passes
+and every other table fails. The tables hold a hold miss printed as
+``-0.000`` with one failing endpoint, a missing row, a repeated row, a row
+of 10 fields and a session with ``--`` for both slacks. Each failed with
+the line of the table above.
+
+Each session times one corner. The sign-off manual's closing notes warn
+that with several corners in one session a generated clock's latency mixes
+them. The script reads only the Liberty files of its own corner, one SPEF
+for each level without ``-corner``, and defines no corners, so the timer
+holds a single scene. A session now stops when one of its libraries is
+named for another corner.
+
+7.2 Routed top (run flat-sta-3)
+-------------------------------
+
+Run flat-sta-3 was made on commit b5e439f with the changes to
+``flow/flat.mk``, ``flow/flat/flat_sta.tcl`` and ``flow/flat/verdict.awk``
+that this section describes. Its inputs were the layout netlists and the
+max and min RC extraction of the top's sign-off run top-signoff-2 (the
+layout of top-route-1) and of the lane's passing sign-off run of the same
+layout, kept in ``build/signoff_prev``. The command was::
+
+   make flat-sta FLAT_FROM=signoff FLAT_TOP_OUT=build/signoff_prev/sterna_vsr \
+     FLAT_LANE_OUT=build/signoff_prev/vsr_lane FLAT_BUILD=build/flat_dev THREADS=4
+
+The four sessions took 1 min 51 s. The figures equal those of flat-sta-2
+(section 6) to the last digit, and the target failed as it must.
+
+.. code-block:: text
+
+   mode   corner       wns        tns   fail       wns        tns   fail     setup      hold     setup      hold
+   func   slow      -0.706    -21.398    124     0.088      0.000      0     0.948     0.625     0.292     1.244
+   func   fast       2.267      0.000      0    -0.001     -0.001      1     3.341     0.165     3.386     0.427
+   shift  slow      25.615      0.000      0     0.088      0.000      0    25.615     0.625    25.659     1.244
+   shift  fast      28.008      0.000      0    -0.001     -0.001      1    28.008     0.165    28.053     0.427
+   func   slow   FAIL  setup -0.706 ns, 124 failing; hold 0.088 ns, 0 failing
+   func   fast   FAIL  setup 2.267 ns, 0 failing; hold -0.001 ns, 1 failing
+   shift  slow   pass  setup 25.615 ns, 0 failing; hold 0.088 ns, 0 failing
+   shift  fast   FAIL  setup 28.008 ns, 0 failing; hold -0.001 ns, 1 failing
+   FLAT-STA FAIL
+   make: *** [flow/flat.mk:90: flat-sta] Error 1
+
+Three of the four sessions fail: setup at func slow on the distributor's
+input paths, and the one hold path at the fast corner in both modes. Flat
+timing of the top will pass only once top-signoff-2's setup and hold
+misses are repaired.
+
+7.3 Lane alone (run flat-sta-lane-1)
+------------------------------------
+
+The lane, timed as the whole design from its own sign-off extraction as in
+section 2, shows the passing side of the verdict. The command was::
+
+   make flat-sta FLAT_FROM=signoff FLAT_TOP_OUT=build/signoff_prev/vsr_lane \
+     FLAT_DESIGN=vsr_lane FLAT_BLOCKS= FLAT_SDC_func=constraints/vsr_lane.func.sdc \
+     FLAT_SDC_shift=constraints/vsr_lane.shift.sdc FLAT_BUILD=build/flat_dev/lane THREADS=2
+
+It printed the figures of section 2 (setup 0.857 ns at func slow, hold
+0.053 ns at func fast), four ``pass`` lines and ``FLAT-STA PASS``, and
+exited with 0 after 27 s.
+
+7.4 Failing inputs (run flat-sta-demo-1)
+----------------------------------------
+
+``make flat-sta-demo`` first runs ``make flat-verdict-cases`` and then has
+five faulty inputs. The fourth gives a slow
+session the fast corner's libraries as well. The fifth is a copy of the
+functional SDC that the target writes to ``demo/short_period.sdc`` in the
+build folder, with ``clk`` cut from 8.333 to 5.000 ns and ``lite_clk`` from
+16.666 to 10.000 ns, and a second make runs ``flat-sta`` on it at func slow
+alone. The demonstration was run with the inputs of section 7.2
+(``THREADS=1``) and passed with ``FLAT-STA DEMO DONE`` in 2 min 40 s. The
+results are given in the following table.
+
+=================================================== ==============================================================
+Faulty input                                        Result
+=================================================== ==============================================================
+lane netlist ``no_lane.v``, not present             ``link: missing or empty input: build/flat_dev/demo/no_lane.v``
+lane SPEF without its second net                    ``parasitics: 4 drivers unannotated and 0 partially``
+func SDC with ``set_load`` on a port ``pix_tspare`` ``constraints: 1 messages match 'not found|no valid objects'``
+slow session with the fast libraries too            ``corners: .../sg13g2_stdcell_fast_1p32V_m40C.lib is not a
+                                                    library of the slow corner``
+func SDC with both periods cut to 60%               setup -4.039 ns, TNS -11,963.037 ns, 8,199 failing endpoints,
+                                                    ``FLAT-STA FAIL``, non-zero exit
+=================================================== ==============================================================
+
+8. Not covered
 ==============
 
 Slew, capacitance and fanout limits are not reported by the flat run, and
 no typical corner is timed. Before run flat-sta-2 the routed top was not
-timed flat.
+timed flat. The verdict of flat-sta-3 rests on the layout of top-route-1,
+and the rebuilt top must be timed again. With its default inputs
+(``FLAT_FROM=flow``) the target still expects corner SPEF files
+``6_final_slow.spef`` and ``6_final_fast.spef`` that the top's flow does
+not write, so the routed top is timed only with ``FLAT_FROM=signoff``.

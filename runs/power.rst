@@ -284,3 +284,174 @@ is now in both windows, and the top's wire capacitance is still left out.
      pass  idle / full load = 4.43 / 229.94 mW = 1.9% (below 15%)
    POWER PASS
    7 passed, 0 failed
+
+7. Routed top with parasitics (run top-power-3)
+===============================================
+
+7.1 Inputs
+----------
+
+Run top-power-3 measured both windows on the routed top with its four
+routed lanes, with the wire capacitance of both levels. It was made on
+commit b5e439f with the changes to ``flow/power.mk``,
+``flow/power/power.tcl``, ``tb/vsr_power_tb.sv`` and ``tb/vsr_power_gate.v``
+that this section describes. The inputs are given in the following table.
+``build/top_prev`` holds the top's views of top-route-1, the layout that
+top-signoff-2 judged, kept while the top is rebuilt.
+
+================ ================================ ==============================================
+Input            File                             Content
+================ ================================ ==============================================
+top netlist      ``build/top_prev/6_final.v``     written by ``final-top`` with
+                                                  ``TOP_ECO_REPAIR=0``, the same file as
+                                                  top-signoff-2's ``layout/final.v``
+top SPEF         ``build/top_prev/6_final.spef``  the flow's extraction with the nominal rules,
+                                                  equal to top-signoff-2's
+                                                  ``typ_1p20V_25C.spef`` apart from the date
+                                                  and divider lines
+lane netlist     ``build/vsr_lane/6_final.v``     layout of lane-signoff-3 and lane-signoff-4
+lane SPEF        ``build/vsr_lane/6_final.spef``  read for each of ``u_lane0`` to ``u_lane3``
+================ ================================ ==============================================
+
+The specification sets the limit in section 9 without naming a corner. The
+run is made at the typical corner (1.20 V, 25 C), which is one of the three
+corners of the sign-off limits and the corner of the sign-off's own power
+check, with the kit's typical Liberty for the cells and the SRAM and the
+nominal extraction. The command was as follows.
+
+.. code-block:: text
+
+   make power POWER_RUN=top_prev POWER_TOP_NETLIST=build/top_prev/6_final.v \
+        POWER_TOP_SPEF=build/top_prev/6_final.spef
+
+The defaults of ``flow/power.mk`` are now the routed views of both levels,
+``6_final.v`` and ``6_final.spef`` in ``build/sterna_vsr`` and
+``build/vsr_lane`` (``POWER_TOP_NETLIST``, ``POWER_TOP_SPEF``,
+``POWER_LANE_NETLIST``, ``POWER_LANE_SPEF``), with the work folder
+``build/power/routed``. A plain ``make power`` therefore measures the
+layout that the flow last wrote. The runs of section 4 named their netlists
+on the command line. A netlist without parasitics is measured with
+``POWER_TOP_SPEF=`` and ``POWER_LANE_SPEF=``.
+
+7.2 Changes to the method
+-------------------------
+
+The SPEF files are copied into ``build/power/RUN/parasitics`` with the
+netlists. The timer reads the top's SPEF whole and the lane's under each
+lane instance with ``-path``. A new check then requires every driver on a
+net to be annotated. Drivers on no net have no wire and are counted apart:
+they are the 896 dummy loads of the lanes' clock trees (224 in each lane)
+and 42 unused input ports (low address bits, unused data and strobe bits of
+AXI4-Lite, and reserved bits of ``tri_tdata``). The nets driven from the
+input pins are now charged with their whole capacitance, wire included.
+
+The bench has a third window, ``gates_on``. It runs the idle sequence with
+``+gates_on``, which holds every ``sg13g2_slgcp_1`` of the gate model open
+from time zero. It serves only the fault demonstration of section 7.4.
+The bench stops with ``POWER BENCH FAIL: +window=gates_on and +gates_on go
+together`` when only one of the two is given, which was seen once each way.
+
+7.3 Results
+-----------
+
+The windows are those of section 1, with the same cycle counts on this
+netlist. The idle window starts at cycle 597 and lasts 4,096 cycles, with
+the clocks running and no window, triangle or stream. The full-load window
+starts at cycle 57,361, with the second window's start handshake, and
+lasts 8,042 cycles to the last beat of the first window's stream, during
+which 650 triangle beats are taken and 4,096 words streamed. The first
+window rendered in 56,762 cycles and its image matched. The closing lines
+of the run were as follows.
+
+.. code-block:: text
+
+     pass  parasitics annotate every driver on a net (0 unannotated, 0 partially, 938 on no net)
+     note  138 clock pins slower than 0.1 ns given 0.1 ns
+     pass  idle window annotates 540273 of 540273 pins (100.0%, at least 90%)
+     pass  idle window keeps the annotated activity of every pin (0 capped by slew)
+     pass  full window annotates 540273 of 540273 pins (100.0%, at least 90%)
+     pass  full window keeps the annotated activity of every pin (0 capped by slew)
+     pass  both windows annotate the same pins (540273 and 540273)
+
+   Window  Std cells  Registers  Logic     Clock     Pin nets  SRAM (mW)
+   idle       5.600     1.815      0.018     3.746     0.021     0.006
+   full     243.013   101.791     19.671   121.528     0.025    26.373
+
+     pass  full-load standard-cell power above zero
+     pass  idle / full load = 5.60 / 243.01 mW = 2.3% (below 15%)
+   POWER PASS
+   8 passed, 0 failed
+
+The Verilator build took 918 s with 3 jobs, the full-load run 80 s and the
+power script 3 min 39 s. The idle window costs 5.60 mW, of which the top's
+clock tree takes 3.56 mW (cells outside the units, clock buffers among
+them), the distributor's ungated input registers 1.33 mW, the window
+controller 0.26 mW and the AXI4-Lite registers 0.19 mW. Each lane takes
+0.008 mW behind its closed gate.
+
+The 138 clock pins slower than 0.1 ns are mostly inputs of the top's trunk
+and leaf buffers, the slowest being ``clkbuf_0_clk/A`` at 0.43 ns. The same
+windows analysed with ``POWER_CLOCK_SLEW=1000``, which keeps every computed
+slew, gave the same figures to the third decimal, so on a routed netlist the
+setting changes nothing.
+
+The figures before and after the wire capacitance are given in the
+following table.
+
+====================================== ========= ========= ========== ========== =======
+Run                                    Idle (mW) Full (mW) Idle clock Full clock Ratio
+====================================== ========= ========= ========== ========== =======
+top-cts-4 with the routed lane         4.427     229.937   2.591      115.853    1.9%
+top-power-3, routed top and lanes      5.600     243.013   3.746      121.528    2.3%
+====================================== ========= ========= ========== ========== =======
+
+The routed top adds 1.17 mW to the idle window, almost all of it on its
+clock tree, and 13.1 mW to the full window. The difference holds the top's
+wires and the cells added after the clock tree stage (hold buffers and
+antenna diodes) together. The ratio stays far below the limit of 15%.
+
+7.4 Failing inputs (run top-power-demo-1)
+-----------------------------------------
+
+``make power-demo`` runs the power script once for each entry of
+``POWER_DEMOS`` and passes only when every run fails. The default list is
+``busy scope gates spef``. The clock slew demonstration of section 5 fails
+only on a netlist without a clock tree, so it is kept as ``slew`` for such
+netlists (``POWER_DEMOS="busy scope slew"``). The demonstration was run
+with the inputs of section 7.1, and the results are given in the following
+table.
+
+========= ===================================== ==================================================
+Demo      Input                                 Lines printed
+========= ===================================== ==================================================
+busy      full-load window given as the idle    ``FAIL  idle / full load = 243.01 / 243.01 mW =
+          window                                100.0%``, ``7 passed, 1 failed``
+scope     scope ``vsr_power_tb/nothing``        ``FAIL  idle window annotates 0 of 540273 pins``,
+                                                the same for the full window and the ratio,
+                                                ``5 passed, 3 failed``
+gates     idle window with every clock gate     ``FAIL  idle / full load = 225.89 / 243.01 mW =
+          held open (``gates_on``)              93.0%``, ``7 passed, 1 failed``
+spef      the top's SPEF without the lanes'     ``FAIL  parasitics annotate every driver on a net
+                                                (105020 unannotated, 451 partially, 938 on no
+                                                net)``, ``7 passed, 1 failed``
+========= ===================================== ==================================================
+
+The demonstration passed with ``POWER DEMO PASS`` after 13 min 19 s. With
+its gates held open the idle window draws 225.9 mW, of which 121.5 mW is in
+the clock group, as much as at full load, and 35.4 mW in each lane. The
+bench passed in that window as well, with no traffic at the ports. Without
+the lanes' SPEF the full-load figure falls by 8.3 mW, and the ratio check
+alone would still pass at 2.4%.
+
+7.5 Not covered
+---------------
+
+The SRAM macros are reported apart (26.37 mW at full load, 0.006 mW idle)
+and are in neither standard-cell figure. Their figure rests on the kit's
+typical SRAM Liberty and is an estimate. Both levels' clock trees, with
+their wires, are in both windows. The simulation has zero delay, so
+glitches are not counted. Only the typical corner was run, and the full
+window covers one phase of the workload, the overlap of the second render
+with the first stream. The layout measured is that of top-route-1, which
+does not pass sign-off, so the rebuilt top must be measured again with a
+plain ``make power``.

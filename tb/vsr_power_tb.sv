@@ -310,8 +310,10 @@ module vsr_power_tb;
 
     if (!$value$plusargs("window=%s", window_name))
       window_name = "none";
-    if (window_name != "idle" && window_name != "full")
-      fail("give +window=idle or +window=full");
+    if (window_name != "idle" && window_name != "full" && window_name != "gates_on")
+      fail("give +window=idle, +window=full or +window=gates_on");
+    if ((window_name == "gates_on") != $test$plusargs("gates_on"))
+      fail("+window=gates_on and +gates_on go together");
     if (!$value$plusargs("dump=%s", dump_path))
       fail("give +dump=<file>");
     if (!$value$plusargs("cycles=%d", idle_cycles))
@@ -333,7 +335,7 @@ module vsr_power_tb;
     filter_write({24'd0, meta[2][7:0]});
     repeat (SETTLE_CYCLES) step();
 
-    if (window_name == "idle") begin
+    if (window_name != "full") begin
       // clocks running, no window start, no triangles, no stream
       dump_start();
       from_cycle = int'(cycle);
@@ -345,7 +347,8 @@ module vsr_power_tb;
       if (tri_taken != 0 || pix_taken != 0 || win_starts != 0)
         fail($sformatf("traffic in the idle window: %0d triangle beats, %0d pixel beats, %0d starts",
                        tri_taken, pix_taken, win_starts));
-      $display("window idle: %0d cycles, 0 triangle beats, 0 pixel beats", int'(cycle) - from_cycle);
+      $display("window %s: %0d cycles, 0 triangle beats, 0 pixel beats", window_name,
+               int'(cycle) - from_cycle);
     end else begin
       // first window renders alone
       offer();

@@ -39,7 +39,12 @@ puts "Flat timing of $::env(FLAT_DESIGN), mode $mode, corner $corner"
 # ---------------------------------------------------------------------------
 # Libraries and netlists
 # ---------------------------------------------------------------------------
+# With two corners loaded a generated clock's latency mixes them, so a
+# session reads the libraries of its own corner and nothing else
 foreach lib $::env(FLAT_LIBS) {
+  if {![string match "*_${corner}_*" [file tail $lib]]} {
+    error "corners: $lib is not a library of the $corner corner"
+  }
   read_liberty [require $lib]
 }
 

@@ -63,9 +63,10 @@ set voltage    [setting POWER_VOLTAGE]
 set clock_slew [setting POWER_CLOCK_SLEW]
 set windows    [list idle [setting POWER_IDLE] full [setting POWER_FULL]]
 set parasitics [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+set top_spef   [expr {[info exists ::env(POWER_TOP_SPEF)] ? $::env(POWER_TOP_SPEF) : ""}]
 
 set missing 0
-foreach path [concat $libraries $netlists $sdc [dict values $windows] [dict values $parasitics]] {
+foreach path [concat $libraries $netlists $sdc [dict values $windows] $top_spef [dict values $parasitics]] {
     if {![file readable $path]} {
         check 0 "$path found"
         set missing 1
@@ -89,12 +90,64 @@ if {[catch {link_design $top} message]} {
 }
 read_sdc $sdc
 
-# Parasitics by instance, otherwise pin loads alone
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# The top's SPEF, and the lane's under each lane instance. Without a top
+# SPEF the nets carry pin loads alone.
+if {$top_spef ne ""} {
+    if {[catch {read_spef $top_spef} message]} {
+        check 0 "parasitics of $top read from $top_spef ($message)"
+        finish
+    }
+}
 dict for {instance path} $parasitics {
     if {[catch {read_spef -path $instance $path} message]} {
         check 0 "parasitics of $instance read from $path ($message)"
         finish
     }
+}
+
+# A driver on no net, such as a dummy load of a clock tree or an unused
+# input port, has no wire and is not counted
+if {$top_spef ne ""} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set parasitic_report [sta::redirect_string_end]
+    set report [open $reports/parasitics.rpt w]
+    puts -nonewline $report $parasitic_report
+    close $report
+
+    set summaries 0
+    set section ""
+    set floating 0
+    set unannotated 0
+    set partial 0
+    foreach line [split $parasitic_report "\n"] {
+        if {[regexp {^Found \d+ unannotated drivers} $line]} {
+            set section driver
+            incr summaries
+        } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+            set section partial
+            incr summaries
+        } elseif {$section eq "driver" && [regexp {^ (\S.*)$} $line -> name]} {
+            set pin [sta::find_pin $name]
+            if {$pin ne "NULL" && [$pin net] eq "NULL"} {
+                incr floating
+            } else {
+                incr unannotated
+            }
+        }
+    }
+    if {$summaries != 2} {
+        check 0 "parasitic annotation reported ($reports/parasitics.rpt has no summary)"
+        finish
+    }
+    check [expr {$unannotated + $partial == 0}] \
+        "parasitics annotate every driver on a net ($unannotated unannotated,\
+         $partial partially, $floating on no net)"
+} else {
+    say "  note  no SPEF for $top, its nets carry pin loads only"
 }
 
 # ---------------------------------------------------------------------------
@@ -157,7 +210,8 @@ proc unit_power {} {
 
 # Nets driven from the input pins, clk among them, have no driving cell in
 # the netlist, so the timer gives them no switching power. It is added here
-# as C V^2 / 2 for each annotated transition, with the pin load of the net.
+# as C V^2 / 2 for each annotated transition, with the load of the net (its
+# wire too when the SPEF is read).
 proc pin_net_power {} {
     global voltage
     set scene [sta::cmd_scene]
@@ -166,7 +220,7 @@ proc pin_net_power {} {
         set net [get_nets -quiet [get_full_name $port]]
         if {$net eq ""} continue
         set density [lindex [get_property $port activity] 0]
-        set load [$net pin_capacitance $scene max]
+        set load [$net capacitance $scene max]
         set power [expr {$power + 0.5 * $load * $voltage * $voltage * $density}]
     }
     return $power
