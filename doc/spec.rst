@@ -624,7 +624,10 @@ stream_clk_en     streamer with its mouth registers     streaming, reset
 The window controller, the distributor's input registers, the reset
 synchronizers and the AXI4-Lite registers stay ungated. With no triangles
 and no streaming, only those registers and the clock trunk toggle, and the
-standard-cell power must stay below 15% of full load. Hold between the
+standard-cell power must stay below 15% of full load. Both figures are
+taken at the typical corner (1.20 V, 25 C, nominal extraction), the corner of
+the sign-off power check, from the routed and extracted top with its lanes,
+and the SRAMs' power is counted apart. Hold between the
 gated lanes and the ungated top is closed on the top's clock tree against
 the lanes' Liberty latency.
 
