@@ -246,14 +246,12 @@ source [file join [file dirname [info script]] clock_groups.tcl]
 set lane_insertion [liberty_insertion $::env(LANE_LIB) clk]
 set clock_tolerance 0.1
 report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups_before.rpt $lane_insertion
-global_route -start_incremental
+# The delay chains are routed with the repair cells below. Estimating the
+# parasitics inside an incremental route of their own left them in a state
+# that stopped repair_design (EST-0104, run top-groute-19).
 set trim_count [trim_clock_groups $lane_insertion $clock_tolerance groute -global_routing]
 utl::info FLW 107 "$trim_count clock delay buffers at the group roots"
 global_connect
-detailed_placement -max_displacement {600 600}
-file delete -force $::env(TOP_REPORTS)/congestion_clock.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion_clock.rpt
-estimate_parasitics -global_routing
 report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups.rpt $lane_insertion
 
 # ---------------------------------------------------------------------------
