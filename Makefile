@@ -43,14 +43,16 @@ ci-top: ci-flow
 	$(MAKE) --no-print-directory scan-flush-top
 
 # The project's own checks: update latency, four-state outputs after reset,
-# and the lane's scan chains, each with its fault demonstration
+# the lane's scan chains, each with its fault demonstration, the bench with
+# its lane clock enable check, and the flat-timing verdict on its cases
 own-checks: ci-flow
 	$(MAKE) --no-print-directory latency xcheck
 	$(MAKE) --no-print-directory scan-flush scan-flush-broken scan-flush-case
+	$(MAKE) --no-print-directory bench flat-verdict-cases
 
 signoff-ci:
-	signoff run signoff/sterna_vsr.toml --only lock,design,bench,mutants -j $(THREADS)
-	signoff run signoff/vsr_lane.toml --only lock,design
+	signoff run signoff/sterna_vsr.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run signoff/vsr_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 early-ci: ci-flow ci-top
 	signoff run signoff/vsr_lane.toml --early build/vsr_lane/3_place.odb

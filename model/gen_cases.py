@@ -165,6 +165,61 @@ def rounding_triangle(rng, s0):
                 return lifted
 
 
+def radial_sum(t, r_i, r_j):
+    # Crossing radius in 2^-20 columns
+    return t * (r_j - r_i) + (r_i << 16)
+
+
+def quarter_plane(s0):
+    # A plane at slice 0, 128, 256 or 384, where the radius of a vertex is
+    # one of its coordinates and its distance depends on the other alone
+    for sin_value, cos_value in model.window_planes(s0):
+        if sin_value == 0 or cos_value == 0:
+            return sin_value, cos_value
+    raise ValueError(f"window {s0} has no plane at a quarter point")
+
+
+def column_triangle(rng, s0):
+    # The radial form of the rounding triangle. On a quarter plane the
+    # radius can be moved without moving the crossing parameter, so the edge
+    # is given the smallest radial rise with t * dr one unit below a multiple
+    # of 2^16, and both ends are moved out until the crossing lies in the
+    # last sixteenth of its column.
+    planes = model.window_planes(s0)
+    sin_value, cos_value = quarter_plane(s0)
+    axis = 0 if sin_value == 0 else 1
+    sign = (cos_value if sin_value == 0 else sin_value) // model.COEF_ONE
+    boundary = 1 << 20
+    while True:
+        triangle = random_wedge_triangle(rng, s0, 1, 16)
+        terms = [model.plane_terms(v, sin_value, cos_value) for v in triangle.vertices]
+        for i, j in model.EDGES:
+            if (terms[i][0] < 0) == (terms[j][0] < 0):
+                continue
+            t = model.crossing_parameter(terms[i][0], terms[j][0])
+            rise = next((dr for dr in RISES if (t * dr) % (1 << 16) == (1 << 16) - 1), None)
+            if rise is None:
+                continue
+            r_i = terms[i][1] >> 14
+            r_i += (15 - r_i - ((t * rise) >> 16)) % 16
+            r_j = r_i + rise
+            if not (0 <= r_i <= 2047 and 0 <= r_j <= 2047):
+                continue
+
+            vertices = [list(v) for v in triangle.vertices]
+            vertices[i][axis] = sign * r_i
+            vertices[j][axis] = sign * r_j
+            moved = model.Triangle(tuple(tuple(v) for v in vertices), triangle.intensity)
+            moved_terms = [model.plane_terms(v, sin_value, cos_value) for v in moved.vertices]
+            q, w = model.crossing(moved_terms[i][0], moved_terms[i][1], vertices[i][2],
+                                  moved_terms[j][0], moved_terms[j][1], vertices[j][2])
+            if model.culled(moved, planes) or not model.in_range((q + 1, w)):
+                continue
+            assert model.crossing_parameter(moved_terms[i][0], moved_terms[j][0]) == t
+            assert radial_sum(t, moved_terms[i][1] >> 14, moved_terms[j][1] >> 14) % boundary == boundary - 1
+            return moved
+
+
 def strip(s0, start, end, intensity):
     # Two thin triangles over the window on the plane tangent at the window
     # centre. Every plane cuts them along the radial-vertical line from start
@@ -378,11 +433,14 @@ def culled_tail_case():
 def sweep_case():
     rng = random.Random(511)
     rounding = random.Random(1021)
+    columns = random.Random(2039)
     case = Case("sweep", 0xFF)
 
-    # The rounding triangles lead each window, so that lane 0 takes the first
+    # The rounding triangles lead each window, so that lane 0 takes the
+    # first of each kind
     for s0 in (126, 254, 382, 510, 0):
         triangles = [rounding_triangle(rounding, s0) for _ in range(4)]
+        triangles.extend(column_triangle(columns, s0) for _ in range(4))
         triangles.extend(random_wedge_triangle(rng, s0, 1, 16) for _ in range(32))
         case.add(s0, triangles)
     return case

@@ -303,6 +303,90 @@ def test_sweep_rounding():
     assert all(rounding_windows(os.path.join(CASES, "sweep")))
 
 
+def read_windows(folder):
+    # The triangles of each window with its first slice
+    starts = [int(v, 16) for v in read_hex(os.path.join(folder, "windows.hex"))]
+    beats = [int(v, 16) for v in read_hex(os.path.join(folder, "beats.hex"))]
+    windows = [[] for _ in starts]
+    window = 0
+    for beat in beats:
+        triangle, last = model.unpack_beat(beat)
+        windows[window].append(triangle)
+        window += last
+    return list(zip(starts, windows))
+
+
+def lane_zero(triangles, s0):
+    # Triangles that lane 0 takes when every lane is ready
+    planes = model.window_planes(s0)
+    dealt = [t for t in triangles if t is not None and not model.culled(t, planes)]
+    return dealt[0::4]
+
+
+def column_end(triangle, s0):
+    # A crossing one unit of 2^-20 columns below a column boundary, with its
+    # end and the pixel beyond it in the image
+    boundary = 1 << 20
+    for sin_value, cos_value in model.window_planes(s0):
+        terms = [model.plane_terms(v, sin_value, cos_value) for v in triangle.vertices]
+        for i, j in model.EDGES:
+            if (terms[i][0] < 0) == (terms[j][0] < 0):
+                continue
+            r_i = terms[i][1] >> 14
+            r_j = terms[j][1] >> 14
+            t = model.crossing_parameter(terms[i][0], terms[j][0])
+            q, w = model.crossing(terms[i][0], terms[i][1], triangle.vertices[i][2],
+                                  terms[j][0], terms[j][1], triangle.vertices[j][2])
+            radius = t * (r_j - r_i) + (r_i << 16)
+            if radius % boundary == boundary - 1 and model.in_range((q + 1, w)):
+                return True
+    return False
+
+
+def test_sweep_column_rounding():
+    found = [any(column_end(t, s0) for t in lane_zero(triangles, s0))
+             for s0, triangles in read_windows(os.path.join(CASES, "sweep"))]
+    assert all(found), found
+
+
+def offset_crossing(radial, height):
+    # The crossing with a constant added to each sum, as a low-bit fault of
+    # either start term would add it
+    def crossing(d_i, rho_i, z_i, d_j, rho_j, z_j):
+        t = model.crossing_parameter(d_i, d_j)
+        r_i = rho_i >> 14
+        r_j = rho_j >> 14
+        r = (t * (r_j - r_i) + (r_i << 16) + radial) >> 16
+        z = (t * (z_j - z_i) + (z_i << 16) + height) >> 16
+        return r >> 4, (z >> 4) + 64
+    return crossing
+
+
+@pytest.mark.parametrize("radial, height", [(1, 0), (2, 0), (0, 2)])
+def test_sweep_shows_sum_faults(monkeypatch, radial, height):
+    # The fault sits in lane 0 alone, where the sign-off mutants are placed
+    folder = os.path.join(CASES, "sweep")
+    weight = [int(v, 16) for v in read_hex(os.path.join(folder, "meta.hex"))][2]
+    faulty = offset_crossing(radial, height)
+    changed = []
+    for s0, triangles in read_windows(folder):
+        planes = model.window_planes(s0)
+        image = [0] * model.WORDS
+        chosen = set(map(id, lane_zero(triangles, s0)))
+        for triangle in triangles:
+            if triangle is None or model.culled(triangle, planes):
+                continue
+            if id(triangle) in chosen:
+                monkeypatch.setattr(model, "crossing", faulty)
+            updates, _ = model.updates_for_triangle(triangle, planes, weight)
+            monkeypatch.undo()
+            for update in updates:
+                k = model.word_index(update.z, update.c)
+                image[k] = model.merge(image[k], update.mask, update.inc)
+        changed.append(image != model.render_window(triangles, s0, weight).image)
+    assert all(changed), changed
+
+
 def test_workload_load():
     folder = os.path.join(CASES, "workload")
     meta = [int(v, 16) for v in read_hex(os.path.join(folder, "meta.hex"))]

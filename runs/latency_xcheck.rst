@@ -28,7 +28,12 @@ section 5.1, with the cleared word plus the update's increments as data.
 Each of the four lanes writes a word of its own in each of the 16 banks.
 
 The run was made with ``make -f Makefile -f tb/xcheck.mk latency`` on the
-RTL of commit 6ce75c4. The simulation took 0.02 s, the Verilator build 12 s.
+RTL of commit 6ce75c4 (run latency-1). The simulation took 0.02 s, the
+Verilator build 12 s. It was repeated with ``make latency
+LATENCY_DIR=build/h_latency`` on commit 845080d, which holds the frozen RTL
+(run latency-2), with the same 64 passes and LATENCY PASS in 11 s with the
+build. The figures measured at the ports are given in the run record of the
+latency and throughput figures.
 
 .. code-block:: text
 

@@ -11,7 +11,7 @@ SIM         := $(BENCH_DIR)/obj/Vvsr_tb
 # Sources
 # ----------------------------------------------------------------------------
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TB_FILES    ?= tb/vsr_tb.sv
+TB_FILES    ?= tb/vsr_tb.sv tb/vsr_lane_enable_check.sv
 PLUSARGS    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 RUNS        ?= $(patsubst +test=%,%,$(PLUSARGS))
 
@@ -40,21 +40,31 @@ bench-build:
 # Runs
 # ----------------------------------------------------------------------------
 # A run passes when its last line before Verilator's own report is BENCH PASS.
+# The lane enable check is bound into the top here and not in the sign-off
+# bench, which may not reach inside the design, so a run that never armed it
+# fails.
 bench: bench-build
 	@test -n "$(RUNS)" || { echo "no runs listed"; exit 1; }
 	@failed=0; \
 	for run in $(RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM) +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  $(SIM) +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+	  reason=$$(grep -m1 'BENCH FAIL' $$log || true); \
+	  if [ -z "$$reason" ] && ! grep -q '^lane enable check on' $$log; then \
+	    reason="lane enable check not armed"; \
+	  fi; \
+	  if [ -z "$$reason" ] && [ "$$last" != "BENCH PASS" ]; then \
+	    reason="no BENCH PASS, last line: $$last"; \
+	  fi; \
+	  if [ -z "$$reason" ]; then \
 	    printf '%-14s PASS  %6.2f s\n' $$run $$seconds; \
 	  else \
-	    printf '%-14s FAIL  %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	    printf '%-14s FAIL  %6.2f s  %s\n' $$run $$seconds "$$reason"; \
 	    failed=1; \
 	  fi; \
-	  { grep -h '^FIGURE\|^spread window' $$log || true; } | sed 's/^/    /'; \
+	  { grep -h '^FIGURE\|^spread window\|^stream window\|^triangle stream\|^empty window on' $$log || true; } | sed 's/^/    /'; \
 	done; \
 	exit $$failed

@@ -464,6 +464,8 @@ module vsr_tb;
   int  tri_beat;
   int  tri_gap_pct;
   int  tri_taken;
+  int  tri_take_first;
+  int  tri_take_last;
 
   // core-side monitor
   bit  core_mon_on;
@@ -544,6 +546,9 @@ module vsr_tb;
       take = s_tri_tvalid && s_tri_tready && job_head != job_tail;
       if (take) begin
         tri_taken++;
+        if (tri_take_first < 0)
+          tri_take_first = int'(cycle);
+        tri_take_last = int'(cycle);
         if (tri_beat == job_last[job_head % MAX_JOBS]) begin
           job_head++;
           tri_beat = (job_head != job_tail) ? job_first[job_head % MAX_JOBS] : -1;
@@ -1035,29 +1040,64 @@ module vsr_tb;
   task automatic run_workload();
     int entry;
     int window_cycles;
+    int accept_cycles;
     watchdog_limit = 120000;
     load_case("workload");
     setup_filter();
     stage = "workload window";
+    tri_taken      = 0;
+    tri_take_first = -1;
     render_one(0, 100000, entry);
     window_cycles = plan_first[entry] - plan_start[entry];
     note($sformatf("FIGURE window_cycles %0d", window_cycles));
     note($sformatf("FIGURE pixel_steps %0d", meta[3]));
+
+    // triangle acceptance over the sustained scene
+    accept_cycles = tri_take_last - tri_take_first + 1;
+    note($sformatf("FIGURE tri_accept_cycles %0d", accept_cycles));
+    note($sformatf("triangle stream: %0d beats taken in %0d cycles from the first to the last, %.4f a cycle, last beat %0d cycles after the window start",
+                   tri_taken, accept_cycles, real'(tri_taken) / real'(accept_cycles), tri_take_last - plan_start[entry]));
     if (window_cycles > 60000)
       fail($sformatf("window_cycles %0d above the limit of 60000", window_cycles));
     final_counts(1, 0);
   endtask
 
-  task automatic run_render(input string name, input int gap_pct, input int ready_pct, input int limit);
+  task automatic run_render(input string name, input int gap_pct, input int ready_pct, input int limit,
+                            input bit timeline = 1'b0);
+    int base;
     watchdog_limit = limit;
     load_case(name);
     setup_filter();
     tri_gap_pct   = gap_pct;
     pix_ready_pct = ready_pct;
     stage = $sformatf("%s windows", name);
+    base  = plan_count;
     render_back_to_back(0, case_windows, limit);
     pix_ready_pct = 100;
+    if (timeline)
+      stream_timeline(base, case_windows);
     final_counts(case_windows, case_windows - 1);
+  endtask
+
+  // Start, first and last pixel beat of each window, and the cycles of its
+  // stream that follow the start of the next window
+  task automatic stream_timeline(input int base, input int count);
+    int entry;
+    int overlap;
+    for (int w = 0; w < count; w++) begin
+      entry = base + w;
+      note($sformatf("stream window %0d: start %0d, first beat %0d, last beat %0d, window_cycles %0d, stream %0d cycles",
+                     w, plan_start[entry], plan_first[entry], plan_last[entry],
+                     plan_first[entry] - plan_start[entry], plan_last[entry] - plan_first[entry] + 1));
+      if (w + 1 < count) begin
+        overlap = plan_last[entry] - plan_start[entry + 1] + 1;
+        note($sformatf("stream window %0d: %0d cycles of the stream after window %0d started",
+                       w, (overlap > 0) ? overlap : 0, w + 1));
+      end
+    end
+    note($sformatf("FIGURE stream_cycles %0d", plan_last[base] - plan_first[base] + 1));
+    if (count >= 3)
+      note($sformatf("FIGURE stream_overlap_cycles %0d", plan_last[base + 1] - plan_start[base + 2] + 1));
   endtask
 
   // Windows run one after another here, so the first pixel beat of a window
@@ -1197,6 +1237,10 @@ module vsr_tb;
         fail("bench placed the empty window start on the wrong lite_clk phase");
       wait_streamed(entry, 20000);
       first_phase[phase] = lite_edge_at(plan_first[entry]);
+      note($sformatf("empty window on lite_clk phase %0d: window_cycles %0d, stream %0d cycles", phase,
+                     plan_first[entry] - plan_start[entry], plan_last[entry] - plan_first[entry] + 1));
+      if (phase == 0)
+        note($sformatf("FIGURE empty_window_cycles %0d", plan_first[entry] - plan_start[entry]));
       if (lite_edge_at(plan_last[entry]) != phase)
         fail("bench placed the last pixel beat on the wrong lite_clk phase");
       steps(8);
@@ -1415,6 +1459,8 @@ module vsr_tb;
     tri_beat          = -1;
     tri_gap_pct       = 0;
     tri_taken         = 0;
+    tri_take_first    = -1;
+    tri_take_last     = -1;
     core_mon_on       = 1'b0;
     quiet_from        = 32'h7FFF_FFFF;
     quiet_to          = 0;
@@ -1469,7 +1515,7 @@ module vsr_tb;
     else if (test_name == "spread")
       run_spread();
     else if (test_name == "windows")
-      run_render((case_override != "") ? case_override : "windows", 0, 100, 60000);
+      run_render((case_override != "") ? case_override : "windows", 0, 100, 60000, 1'b1);
     else if (test_name == "culled_tail")
       run_render((case_override != "") ? case_override : "culled_tail", 0, 100, 40000);
     else if (test_name == "sweep")
