@@ -612,6 +612,16 @@ for the next edge. Each is forced on while its domain is in reset and held
 on for 3 cycles after the state ends. A lane's enable passes through one more
 register at the top before the lane's port.
 
+For the lanes the edges are exact. ``lane_clk_en`` is 1 after every ``clk``
+edge at which the core reset is asserted or a window is open, and after each
+of the three edges that follow, and 0 otherwise. A window is open from the
+edge at which the window controller takes its start, one edge after the port
+handshake, to the edge at which it has seen the end-of-window markers of all
+four lanes leave the bank pipelines. Each lane's ``clk_en`` port is 1 after
+every edge at which the core reset is asserted, and otherwise takes the
+value that ``lane_clk_en`` had before the edge. The bench checks both after
+every edge.
+
 ================= ===================================== ===========================================
 Enable            Gated registers                       On while
 ================= ===================================== ===========================================
