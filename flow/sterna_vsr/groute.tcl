@@ -246,9 +246,6 @@ source [file join [file dirname [info script]] clock_groups.tcl]
 set lane_insertion [liberty_insertion $::env(LANE_LIB) clk]
 set clock_tolerance 0.1
 report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups_before.rpt $lane_insertion
-# The delay chains are routed with the repair cells below. Estimating the
-# parasitics inside an incremental route of their own left them in a state
-# that stopped repair_design (EST-0104, run top-groute-19).
 set trim_count [trim_clock_groups $lane_insertion $clock_tolerance groute -global_routing]
 utl::info FLW 107 "$trim_count clock delay buffers at the group roots"
 global_connect
@@ -257,22 +254,25 @@ report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups.rpt $lane_insertion
 # ---------------------------------------------------------------------------
 # Repair on the routed estimates
 # ---------------------------------------------------------------------------
-# The incremental routes after each repair allow the overflow that the
-# first one left (GRT-0232 otherwise), and count it again below. Slew and
-# capacitance keep a margin for detours and antenna diodes.
+# Each repair runs inside an incremental route, which routes the nets that
+# it changes before their parasitics are estimated again. With the delay
+# chains in, a repair outside one stopped on EST-0104 (runs top-groute-19
+# to -21). The incremental routes allow the overflow that the first one
+# left (GRT-0232 otherwise), and count it again below. Slew and capacitance
+# keep a margin for detours and antenna diodes.
 set slew_margin 20
 set cap_margin  20
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement {600 600}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion_design.rpt
 
 estimate_parasitics -global_routing
 set setup_margin 0.05
 set hold_margin  0.03
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 detailed_placement -max_displacement {600 600}
 file delete -force $::env(TOP_REPORTS)/congestion_timing.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion_timing.rpt
