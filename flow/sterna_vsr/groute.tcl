@@ -248,20 +248,20 @@ set clock_tolerance 0.1
 report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups_before.rpt $lane_insertion
 set trim_count [trim_clock_groups $lane_insertion $clock_tolerance groute -global_routing]
 utl::info FLW 107 "$trim_count clock delay buffers at the group roots"
-global_connect
 report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups.rpt $lane_insertion
 
 # ---------------------------------------------------------------------------
 # Repair on the routed estimates
 # ---------------------------------------------------------------------------
 # Each repair runs inside an incremental route, which routes the nets that
-# it changes before their parasitics are estimated again. With the delay
-# chains in, a repair outside one stopped on EST-0104 (runs top-groute-19
-# to -21). The incremental routes allow the overflow that the first one
-# left (GRT-0232 otherwise), and count it again below. Slew and capacitance
-# keep a margin for detours and antenna diodes.
+# it changes, and starts from fresh parasitics: a supply connection of new
+# cells after the last estimate stopped repair_design on EST-0104 (runs
+# top-groute-19 to -22). The incremental routes allow the overflow that the
+# first one left (GRT-0232 otherwise), and count it again below. Slew and
+# capacitance keep a margin for detours and antenna diodes.
 set slew_margin 20
 set cap_margin  20
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement {600 600}
