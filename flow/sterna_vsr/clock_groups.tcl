@@ -252,8 +252,7 @@ proc insert_clock_delay {iterm count name} {
 # chain of buffers at its root, in two passes toward the same target: the
 # first with a stage delay on the long side, so that no group passes the
 # target, and the second with the stage delay that the first measured.
-proc trim_clock_groups {insertion tolerance tag parasitics} {
-  set routed [expr {$parasitics == "-global_routing"}]
+proc trim_clock_groups {insertion tolerance tag} {
   set stage_delay 0.16
   set inserted 0
   array set mean [clock_group_means $insertion]
@@ -277,9 +276,6 @@ proc trim_clock_groups {insertion tolerance tag parasitics} {
     }
     array unset padded
     array unset before
-    if {$routed} {
-      global_route -start_incremental
-    }
     foreach group [lsort -dictionary [array names mean]] {
       set gap [expr {$target - $mean($group)}]
       set count [expr {int(floor($gap / $stage_delay + 0.25))}]
@@ -296,15 +292,7 @@ proc trim_clock_groups {insertion tolerance tag parasitics} {
       utl::info FLW 105 [format "clock trim pass %d: %-32s %.3f ns, %.3f ns early, %d buffers" \
         $pass $group $mean($group) $gap $count]
     }
-    # On a global route the chains are legalised and routed before the
-    # parasitics are estimated again. An estimate inside the incremental
-    # route stopped repair_design later (EST-0104, run top-groute-19).
-    if {$routed} {
-      global_connect
-      detailed_placement -max_displacement {600 600}
-      global_route -end_incremental -allow_congestion
-    }
-    estimate_parasitics $parasitics
+    estimate_parasitics -placement
   }
   return $inserted
 }

@@ -268,13 +268,13 @@ feed_from_port clk_root_west clk
 # The tree builder balances the trees below one clock net, but not the lite
 # clock against the core clock, nor the region roots against each other.
 # Every group is brought to the latest one's mean latency, a lane's with its
-# Liberty insertion delay, from its own root.
+# Liberty insertion delay, from its own root, on placement parasitics.
 source [file join [file dirname [info script]] clock_groups.tcl]
 set lane_insertion [liberty_insertion $::env(LANE_LIB) clk]
 set clock_tolerance 0.1
 estimate_parasitics -placement
 report_clock_groups $::env(TOP_REPORTS)/4_cts_groups_before.rpt $lane_insertion
-set trim_count [trim_clock_groups $lane_insertion $clock_tolerance cts -placement]
+set trim_count [trim_clock_groups $lane_insertion $clock_tolerance cts]
 utl::info FLW 106 "$trim_count clock delay buffers at the group roots"
 global_connect
 report_clock_groups $::env(TOP_REPORTS)/4_cts_groups.rpt $lane_insertion

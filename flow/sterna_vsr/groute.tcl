@@ -239,40 +239,31 @@ if {$overflow > $::env(TOP_GROUTE_OVERFLOW)} {
 # ---------------------------------------------------------------------------
 # Group latencies on the routed estimates
 # ---------------------------------------------------------------------------
-# Routed clock wires run longer than the placement's estimate, and more so
-# across the arms, so each group's latency is set again from the global
-# route, in the same way as after the tree.
+# The clock groups are trimmed after the tree only. Trimmed again here to
+# the latest group, they came 0.4 ns later and the port registers spread
+# more (0.30 against 0.24 ns from their mean, run top-groute-23).
 source [file join [file dirname [info script]] clock_groups.tcl]
-set lane_insertion [liberty_insertion $::env(LANE_LIB) clk]
-set clock_tolerance 0.1
-report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups_before.rpt $lane_insertion
-set trim_count [trim_clock_groups $lane_insertion $clock_tolerance groute -global_routing]
-utl::info FLW 107 "$trim_count clock delay buffers at the group roots"
-report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups.rpt $lane_insertion
+report_clock_groups $::env(TOP_REPORTS)/5_1_groute_groups.rpt [liberty_insertion $::env(LANE_LIB) clk]
 
 # ---------------------------------------------------------------------------
 # Repair on the routed estimates
 # ---------------------------------------------------------------------------
-# Each repair runs inside an incremental route, which routes the nets that
-# it changes, and starts from fresh parasitics: a supply connection of new
-# cells after the last estimate stopped repair_design on EST-0104 (runs
-# top-groute-19 to -22). The incremental routes allow the overflow that the
+# The incremental routes after each repair allow the overflow that the
 # first one left (GRT-0232 otherwise), and count it again below. Slew and
 # capacitance keep a margin for detours and antenna diodes.
 set slew_margin 20
 set cap_margin  20
-estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
 detailed_placement -max_displacement {600 600}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion_design.rpt
 
 estimate_parasitics -global_routing
 set setup_margin 0.05
 set hold_margin  0.03
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
 detailed_placement -max_displacement {600 600}
 file delete -force $::env(TOP_REPORTS)/congestion_timing.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion_timing.rpt
