@@ -653,6 +653,37 @@ the lanes' clock pins and the SRAMs with the insertion delay of their
 Liberty views. Hold is then repaired at the slow and fast corners, in the
 functional mode and in shift mode.
 
+The same stage gives a root buffer of its own to the ungated registers of
+the west strip (``clk_root_west``, the distributor's input registers and the
+window port) and of the centre (``clk_root_centre``), to the streamer's
+registers in the east strip (``strip_root_east``) and to the lite registers
+(``lite_root_west``). The clock groups are then the sinks below each root,
+gate or lane clock pin, as given in the following table.
+
+======================== ====== ==============================================
+Group                    Sinks  Root
+======================== ====== ==============================================
+arm_root_A_P (8)         450    channel P of arm A, below the arm's gate
+u_xbar_gate              1,654  crossbar gate in the centre
+u_stream_gate            626    streamer gate, registers in the centre
+strip_root_east          669    below the streamer gate, east strip
+u_dist_gate              530    distributor gate in the centre
+clk_root_centre          52     ungated, centre
+clk_root_west            253    ungated, west strip, fed from the ``clk`` pin
+lite_root_west           75     ``lite_clk``, west strip
+u_lane0 to u_lane3       1      lane clock pin with its Liberty insertion delay
+======================== ====== ==============================================
+
+Every group is built to one insertion delay at the slow corner, the latest
+group's mean latency after the tree (about 4.3 ns). A group that arrives
+more than 0.1 ns earlier gets a chain of ``sg13g2_buf_4`` at its root. The
+west root is fed from the clock pin beside it through such a chain, since a
+branch from the centre across the west arm came 0.8 ns late once routed.
+``lite_clk`` is brought to the same latency as ``clk``, so that the two
+clocks, which are in phase at the pins, are also in phase at their
+registers. The port registers of every interface then lie within 0.5 ns of
+their mean clock arrival, the sign-off bar with macros.
+
 10. Test
 ========
 

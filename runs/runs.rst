@@ -69,6 +69,16 @@ top-eco-1      sterna_vsr ECO              -0.37     -2.81     -0.02  --        
 lane-signoff-4 vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
 top-signoff-1  sterna_vsr sign-off (FAIL)  -0.640    --        -0.002 --         fail  see note
 top-signoff-2  sterna_vsr sign-off (OPEN)  -0.640    --        -0.002 --         fail  see note
+top-place-16   sterna_vsr placement        +0.10     0.00      --     --         --    see note
+top-cts-7      sterna_vsr clock tree       stopped   --        --     --         --    see note
+top-cts-8      sterna_vsr clock tree       --        --        --     --         --    see note
+top-groute-18  sterna_vsr global route     -0.83     -30.63    -0.62  0          --    see note
+top-cts-9      sterna_vsr clock tree       -0.04     -0.04     +0.04  --         --    see note
+top-groute-19  sterna_vsr global route     stopped   --        --     0          --    see note
+top-cts-10     sterna_vsr clock tree       -0.04     -0.04     +0.04  --         --    see note
+top-groute-20  sterna_vsr global route     stopped   --        --     0          --    see note
+top-groute-21  sterna_vsr global route     stopped   --        --     0          --    see note
+top-groute-22  sterna_vsr global route     stopped   --        --     0          --    see note
 ============== ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -147,6 +157,20 @@ The runs differ as follows.
   top-signoff-2 is the same full run on commit ffca5b5, with the pending
   list and the allowed ports of that commit: SIGNOFF OPEN, 24 checks
   passing and every failing item on the pending list.
+
+* top-place-16 to top-groute-22 (record: top-level closure, second pass):
+  the core inset inside the die, the 3.84 um macro keep-out, the core
+  TopMetal1 kept 3 um off the turned macros, the turned macros' address and
+  enable drivers fixed beside their pins and a 20% slew and capacitance
+  margin in repair (top-place-16, 81% utilization). Top-cts-7 gave every
+  clock group a root and trimmed the groups to the latest one with a stage
+  delay guessed at 0.08 ns, which overshot the lite group and then every
+  group to 6.5 ns, and was stopped. Top-cts-8 trimmed in two passes to one
+  target; its global route (top-groute-18) found the west root 0.8 ns late
+  behind its branch across the west arm. Top-cts-9 feeds the west root from
+  the clock port; top-cts-10 is the same stage repeated by make with the
+  same figures. Top-groute-19 to -22 stopped in repair_design on EST-0104
+  (parasitics left invalid by the trim chains' supply connection).
 
 The standard-cell area of the top runs is not separated from the macros in
 the placement report (5.8 mm2 of instances with the macros and lanes, 78%
