@@ -44,10 +44,9 @@ TOP_MAX_LAYER ?= Metal5
 # overflowing global route by hand, in a build folder of its own.
 TOP_GROUTE_OVERFLOW ?= 0
 
-# The ECO stage on the routed top. Its incremental detailed route stopped on
-# wires read back from the routed database (DRT-1010, non-orthogonal wire,
-# run top-eco-1), so TOP_ECO_REPAIR=0 passes the routed database on as it
-# is until that is solved.
+# The ECO stage on the routed top repairs slew, capacitance, setup and hold
+# from its own extraction. TOP_ECO_REPAIR=0 passes the routed database on
+# unchanged, for a quick look at the routed top.
 TOP_ECO_REPAIR ?= 1
 
 # ---------------------------------------------------------------------------

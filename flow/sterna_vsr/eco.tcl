@@ -2,11 +2,6 @@
 # eco.tcl : timing repair on the routed top, with extracted parasitics
 # ===========================================================================
 
-# The routed database is extracted, and what setup and hold still miss at
-# either corner, in the functional and the shift constraints, is repaired:
-# the fill is taken out, the repair cells are legalised, the wires of every
-# net whose pins were added, moved or resized are removed, and those nets
-# are routed again globally and in detail. Unchanged nets keep their wires.
 read_db $::env(TOP_BUILD)/5_route.odb
 source [file join [file dirname [info script]] timing.tcl]
 set ::clock_tree_built 1
@@ -27,14 +22,32 @@ if {$::env(TOP_ECO_REPAIR) == 0} {
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
                    -clock  $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::env(TOP_BUILD)/5_eco_input.spef
-  foreach corner $::top_corners {
-    read_spef -corner $corner $::env(TOP_BUILD)/5_eco_input.spef
+# ---------------------------------------------------------------------------
+# Extraction and slacks
+# ---------------------------------------------------------------------------
+# extract_parasitics rewrites the wire of every net as one ordered path from
+# its driver (odb orderWires). The router reads such a path wrongly where it
+# turns into a pin end without extension, and stops on a diagonal (DRT-1010,
+# run top-eco-1). Each routed database is therefore extracted in a session
+# of its own, so that the wires in this one stay as the router wrote them.
+set spef $build/5_eco_input.spef
+proc extract {odb} {
+  set script_file $::build/5_eco_extract.tcl
+  set script [open $script_file w]
+  puts $script "read_db $odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules"
+  puts $script "write_spef $::spef"
+  close $script
+  file delete -force $::spef
+  puts [exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $script_file 2>@1]
+  file delete -force $script_file sterna_vsr.totCap
+  if {![file exists $::spef]} {
+    utl::error FLW 97 "the extraction of $odb wrote no SPEF"
   }
-  file delete -force sterna_vsr.totCap
+  foreach corner $::top_corners {
+    read_spef -corner $corner $::spef
+  }
 }
 
 proc report_slacks {title} {
@@ -43,130 +56,334 @@ proc report_slacks {title} {
   report_tns -max
   report_worst_slack -min
   report_tns -min
+  report_checks -path_delay max -slack_max 0 -format end -group_path_count 20
+  report_checks -path_delay min -slack_max 0 -format end -group_path_count 20
+  utl::info FLW 89 [format "%d setup and %d hold endpoints fail, %d slew and %d capacitance violations" \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-
-extract
-report_slacks "Routed, extracted"
-
-# Nothing to repair: the routed database goes on as it is. Shift mode's
-# hold is read as well.
-proc hold_slack_shift {} {
-  read_sdc $::env(TOP_SHIFT_SDC)
-  set_propagated_clock [all_clocks]
-  set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  read_sdc $::env(TOP_SDC)
-  set_propagated_clock [all_clocks]
-  return $slack
-}
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set shift_hold  [hold_slack_shift]
-utl::info FLW 91 [format "routed: setup %.3f ns, hold %.3f ns, shift hold %.3f ns" \
-  $setup_slack $hold_slack $shift_hold]
-# Nets that the detailed route left with DRC markers are routed again too
-set drc_nets {}
-if {![file exists $reports/5_route_drc.rpt]} {
-  utl::error FLW 93 "no DRC report of the detailed route: $reports/5_route_drc.rpt"
-}
-set report [open $reports/5_route_drc.rpt]
-foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
-  if {![string match net:* $name]} {
-    lappend drc_nets $name
-  }
-}
-close $report
-set drc_nets [lsort -unique $drc_nets]
-utl::info FLW 94 "[llength $drc_nets] nets with DRC markers after detailed routing"
-if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold >= 0 && [llength $drc_nets] == 0} {
-  utl::info FLW 92 "no repair needed"
-  file delete -force $build/5_eco_input.spef
-  write_db $build/5_eco.odb
-  exit
-}
-
-# Cells before the repair: master and location of each
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# ---------------------------------------------------------------------------
-# Repair
-# ---------------------------------------------------------------------------
-remove_fillers
-global_route -start_incremental
-
-set setup_margin 0.05
-set hold_margin  0.05
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
 
 # Shift mode holds scan_en at 1 and times the chains' SCD pins
-read_sdc $::env(TOP_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $hold_margin
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+proc shift_mode {} {
+  read_sdc $::env(TOP_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+}
+proc func_mode {} {
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
 
-detailed_placement -max_displacement {200 200}
-global_connect
+# ---------------------------------------------------------------------------
+# Wires that the router misreads
+# ---------------------------------------------------------------------------
+# The router reads a wire segment by segment and ends a segment at a turn
+# only when the next point has no extension. A path that turns into such a
+# point, as orderWires writes them, comes out as one diagonal (DRT-1010).
+# This copy of the reader's rule finds the nets that it would misread, so
+# that their wires are routed again instead.
+proc misread_nets {} {
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire == "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set code [$decoder next]
+    set turn 0
+    set end_x -1
+    set end_y -1
+    set next_x 0
+    set next_y 0
+    while {$code != $odb::dbWireDecoder_END_DECODE} {
+      if {$turn} {
+        set begin [list $end_x $end_y]
+      } else {
+        set begin {}
+      }
+      set end {}
+      set turn 0
+      set path_end 0
+      while {!$path_end} {
+        if {$code == $odb::dbWireDecoder_POINT || $code == $odb::dbWireDecoder_POINT_EXT} {
+          if {$code == $odb::dbWireDecoder_POINT} {
+            set point [$decoder getPoint]
+          } else {
+            set point [lrange [$decoder getPoint_ext] 0 1]
+          }
+          if {$begin == {}} {
+            set begin $point
+          } else {
+            set end $point
+          }
+        } elseif {($code == $odb::dbWireDecoder_VIA || $code == $odb::dbWireDecoder_TECH_VIA)
+                  && $begin == {}} {
+          set begin [list $next_x $next_y]
+        }
+        set code [$decoder next]
+        if {$code == $odb::dbWireDecoder_POINT && $end != {}} {
+          set x [lindex [$decoder getPoint] 0]
+          set turn [expr {([lindex $begin 0] == [lindex $end 0]) != ([lindex $end 0] == $x)}]
+        }
+        if {$code <= $odb::dbWireDecoder_VWIRE || $code == $odb::dbWireDecoder_VIA
+            || $code == $odb::dbWireDecoder_TECH_VIA || $code == $odb::dbWireDecoder_END_DECODE
+            || $turn} {
+          if {$end != {}} {
+            lassign $end next_x next_y
+          } else {
+            lassign $begin next_x next_y
+          }
+          set path_end 1
+        }
+      }
+      if {$end != {}} {
+        lassign $end end_x end_y
+        if {[lindex $begin 0] != $end_x && [lindex $begin 1] != $end_y} {
+          lappend nets $net
+          break
+        }
+      }
+    }
+  }
+  return $nets
+}
 
-# Nets whose pins changed: on new, resized or moved cells
-set touched {}
-set new_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[info exists before($name)] && $before($name) == $now} {
-    continue
+# ---------------------------------------------------------------------------
+# Detailed route round
+# ---------------------------------------------------------------------------
+# Each round checks the wires first. A pin left without an access point
+# (DRT-1231) on a net that kept its wire stops the router during its first
+# passes: that net's wire is destroyed and the round is run again.
+set route_args [list -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+proc route_round {} {
+  set block [ord::get_db_block]
+  set nets [misread_nets]
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
   }
-  if {![info exists before($name)]} {
-    incr new_cells
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+  utl::info FLW 98 "[llength $nets] nets with wires that the router would misread, rerouted"
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$::route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $log]
+    if {$message != "DRT-1231" || $attempt == 3 || $pins == {}} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getWire] == "NULL"} {
+        error $message
+      }
+      utl::warn FLW 99 "pin $pin without access: wire of [[$iterm getNet] getName] rerouted"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
     }
   }
 }
-foreach name $drc_nets {
-  set net [$block findNet $name]
-  if {$net == "NULL"} {
-    utl::error FLW 95 "net $name of the DRC report is not in the database"
-  }
-  dict set touched $name $net
-}
-# Nets that lost every pin, or were split by a new buffer
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  if {[$net getWire] == "NULL" && [llength [$net getITerms]] + [$net getBTermCount] > 1} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach {name net} $touched {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 90 "[dict size $touched] nets rerouted, $new_cells new cells"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/congestion_eco.rpt
 
-detailed_route -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 5 \
-  -verbose 1
+# Cells that keep their place in a legalisation are locked, since each one
+# moved costs the wires of all its nets
+proc lock_cells {movable} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 
 # ---------------------------------------------------------------------------
-# Antennas and fill
+# Repair rounds
 # ---------------------------------------------------------------------------
-check_antennas -report_file $reports/5_eco_antennas.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+# A round extracts the last routed database, repairs it and routes it again.
+# The new wires leave a few endpoints short of the repair's estimates, so a
+# second round takes those.
+set rounds       2
+set setup_margin 0.05
+set hold_margin  0.05
+set routed     $build/5_route.odb
+set drc_report $reports/5_route_drc.rpt
+for {set round 1} {1} {incr round} {
+  extract $routed
+  report_slacks "Round $round, extracted"
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  shift_mode
+  set shift_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  func_mode
+  utl::info FLW 91 [format "round %d: setup %.3f ns, hold %.3f ns, shift hold %.3f ns" \
+    $round $setup_slack $hold_slack $shift_hold]
 
-extract
-report_slacks "After the repair, extracted"
-file delete -force $build/5_eco_input.spef
-write_db $build/5_eco.odb
+  # Nets with DRC markers after the last detailed route
+  if {![file exists $drc_report]} {
+    utl::error FLW 93 "no DRC report of the detailed route: $drc_report"
+  }
+  set drc_nets {}
+  set report [open $drc_report]
+  foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {![string match net:* $name]} {
+      lappend drc_nets $name
+    }
+  }
+  close $report
+  set drc_nets [lsort -unique $drc_nets]
+  utl::info FLW 94 "[llength $drc_nets] nets with DRC markers after detailed routing"
+
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold >= 0 && [llength $drc_nets] == 0 && $electrical == 0} {
+    utl::info FLW 92 "round $round: no repair needed"
+    break
+  }
+  if {$round > $rounds} {
+    utl::warn FLW 86 "timing or routing still fails after $rounds repair rounds"
+    break
+  }
+
+  # Cells and net pins before the repair, without the fill
+  remove_fillers
+  array unset before
+  array unset pins_before
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      set pins_before([$net getName]) [net_pins $net]
+    }
+  }
+
+  # Repair in both modes. Buffer removal is left out because it crashed the
+  # second round's setup repair (signal 11 in UnbufferMove, run top-eco-5).
+  # Slew and capacitance first. Scan enable is held constant by the
+  # functional constraints, which hides its tree from repair_design, and
+  # the antenna diodes on it left 5 ns of slew (run top-groute-24).
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  func_mode
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin
+  shift_mode
+  repair_timing -hold -hold_margin $hold_margin
+  func_mode
+
+  # Only new and resized cells move in legalisation
+  set movable {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] != [[$inst getMaster] getName]} {
+      dict set movable $name 1
+    }
+  }
+  set locked [lock_cells $movable]
+  detailed_placement -max_displacement {200 200}
+  unlock_cells $locked
+  global_connect
+
+  # Nets of new, resized or moved cells
+  set touched {}
+  set new_cells 0
+  set resized_cells 0
+  set moved_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[info exists before($name)] && $before($name) == $now} {
+      continue
+    }
+    if {![info exists before($name)]} {
+      incr new_cells
+    } elseif {[lindex $before($name) 0] != [lindex $now 0]} {
+      incr resized_cells
+    } else {
+      incr moved_cells
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set removed_cells [expr {[array size before] + $new_cells - [llength [$block getInsts]]}]
+
+  # Nets whose pins changed, such as the loads of a removed buffer
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) != [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+
+  foreach name $drc_nets {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      utl::error FLW 95 "net $name of the DRC report is not in the database"
+    }
+    dict set touched $name $net
+  }
+
+  foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 90 [format "round %d: %d nets rerouted, %d new, %d resized, %d moved and %d removed cells" \
+    $round [dict size $touched] $new_cells $resized_cells $moved_cells $removed_cells]
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/congestion_eco.rpt
+
+  route_round
+
+  # Rerouted long nets can break the antenna rules again. The repair takes
+  # diodes only: its jumpers change the global route, whose guides the router
+  # then refused as congested (DRT-0352, run top-eco-4).
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    set locked [lock_cells {}]
+    repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+    unlock_cells $locked
+    route_round
+    incr antenna_rounds
+  }
+  check_antennas -report_file $reports/5_eco_antennas.rpt
+
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+
+  write_db $build/5_eco.odb
+  set routed     $build/5_eco.odb
+  set drc_report $reports/5_eco_drc.rpt
+}
+
+if {$routed eq "$build/5_route.odb"} {
+  write_db $build/5_eco.odb
+}
+file delete -force $spef
