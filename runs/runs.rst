@@ -79,6 +79,10 @@ top-cts-10     sterna_vsr clock tree       -0.04     -0.04     +0.04  --        
 top-groute-20  sterna_vsr global route     stopped   --        --     0          --    see note
 top-groute-21  sterna_vsr global route     stopped   --        --     0          --    see note
 top-groute-22  sterna_vsr global route     stopped   --        --     0          --    see note
+top-groute-23  sterna_vsr global route     stopped   --        --     0          --    see note
+top-cts-11     sterna_vsr clock tree       -0.04     -0.04     +0.04  --         --    see note
+top-groute-24  sterna_vsr global route     -0.02     -0.02     -0.09  0          --    see note
+top-eco-6      sterna_vsr ECO              -0.055    -0.06     +0.036 --         0     see note
 ============== ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -169,8 +173,27 @@ The runs differ as follows.
   target; its global route (top-groute-18) found the west root 0.8 ns late
   behind its branch across the west arm. Top-cts-9 feeds the west root from
   the clock port; top-cts-10 is the same stage repeated by make with the
-  same figures. Top-groute-19 to -22 stopped in repair_design on EST-0104
-  (parasitics left invalid by the trim chains' supply connection).
+  same figures. Top-groute-19 to -23 trimmed the groups again on the global
+  route and stopped in repair_design on EST-0104 (parasitics left invalid
+  by the trim chains' edits); top-groute-23 showed that trim moving every
+  group 0.4 ns later and widening the port-register spread from 0.24 to
+  0.30 ns, so it was dropped. Top-cts-11 is the tree with the trim after
+  the tree only, and top-groute-24 its global route, whose figures are
+  after its repair.
+* top-eco-2 to top-eco-6 (record: ECO stage on the routed top): the ECO
+  stage on the layout of top-route-1. Top-eco-6 is the first to complete,
+  with 0 router violations; its figures are from the stage's own
+  extraction with both corners loaded, and its hold reading was not
+  confirmed by a separate session.
+* top-power-3, top-power-demo-1 (record: power): idle power on the routed
+  top of top-route-1 with its lanes, 2.3% of full load, and the check
+  failing on four bad inputs.
+* flat-sta-3, flat-sta-demo-1 (record: flat timing): flat timing as a
+  pass/fail target, failing on the layout of top-route-1 and on a cut
+  period.
+* top-ci-1, lane-ci-1, top-mutants-1, lane-mutants-1, bench-figures-1,
+  latency-2 (records: surviving mutants, latency figures): coverage and
+  mutants of both levels as CI now runs them, and the latency figures.
 
 The standard-cell area of the top runs is not separated from the macros in
 the placement report (5.8 mm2 of instances with the macros and lanes, 78%

@@ -387,13 +387,12 @@ nets that they touch, but its detailed route stopped at once:
 
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(116.64, 1123.92) end=(117.645, 1125.95), layer Metal2 on net net1029
 
-The router reads the wires of 125 untouched nets wrongly from the
-database: each has a path point with an explicit extension (``( * 1125950 0 )``
-in the DEF), which it joins with the previous point into a diagonal. Those
-nets would have to be rerouted as well. Until that is done, the stage runs
-with ``TOP_ECO_REPAIR=0`` and passes the routed database on unchanged, and
-the final views, the GDS and the sign-off run below come from the routed
-database without repair.
+The router read the wires of untouched nets back as diagonals. The cause
+was later found in the stage's own extraction, which reorders every net's
+wire into one path (record: ECO stage on the routed top, runs top-eco-2 to
+top-eco-6). Until then the stage ran with ``TOP_ECO_REPAIR=0`` and passed
+the routed database on unchanged, and the final views, the GDS and the
+sign-off run below come from the routed database without repair.
 
 4.3 Sign-off (top-signoff-1)
 ----------------------------
