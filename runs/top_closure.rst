@@ -126,3 +126,38 @@ previous tree's report with ``lite_clk`` counted in. The stage inserted 82
 delay buffers, and hold repair after it inserted 2,639 hold buffers
 against 2,752 in top-cts-6: the hold repair is set by the 5% derates on
 about 3 ns of clock path below the common trunk, not by skew.
+
+2.2 On the global route
+-----------------------
+
+On the global route's parasitics (top-groute-24) the groups spread from
+4.26 to 4.53 ns, and the port registers lie within 0.236 ns of their mean
+of 4.497 ns. Trimming the groups a second time there, to the latest group
+again, moved every group 0.4 ns later and widened the port-register
+spread to 0.299 ns (top-groute-23), because the chains' own wires are
+estimated as routed while the target group's are not yet. The edits also
+left the parasitics invalid, and repair_design stopped on EST-0104 in
+top-groute-19 to -23. The trim is therefore done once, after the tree.
+
+3. Slew and capacitance
+=======================
+
+The 125 slew and 67 capacitance misses of top-signoff-2 had three causes.
+
+* The flow repaired to Liberty's limits at placement and global route,
+  and routed wires and antenna diodes then added load. Repair now keeps a
+  20% margin on slew and capacitance at placement and global route.
+* The worst, 2.06 ns at ``u_bank[4]`` ``A_ADDR[1]`` against 0.595 ns,
+  came from an address select that the placer left far from its turned
+  macro. The 96 address selects and enables of the turned macros are now
+  fixed beside their pins like the read registers (specification, section
+  8.3).
+* Scan enable is held at 0 by the functional constraints, which hides its
+  buffer tree from repair_design after placement. The antenna diodes that
+  the global route added on it gave 5.18 ns at ``fanout15034/A``
+  (top-groute-24). The ECO stage repairs slew and capacitance with scan
+  enable freed, before timing, and does not stop while any miss is left.
+
+At top-groute-24, after its repair, six slew misses were left: the scan
+enable tree (four pins, up to 5.18 ns), its port buffer (4.07 ns), and one
+SRAM data pin at 0.63 ns against 0.60 ns.
