@@ -83,6 +83,7 @@ top-groute-23  sterna_vsr global route     stopped   --        --     0         
 top-cts-11     sterna_vsr clock tree       -0.04     -0.04     +0.04  --         --    see note
 top-groute-24  sterna_vsr global route     -0.02     -0.02     -0.09  0          --    see note
 top-eco-6      sterna_vsr ECO              -0.055    -0.06     +0.036 --         0     see note
+top-eco-7      sterna_vsr ECO              stopped   --        --     --         --    see note
 ============== ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -184,7 +185,9 @@ The runs differ as follows.
   stage on the layout of top-route-1. Top-eco-6 is the first to complete,
   with 0 router violations; its figures are from the stage's own
   extraction with both corners loaded, and its hold reading was not
-  confirmed by a separate session.
+  confirmed by a separate session. Top-eco-7 added a repair_design with
+  scan enable freed and stopped on DRT-0352 after the antenna diodes that
+  its buffers needed (record: top-level closure, second pass, section 3).
 * top-power-3, top-power-demo-1 (record: power): idle power on the routed
   top of top-route-1 with its lanes, 2.3% of full load, and the check
   failing on four bad inputs.

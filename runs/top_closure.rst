@@ -155,8 +155,16 @@ The 125 slew and 67 capacitance misses of top-signoff-2 had three causes.
 * Scan enable is held at 0 by the functional constraints, which hides its
   buffer tree from repair_design after placement. The antenna diodes that
   the global route added on it gave 5.18 ns at ``fanout15034/A``
-  (top-groute-24). The ECO stage repairs slew and capacitance with scan
-  enable freed, before timing, and does not stop while any miss is left.
+  (top-groute-24).
+
+A repair_design with scan enable freed was tried in the ECO stage on the
+layout of top-route-1 (top-eco-7): it inserted 187 buffers in 240 nets, the
+rerouted nets then had 34 antenna violations, and the detailed route after
+their diodes stopped on congested guides (DRT-0352), as in top-eco-4. The
+ECO stage therefore repairs timing only. The fix that remains is in the
+global-route stage, which was not run again in this pass: repair_design
+with scan enable freed, and once more after the antenna diodes, before the
+detailed route.
 
 At top-groute-24, after its repair, six slew misses were left: the scan
 enable tree (four pins, up to 5.18 ns), its port buffer (4.07 ns), and one
