@@ -84,6 +84,9 @@ top-cts-11     sterna_vsr clock tree       -0.04     -0.04     +0.04  --        
 top-groute-24  sterna_vsr global route     -0.02     -0.02     -0.09  0          --    see note
 top-eco-6      sterna_vsr ECO              -0.055    -0.06     +0.036 --         0     see note
 top-eco-7      sterna_vsr ECO              stopped   --        --     --         --    see note
+top-route-2    sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-8      sterna_vsr ECO              -0.021    --        -0.018 --         0     see note
+top-signoff-3  sterna_vsr sign-off (FAIL)  -0.669    --        -0.177 --         pass  see note
 ============== ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -197,6 +200,12 @@ The runs differ as follows.
 * top-ci-1, lane-ci-1, top-mutants-1, lane-mutants-1, bench-figures-1,
   latency-2 (records: surviving mutants, latency figures): coverage and
   mutants of both levels as CI now runs them, and the latency figures.
+* top-route-2 to top-signoff-3 (record: top-level closure, second pass,
+  sections 4 and 5): the detailed route of top-groute-24, the ECO stage on
+  it with two repair rounds, and the full sign-off run on commit 50ec45a:
+  SIGNOFF FAIL with 26 checks passing, DRC, LVS and routing clean, rtl and
+  clocks failing, slack, electrical and record open. Its hold figure is at
+  the slow corner; the fast corner passes.
 
 The standard-cell area of the top runs is not separated from the macros in
 the placement report (5.8 mm2 of instances with the macros and lanes, 78%

@@ -169,3 +169,78 @@ detailed route.
 At top-groute-24, after its repair, six slew misses were left: the scan
 enable tree (four pins, up to 5.18 ns), its port buffer (4.07 ns), and one
 SRAM data pin at 0.63 ns against 0.60 ns.
+
+4. Route and ECO
+================
+
+The global route of top-cts-11 (top-groute-24) has no overflow before or
+after its repair, and its repair ended at -0.02 ns of setup and -0.09 ns
+of hold (one distributor path, RSZ-0064). The detailed route (top-route-2,
+8 threads) went from 57,227 violations in its first pass to 0, then 148
+antenna violations took one round of diodes and a second route, to 0 again.
+
+The ECO stage (top-eco-8, 8 threads) then ran to its end with two repair
+rounds, each on its own extraction in a separate session, as given in the
+following table.
+
+======== ================ ================ ================ ===============
+Round    Setup (ns)       Hold (ns)        Shift hold (ns)  Changed
+======== ================ ================ ================ ===============
+routed   -0.108 (3)       -0.149 (45)      -0.119           --
+1        -0.029 (1)       -0.018 (1)       -0.018           89 new, 4 resized
+2        -0.021 (1)       -0.018 (1)       -0.018           2 new
+======== ================ ================ ================ ===============
+
+Every detailed route of the stage ended with 0 violations. 22 slew and 5
+capacitance misses were left (section 3). With the slow and fast corners
+loaded together and the nominal extraction, the final stage reads -0.02 ns
+of setup and -0.15 ns of hold, so the hold figure depends on the reading;
+the sign-off run below, one corner at a time, decides.
+
+After the route, on the final extraction at the slow corner, the groups
+lie between 4.26 and 4.88 ns and the port registers within 0.466 ns of
+their mean of 4.727 ns (final report of the clock groups).
+
+5. Sign-off run top-signoff-3
+=============================
+
+The full sign-off run of this layout (commit 50ec45a, both modes, 8 cores)
+ends as follows.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   FAIL  clocks       port_skew/func/slow: 0.50057 ns (at most 0.5), u_streamer/fifo_data[334] at 4.922, mean 4.422
+   OPEN  slack        setup/func/slow: -0.66865 ns, 83 of 16695 endpoints; hold/func/slow: -0.1771 ns, 37 endpoints
+   OPEN  electrical   slew/func/slow: 47 pins over, worst fanout15034/A 4.117 ns
+   FAIL  rtl          registers: 871 of 7384 registers' next states differ from the RTL
+   SIGNOFF FAIL sterna_vsr (not signed off): 26 passed; failed: rtl, clocks; open: slack, electrical, record
+
+The classes of sections 1 (die edge and keep-outs) are closed: routing,
+LVS and DRC pass. The figures before and after are given in the following
+table.
+
+======================== ========================== ==========================
+Figure                   top-signoff-2              top-signoff-3
+======================== ========================== ==========================
+DRC                      5 rules fail               clean
+LVS, routing             VSS short with two pins    clean
+Setup, slow              -0.640 ns (111)            -0.669 ns (83)
+Hold, fast               -0.0015 ns (1)             passes (slow: -0.177, 37)
+Port-register spread     1.47 ns                    0.50057 ns
+Clock slew, typical      227 ps                     82.9 ps
+Slew and capacitance     125 and 67 pins            47 and 34 pins
+IR drop                  0.104%                     0.118%
+Power                    228.4 mW                   228.9 mW
+======================== ========================== ==========================
+
+Not closed, each with its row in the pending list: the ECO stage reads
+timing with both corners loaded and the nominal extraction, where sign-off
+reads one corner at a time, so its repair stopped at -0.021 ns of setup
+while sign-off reads -0.669 ns; the scan enable tree's slew (section 3);
+the east strip's port registers 0.5 ns after the mean once routed; and the
+rtl comparison, whose failure appeared with this layout and whose cause
+was not found. Flat timing and idle power were not run on this layout.
