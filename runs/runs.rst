@@ -87,6 +87,7 @@ top-eco-7      sterna_vsr ECO              stopped   --        --     --        
 top-route-2    sterna_vsr detailed route   --        --        --     --         0     see note
 top-eco-8      sterna_vsr ECO              -0.021    --        -0.018 --         0     see note
 top-signoff-3  sterna_vsr sign-off (FAIL)  -0.669    --        -0.177 --         pass  see note
+flat-sta-4     flat       flat timing      -0.669    -10.54    -0.177 --         --    see note
 ============== ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -205,7 +206,8 @@ The runs differ as follows.
   it with two repair rounds, and the full sign-off run on commit 50ec45a:
   SIGNOFF FAIL with 26 checks passing, DRC, LVS and routing clean, rtl and
   clocks failing, slack, electrical and record open. Its hold figure is at
-  the slow corner; the fast corner passes.
+  the slow corner; the fast corner passes. Flat-sta-4 is flat timing of
+  that layout from both sign-off runs' netlists and extraction.
 
 The standard-cell area of the top runs is not separated from the macros in
 the placement report (5.8 mm2 of instances with the macros and lanes, 78%

@@ -243,4 +243,11 @@ reads one corner at a time, so its repair stopped at -0.021 ns of setup
 while sign-off reads -0.669 ns; the scan enable tree's slew (section 3);
 the east strip's port registers 0.5 ns after the mean once routed; and the
 rtl comparison, whose failure appeared with this layout and whose cause
-was not found. Flat timing and idle power were not run on this layout.
+was not found. Idle power was not run on this layout.
+
+Flat timing of this layout from both levels' sign-off netlists and
+extraction (flat-sta-4, ``make flat-sta FLAT_FROM=signoff THREADS=4``)
+ends FLAT-STA FAIL with the same worst paths as the top's own run: func
+slow setup -0.669 ns on 77 endpoints, hold -0.177 ns on 37 at the slow
+corner in both modes, and the fast corner passing (hold +0.032 ns). The
+paths between the top and the lanes pass in both modes and corners.

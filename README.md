@@ -53,7 +53,7 @@ The top's layout figures come from commit 50ec45a.
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30, 19 of 20 (102 is caught by make bench); lane 30 of 30, 20 of 20 | top-mutants-1, lane-mutants-1 |
 | Coverage | 90% lines and branches | top 894/894 lines, 369/369 branches; lane 363/363, 147/147 | top-ci-1, lane-ci-1 |
 | Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes | make scan-flush-top, in CI |
-| Flat timing | no setup or hold miss, both modes and corners | not run on this layout; the previous layout fails (func slow -0.706 ns) | flat-sta-3 |
+| Flat timing | no setup or hold miss, both modes and corners | FAIL: func slow setup -0.669 ns (77 endpoints), hold -0.177 ns at slow in both modes; fast corner passes; every top-to-lane and lane-to-top path passes | flat-sta-4 |
 | Control outputs after reset | no unknown value | none unknown in 7,525 cycles (Icarus, RTL) | make xcheck |
 
 ## Use
@@ -130,9 +130,8 @@ item still open has its row in signoff/pending:
 * record: the top has no row in runs/signoff.csv.
 
 Also open: `make signoff` has not yet run from a clean checkout, so the
-release 1.0 is not marked; flat timing
-and idle power were not run on this layout (their figures are from the
-layout of top-route-1); the lane's Liberty views are timed with the
+release 1.0 is not marked; idle power was
+not run on this layout (its figure is from the layout of top-route-1); the lane's Liberty views are timed with the
 nominal extraction at every corner (runs of the integration notes); top
 mutant 102 survives the sign-off draw, since the sign-off bench may not
 look inside the design, and is caught by `make bench`; the four-state
