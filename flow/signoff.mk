@@ -7,42 +7,85 @@
 SIGNOFF_THREADS ?= 8
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_RECORD  ?=
+SIGNOFF_DIR     := build/make_signoff
 SIGNOFF_SUMMARY := build/make_signoff.txt
 
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
+SIGNOFF_MAKE  = $(MAKE) --no-print-directory -j1 THREADS=$(SIGNOFF_THREADS)
 
-# Own checks after both sign-off runs. Flat timing reads the sign-off runs'
-# netlists and extraction.
-SIGNOFF_OWN = latency xcheck scan-flush scan-flush-top check-top-floorplan \
-              "flat-sta FLAT_FROM=signoff" power
+# ---------------------------------------------------------------------------
+# Steps
+# ---------------------------------------------------------------------------
+# Each step is a command with a log and a result file. The layout stages
+# run one make at a time (-j1), as before: only steps that read finished
+# files run beside each other.
+SO_CMD_lane                = signoff run signoff/vsr_lane.toml $(SIGNOFF_FLAGS)
+SO_CMD_top                 = signoff run signoff/sterna_vsr.toml $(SIGNOFF_FLAGS)
+SO_CMD_latency             = $(SIGNOFF_MAKE) latency
+SO_CMD_xcheck              = $(SIGNOFF_MAKE) xcheck
+SO_CMD_scan-flush          = $(SIGNOFF_MAKE) scan-flush
+SO_CMD_scan-flush-top      = $(SIGNOFF_MAKE) scan-flush-top
+SO_CMD_check-top-floorplan = $(SIGNOFF_MAKE) check-top-floorplan
+SO_CMD_power               = $(SIGNOFF_MAKE) power
+SO_CMD_flat-sta            = $(SIGNOFF_MAKE) flat-sta FLAT_FROM=signoff
 
-.PHONY: signoff signoff-layout
+# The lane's sign-off run and the checks that read only the RTL or the
+# lane run beside the top's layout. The top's sign-off run reads the lane's
+# report (build/signoff/vsr_lane), so it comes after. Flat timing reads the
+# netlists and extraction of both sign-off runs.
+SO_STEPS_LANE := lane latency xcheck scan-flush
+SO_STEPS_TOP  := top scan-flush-top check-top-floorplan power
+SO_STEPS_LAST := flat-sta
+SO_STEPS      := $(SO_STEPS_LANE) $(SO_STEPS_TOP) $(SO_STEPS_LAST)
+
+.PHONY: signoff signoff-layout-lane signoff-layout-top signoff-summary \
+        $(SO_STEPS:%=signoff-step-%)
+
+# A step never stops make: its result file says pass or FAIL. A sign-off
+# run passes only with its exit status 0 and a last verdict of SIGNOFF PASS.
+$(SO_STEPS:%=signoff-step-%): signoff-step-%:
+	@mkdir -p $(SIGNOFF_DIR)
+	@step='$(SO_CMD_$*)'; log=$(SIGNOFF_DIR)/$*.log; \
+	echo "make signoff: $* started $$(date -u +%H:%M:%S)"; \
+	if eval "$$step" > $$log 2>&1; then result=pass; else result=FAIL; fi; \
+	verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $$log | tail -n 1 || true); \
+	case "$$step" in "signoff run"*) \
+	  [ "$${verdict%% *}" = "SIGNOFF" ] && [ "$$verdict" != "$${verdict#SIGNOFF PASS}" ] || result=FAIL ;; esac; \
+	printf "%-6s %-64s %s\n" $$result "$$step" "$$verdict" > $(SIGNOFF_DIR)/$*.result; \
+	echo "make signoff: $* $$result $$(date -u +%H:%M:%S)"
 
 # ---------------------------------------------------------------------------
 # Layout and views
 # ---------------------------------------------------------------------------
-signoff-layout:
-	$(MAKE) --no-print-directory final-lane views-lane THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory final-top THREADS=$(SIGNOFF_THREADS) TOP_ECO_REPAIR=1
-	$(MAKE) --no-print-directory views THREADS=$(SIGNOFF_THREADS)
+signoff-layout-lane:
+	$(SIGNOFF_MAKE) final-lane views-lane
+
+signoff-layout-top:
+	$(SIGNOFF_MAKE) final-top TOP_ECO_REPAIR=1
+	$(SIGNOFF_MAKE) views
 
 # ---------------------------------------------------------------------------
 # Sign-off runs and own checks
 # ---------------------------------------------------------------------------
-# Every step runs even after a failure, so that one run shows every open
-# item. The target fails if any step failed.
-signoff: signoff-layout
-	mkdir -p $(dir $(SIGNOFF_SUMMARY))
-	: > $(SIGNOFF_SUMMARY)
-	failed=0; \
-	for step in "signoff run signoff/vsr_lane.toml $(SIGNOFF_FLAGS)" \
-	            "signoff run signoff/sterna_vsr.toml $(SIGNOFF_FLAGS)" \
-	            $(foreach check,$(SIGNOFF_OWN),"$(MAKE) --no-print-directory $(check) THREADS=$(SIGNOFF_THREADS)"); do \
-	  log=build/make_signoff_$$(echo "$$step" | tr -c 'a-zA-Z0-9_.\n' '_' | cut -c1-60).log; \
-	  if eval "$$step" > $$log 2>&1; then result=pass; else result=FAIL; failed=1; fi; \
-	  verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $$log | tail -n 1 || true); \
-	  case "$$step" in "signoff run"*) [ "$${verdict%% *}" = "SIGNOFF" ] && [ "$$verdict" != "$${verdict#SIGNOFF PASS}" ] || { result=FAIL; failed=1; } ;; esac; \
-	  printf "%-6s %-64s %s\n" $$result "$$step" "$$verdict" | tee -a $(SIGNOFF_SUMMARY); \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "make signoff: a step failed, see $(SIGNOFF_SUMMARY)"; exit 1; fi
+# Every step runs even after a failure of another, so that one run shows
+# every open item. A layout stage that fails stops the run. The target fails
+# if any step failed or left no result.
+signoff:
+	rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) --no-print-directory signoff-layout-lane
+	$(MAKE) --no-print-directory -j $(words x $(SO_STEPS_LANE)) \
+	  signoff-layout-top $(SO_STEPS_LANE:%=signoff-step-%)
+	$(MAKE) --no-print-directory -j $(words $(SO_STEPS_TOP)) $(SO_STEPS_TOP:%=signoff-step-%)
+	$(MAKE) --no-print-directory $(SO_STEPS_LAST:%=signoff-step-%)
+	$(MAKE) --no-print-directory signoff-summary
+
+signoff-summary:
+	@: > $(SIGNOFF_SUMMARY)
+	@failed=0; \
+	for step in $(SO_STEPS); do \
+	  if [ -f $(SIGNOFF_DIR)/$$step.result ]; then cat $(SIGNOFF_DIR)/$$step.result; \
+	  else printf "%-6s %-64s %s\n" FAIL "$$step" "no result"; fi; \
+	done | tee $(SIGNOFF_SUMMARY); \
+	if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then \
+	  echo "make signoff: a step failed, see $(SIGNOFF_SUMMARY)"; exit 1; fi; \
 	echo "make signoff: every step passed"
