@@ -131,7 +131,8 @@ proc port_register_pins {} {
       lappend pins [$inst getName]/$::clock_pin_of($master)
     }
   }
-  return $pins
+  # By name, since the cells above were sorted by their handles' text
+  return [lsort -unique $pins]
 }
 
 proc report_clock_groups {file_name insertion} {

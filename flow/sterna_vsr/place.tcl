@@ -60,6 +60,22 @@ proc note_fence {name box insts} {
     $name [llength $insts] $used $area [expr {100.0 * $used / $area}]]
 }
 
+# Database handles print as memory addresses, so a list or array of them
+# sorted or walked as text comes out in a different order in each run. Every
+# walk whose order matters goes by the database id instead, so that the
+# fences and the placement repeat at a fixed thread count.
+proc by_id {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [$inst getId] $inst]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -unique -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
 # Sequential cells at a set of ports, with the port buffers in front of them
 proc port_registers {ports} {
   set insts {}
@@ -80,7 +96,7 @@ proc port_registers {ports} {
       lappend insts $inst
     }
   }
-  return [lsort -unique $insts]
+  return [by_id $insts]
 }
 
 foreach cell [all_registers -cells] {
@@ -182,12 +198,12 @@ foreach inst [$block getInsts] {
 # A flat netlist names only the registers, so a fence also takes each logic
 # cell whose loads all belong to it, or whose drivers all do.
 set work {}
-foreach inst [array names owner] {
+foreach inst [by_id [array names owner]] {
   lappend work {*}[neighbours $inst]
 }
 while {[llength $work]} {
   set next {}
-  foreach inst [lsort -unique $work] {
+  foreach inst [by_id $work] {
     if {[info exists owner($inst)] || [is_register $inst]} {
       continue
     }
@@ -220,7 +236,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach inst [array names owner] {
+foreach inst [by_id [array names owner]] {
   if {![[$inst getMaster] isBlock]} {
     lappend members($owner($inst)) $inst
   }
