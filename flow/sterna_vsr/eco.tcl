@@ -270,8 +270,8 @@ proc add_antenna_diodes {report_file} {
 # the pins' 0.595 ns, and a buffer with ten loads (top-signoff-3,
 # top-groute-25). Each driver of a pin over its slew or capacitance limit
 # is sized one step up in its family; a driver with more than 8 loads,
-# antenna diodes aside (as sign-off counts them), drives the rest through
-# a new sg13g2_buf_4. Returns the number of cells changed.
+# antenna diodes aside (as sign-off counts them), drives groups of them
+# through new buffers. Returns the number of cells changed.
 proc next_size {master_name} {
   if {![regexp {^(sg13g2_\w+_)(\d+)$} $master_name -> family size]} {
     return ""
@@ -304,12 +304,33 @@ proc driver_of {pin_name} {
   return [$driver getInst]
 }
 
+# Loads of a driver's net as sign-off counts them: input pins, antenna
+# diodes aside, as {x name} pairs
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] != "sg13g2_antennanp"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
 # Pins over or within 2% of their own slew or capacitance limit, and
 # drivers over the fanout limit, as {kind pin} pairs. Sign-off read one pin
 # at 300.6 fF against 300 fF that this stage read at 300 fF or less
 # (top-eco-12, top-signoff-5); each pin keeps its own Liberty limit, since
 # a design-level set_max_capacitance replaced the larger limits of strong
 # cells and sized 334 of them (top-eco-13).
+#
+# OpenSTA prints no slack for a fanout of one over the limit ("8 9
+# (VIOLATED)"), and such a row was once passed over unread, so that a clock
+# root with nine loads reached sign-off (release-make-2). A row without a
+# slack takes limit minus value, and a row of the report that does not
+# parse stops the stage. Fanout counts antenna diodes, which sign-off
+# leaves out, so a fanout row stands only where the driver's net has more
+# loads than the limit without them.
 set electrical_margin 0.02
 proc electrical_rows {} {
   sta::redirect_string_begin
@@ -320,14 +341,31 @@ proc electrical_rows {} {
   foreach line [split $text "\n"] {
     if {[regexp {^max (slew|capacitance|fanout)} $line -> word]} {
       set kind $word
-    } elseif {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+    } elseif {[regexp {\((VIOLATED|MET)\)\s*$} $line]} {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(?:([-0-9.]+)\s+)?\((VIOLATED|MET)\)\s*$} $line -> pin limit value slack]} {
+        utl::error FLW 121 "electrical report line not understood: $line"
+      }
       if {$kind == ""} {
         utl::error FLW 115 "electrical report line before its section: $line"
       }
-      set margin [expr {$kind == "fanout" ? 0.0 : $::electrical_margin * $limit}]
-      if {$slack < $margin} {
-        lappend rows $kind $pin
+      if {$slack == ""} {
+        set slack [expr {$limit - $value}]
       }
+      set margin [expr {$kind == "fanout" ? 0.0 : $::electrical_margin * $limit}]
+      if {$slack >= $margin} {
+        continue
+      }
+      if {$kind == "fanout"} {
+        set pin_handle [get_pins -quiet $pin]
+        if {$pin_handle == ""} {
+          continue
+        }
+        set net [[sta::sta_to_db_pin $pin_handle] getNet]
+        if {$net == "NULL" || [llength [signal_loads $net]] <= $limit} {
+          continue
+        }
+      }
+      lappend rows $kind $pin
     }
   }
   return $rows
@@ -376,21 +414,44 @@ proc repair_electrical_pins {} {
       -buffer_name eco_slew_$::round\_$changed -net_name eco_slew_net_$::round\_$changed
     incr changed
   }
+  # A net with n loads over the limit L is split into g groups of at most
+  # L loads, each behind a new buffer, with the driver keeping L - g loads,
+  # so that no pin is left over the limit (moving half of 16 loads left
+  # the driver with 9, release-make-2). A clock net moves all its loads,
+  # so that every sink keeps the same number of stages. Groups are formed
+  # in order of x, so that each buffer serves loads that lie together.
   set index 0
+  set limit 8
   foreach {name pin} $split {
     set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] != "sg13g2_antennanp"} {
-        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }
+    set loads [lsort -integer -index 0 [signal_loads $net]]
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    if {[$net getSigType] == "CLOCK"} {
+      set groups [expr {($count + $limit - 1) / $limit}]
+      set keep 0
+      set cell sg13g2_buf_8
+    } else {
+      set groups [expr {($count - $limit + $limit - 2) / ($limit - 1)}]
+      set keep [expr {$limit - $groups}]
+      set cell sg13g2_buf_4
     }
-    if {[llength $loads] <= 8} continue
-    set half [lrange [lsort $loads] [expr {[llength $loads] / 2}] end]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $half] \
-      -buffer_name eco_fanout_$::round\_$index -net_name eco_fanout_net_$::round\_$index
+    if {$keep < 0 || $groups > $limit} {
+      utl::error FLW 122 "[$net getName]: $count loads cannot be split under a fanout of $limit"
+    }
+    set moved [lrange $loads $keep end]
+    set size [expr {([llength $moved] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set pins {}
+      foreach pair [lrange $moved [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        lappend pins [lindex $pair 1]
+      }
+      if {![llength $pins]} continue
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+        -buffer_name eco_fanout_$::round\_$index\_$group -net_name eco_fanout_net_$::round\_$index\_$group
+      incr changed
+    }
     incr index
-    incr changed
   }
   utl::info FLW 118 "electrical repair: [dict size $resize] drivers over slew or capacitance, $index nets split for fanout, $changed cells changed"
   return $changed
@@ -482,15 +543,10 @@ for {set round 1} {1} {incr round} {
   set drc_nets [lsort -unique $drc_nets]
   utl::info FLW 94 "[llength $drc_nets] nets with DRC markers after detailed routing"
 
-  # Fanout rows count antenna diodes, which sign-off leaves out, so only
-  # slew and capacitance rows call for a round
-  set electrical 0
-  foreach {kind pin} [electrical_rows] {
-    if {$kind != "fanout"} {
-      incr electrical
-    }
-  }
-  utl::info FLW 120 "$electrical pins over or within [expr {round($electrical_margin * 100)}]% of their slew or capacitance limit"
+  # Fanout rows stand only where the loads without antenna diodes are over
+  # the limit (electrical_rows), so every row calls for a round
+  set electrical [expr {[llength [electrical_rows]] / 2}]
+  utl::info FLW 120 "$electrical pins over or within [expr {round($electrical_margin * 100)}]% of their slew or capacitance limit, or over the fanout limit"
   if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold >= 0 && [llength $drc_nets] == 0 && $electrical == 0} {
     utl::info FLW 92 "round $round: no repair needed"
     break
