@@ -21,7 +21,10 @@ Both levels are signed off (SIGNOFF PASS, runs top-signoff-6 and
 lane-signoff-7); release 1.0 is not marked yet. The figures in these notes
 come from the runs named with them: top-signoff-6 for the top (layout of
 commit db8d734), lane-signoff-7 for the lane and flat-sta-6 for flat
-timing. Section 9
+timing. The top was later signed off again on a new layout (top-signoff-9,
+flat-sta-9, with port-register spread 0.112 ns and flat setup and hold
++0.086 and +0.050 ns), and the tables of these notes were not made again
+from it. Section 9
 lists what is estimated or still open, and section 7.4 gives the command
 that prints the budget tables again from a later run.
 

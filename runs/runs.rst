@@ -16,101 +16,137 @@ clock gates, 5% derates and 250 ps of setup uncertainty. Hold, DRC and
 routing overflow were not measured in any run so far unless a figure is
 given. Area is the standard-cell area reported by the run.
 
-============== ========== ================ ========= ========= ====== ========== ===== ============
-Run            Level      Stage            WNS (ns)  TNS (ns)  Hold   Overflow   DRC   Area (um2)
-============== ========== ================ ========= ========= ====== ========== ===== ============
-lane-synth-1   vsr_lane   synthesis                                                    362,681
-lane-synth-2   vsr_lane   synthesis                                                    324,790
-lane-place-1   vsr_lane   placement        +0.01     0.00      --     --         --    395,173
-lane-place-2   vsr_lane   placement        +1.08     0.00      --     --         --    393,375
-top-synth-1    sterna_vsr synthesis                                                    see note
-top-place-1    sterna_vsr placement        -35.03    -20,380   --     --         --    see note
-top-place-2    sterna_vsr placement        -9.20     -1,899    --     --         --    see note
-top-place-3    sterna_vsr placement        -1.01     -9.96     --     --         --    see note
-top-groute-3   sterna_vsr global route     -12.50    -369.51   --     211,029    --    see note
-top-place-4    sterna_vsr placement        -1.05     -2.54     --     --         --    see note
-top-groute-4   sterna_vsr global route     -14.72    -566.21   --     133,916    --    see note
-lane-place-3   vsr_lane   placement        +0.86     0.00      --     --         --    393,801
-lane-cts-1     vsr_lane   clock tree       +0.878    0.00      +0.056 --         --    429,176
-lane-groute-2  vsr_lane   global route     +0.082    0.00      +0.053 0          --    429,195
-lane-final-1   vsr_lane   extracted        +1.005    0.00      +0.057 --         0     429,195
-lane-signoff-3 vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
-top-synth-2    sterna_vsr synthesis                                                    see note
-top-place-5    sterna_vsr placement        -19.30    -2,232    --     --         --    see note
-top-place-6    sterna_vsr placement        +0.07     0.00      --     --         --    see note
-top-place-7    sterna_vsr placement        +0.01     0.00      --     --         --    see note
-top-cts-2      sterna_vsr clock tree       0.00      0.00      +0.03  --         --    see note
-top-groute-5   sterna_vsr global route     --        --        --     stopped    --    see note
-top-place-8    sterna_vsr placement        stopped   --        --     --         --    see note
-top-place-9    sterna_vsr placement        +0.07     0.00      --     --         --    see note
-top-cts-3      sterna_vsr clock tree       -0.10     -0.13     +0.02  --         --    see note
-top-groute-6   sterna_vsr global route     -0.86     -71.92    -1.06  38,054     --    see note
-top-place-10   sterna_vsr placement        +0.10     0.00      --     --         --    see note
-top-cts-4      sterna_vsr clock tree       +0.01     0.00      +0.03  --         --    see note
-top-groute-7   sterna_vsr global route     -4.84     -1,762    -1.27  20,432     --    see note
-top-groute-8   sterna_vsr global route     -3.64     -1,216    -1.66  9,880      --    see note
-top-place-11   sterna_vsr placement        +0.10     0.00      --     --         --    see note
-top-groute-9   sterna_vsr global route     -2.10     -238.09   -1.51  33,478     --    see note
-top-place-12   sterna_vsr placement        +0.07     0.00      --     --         --    see note
-top-groute-10  sterna_vsr global route     -2.13     -296.26   -1.73  12,608     --    see note
-top-place-13   sterna_vsr placement        +0.08     0.00      --     --         --    see note
-top-groute-11  sterna_vsr global route     -1.85     -64.75    -2.19  1,485      --    see note
-top-place-14   sterna_vsr placement        failed    --        --     --         --    see note
-top-place-15   sterna_vsr placement        +0.09     0.00      --     --         --    see note
-top-cts-5      sterna_vsr clock tree       -0.08     -0.08     +0.04  --         --    see note
-top-groute-12  sterna_vsr global route     -0.80     -11.84    -1.45  89         --    see note
-top-groute-13  sterna_vsr global route     --        --        --     79         --    see note
-top-groute-14  sterna_vsr global route     --        --        --     10         --    see note
-top-groute-15  sterna_vsr global route     -2.90     -1,001    -3.44  10         --    see note
-top-cts-6      sterna_vsr clock tree       -0.05     -0.05     +0.04  --         --    see note
-top-groute-17  sterna_vsr global route     -0.22     -1.02     -0.24  0          --    see note
-top-route-1    sterna_vsr detailed route   --        --        --     --         0     see note
-top-eco-1      sterna_vsr ECO              -0.37     -2.81     -0.02  --         --    see note
-lane-signoff-4 vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
-top-signoff-1  sterna_vsr sign-off (FAIL)  -0.640    --        -0.002 --         fail  see note
-top-signoff-2  sterna_vsr sign-off (OPEN)  -0.640    --        -0.002 --         fail  see note
-top-place-16   sterna_vsr placement        +0.10     0.00      --     --         --    see note
-top-cts-7      sterna_vsr clock tree       stopped   --        --     --         --    see note
-top-cts-8      sterna_vsr clock tree       --        --        --     --         --    see note
-top-groute-18  sterna_vsr global route     -0.83     -30.63    -0.62  0          --    see note
-top-cts-9      sterna_vsr clock tree       -0.04     -0.04     +0.04  --         --    see note
-top-groute-19  sterna_vsr global route     stopped   --        --     0          --    see note
-top-cts-10     sterna_vsr clock tree       -0.04     -0.04     +0.04  --         --    see note
-top-groute-20  sterna_vsr global route     stopped   --        --     0          --    see note
-top-groute-21  sterna_vsr global route     stopped   --        --     0          --    see note
-top-groute-22  sterna_vsr global route     stopped   --        --     0          --    see note
-top-groute-23  sterna_vsr global route     stopped   --        --     0          --    see note
-top-cts-11     sterna_vsr clock tree       -0.04     -0.04     +0.04  --         --    see note
-top-groute-24  sterna_vsr global route     -0.02     -0.02     -0.09  0          --    see note
-top-eco-6      sterna_vsr ECO              -0.055    -0.06     +0.036 --         0     see note
-top-eco-7      sterna_vsr ECO              stopped   --        --     --         --    see note
-top-route-2    sterna_vsr detailed route   --        --        --     --         0     see note
-top-eco-8      sterna_vsr ECO              -0.021    --        -0.018 --         0     see note
-top-signoff-3  sterna_vsr sign-off (FAIL)  -0.669    --        -0.177 --         pass  see note
-flat-sta-4     flat       flat timing      -0.669    -10.54    -0.177 --         --    see note
-top-place-17   sterna_vsr placement        +0.05     0.00      --     --         --    see note
-top-cts-12     sterna_vsr clock tree       stopped   --        --     --         --    see note
-top-cts-13     sterna_vsr clock tree       -0.16     -0.16     +0.04  --         --    see note
-top-groute-25  sterna_vsr global route     -0.37     -0.84     -0.08  0          --    see note
-top-eco-9      sterna_vsr ECO              failed    --        --     --         --    see note
-top-eco-10     sterna_vsr ECO              stopped   --        --     --         --    see note
-top-eco-11     sterna_vsr ECO              -0.249    --        +0.050 --         0     see note
-lane-signoff-5 vsr_lane   sign-off (FAIL)  +0.857    0.00      +0.053 --         0     429,195
-lane-signoff-6 vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
-top-signoff-4  sterna_vsr sign-off (OPEN)  -0.249    --        +0.050 --         pass  see note
-top-route-3    sterna_vsr detailed route   --        --        --     --         0     see note
-top-eco-12     sterna_vsr ECO              +0.057    0.00      +0.051 --         0     see note
-lane-signoff-7 vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
-top-signoff-5  sterna_vsr sign-off (FAIL)  +0.057    0.00      +0.051 --         pass  1,122,061
-flat-sta-5     flat       flat timing      +0.012    0.00      +0.051 --         --    see note
-top-eco-13     sterna_vsr ECO              stopped   --        --     --         --    see note
-top-eco-14     sterna_vsr ECO              stopped   --        --     --         --    see note
-top-power-4    sterna_vsr idle power       --        --        --     --         --    see note
-top-eco-15     sterna_vsr ECO              +0.058    0.00      +0.051 --         0     see note
-top-signoff-6  sterna_vsr sign-off (PASS)  +0.058    0.00      +0.051 --         pass  1,122,136
-flat-sta-6     flat       flat timing      +0.015    0.00      +0.051 --         --    see note
-top-power-5    sterna_vsr idle power       --        --        --     --         --    see note
-============== ========== ================ ========= ========= ====== ========== ===== ============
+================ ========== ================ ========= ========= ====== ========== ===== ============
+Run              Level      Stage            WNS (ns)  TNS (ns)  Hold   Overflow   DRC   Area (um2)
+================ ========== ================ ========= ========= ====== ========== ===== ============
+lane-synth-1     vsr_lane   synthesis                                                    362,681
+lane-synth-2     vsr_lane   synthesis                                                    324,790
+lane-place-1     vsr_lane   placement        +0.01     0.00      --     --         --    395,173
+lane-place-2     vsr_lane   placement        +1.08     0.00      --     --         --    393,375
+top-synth-1      sterna_vsr synthesis                                                    see note
+top-place-1      sterna_vsr placement        -35.03    -20,380   --     --         --    see note
+top-place-2      sterna_vsr placement        -9.20     -1,899    --     --         --    see note
+top-place-3      sterna_vsr placement        -1.01     -9.96     --     --         --    see note
+top-groute-3     sterna_vsr global route     -12.50    -369.51   --     211,029    --    see note
+top-place-4      sterna_vsr placement        -1.05     -2.54     --     --         --    see note
+top-groute-4     sterna_vsr global route     -14.72    -566.21   --     133,916    --    see note
+lane-place-3     vsr_lane   placement        +0.86     0.00      --     --         --    393,801
+lane-cts-1       vsr_lane   clock tree       +0.878    0.00      +0.056 --         --    429,176
+lane-groute-2    vsr_lane   global route     +0.082    0.00      +0.053 0          --    429,195
+lane-final-1     vsr_lane   extracted        +1.005    0.00      +0.057 --         0     429,195
+lane-signoff-3   vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-synth-2      sterna_vsr synthesis                                                    see note
+top-place-5      sterna_vsr placement        -19.30    -2,232    --     --         --    see note
+top-place-6      sterna_vsr placement        +0.07     0.00      --     --         --    see note
+top-place-7      sterna_vsr placement        +0.01     0.00      --     --         --    see note
+top-cts-2        sterna_vsr clock tree       0.00      0.00      +0.03  --         --    see note
+top-groute-5     sterna_vsr global route     --        --        --     stopped    --    see note
+top-place-8      sterna_vsr placement        stopped   --        --     --         --    see note
+top-place-9      sterna_vsr placement        +0.07     0.00      --     --         --    see note
+top-cts-3        sterna_vsr clock tree       -0.10     -0.13     +0.02  --         --    see note
+top-groute-6     sterna_vsr global route     -0.86     -71.92    -1.06  38,054     --    see note
+top-place-10     sterna_vsr placement        +0.10     0.00      --     --         --    see note
+top-cts-4        sterna_vsr clock tree       +0.01     0.00      +0.03  --         --    see note
+top-groute-7     sterna_vsr global route     -4.84     -1,762    -1.27  20,432     --    see note
+top-groute-8     sterna_vsr global route     -3.64     -1,216    -1.66  9,880      --    see note
+top-place-11     sterna_vsr placement        +0.10     0.00      --     --         --    see note
+top-groute-9     sterna_vsr global route     -2.10     -238.09   -1.51  33,478     --    see note
+top-place-12     sterna_vsr placement        +0.07     0.00      --     --         --    see note
+top-groute-10    sterna_vsr global route     -2.13     -296.26   -1.73  12,608     --    see note
+top-place-13     sterna_vsr placement        +0.08     0.00      --     --         --    see note
+top-groute-11    sterna_vsr global route     -1.85     -64.75    -2.19  1,485      --    see note
+top-place-14     sterna_vsr placement        failed    --        --     --         --    see note
+top-place-15     sterna_vsr placement        +0.09     0.00      --     --         --    see note
+top-cts-5        sterna_vsr clock tree       -0.08     -0.08     +0.04  --         --    see note
+top-groute-12    sterna_vsr global route     -0.80     -11.84    -1.45  89         --    see note
+top-groute-13    sterna_vsr global route     --        --        --     79         --    see note
+top-groute-14    sterna_vsr global route     --        --        --     10         --    see note
+top-groute-15    sterna_vsr global route     -2.90     -1,001    -3.44  10         --    see note
+top-cts-6        sterna_vsr clock tree       -0.05     -0.05     +0.04  --         --    see note
+top-groute-17    sterna_vsr global route     -0.22     -1.02     -0.24  0          --    see note
+top-route-1      sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-1        sterna_vsr ECO              -0.37     -2.81     -0.02  --         --    see note
+lane-signoff-4   vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-signoff-1    sterna_vsr sign-off (FAIL)  -0.640    --        -0.002 --         fail  see note
+top-signoff-2    sterna_vsr sign-off (OPEN)  -0.640    --        -0.002 --         fail  see note
+top-place-16     sterna_vsr placement        +0.10     0.00      --     --         --    see note
+top-cts-7        sterna_vsr clock tree       stopped   --        --     --         --    see note
+top-cts-8        sterna_vsr clock tree       --        --        --     --         --    see note
+top-groute-18    sterna_vsr global route     -0.83     -30.63    -0.62  0          --    see note
+top-cts-9        sterna_vsr clock tree       -0.04     -0.04     +0.04  --         --    see note
+top-groute-19    sterna_vsr global route     stopped   --        --     0          --    see note
+top-cts-10       sterna_vsr clock tree       -0.04     -0.04     +0.04  --         --    see note
+top-groute-20    sterna_vsr global route     stopped   --        --     0          --    see note
+top-groute-21    sterna_vsr global route     stopped   --        --     0          --    see note
+top-groute-22    sterna_vsr global route     stopped   --        --     0          --    see note
+top-groute-23    sterna_vsr global route     stopped   --        --     0          --    see note
+top-cts-11       sterna_vsr clock tree       -0.04     -0.04     +0.04  --         --    see note
+top-groute-24    sterna_vsr global route     -0.02     -0.02     -0.09  0          --    see note
+top-eco-6        sterna_vsr ECO              -0.055    -0.06     +0.036 --         0     see note
+top-eco-7        sterna_vsr ECO              stopped   --        --     --         --    see note
+top-route-2      sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-8        sterna_vsr ECO              -0.021    --        -0.018 --         0     see note
+top-signoff-3    sterna_vsr sign-off (FAIL)  -0.669    --        -0.177 --         pass  see note
+flat-sta-4       flat       flat timing      -0.669    -10.54    -0.177 --         --    see note
+top-place-17     sterna_vsr placement        +0.05     0.00      --     --         --    see note
+top-cts-12       sterna_vsr clock tree       stopped   --        --     --         --    see note
+top-cts-13       sterna_vsr clock tree       -0.16     -0.16     +0.04  --         --    see note
+top-groute-25    sterna_vsr global route     -0.37     -0.84     -0.08  0          --    see note
+top-eco-9        sterna_vsr ECO              failed    --        --     --         --    see note
+top-eco-10       sterna_vsr ECO              stopped   --        --     --         --    see note
+top-eco-11       sterna_vsr ECO              -0.249    --        +0.050 --         0     see note
+lane-signoff-5   vsr_lane   sign-off (FAIL)  +0.857    0.00      +0.053 --         0     429,195
+lane-signoff-6   vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-signoff-4    sterna_vsr sign-off (OPEN)  -0.249    --        +0.050 --         pass  see note
+top-route-3      sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-12       sterna_vsr ECO              +0.057    0.00      +0.051 --         0     see note
+lane-signoff-7   vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-signoff-5    sterna_vsr sign-off (FAIL)  +0.057    0.00      +0.051 --         pass  1,122,061
+flat-sta-5       flat       flat timing      +0.012    0.00      +0.051 --         --    see note
+top-eco-13       sterna_vsr ECO              stopped   --        --     --         --    see note
+top-eco-14       sterna_vsr ECO              stopped   --        --     --         --    see note
+top-power-4      sterna_vsr idle power       --        --        --     --         --    see note
+top-eco-15       sterna_vsr ECO              +0.058    0.00      +0.051 --         0     see note
+top-signoff-6    sterna_vsr sign-off (PASS)  +0.058    0.00      +0.051 --         pass  1,122,136
+flat-sta-6       flat       flat timing      +0.015    0.00      +0.051 --         --    see note
+top-power-5      sterna_vsr idle power       --        --        --     --         --    see note
+lane-signoff-8   vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+release-make-1   sterna_vsr make signoff     stopped   --        --     --         --    see note
+place-repeat-1   sterna_vsr placement        --        --        --     --         --    see note
+place-repeat-2   sterna_vsr placement        --        --        --     --         --    see note
+place-repeat-3   sterna_vsr placement        --        --        --     --         --    see note
+place-repeat-4   sterna_vsr placement        --        --        --     --         --    see note
+place-repeat-5   sterna_vsr placement        --        --        --     --         --    see note
+lane-views-sta-1 sterna_vsr slack, clocks    +0.058    0.00      +0.051 --         --    see note
+release-make-2   both       make signoff     FAIL      --        --     --         --    see note
+lane-signoff-9   vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-place-18     sterna_vsr placement        -0.05     -0.08     --     --         --    see note
+top-cts-14       sterna_vsr clock tree       -0.04     --        +0.04  --         --    see note
+top-groute-26    sterna_vsr global route     -0.09     -0.50     -0.05  0          --    see note
+top-route-4      sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-16       sterna_vsr ECO              +0.083    0.00      +0.050 --         0     see note
+top-signoff-7    sterna_vsr sign-off (FAIL)  +0.083    0.00      +0.024 --         pass  1,121,580
+flat-sta-7       flat       flat timing      +0.083    0.00      +0.024 --         --    see note
+top-power-6      sterna_vsr idle power       --        --        --     --         --    see note
+release-make-3   both       make signoff     FAIL      --        --     --         --    see note
+lane-signoff-10  vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-place-19     sterna_vsr placement        +0.08     0.00      --     --         --    see note
+top-cts-15       sterna_vsr clock tree       -0.20     --        +0.04  --         --    see note
+top-groute-27    sterna_vsr global route     -0.28     -0.37     -0.08  0          --    see note
+top-route-5      sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-17       sterna_vsr ECO              +0.060    0.00      +0.050 --         0     see note
+top-signoff-8    sterna_vsr sign-off (FAIL)  +0.060    0.00      +0.050 --         pass  1,118,700
+flat-sta-8       flat       flat timing      +0.060    0.00      +0.050 --         --    see note
+top-power-7      sterna_vsr idle power       --        --        --     --         --    see note
+rtl-rerun-1      sterna_vsr rtl (FAIL)       --        --        --     --         --    see note
+equiv-probe-1    sterna_vsr netlist compare  --        --        --     --         --    see note
+lane-release-1   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --         0     429,195
+lane-release-2   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --         0     429,195
+top-eco-18       sterna_vsr ECO              +0.086    0.00      +0.050 --         0     see note
+top-signoff-9    sterna_vsr sign-off (PASS)  +0.086    0.00      +0.050 --         pass  1,121,464
+flat-sta-9       flat       flat timing      +0.086    0.00      +0.050 --         --    see note
+top-power-8      sterna_vsr idle power       --        --        --     --         --    see note
+================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
 
@@ -265,6 +301,40 @@ The runs differ as follows.
   on each pin's own slew and capacitance limit, on top-route-3, and the
   full sign-off run of its result with ``--record``: SIGNOFF PASS, 30
   checks. Flat timing and idle power (2.8%) of the same layout.
+* lane-signoff-8, release-make-1 (record: clean-checkout sign-off, 1.0,
+  section 2): ``make signoff SIGNOFF_RECORD=1`` from a clean clone of
+  commit 39fa07a. The lane's sign-off run passed (its figures equal those
+  of lane-signoff-7 but for the bench's run time), as did the latency,
+  four-state and lane scan checks; the top's global route read setup
+  -0.87 ns and hold +0.03 ns after repair, with no overflow, and the run
+  ended in detailed routing when the machine was shut down. Its build
+  folder was lost with the machine.
+* place-repeat-1 to place-repeat-5 (same record, section 2): five
+  placements of the top from one ``2_pdn.odb``, each with a different
+  global placement; the cause and its fix are in the record.
+* lane-views-sta-1 (same record, section 3): ``signoff
+  run --only slack,clocks`` on the layout of top-signoff-6 with the lane's
+  hand-off views at their own corner extraction in place of the flow's
+  views; its figures equal those of top-signoff-6.
+* release-make-2 and release-make-3, with the runs listed under each
+  (record: clean-checkout sign-off, 1.0, section 1): ``make signoff
+  SIGNOFF_RECORD=1`` from clean clones of commits 39fa07a and 4fc9c6c,
+  side by side at 8 threads. Every step passed but the top's sign-off
+  run, which failed electrical (one clock root with 9 loads) in
+  release-make-2 and rtl in release-make-3. Idle power was 2.8% in both
+  (6.86 of 243.66 mW and 6.88 of 242.91 mW). rtl-rerun-1 ran the rtl
+  check alone again on release-make-3's files, with the same result.
+* equiv-probe-1 (same record, section 1.2): a combinational comparison
+  of release-make-3's final netlist with release-make-2's, cut at every
+  flip-flop, clock gate and macro (ABC ``cec``, 35,050 points equal).
+* lane-release-1, lane-release-2 (same record, section 4): ``signoff run
+  signoff/vsr_lane.toml --release`` in the clones of release-make-2 and
+  release-make-3 after their lane steps, on the same lane database.
+* top-eco-18, top-signoff-9, flat-sta-9, top-power-8 (same record,
+  section 1.1): the ECO stage of commit 92b2dac on release-make-2's routed
+  database, in a copy of that build, and the full sign-off run of its
+  result with ``--record`` (SIGNOFF PASS, 30 checks), flat timing and idle
+  power (2.8%) of the same layout.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger

@@ -1,0 +1,264 @@
+..
+   ===========================================================================
+   release.rst : clean-checkout sign-off and release 1.0
+   ===========================================================================
+
+=========================================
+Run record: clean-checkout sign-off, 1.0
+=========================================
+
+This record follows ``make signoff`` from clean checkouts, the release runs
+of both levels, and two findings of the same work: the top's placement does
+not repeat from run to run, and the lane's timing views were timed again at
+the corner extraction. Figures are at the slow corner unless a corner is
+given.
+
+1. ``make signoff`` from a clean checkout
+=========================================
+
+Two clean clones ran ``make signoff SIGNOFF_RECORD=1`` side by side at
+8 threads each, both comparing the locked limits: release-make-2 on
+commit 39fa07a, and release-make-3 on commit 4fc9c6c, which adds the
+placement fix of section 2. Each started from an empty build folder at
+05:49 and ended at 09:44. Their lanes came out byte for byte alike
+(``6_final.odb``), and every step but the top's sign-off run passed in
+both. The steps are listed in the following table.
+
+======================= ========================= =========================
+Step                    release-make-2 (39fa07a)  release-make-3 (4fc9c6c)
+======================= ========================= =========================
+lane sign-off           PASS (lane-signoff-9)     PASS (lane-signoff-10)
+latency, xcheck         pass                      pass
+scan flush, lane, top   pass                      pass
+floorplan targets       pass                      pass
+idle power              pass, 2.8%                pass, 2.8%
+top sign-off            FAIL electrical           FAIL rtl
+                        (top-signoff-7)           (top-signoff-8)
+flat timing             pass (flat-sta-7)         pass (flat-sta-8)
+======================= ========================= =========================
+
+The top's layout stages read as follows, at the slow corner with 1.12
+times the wire capacitance. The ECO figures are the stage's own readings
+at the start of each round.
+
+======================= ========================= =========================
+Stage                   release-make-2            release-make-3
+======================= ========================= =========================
+placement, setup        -0.05 ns                  +0.08 ns
+clock tree, setup/hold  -0.04 / +0.04 ns          -0.20 / +0.04 ns
+clock tree hold buffers 3,503                     7
+global route            -0.09 / -0.05 ns, 0 edges -0.28 / -0.08 ns, 0 edges
+global route hold bufs  169                       151
+ECO round 1             -0.215 / -0.051 ns        -0.507 / -0.087 ns
+ECO round 2             +0.085 / +0.019 ns        +0.029 / +0.020 ns
+ECO round 4             +0.083 / +0.050 ns        +0.060 / +0.050 ns
+sign-off setup/hold     +0.083 / +0.024 ns        +0.060 / +0.050 ns
+flat timing, setup      +0.083 ns                 +0.060 ns
+flat timing, hold       +0.024 ns (fast)          +0.050 ns (fast)
+======================= ========================= =========================
+
+The clock tree stage's hold repair put in 3,503 buffers in one run and 7
+in the other, from hold misses of -0.47 and -0.92 ns before it. The cause
+of that difference was not examined.
+
+1.1 Fanout at the lite clock root (release-make-2)
+--------------------------------------------------
+
+The sign-off run failed electrical on one pin in every mode and corner::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_lite_root_west_clk/X 9 (at most 8)
+
+The root buffer of the west strip's ``lite_clk`` tree drove 16 leaf
+buffers after the clock tree. Round 1 of the ECO stage moved half of them
+behind a new buffer (``eco_fanout_1_019574``), which left the root with 8
+leaves and that buffer. OpenSTA prints a fanout row one over its limit
+without a slack (``clkbuf_0_lite_root_west_clk/X 8 9 (VIOLATED)``), the
+stage's row pattern wanted three numbers, and the row was passed over in
+every later round. Fanout rows also never called for a round of their own.
+
+Fix (commit 92b2dac, ``flow/sterna_vsr/eco.tcl``): a row without a slack
+takes the limit minus the value, a row that does not parse stops the stage
+(FLW-121), a fanout row counts the loads without antenna diodes as
+sign-off does and calls for a round, and a net of n loads over the limit L
+is split into g groups behind new buffers with the driver keeping L - g
+loads. A clock net moves all its loads, so that its sinks keep one stage
+count.
+
+The fixed stage was run on release-make-2's routed database in a copy of
+that build (top-eco-18), with the rest of the build unchanged. Round 1
+split the same root into two groups of 8 behind two ``sg13g2_buf_8``, and
+round 3 found nothing left to repair. The sign-off run of the result
+(top-signoff-9, ``--record``) passed all 30 checks, electrical among them.
+
+========================= ================ ================
+Figure                    top-signoff-7    top-signoff-9
+========================= ================ ================
+verdict                   FAIL electrical  PASS
+fanout, worst pin         9 (limit 8)      8 or less
+setup, slow               +0.083 ns        +0.086 ns
+hold, fast                +0.024 ns        +0.050 ns
+port-register spread      0.227 ns         0.112 ns
+clock slew                67.2 ps          67.2 ps
+IR drop, worst rail       0.131%           0.131%
+power, full load          230.2 mW         230.3 mW
+========================= ================ ================
+
+Flat timing (flat-sta-9) and idle power (top-power-8, 6.87 of 243.67 mW,
+2.8%) of the same layout passed. This layout is not a clean-checkout
+``make signoff`` of one commit: the stages before the ECO come from commit
+39fa07a, and a clean build of a later commit places the top anew.
+
+1.2 RTL comparison of release-make-3
+------------------------------------
+
+The sign-off run of release-make-3 failed rtl, while equiv (the final
+netlist against the synthesized one) and gatesim passed::
+
+    fail outputs: 9 of 109 outputs differ from the RTL: tri_tready, win_ready, axil_rdata[16], ...
+    fail registers: 867 of 7384 registers' next states differ from the RTL: lane_tri_valid, u_dist.angle[0], ...
+    fail macros: 10 of 5136 macro inputs differ from the RTL: u_lane3/clk_en, u_lane3/rst_n, u_lane3/tri_valid, ...
+    note: 75 registers of the RTL have no partner: u_dist.pointer[0], lane_en[2], lane_en[1], lane_rst_n[2], ...
+    note: 108 registers of the final netlist have no partner: u_dist.credits[0], u_dist.credits[1], ...
+
+Both runs synthesized the same netlist (``1_synth.v`` byte for byte), and
+the register instance names of both final netlists are the same 7,448.
+release-make-2's final netlist passed rtl against the same RTL, and the
+final netlists of both runs passed equiv against that one synthesized
+netlist. The registers that lack a partner are the ones that synthesis
+merged (``lane_en[1]`` to ``lane_en[3]`` into ``lane_en[0]``), and the
+failing points lie behind them. The lanes' ``clk_en``, ``rst_n`` and
+``tri_valid`` pins are driven by the same registers through buffers in
+both final netlists. A second ``signoff run --only rtl`` on the same files
+(rtl-rerun-1, its own ``--out``) gave the same result in 157 s.
+
+The two proofs of the sign-off command thus disagree on this netlist, and
+the rtl check's matching of merged registers, not the layout, is taken as
+the cause. A combinational comparison of the two final netlists (equiv-probe-1,
+scripts in a build folder, not in the repository) cut both at every
+flip-flop, clock gate and macro, held ``scan_en`` at 0 after checking that
+all 7,475 scan and BIST enables are constant 0 in both, and matched the
+7,475 instances by name. ABC's ``cec`` proved all 35,050 points equal (D,
+clock and reset pins of every flip-flop, the clock gates' and macros'
+inputs and the 109 outputs), and it found both faults seeded into copies
+of the second netlist (two flip-flops' clocks swapped, a nand2 made a
+nor2). release-make-3's final netlist thus equals release-make-2's, which
+passed rtl. This is listed as open with a reason that
+starts with "tool:" in the README. It does not stand in the pending list,
+since the layout that is signed off passes the check.
+
+1.3 Records of failed runs
+--------------------------
+
+With ``--record``, both failed top runs wrote their figures into the
+clones' ``runs/signoff.csv``. Those rows are not taken into the
+repository.
+
+2. Repeatability of the top's placement
+=======================================
+
+2.1 What was seen
+-----------------
+
+``make signoff`` from a clean clone of commit 39fa07a (release-make-1)
+built the top's floorplan and grid byte for byte as the earlier builds did
+(the same ``2_pdn.odb``), but its global route read setup -0.87 ns and hold
++0.03 ns after repair, where top-groute-25 had read -0.37 and -0.08 ns on
+the same scripts. The run stopped in detailed routing when the machine was
+shut down, and left no result.
+
+Five placements from that one ``2_pdn.odb`` were compared
+(place-repeat-1 to place-repeat-5): the one of release-make-1, two more at
+8 threads, one at 4 threads, and top-place-17 of the signed-off layout, at
+8 threads. Each had a different ``3_global_place.odb``, and the setup
+repair of the placement stage put in between 82 and 102 buffers. The top's layout thus
+does not repeat at a fixed thread count, and a layout that was signed off
+once (top-signoff-6) can't be rebuilt from its commit; each clean build is
+a new draw that has to close on its own.
+
+2.2 Cause in the project's placement stage
+------------------------------------------
+
+``flow/sterna_vsr/place.tcl`` builds the fences of the banks, strips and
+centre by walking outward from seed registers: a logic cell joins a fence
+when all its loads, or all its drivers, already belong to it. Two of its
+lists were ordered by the text of the database handles: the port
+registers (``lsort -unique`` of handles) and the owner array (``array
+names``, whose order follows the hash of the key text). A handle's text
+holds a memory address, which changes from run to run. Since the walk
+reads owners that were set earlier in the same pass, the order decides
+membership at the borders between fences: bank 4 held 1,386 cells in one
+run and 1,387 in another.
+
+Fix (commit 4fc9c6c): the proc ``by_id`` sorts such lists by database id,
+and every walk whose order matters goes through it; the port-register
+clock pins of ``clock_groups.tcl`` are sorted by name. With the fix, two
+placements at 4 threads from the same floorplan wrote identical
+``3_global_place.odb`` files.
+
+2.3 What is still open
+----------------------
+
+The final ``3_place.odb`` of those two runs still differed. The only
+difference read in their logs is the number of cells that
+``optimize_mirroring`` flipped (23,945 against 23,944); whether the
+mirroring itself or the setup repair before it varies was not found. The
+stages after placement were not run twice on the same input, so whether
+they repeat is not known.
+
+release-make-3, the first clean build with the fix, wrote the same
+``3_global_place.odb`` as the two 4-thread runs (MD5 31b0ddc5), at 8
+threads. release-make-2, on commit 39fa07a without the fix, wrote yet
+another (a116ba35) from the same ``2_pdn.odb`` (69f62bda in both). The
+two runs then went apart from the placement stage on, since their commits
+differ there, so they say nothing about the later stages.
+
+3. Lane timing views at the corner extraction
+=============================================
+
+The lane's Liberty views that the top's flow reads are written by the
+lane's flow from the nominal extraction. The hand-off views (``make
+views``) time each corner in a session of its own with that corner's
+scaled extraction (1.12 times the wire capacitance at slow, 0.88 times at
+fast).
+
+lane-views-sta-1 timed the signed-off top of top-signoff-6 with ``signoff
+run --only slack,clocks`` and a scratch copy of the top's sign-off
+configuration whose lane library points at the hand-off views
+(``build/views/vsr_lane/vsr_lane_{slow,typ,fast}.lib``). Its figures are
+those of top-signoff-6: setup +0.057799 ns, hold +0.050621 ns,
+port-register spread 0.131 ns, clock slew 104.1 ps. None of the ten worst
+setup or hold paths at any corner touches a lane pin. The lane's clock
+insertion delay (``max_clock_tree_path``, rise) differs little between
+the two views:
+
+======== ================ ===================
+Corner   flow view (ns)   hand-off view (ns)
+======== ================ ===================
+slow     1.408            1.423
+typical  0.922            0.922
+fast     0.649            0.642
+======== ================ ===================
+
+The scratch configuration and its results were in a build folder that is
+not kept; the run is not part of ``make signoff``. The flow's lane views
+stay as they are, and the README lists them as a known weakness.
+
+4. Release runs
+===============
+
+The lane's release run (``signoff run signoff/vsr_lane.toml --release -j
+4``, an output folder of its own) ran in both clones after their lane
+steps, on the same lane database: SIGNOFF PASS, 29 checks, in both
+(lane-release-1, lane-release-2). The release DRC leaves out the kit's
+extra rules for designs over 10,000 cells, and the record check compared
+all 20 figures with ``runs/signoff.csv``.
+
+The top's release run (top-release-1) was started on the layout of
+top-signoff-9 after that run had recorded its figures. It had not ended
+when this record was written.
+
+Release 1.0 is not marked. It needs one ``make signoff`` of a single
+commit from a clean checkout that passes at both levels, and the release
+runs on its result. Neither clean run did: release-make-2 failed on the
+fanout that the ECO stage now repairs, and release-make-3 on the rtl
+check of section 1.2.
