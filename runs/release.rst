@@ -253,12 +253,19 @@ steps, on the same lane database: SIGNOFF PASS, 29 checks, in both
 extra rules for designs over 10,000 cells, and the record check compared
 all 20 figures with ``runs/signoff.csv``.
 
-The top's release run (top-release-1) was started on the layout of
-top-signoff-9 after that run had recorded its figures. It had not ended
-when this record was written.
+The top's release run (top-release-1, ``signoff run
+signoff/sterna_vsr.toml --release -j 8``, an output folder of its own) was
+started on the layout of top-signoff-9 after that run had recorded its
+figures, and ended as follows::
 
-Release 1.0 is not marked. It needs one ``make signoff`` of a single
-commit from a clean checkout that passes at both levels, and the release
-runs on its result. Neither clean run did: release-make-2 failed on the
+    PASS  drc          3 of 3 items passed, 860 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sterna_vsr: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both levels thus pass the release bars, but release 1.0 is not marked.
+It needs one ``make signoff`` of a single commit from a clean checkout
+that passes at both levels, and the release runs on its result, while
+top-signoff-9's layout joins the stages of commit 39fa07a with the ECO
+stage of commit 92b2dac. Neither clean run did: release-make-2 failed on the
 fanout that the ECO stage now repairs, and release-make-3 on the rtl
 check of section 1.2.

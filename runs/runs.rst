@@ -146,6 +146,7 @@ top-eco-18       sterna_vsr ECO              +0.086    0.00      +0.050 --      
 top-signoff-9    sterna_vsr sign-off (PASS)  +0.086    0.00      +0.050 --         pass  1,121,464
 flat-sta-9       flat       flat timing      +0.086    0.00      +0.050 --         --    see note
 top-power-8      sterna_vsr idle power       --        --        --     --         --    see note
+top-release-1    sterna_vsr release (PASS)   +0.086    0.00      +0.050 --         pass  1,121,464
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -335,6 +336,9 @@ The runs differ as follows.
   database, in a copy of that build, and the full sign-off run of its
   result with ``--record`` (SIGNOFF PASS, 30 checks), flat timing and idle
   power (2.8%) of the same layout.
+* top-release-1 (same record, section 4): ``signoff run
+  signoff/sterna_vsr.toml --release`` on the layout of top-signoff-9,
+  SIGNOFF PASS with 31 checks, the record check among them.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger

@@ -21,7 +21,7 @@ with 9 loads, release-make-2) and rtl (release-make-3, a disagreement of
 the sign-off command's own proofs, see Status). The ECO stage was fixed
 for the first (commit 92b2dac), run again on release-make-2's routed
 database (top-eco-18), and that layout is signed off: top-signoff-9 ends
-SIGNOFF PASS with 30 checks. Release 1.0 is not marked, because no single `make signoff`
+SIGNOFF PASS with 30 checks, as does its release run (top-release-1). Release 1.0 is not marked, because no single `make signoff`
 from a clean checkout has passed at both levels yet.
 
 Every stage of the top's flow times the slow corner at 1.12 times and the
@@ -80,7 +80,7 @@ tests, and `rumur` runs the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check and the flat-timing verdict cases (25 minutes from a clean clone of 4fc9c6c, at low priority beside two layout runs) |
+| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check and the flat-timing verdict cases (21 minutes from a clean clone of 63049f1, at low priority beside a sign-off run) |
 | `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, flat timing, idle power), with thread counts pinned; it fails if any step fails (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make views`, `make budgets` | hand-off views of both levels in build/views, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -123,7 +123,8 @@ failing on a bad input; `make signoff`.
 
 Signed off: the lane in lane-signoff-9 and lane-signoff-10, and its
 release run (lane-release-1), all SIGNOFF PASS on the same lane database;
-the top in top-signoff-9, SIGNOFF PASS (30 checks passing: setup +0.086
+the top in top-signoff-9 and its release run (top-release-1), SIGNOFF
+PASS (30 checks passing: setup +0.086
 ns, hold +0.050 ns, port registers within 0.112 ns, clock slew 67.2 ps,
 slew, capacitance and fanout, rtl and equiv, DRC, LVS, routing, antenna,
 IR 0.131%, power 230.3 mW), recorded with `--record`; flat timing
@@ -161,9 +162,9 @@ How it was run, and what is open:
   byte for byte from a checkout.
 * Release 1.0 is not marked. It needs one `make signoff` from a clean
   checkout of one commit passing at both levels, then `signoff run
-  --release` on each level. The lane's release runs passed (lane-release-1
-  and lane-release-2, 29 checks). The top's release run on the layout of
-  top-signoff-9 (top-release-1) had not ended at this commit.
+  --release` on each level. The release runs themselves pass: the lane's
+  (lane-release-1 and lane-release-2, 29 checks) and the top's on the
+  layout of top-signoff-9 (top-release-1, 31 checks).
 * The integration notes' port-budget, crossing and IR tables come from
   the earlier signed-off layout (top-signoff-6, flat-sta-6), whose build
   folder no longer exists, and were not made again from top-signoff-9.
@@ -172,8 +173,8 @@ How it was run, and what is open:
   their own corner extraction in their place, the top's figures did not
   change (lane-views-sta-1). Top mutant 102 survives the sign-off draw and
   is caught by `make bench`. The four-state simulation runs on the RTL
-  only. CI passed from a clean clone of 4fc9c6c in 25 minutes, at low
-  priority beside two layout runs.
+  only. CI passed from a clean clone of 63049f1 in 21 minutes, at low
+  priority beside a sign-off run.
 
 The figures in this README come from the runs named in the table. The
 top's layout and sign-off figures (top-place-18 to top-route-4 of
