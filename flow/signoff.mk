@@ -26,6 +26,7 @@ SO_CMD_xcheck              = $(SIGNOFF_MAKE) xcheck
 SO_CMD_scan-flush          = $(SIGNOFF_MAKE) scan-flush
 SO_CMD_scan-flush-top      = $(SIGNOFF_MAKE) scan-flush-top
 SO_CMD_check-top-floorplan = $(SIGNOFF_MAKE) check-top-floorplan
+SO_CMD_rtl-synth           = $(SIGNOFF_MAKE) check-top-rtl-synth
 SO_CMD_power               = $(SIGNOFF_MAKE) power
 SO_CMD_flat-sta            = $(SIGNOFF_MAKE) flat-sta FLAT_FROM=signoff
 
@@ -34,15 +35,20 @@ SO_CMD_flat-sta            = $(SIGNOFF_MAKE) flat-sta FLAT_FROM=signoff
 # report (build/signoff/vsr_lane), so it comes after. Flat timing reads the
 # netlists and extraction of both sign-off runs.
 SO_STEPS_LANE := lane latency xcheck scan-flush
-SO_STEPS_TOP  := top scan-flush-top check-top-floorplan power
+SO_STEPS_TOP  := top rtl-synth scan-flush-top check-top-floorplan power
 SO_STEPS_LAST := flat-sta
 SO_STEPS      := $(SO_STEPS_LANE) $(SO_STEPS_TOP) $(SO_STEPS_LAST)
 
 .PHONY: signoff signoff-layout-lane signoff-layout-top signoff-summary \
         $(SO_STEPS:%=signoff-step-%)
 
-# A step never stops make: its result file says pass or FAIL. A sign-off
-# run passes only with its exit status 0 and a last verdict of SIGNOFF PASS.
+# A step never stops make: its result file says pass, open or FAIL. A
+# sign-off run passes only with its exit status 0 and a last verdict of
+# SIGNOFF PASS. It is "open" with exit status 0 and SIGNOFF OPEN (every
+# failing item on signoff/pending) only if every pending row of its level
+# gives a reason that starts with 'tool:', that is, where the sign-off
+# command itself can't judge the design and an own check stands in. Any
+# other verdict fails the step. An open level is not signed off.
 $(SO_STEPS:%=signoff-step-%): signoff-step-%:
 	@mkdir -p $(SIGNOFF_DIR)
 	@step='$(SO_CMD_$*)'; log=$(SIGNOFF_DIR)/$*.log; \
@@ -50,7 +56,15 @@ $(SO_STEPS:%=signoff-step-%): signoff-step-%:
 	if eval "$$step" > $$log 2>&1; then result=pass; else result=FAIL; fi; \
 	verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $$log | tail -n 1 || true); \
 	case "$$step" in "signoff run"*) \
-	  [ "$${verdict%% *}" = "SIGNOFF" ] && [ "$$verdict" != "$${verdict#SIGNOFF PASS}" ] || result=FAIL ;; esac; \
+	  level=$$(echo "$$verdict" | awk '{print $$3}'); \
+	  case "$$result $$verdict" in \
+	    "pass SIGNOFF PASS "*) ;; \
+	    "pass SIGNOFF OPEN "*) \
+	      if [ -n "$$level" ] && grep -Eq "^$$level:" signoff/pending && \
+	         ! grep -E "^$$level:" signoff/pending | grep -Evq "^[^ ]+ +tool:"; \
+	      then result=open; else result=FAIL; fi ;; \
+	    *) result=FAIL ;; \
+	  esac ;; esac; \
 	printf "%-6s %-64s %s\n" $$result "$$step" "$$verdict" > $(SIGNOFF_DIR)/$*.result; \
 	echo "make signoff: $* $$result $$(date -u +%H:%M:%S)"
 
@@ -88,4 +102,7 @@ signoff-summary:
 	done | tee $(SIGNOFF_SUMMARY); \
 	if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then \
 	  echo "make signoff: a step failed, see $(SIGNOFF_SUMMARY)"; exit 1; fi; \
+	if grep -q '^open' $(SIGNOFF_SUMMARY); then \
+	  echo "make signoff: every step passed or is open on tool: rows of signoff/pending;" \
+	       "an open level is not signed off, see $(SIGNOFF_SUMMARY)"; exit 0; fi; \
 	echo "make signoff: every step passed"

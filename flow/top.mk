@@ -75,7 +75,7 @@ TOP_ENV = TOP_SRAM_LIB=$(TOP_SRAM_LIB) TOP_SRAM_LIB_FAST=$(TOP_SRAM_LIB_FAST) \
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: floorplan-top place-top cts-top groute-top route-top eco-top final-top images-top image-top-route check-top \
-        check-top-grid check-top-floorplan check-top-demo clean-top
+        check-top-grid check-top-floorplan check-top-rtl-synth check-top-demo clean-top
 
 TOP_FINAL = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
             $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.sdc
@@ -225,6 +225,34 @@ check-top-grid: $(TOP_BUILD)/2_pdn.odb
 check-top-floorplan: $(TOP_BUILD)/3_place.odb
 	CHECK_ODB=$< LANE_ODB=$(LANE_ODB) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
 	  LANE_MAX_LAYER=$(LANE_MAX_LAYER) $(TOP_CHECK) flow/checks/floorplan_targets.tcl
+
+# Stand-in for the sign-off command's rtl check of the top (signoff/pending,
+# rows starting with 'tool:'). On the scan-stitched netlists of some layouts
+# that check pairs registers wrongly, while on others of the same
+# synthesized netlist it passes. The stand-in runs the same rtl check on the
+# synthesized netlist, before scan insertion and layout, from a copy of the
+# top's configuration that names a database of that netlist. With the
+# sign-off run's equiv check (final netlist against the synthesized one),
+# it connects the final netlist to the RTL. It passes only on the check's
+# PASS line and a verdict of SIGNOFF PARTIAL with exit status 0.
+RTL_SYNTH_NETLIST ?= $(TOP_BUILD)/1_synth.v
+RTL_SYNTH_DIR     ?= build/rtl_synth
+RTL_SYNTH_OUT     ?= build/signoff/sterna_vsr_rtl_synth
+
+check-top-rtl-synth: $(RTL_SYNTH_NETLIST) $(LANE_LEF)
+	rm -rf $(RTL_SYNTH_DIR) && mkdir -p $(RTL_SYNTH_DIR)
+	SYNTH_NETLIST=$(RTL_SYNTH_NETLIST) SYNTH_ODB=$(RTL_SYNTH_DIR)/synth.odb \
+	  LANE_LEF=$(LANE_LEF) $(TOP_CHECK) flow/checks/synth_odb.tcl \
+	  > $(RTL_SYNTH_DIR)/synth_odb.log 2>&1 || { cat $(RTL_SYNTH_DIR)/synth_odb.log; exit 1; }
+	sed -e 's|^odb *=.*|odb   = "$(RTL_SYNTH_DIR)/synth.odb"|' signoff/sterna_vsr.toml \
+	  > $(RTL_SYNTH_DIR)/sterna_vsr_synth.toml
+	test $$(grep -c '^odb   = "$(RTL_SYNTH_DIR)/synth.odb"$$' $(RTL_SYNTH_DIR)/sterna_vsr_synth.toml) = 1
+	signoff run $(RTL_SYNTH_DIR)/sterna_vsr_synth.toml --only rtl -j 2 --out $(RTL_SYNTH_OUT) \
+	  > $(RTL_SYNTH_DIR)/rtl.log 2>&1; echo "exit status $$?" >> $(RTL_SYNTH_DIR)/rtl.log
+	cat $(RTL_SYNTH_DIR)/rtl.log
+	grep -q '^PASS  rtl ' $(RTL_SYNTH_DIR)/rtl.log
+	grep -q '^SIGNOFF PARTIAL ' $(RTL_SYNTH_DIR)/rtl.log
+	grep -q '^exit status 0$$' $(RTL_SYNTH_DIR)/rtl.log
 
 # Each check must reject a copy of the database with faults put in on
 # purpose, and name those faults. The target fails otherwise.

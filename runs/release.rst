@@ -46,7 +46,7 @@ Stage                   release-make-2            release-make-3
 ======================= ========================= =========================
 placement, setup        -0.05 ns                  +0.08 ns
 clock tree, setup/hold  -0.04 / +0.04 ns          -0.20 / +0.04 ns
-clock tree hold buffers 3,503                     7
+clock tree delay cells  3,503 (log: 3,503)       3,584 (log: 7)
 global route            -0.09 / -0.05 ns, 0 edges -0.28 / -0.08 ns, 0 edges
 global route hold bufs  169                       151
 ECO round 1             -0.215 / -0.051 ns        -0.507 / -0.087 ns
@@ -57,9 +57,15 @@ flat timing, setup      +0.083 ns                 +0.060 ns
 flat timing, hold       +0.024 ns (fast)          +0.050 ns (fast)
 ======================= ========================= =========================
 
-The clock tree stage's hold repair put in 3,503 buffers in one run and 7
-in the other, from hold misses of -0.47 and -0.92 ns before it. The cause
-of that difference was not examined.
+The clock tree stage's log reports 3,503 hold buffers in one run and 7
+in the other, from hold misses of -0.47 and -0.92 ns before it. The
+difference lies in the log only: counted in the databases of the two
+builds (OpenROAD, instances of ``sg13g2_dlygate4sd3_1``), release-make-2's
+clock tree stage holds 3,503 delay cells and release-make-3's 3,584
+(3,735 after its global route), and the stage's area grew by 0.9% in
+both logs. The final netlists hold 3,790 and 3,830 delay cells. About 190
+of them drive a scan data pin (``SCD``) and 16 an SRAM's read enable; the
+rest drive the inputs of logic gates.
 
 1.1 Fanout at the lite clock root (release-make-2)
 --------------------------------------------------
