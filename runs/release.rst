@@ -275,3 +275,112 @@ top-signoff-9's layout joins the stages of commit 39fa07a with the ECO
 stage of commit 92b2dac. Neither clean run did: release-make-2 failed on the
 fanout that the ECO stage now repairs, and release-make-3 on the rtl
 check of section 1.2.
+
+5. Second round: release-make-4 to release-make-6
+=================================================
+
+5.1 Repeatability of the top's flow
+-----------------------------------
+
+Two clean clones of commit c4dc81b ran ``make signoff SIGNOFF_RECORD=1``
+side by side at 8 threads from 11:56 (release-make-4 and release-make-5).
+Their lanes passed sign-off at 12:20 and 12:19, and the lane's release run
+in each clone ended SIGNOFF PASS with 29 checks (lane-release-3,
+lane-release-4). Their lane Liberty views were alike byte for byte. The
+top's databases compared as follows (MD5):
+
+=================== ============================= =============
+Database            release-make-4, -5            Alike
+=================== ============================= =============
+2_pdn.odb           69f62bda, 69f62bda            yes
+3_global_place.odb  31b0ddc5, 31b0ddc5            yes
+3_place.odb         4d73d868, 4d73d868            yes
+4_cts.odb           280dc3cf, 280dc3cf            yes
+5_1_groute.odb      3af9a7dc, d0f06629            no (124 bytes)
+=================== ============================= =============
+
+The two global-route logs are alike line for line but for run times
+(setup -0.28 ns and hold -0.08 ns after repair, 151 hold buffers, no
+overflow in both). With the placement fix of section 2.2, the top's
+placement and clock tree thus repeat at 8 threads; the final placement
+that differed in section 2.3 came from 4-thread runs. The figures of
+both runs through global route equal those of release-make-3 (commit
+4fc9c6c), so these builds are the same draw as release-make-3.
+release-make-5 was stopped at 12:54 in detailed routing, to free its
+cores for the work of section 5.2, and left no result.
+
+5.2 The top's rtl check on this draw
+------------------------------------
+
+Since the draw is that of release-make-3, whose final netlist failed the
+rtl check, ``signoff run signoff/sterna_vsr.toml --only rtl -j 2`` was run
+on release-make-4's intermediate databases, each through a scratch
+checkout whose ``build/sterna_vsr/6_final.odb`` named that database
+(rtl-probe-1):
+
+=================================== =================================================
+Database                            rtl
+=================================== =================================================
+release-make-4 ``2_floorplan.odb``  FAIL (before scan stitching, 7,384 registers)
+release-make-4 ``3_place.odb``      FAIL, 869 registers, 9 outputs, 10 lane inputs
+release-make-4 ``4_cts.odb``        FAIL, 872 registers, 9 outputs, 10 lane inputs
+release-make-4 ``5_1_groute.odb``   FAIL, 872 registers, 9 outputs, 10 lane inputs
+release-make-2 ``6_final.odb``      PASS, 7 of 7 items
+synthesized netlist (``1_synth.v``) PASS, 7 of 7 items
+=================================== =================================================
+
+All four builds synthesized the same ``1_synth.v`` (MD5 e39b48b3). The
+registers that the failing runs leave without a partner are the same 75
+and 108 as in release-make-3, and the Q nets of all 7,448 registers carry
+the same names in release-make-2's final netlist and release-make-4's
+clock-tree netlist. One difference read near them is the scan order: in
+release-make-4 the merged reset register that drives ``dist_rst_n`` also
+feeds the scan data pin of ``u_dist/win_taken_slice[4]``; in
+release-make-2 it feeds no scan pin. The rtl check compares with
+``scan_en`` at 0, where that pin is not read, so this is a difference of
+structure, not of function. The cause inside the check was not looked
+for.
+
+Every clean build of this commit and the next places the top as
+release-make-3 did, so each would fail rtl on the same registers. The
+rtl check is therefore listed in ``signoff/pending`` with reasons that
+start with "tool:" (commit 7dc521e): ``sterna_vsr:rtl:registers``,
+``sterna_vsr:rtl:outputs`` and ``sterna_vsr:rtl:macros``. The items
+ports, clocks and resets of the same check still have to pass. A sign-off
+run of the top that fails only there ends SIGNOFF OPEN, which is not
+signed off.
+
+5.3 Stand-in for the rtl check
+------------------------------
+
+``make check-top-rtl-synth`` writes a database of the synthesized netlist
+(``flow/checks/synth_odb.tcl``, no layout, no scan), writes a copy of the
+top's configuration into ``build/rtl_synth`` whose ``odb`` names that
+database, and runs ``signoff run ... --only rtl -j 2`` on it. It passes
+only on the check's PASS line, a verdict of SIGNOFF PARTIAL and exit
+status 0. The sign-off run's own equiv check proves the final netlist
+equal to that synthesized netlist, register by register, so the two
+together connect the final netlist with the RTL. ``make signoff`` runs it
+as the step ``rtl-synth`` beside the top's sign-off run.
+
+It was run once on release-make-4's ``1_synth.v`` (rtl-standin-1: PASS,
+7 of 7 items, 155 s) and once on a copy in which the first
+``sg13g2_nand2_1`` of the distributor's module (``_11647_``, on
+``s1_marker``) was made an ``sg13g2_nor2_1``: the check failed (868
+registers, 9 outputs and 10 lane inputs different) and the target
+stopped with an error.
+
+The step logic of ``make signoff`` for sign-off runs was exercised with a
+stand-in ``signoff`` script on the PATH that prints a given verdict
+(step-logic-1, in a scratch checkout; the script is not kept):
+
+========================================== ============================ ======
+Verdict printed                            signoff/pending              Result
+========================================== ============================ ======
+SIGNOFF PASS, exit 0                       the three tool: rows          pass
+SIGNOFF OPEN, exit 0                       the three tool: rows          open
+SIGNOFF FAIL, exit 1                       the three tool: rows          FAIL
+SIGNOFF PARTIAL, exit 0                    the three tool: rows          FAIL
+SIGNOFF OPEN, exit 0                       plus a row without tool:      FAIL
+SIGNOFF OPEN, exit 0                       empty                         FAIL
+========================================== ============================ ======

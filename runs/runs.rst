@@ -147,6 +147,12 @@ top-signoff-9    sterna_vsr sign-off (PASS)  +0.086    0.00      +0.050 --      
 flat-sta-9       flat       flat timing      +0.086    0.00      +0.050 --         --    see note
 top-power-8      sterna_vsr idle power       --        --        --     --         --    see note
 top-release-1    sterna_vsr release (PASS)   +0.086    0.00      +0.050 --         pass  1,121,464
+lane-release-3   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --         0     429,195
+lane-release-4   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --         0     429,195
+release-make-5   both       make signoff     stopped   --        --     --         --    see note
+rtl-probe-1      sterna_vsr rtl (FAIL, PASS) --        --        --     --         --    see note
+rtl-standin-1    sterna_vsr rtl stand-in     --        --        --     --         --    see note
+step-logic-1     both       make step logic  --        --        --     --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -339,6 +345,21 @@ The runs differ as follows.
 * top-release-1 (same record, section 4): ``signoff run
   signoff/sterna_vsr.toml --release`` on the layout of top-signoff-9,
   SIGNOFF PASS with 31 checks, the record check among them.
+* lane-release-3, lane-release-4 (same record, section 5.1): the lane's
+  release run in the clones of release-make-4 and release-make-5, on lane
+  databases alike to those of release-make-2 and -3.
+* release-make-5 (same record, section 5.1): a second clean clone of
+  commit c4dc81b beside release-make-4; identical to it through the clock
+  tree, stopped in detailed routing.
+* rtl-probe-1 (same record, section 5.2): the top's rtl check alone on
+  release-make-4's floorplan, placement, clock-tree and global-route
+  databases (FAIL), on release-make-2's final database and on a database of
+  the synthesized netlist (PASS).
+* rtl-standin-1 (same record, section 5.3): ``make check-top-rtl-synth``
+  on release-make-4's synthesized netlist (PASS) and on a copy with one
+  gate changed (FAIL).
+* step-logic-1 (same record, section 5.3): the verdict logic of ``make
+  signoff``'s sign-off steps, fed six verdicts by a stand-in script.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger
