@@ -384,3 +384,34 @@ SIGNOFF PARTIAL, exit 0                    the three tool: rows          FAIL
 SIGNOFF OPEN, exit 0                       plus a row without tool:      FAIL
 SIGNOFF OPEN, exit 0                       empty                         FAIL
 ========================================== ============================ ======
+
+5.4 release-make-4
+------------------
+
+release-make-4 ran to its end at 16:04 and failed only the top's sign-off
+run, on rtl (commit c4dc81b has no pending rows). Its steps read:
+
+=================================== ============================================
+Step                                Result
+=================================== ============================================
+lane sign-off (lane-signoff-11)     SIGNOFF PASS, 28 checks
+latency, xcheck, scan flushes       pass
+floorplan targets, idle power       pass; idle 2.8% (6.89 of 242.91 mW)
+top sign-off (top-signoff-10)       SIGNOFF FAIL: 29 passed, failed rtl
+flat timing (flat-sta-10)           FLAT-STA PASS
+=================================== ============================================
+
+The ECO stage (top-eco-19) read setup -0.507 ns and hold -0.087 ns in
+round 1, +0.029 and +0.020 ns in round 2, and +0.098 and +0.050 ns in
+rounds 3 and 4; the fanout rows of section 1.1 did not recur. The sign-off
+run read setup +0.098 ns (``u_bank[15].bank/forward_hit`` to
+``forward_data[22]``), hold +0.050 ns at the fast corner and +0.182 ns at
+the slow one, port-register spread 0.173 ns at the slow corner, clock
+slew 110.1 ps at the typical corner, IR drop 0.099% (VSS), power
+229.6 mW, DRC and LVS clean. Flat timing's worst setup path at the slow
+corner is the ``pix_tready`` input budget into the streamer's FIFO
+registers (+0.060 ns); the lane boundary paths have +0.381 ns of setup
+and +0.117 ns of hold or more.
+
+The top's routed database of release-make-4 is the same file as that of
+release-make-6 (MD5 e71325c8), so the detailed route repeats as well.

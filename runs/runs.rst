@@ -153,6 +153,17 @@ release-make-5   both       make signoff     stopped   --        --     --      
 rtl-probe-1      sterna_vsr rtl (FAIL, PASS) --        --        --     --         --    see note
 rtl-standin-1    sterna_vsr rtl stand-in     --        --        --     --         --    see note
 step-logic-1     both       make step logic  --        --        --     --         --    see note
+release-make-4   both       make signoff     FAIL      --        --     --         --    see note
+lane-signoff-11  vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-place-20     sterna_vsr placement        +0.08     0.00      --     --         --    see note
+top-cts-16       sterna_vsr clock tree       -0.20     -2.74     +0.04  --         --    see note
+top-groute-28    sterna_vsr global route     -0.28     -0.37     -0.08  0 edges    --    see note
+top-route-6      sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-19       sterna_vsr ECO              +0.098    0.00      +0.050 --         0     see note
+top-signoff-10   sterna_vsr sign-off (FAIL)  +0.098    0.00      +0.050 --         pass  1,118,830
+flat-sta-10      flat       flat timing      +0.060    0.00      +0.050 --         --    see note
+top-power-9      sterna_vsr idle power       --        --        --     --         --    see note
+ci-7dc521e       both       CI (pass)        --        --        --     --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -360,6 +371,15 @@ The runs differ as follows.
   gate changed (FAIL).
 * step-logic-1 (same record, section 5.3): the verdict logic of ``make
   signoff``'s sign-off steps, fed six verdicts by a stand-in script.
+* release-make-4 and the runs under it, lane-signoff-11 to top-power-9
+  (same record, section 5.4): ``make signoff SIGNOFF_RECORD=1`` from a
+  clean clone of commit c4dc81b. Every step passed but the top's sign-off
+  run, which failed rtl alone (29 checks passing, DRC and LVS among them);
+  that commit has no pending rows. Flat timing passed (its worst setup path
+  is the ``pix_tready`` input budget) and idle power was 2.8%.
+* ci-7dc521e: ``bash .ci/run`` from a clean clone of commit 7dc521e with
+  an empty HOME, at low priority beside two sign-off builds; passed in
+  1,699 s.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger
