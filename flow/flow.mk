@@ -43,11 +43,15 @@ synth-top:      $(SYNTH_TOP)/1_synth.v
 # ---------------------------------------------------------------------------
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one
 # of them changes. Stages depend on stamps, so a fresh checkout with new file
-# dates rebuilds nothing whose inputs are unchanged.
+# dates rebuilds nothing whose inputs are unchanged. Steps of make signoff
+# run sub-makes side by side, and each one renews the stamps of the stages
+# it reads: the new stamp is written under a name of its own process
+# (shell PID) and moved into place, so that two sub-makes never remove
+# each other's file (release-make-6 failed a step on a shared name).
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(STAMPS)/synth-lane: FORCE

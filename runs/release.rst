@@ -415,3 +415,26 @@ and +0.117 ns of hold or more.
 
 The top's routed database of release-make-4 is the same file as that of
 release-make-6 (MD5 e71325c8), so the detailed route repeats as well.
+
+5.5 A race between the steps of ``make signoff``
+------------------------------------------------
+
+In release-make-6 (commit 7dc521e) the step ``check-top-floorplan``
+failed one second after it started, before the check ran::
+
+    rm: cannot remove 'build/stamps/synth-lane.new': No such file or directory
+    make[2]: *** [flow/flow.mk:54: build/stamps/synth-lane] Error 1
+
+The top's steps run side by side, each as a sub-make, and each sub-make
+renews the content stamps of the stages it reads. The stamp rule wrote its
+new stamp to one shared name (``STAMP.new``) and then removed or moved it,
+so two sub-makes renewing the same stamp at once could remove each other's
+file. Commit 7dc521e added a fifth step (``rtl-synth``), whose stages
+share that stamp with ``check-top-floorplan``; the four steps before had
+not met it.
+
+Fix: the stamp rule writes under a name that holds its shell's process id
+and moves that file into place, so parallel renewals never share a file.
+Thirty rounds of six parallel ``make build/stamps/synth-lane`` in a fresh
+clone (stamp-race-1) failed 67 of 180 times with the old rule and none
+with the new one.
