@@ -17,16 +17,17 @@ and the top-level logic. The controller sees the top level only. The lane's
 views are handed over as well, because the top's views rest on them and
 flat timing reads them.
 
-Both levels are signed off (SIGNOFF PASS, runs top-signoff-6 and
-lane-signoff-7); release 1.0 is not marked yet. The figures in these notes
-come from the runs named with them: top-signoff-6 for the top (layout of
-commit db8d734), lane-signoff-7 for the lane and flat-sta-6 for flat
-timing. The top was later signed off again on a new layout (top-signoff-9,
-flat-sta-9, with port-register spread 0.112 ns and flat setup and hold
-+0.086 and +0.050 ns), and the tables of these notes were not made again
-from it. Section 9
-lists what is estimated or still open, and section 7.4 gives the command
-that prints the budget tables again from a later run.
+These notes describe release 1.0, the layout built by ``make signoff``
+from a clean checkout of commit 7dc521e (run release-make-6). The lane is
+signed off (SIGNOFF PASS, lane-signoff-12). The top's sign-off run
+(top-signoff-11) passes every check but rtl, which is open on rows of the
+pending list that name a fault of the sign-off command's rtl check, with
+a stand-in that passes; the top is therefore SIGNOFF OPEN, not signed off
+(README, Status). The figures in these notes come from the runs named with
+them: top-signoff-11 for the top, lane-signoff-12 for the lane and
+flat-sta-11 for flat timing. Section 9 lists what is estimated or still
+open, and section 7.4 gives the command that prints the budget tables
+again from a later run.
 
 2. Clocks
 =========
@@ -58,33 +59,34 @@ pin.
 ========== ======== ============ ============ ============
 Level      Clock    Slow         Typical      Fast
 ========== ======== ============ ============ ============
-sterna_vsr clk      3.18 to 4.82 2.06 to 3.21 1.45 to 2.23
-sterna_vsr lite_clk 3.81 to 4.52 2.44 to 2.80 1.63 to 1.90
+sterna_vsr clk      3.22 to 3.40 2.09 to 2.23 1.47 to 1.56
+sterna_vsr lite_clk 3.88 to 4.60 2.48 to 2.85 1.66 to 1.93
 vsr_lane   clk      1.28 to 1.43 0.82 to 0.94 0.57 to 0.65
 ========== ======== ============ ============ ============
 
-The block's ``lite_clk`` registers receive their clock at 4.616 ns and
-its ``clk`` registers at a mean of 4.692 ns at the slow corner (1.923 and
-2.045 ns at the fast corner), so the crossings between the two clocks have
-margin on both sides with the edges aligned at the pins. The worst
-crossing paths of top-signoff-6 (func mode) are given in the following
-table (ns).
+The block's ``lite_clk`` port registers receive their clock at a mean of
+4.697 ns and its ``clk`` port registers at a mean of 4.629 ns at the slow
+corner (1.960 and 2.025 ns at the fast corner), so the crossings between
+the two clocks have margin on both sides with the edges aligned at the
+pins. The worst crossing paths of top-signoff-11 (func mode) are given in
+the following table (ns).
 
 ============= ====== ===== =====
 Crossing      Corner Setup Hold
 ============= ====== ===== =====
-clk->lite_clk slow   2.973 1.133
-clk->lite_clk fast   5.860 0.538
-lite_clk->clk slow   2.524 1.659
-lite_clk->clk fast   6.220 0.389
+clk->lite_clk slow   2.901 1.061
+clk->lite_clk fast   5.917 0.535
+lite_clk->clk slow   2.508 1.776
+lite_clk->clk fast   6.214 0.471
 ============= ====== ===== =====
 
 A lag of ``lite_clk`` behind ``clk`` at the pins adds to the setup slack
 of the paths into ``lite_clk`` and to the hold slack of the paths out of
 it, and takes the same from the other two. With these figures every
-crossing would pass at the slow and fast corners with ``lite_clk`` lagging
-``clk`` by 0.60 to 1.82 ns, and none passes with the edges aligned. The block therefore does not yet
-meet the aligned phase that the specification states (section 9).
+crossing passes at the slow and fast corners with ``lite_clk`` lagging
+``clk`` at the pins by -0.471 to +0.535 ns, which holds the aligned edges
+that the specification states with at least 0.47 ns to spare on either
+side.
 
 3. Resets
 =========
@@ -145,37 +147,38 @@ scan_en, scan_in, scan_out in shift          both     10.0        10
 ============================================ ======== =========== =========
 
 The measured slack of each interface in the functional mode is given in
-the following table (ns, run top-signoff-6). Setup and hold are the worst
+the following table (ns, run top-signoff-11). Setup and hold are the worst
 paths from the inputs or to the outputs at each corner, with the budgets
 above, the sign-off extraction and 5% derates.
 
 =================== === ======== ===== ====== ========== ========= ========== =========
 Interface           Dir Clock    Ports Budget Setup slow Hold slow Setup fast Hold fast
 =================== === ======== ===== ====== ========== ========= ========== =========
-Core reset          in  clk      1     4.2    2.306      0.396     3.119      0.250
-Triangle stream     in  clk      130   4.2    1.244      0.156     2.742      0.136
-Triangle stream     out clk      1     4.2    1.408      0.831     3.169      0.169
-Window start        in  clk      10    4.2    1.485      0.269     2.780      0.191
-Window start        out clk      1     4.2    1.465      0.695     3.181      0.129
-Pixel stream        in  clk      1     3.3    0.068      0.346     3.001      0.079
-Pixel stream        out clk      66    3.3    2.466      0.358     4.014      0.113
-Register reset      in  lite_clk 1     7.5    7.031      0.700     8.176      0.221
-AXI4-Lite           in  lite_clk 65    7.5    4.161      0.293     7.195      0.070
-AXI4-Lite           out lite_clk 41    7.5    6.647      0.483     8.058      0.161
+Core reset          in  clk      1     4.2    1.798      0.812     2.905      0.437
+Triangle stream     in  clk      130   4.2    0.562      0.651     2.500      0.335
+Triangle stream     out clk      1     4.2    1.288      0.985     3.104      0.226
+Window start        in  clk      10    4.2    0.688      0.724     2.466      0.383
+Window start        out clk      1     4.2    1.411      0.777     3.136      0.163
+Pixel stream        in  clk      1     3.3    0.108      0.930     2.979      0.313
+Pixel stream        out clk      66    3.3    3.753      0.279     4.425      0.070
+Register reset      in  lite_clk 1     7.5    6.827      0.852     8.116      0.259
+AXI4-Lite           in  lite_clk 65    7.5    4.200      0.293     7.199      0.066
+AXI4-Lite           out lite_clk 41    7.5    6.737      0.459     8.096      0.153
 Scan enable         in  both     1     3.0    none       none      none       none
-Scan chains 0 to 10 in  clk      11    3.0    1.596      0.366     3.628      0.129
-Scan chains 0 to 10 out clk      11    3.0    2.018      0.731     3.706      0.241
-Scan chain 11       in  lite_clk 1     3.0    10.977     1.051     12.527     0.302
-Scan chain 11       out lite_clk 1     3.0    12.041     1.147     12.758     0.531
+Scan chains 0 to 10 in  clk      11    3.0    1.850      0.414     3.696      0.099
+Scan chains 0 to 10 out clk      11    3.0    1.954      0.642     3.740      0.222
+Scan chain 11       in  lite_clk 1     3.0    10.885     1.114     12.498     0.314
+Scan chain 11       out lite_clk 1     3.0    11.950     1.220     12.727     0.556
 =================== === ======== ===== ====== ========== ========= ========== =========
 
 Every budget is met at both corners. The tightest are ``pix_tready``
-(0.068 ns of setup at the slow corner, into the streamer's output
-registers) and the AXI4-Lite inputs (0.070 ns of hold at the fast corner).
-The port registers' clocks lie within 0.14 ns of the mean arrival that the
-budgets count from at every corner (run top-signoff-6). ``scan_en`` is held
-by case analysis in both modes, so no path is timed from it. In shift mode
-the scan ports have at least 26.26 ns of setup slack and 0.129 ns of hold
+(0.108 ns of setup at the slow corner, into the streamer's FIFO
+registers), the AXI4-Lite inputs (0.066 ns of hold at the fast corner) and
+the pixel stream outputs (0.070 ns of hold at the fast corner). The port
+registers' clocks lie within 0.173 ns of the mean arrival that the budgets
+count from at every corner (run top-signoff-11). ``scan_en`` is held by
+case analysis in both modes, so no path is timed from it. In shift mode
+the scan ports have at least 26.517 ns of setup slack and 0.099 ns of hold
 slack.
 
 4.2 Lane
@@ -185,7 +188,7 @@ The lane's ports have budgets of 3.0 ns at every port in the functional
 mode, and 10.0 ns at the scan ports in shift mode, counted from the mean
 clock arrival at the lane's registers (Sterna-VSR specification, section
 7.1). The measured slack in the functional mode is given in the following
-table (ns, run lane-signoff-7).
+table (ns, run lane-signoff-12).
 
 ====================== === ===== ===== ====== ========== ========= ========== =========
 Interface              Dir Clock Ports Budget Setup slow Hold slow Setup fast Hold fast
@@ -208,21 +211,21 @@ Every lane port meets its budget. In shift mode the lane's scan ports have
 
 Flat timing joins the netlists and extraction of both levels and times the
 paths across the lane boundary directly, without the lane's Liberty view.
-The worst boundary paths of run flat-sta-6 are given in the following
+The worst boundary paths of run flat-sta-11 are given in the following
 table (ns).
 
 ===== ====== ================= ================ =================== ==================
 Mode  Corner Into lanes, setup Into lanes, hold Out of lanes, setup Out of lanes, hold
 ===== ====== ================= ================ =================== ==================
-func  slow   1.079             0.712            0.233               1.271
-func  fast   3.430             0.137            3.765               0.353
-shift slow   25.746            0.712            26.573              1.271
-shift fast   28.097            0.137            28.432              0.353
+func  slow   1.360             0.677            0.381               1.254
+func  fast   3.562             0.117            3.792               0.362
+shift slow   26.027            0.677            26.504              1.254
+shift fast   28.229            0.117            28.459              0.362
 ===== ====== ================= ================ =================== ==================
 
-Every boundary path passes. The tightest are the update port into the
-crossbar (0.292 ns of setup) and the scan inputs of lane 0 (0.165 ns of
-hold).
+Every boundary path passes. The tightest are the triangle-ready output
+of lane 2 into the distributor (0.381 ns of setup at the slow corner) and
+the scan inputs of lane 0 (0.117 ns of hold at the fast corner).
 
 5. Pins and layers
 ==================
@@ -275,8 +278,8 @@ and belongs to the controller's own budget.
 ========== ===== ====================== ==============
 Level      Share Worst drop             Run
 ========== ===== ====================== ==============
-sterna_vsr 2%    0.142% VDD, 0.086% VSS top-signoff-6
-vsr_lane   1%    0.117% VDD, 0.099% VSS lane-signoff-7
+sterna_vsr 2%    0.084% VDD, 0.099% VSS top-signoff-11
+vsr_lane   1%    0.117% VDD, 0.099% VSS lane-signoff-12
 ========== ===== ====================== ==============
 
 7. Views
@@ -386,9 +389,9 @@ SDC     every clock, a -min and a -max delay on every port, ``scan_en`` held at
 ``VIEWS_OVERHANG`` (um) lets a known overhang of the layout through the
 GDS and LEF checks, which still print it. Since the core inset, neither
 level needs it: ``make views THREADS=8``, as ``make signoff`` runs it,
-wrote every view of both levels from the final databases of the layouts of
-top-signoff-6 and lane-signoff-7 and passed all its checks with
-``VIEWS_OVERHANG=0`` (``make views THREADS=4``, after top-eco-15).
+wrote every view of both levels from the final databases of
+release-make-6 (top-signoff-11 and lane-signoff-12) and passed all its
+checks with ``VIEWS_OVERHANG=0``.
 
 7.4 Budget tables
 -----------------
@@ -400,11 +403,11 @@ each level, mode and corner, and takes about one minute. It first checks
 that the lane's Liberty views are those that the top's run read. The run
 names only label the output. The tables of these notes were printed by::
 
-   make budgets THREADS=8 BUDGETS_TOP_RUN=top-signoff-6 \
-     BUDGETS_LANE_RUN=lane-signoff-7 BUDGETS_FLAT_RUN=flat-sta-6
+   make budgets THREADS=4 BUDGETS_TOP_RUN=top-signoff-11 \
+     BUDGETS_LANE_RUN=lane-signoff-12 BUDGETS_FLAT_RUN=flat-sta-11
 
-after ``make signoff`` and ``make flat-sta FLAT_FROM=signoff``, with the
-sign-off runs' default output folders.
+in the build of ``make signoff`` (release-make-6), with the sign-off runs'
+default output folders.
 
 8. Scan
 =======
@@ -445,9 +448,13 @@ the SRAM's timing at all three corners.
 
 The following items are open:
 
-* Release 1.0 is not marked: ``make signoff`` has not run end to end from
-  a clean checkout on this layout, and neither level has had its
-  ``signoff run --release``.
+* The top is not signed off: its sign-off run is SIGNOFF OPEN on the
+  rtl check, whose failure on this layout is listed as a fault of the
+  sign-off command with a stand-in check (README, Status). Every other
+  check of the top passes, equiv and gatesim of the final netlist among
+  them.
 * The lane's hand-off timing models are not those that the top's own
-  timing read (section 7.3). The top's run has not been repeated with them;
-  flat timing (section 4.3), which needs no lane model, passes.
+  timing read (section 7.3). The top's slack and clock checks were run
+  once with them in place, on an earlier layout (lane-views-sta-1), and
+  read the same figures; flat timing (section 4.3), which needs no lane
+  model, passes.

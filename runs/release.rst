@@ -46,7 +46,7 @@ Stage                   release-make-2            release-make-3
 ======================= ========================= =========================
 placement, setup        -0.05 ns                  +0.08 ns
 clock tree, setup/hold  -0.04 / +0.04 ns          -0.20 / +0.04 ns
-clock tree delay cells  3,503 (log: 3,503)       3,584 (log: 7)
+clock tree delay cells  3,503 (log: 3,503)        3,584 (log: 7)
 global route            -0.09 / -0.05 ns, 0 edges -0.28 / -0.08 ns, 0 edges
 global route hold bufs  169                       151
 ECO round 1             -0.215 / -0.051 ns        -0.507 / -0.087 ns
@@ -438,3 +438,49 @@ and moves that file into place, so parallel renewals never share a file.
 Thirty rounds of six parallel ``make build/stamps/synth-lane`` in a fresh
 clone (stamp-race-1) failed 67 of 180 times with the old rule and none
 with the new one.
+
+5.6 release-make-6: the release 1.0 run
+---------------------------------------
+
+A clean clone of commit 7dc521e, which adds the pending rows and the
+stand-in of sections 5.2 and 5.3, ran ``make signoff SIGNOFF_RECORD=1``
+from 13:14 to 17:13, beside release-make-4 for its first three hours. Its
+top databases from placement to ``6_final.odb``, and its hand-off views,
+are the files of release-make-4 byte for byte; only the GDS differs, in
+its header. The summary of the run (``build/make_signoff.txt``) read:
+
+======= =================================== ==============================================
+Result  Step                                Verdict or figure
+======= =================================== ==============================================
+pass    lane sign-off (lane-signoff-12)     SIGNOFF PASS, 28 checks
+pass    latency, xcheck, scan flush (lane)
+open    top sign-off (top-signoff-11)       SIGNOFF OPEN: 29 passed; open: rtl
+pass    rtl stand-in (rtl-standin-2)        rtl 7 of 7 items, SIGNOFF PARTIAL
+pass    scan flush (top)
+FAIL    floorplan targets                   race on a stamp file, section 5.5
+pass    idle power (top-power-10)           2.8% (6.89 of 242.91 mW)
+pass    flat timing (flat-sta-11)           FLAT-STA PASS
+======= =================================== ==============================================
+
+``make signoff`` therefore ended with an error. The floorplan-targets
+check, run alone on the same build at 17:17 (floorplan-chk-1), passed
+all 10 items. The top's figures equal release-make-4's (section 5.4):
+setup +0.098 ns, hold +0.050 ns (fast) and +0.182 ns (slow), port
+registers within 0.173 ns, clock slew 110.1 ps, IR drop 0.099%, power
+229.6 mW. The run recorded both levels' figures in ``runs/signoff.csv``,
+which the repository takes from it.
+
+The release runs ran in the same build after the sign-off runs had
+recorded: the lane's (lane-release-5, ``signoff run signoff/vsr_lane.toml
+--release -j 4``, own output folder) ended SIGNOFF PASS with 29 checks,
+and the top's (top-release-2, ``signoff run signoff/sterna_vsr.toml
+--release -j 8``, own output folder) as given in section 5.7.
+
+``make budgets`` in the same build printed the tables of the integration
+notes (top-signoff-11, lane-signoff-12, flat-sta-11); they equal those
+printed in release-make-4's build but for the verdict line.
+
+Release 1.0 is marked on commit 7dc521e with these results: the lane
+signed off, the top SIGNOFF OPEN on the rtl rows alone, and the
+floorplan-targets step of ``make signoff`` failed by the race and passed
+alone.

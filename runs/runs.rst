@@ -164,6 +164,21 @@ top-signoff-10   sterna_vsr sign-off (FAIL)  +0.098    0.00      +0.050 --      
 flat-sta-10      flat       flat timing      +0.060    0.00      +0.050 --         --    see note
 top-power-9      sterna_vsr idle power       --        --        --     --         --    see note
 ci-7dc521e       both       CI (pass)        --        --        --     --         --    see note
+release-make-6   both       make signoff     FAIL      --        --     --         --    see note
+lane-signoff-12  vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-place-21     sterna_vsr placement        +0.08     0.00      --     --         --    see note
+top-cts-17       sterna_vsr clock tree       -0.20     -2.74     +0.04  --         --    see note
+top-groute-29    sterna_vsr global route     -0.28     -0.37     -0.08  0 edges    --    see note
+top-route-7      sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-20       sterna_vsr ECO              +0.098    0.00      +0.050 --         0     see note
+top-signoff-11   sterna_vsr sign-off (OPEN)  +0.098    0.00      +0.050 --         pass  1,118,830
+rtl-standin-2    sterna_vsr rtl stand-in     --        --        --     --         --    see note
+flat-sta-11      flat       flat timing      +0.060    0.00      +0.050 --         --    see note
+top-power-10     sterna_vsr idle power       --        --        --     --         --    see note
+floorplan-chk-1  sterna_vsr floorplan check  --        --        --     --         --    see note
+lane-release-5   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --         0     429,195
+top-release-2    sterna_vsr release          +0.098    0.00      +0.050 --         --    see note
+stamp-race-1     both       make stamps      --        --        --     --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -380,6 +395,20 @@ The runs differ as follows.
 * ci-7dc521e: ``bash .ci/run`` from a clean clone of commit 7dc521e with
   an empty HOME, at low priority beside two sign-off builds; passed in
   1,699 s.
+* release-make-6 and the runs under it, lane-signoff-12 to top-power-10
+  (record: clean-checkout sign-off, 1.0, section 5.6): ``make signoff
+  SIGNOFF_RECORD=1`` from a clean clone of commit 7dc521e, the release
+  1.0 run. Its top databases and views equal release-make-4's byte for
+  byte. The lane passed sign-off, the top ended SIGNOFF OPEN on its rtl
+  check alone, and every own check passed but the floorplan-targets step,
+  which failed on a race of two sub-makes over a stamp file before its
+  check ran.
+* floorplan-chk-1: ``make check-top-floorplan THREADS=8`` alone in
+  release-make-6's build after the run; 10 of 10 items passed.
+* lane-release-5, top-release-2: the release runs of both levels in
+  release-make-6's build (same record, section 5.6).
+* stamp-race-1 (same record, section 5.5): parallel renewals of one
+  content stamp with the old and the new stamp rule.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger
