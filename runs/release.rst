@@ -445,9 +445,12 @@ with the new one.
 A clean clone of commit 7dc521e, which adds the pending rows and the
 stand-in of sections 5.2 and 5.3, ran ``make signoff SIGNOFF_RECORD=1``
 from 13:14 to 17:13, beside release-make-4 for its first three hours. Its
-top databases from placement to ``6_final.odb``, and its hand-off views,
-are the files of release-make-4 byte for byte; only the GDS differs, in
-its header. The summary of the run (``build/make_signoff.txt``) read:
+top placement (``3_place.odb``), routed and final databases
+(``5_route.odb``, ``6_final.odb``) and hand-off views are the files of
+release-make-4 byte for byte. Its clock-tree and global-route databases
+differ from release-make-4's in a few bytes (the same sizes, or 20 bytes
+apart), which do not reach the routed database; the GDS differs in its
+header. The summary of the run (``build/make_signoff.txt``) read:
 
 ======= =================================== ==============================================
 Result  Step                                Verdict or figure

@@ -398,8 +398,8 @@ The runs differ as follows.
 * release-make-6 and the runs under it, lane-signoff-12 to top-power-10
   (record: clean-checkout sign-off, 1.0, section 5.6): ``make signoff
   SIGNOFF_RECORD=1`` from a clean clone of commit 7dc521e, the release
-  1.0 run. Its top databases and views equal release-make-4's byte for
-  byte. The lane passed sign-off, the top ended SIGNOFF OPEN on its rtl
+  1.0 run. Its top placement, routed and final databases and views
+  equal release-make-4's byte for byte. The lane passed sign-off, the top ended SIGNOFF OPEN on its rtl
   check alone, and every own check passed but the floorplan-targets step,
   which failed on a race of two sub-makes over a stamp file before its
   check ran.

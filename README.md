@@ -43,10 +43,11 @@ of a clean clone of that commit (release-make-6, 13:14 to 17:13 UTC):
   had a clean `make signoff` of its own yet.
 
 The top's flow now repeats: clean builds of commits c4dc81b and 7dc521e,
-whose layout stages are the same, wrote the same placement, clock tree,
-routed and final databases and the same hand-off views, byte for byte
-(release-make-4 and release-make-6), so the released layout can be
-rebuilt from its checkout.
+whose layout stages are the same, wrote the same placement, routed and
+final databases and the same hand-off views, byte for byte
+(release-make-4 and release-make-6); their clock-tree and global-route
+databases differ in a few bytes that do not reach the routed database.
+The released layout can thus be rebuilt from its checkout.
 
 Every stage of the top's flow times the slow corner at 1.12 times and the
 fast corner at 0.88 times the nominal wire capacitance, as sign-off does.
@@ -187,9 +188,10 @@ Known weaknesses and open items:
 * Top mutant 102 survives the sign-off draw and is caught by `make
   bench`. The four-state simulation runs on the RTL only.
 * The clock tree stage's hold repair puts in about 3,500 delay cells
-  (3,584 in this layout's clock tree database, 3,830 in its final
-  netlist), mostly on short paths into logic gates; hold is closed by
-  buffers, not by the tree alone.
+  (3,584 in the clock tree database of this draw, counted in
+  release-make-3's build; 3,831 in the final netlist of release-make-6),
+  mostly on short paths into logic gates; hold is closed by buffers, not
+  by the tree alone.
 * The worst flat setup path at the slow corner (+0.060 ns) is the
   `pix_tready` input budget of 3.3 ns into the streamer's FIFO registers,
   the tightest port of the block; the worst register-to-register path of
