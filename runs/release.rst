@@ -484,6 +484,22 @@ notes (top-signoff-11, lane-signoff-12, flat-sta-11); they equal those
 printed in release-make-4's build but for the verdict line.
 
 Release 1.0 is marked on commit 7dc521e with these results: the lane
-signed off, the top SIGNOFF OPEN on the rtl rows alone, and the
-floorplan-targets step of ``make signoff`` failed by the race and passed
-alone.
+signed off and passing its release run; the top SIGNOFF OPEN on the rtl
+rows alone, and its release run failing on rtl alone (section 5.7); and
+the floorplan-targets step of ``make signoff`` failed by the race and
+passed alone.
+
+5.7 The top's release run
+-------------------------
+
+top-release-2 ran from 17:17 to 17:39 in release-make-6's build, after the
+top's sign-off run had recorded its figures, and ended::
+
+    FAIL  rtl          3 of 6 items passed, 918 s
+    PASS  drc          3 of 3 items passed, 1084 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL sterna_vsr (not signed off): 30 passed; failed: rtl; not applicable: frozen, rebuilt, faults
+
+A release run takes no pending row, so the rtl check's rows of section 5.2
+fail it; the rtl lines print the rows' reasons. Every other check passes
+at the release bars, the release DRC and the levels check among them.

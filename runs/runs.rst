@@ -177,7 +177,7 @@ flat-sta-11      flat       flat timing      +0.060    0.00      +0.050 --      
 top-power-10     sterna_vsr idle power       --        --        --     --         --    see note
 floorplan-chk-1  sterna_vsr floorplan check  --        --        --     --         --    see note
 lane-release-5   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --         0     429,195
-top-release-2    sterna_vsr release          +0.098    0.00      +0.050 --         --    see note
+top-release-2    sterna_vsr release (FAIL)   +0.098    0.00      +0.050 --         pass  1,118,830
 stamp-race-1     both       make stamps      --        --        --     --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
@@ -406,7 +406,9 @@ The runs differ as follows.
 * floorplan-chk-1: ``make check-top-floorplan THREADS=8`` alone in
   release-make-6's build after the run; 10 of 10 items passed.
 * lane-release-5, top-release-2: the release runs of both levels in
-  release-make-6's build (same record, section 5.6).
+  release-make-6's build (same record, sections 5.6 and 5.7): the lane's
+  SIGNOFF PASS with 29 checks, the top's SIGNOFF FAIL on rtl alone (30
+  checks pass), since a release run takes no pending row.
 * stamp-race-1 (same record, section 5.5): parallel renewals of one
   content stamp with the old and the new stamp rule.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with

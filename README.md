@@ -29,7 +29,9 @@ of a clean clone of that commit (release-make-6, 13:14 to 17:13 UTC):
   check-top-rtl-synth`, runs the same rtl check on the synthesized netlist
   and passed (rtl-standin-2); the sign-off run's equiv check proves the
   final netlist equal to that netlist. The top's release run
-  (top-release-2) had not ended when this README was committed.
+  (top-release-2) ends SIGNOFF FAIL on rtl alone, since a release takes
+  no pending row: 30 checks pass, the release DRC and the record check
+  among them.
 * The own checks passed: update latency, four-state simulation, scan
   flush of every chain at both levels, the rtl stand-in, flat timing in
   both modes at the slow and fast corners (flat-sta-11) and the
@@ -150,8 +152,8 @@ checks, each failing on a bad input; `make signoff`; release 1.0.
 Release 1.0 (commit 7dc521e, release-make-6, runs/release.rst section 5):
 the lane is signed off (lane-signoff-12, lane-release-5); the top passes
 29 checks and is SIGNOFF OPEN on its rtl check alone (top-signoff-11), and
-its release run (top-release-2) had not ended when this README was
-committed. The figures were
+its release run (top-release-2) ends SIGNOFF FAIL on rtl alone (30
+checks pass), since a release run takes no pending row. The figures were
 recorded with `--record` in runs/signoff.csv. `make signoff` exited with
 an error on a race between two of its steps (above); the step's check
 passed when run alone on the same build, and commit b207320 removes the
