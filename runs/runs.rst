@@ -179,6 +179,7 @@ floorplan-chk-1  sterna_vsr floorplan check  --        --        --     --      
 lane-release-5   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --         0     429,195
 top-release-2    sterna_vsr release (FAIL)   +0.098    0.00      +0.050 --         pass  1,118,830
 stamp-race-1     both       make stamps      --        --        --     --         --    see note
+ci-41f48af       both       CI (pass)        --        --        --     --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -411,6 +412,9 @@ The runs differ as follows.
   checks pass), since a release run takes no pending row.
 * stamp-race-1 (same record, section 5.5): parallel renewals of one
   content stamp with the old and the new stamp rule.
+* ci-41f48af: ``bash .ci/run`` from a clean clone of commit 41f48af (the
+  stamp fix and the release records) with an empty HOME, at low priority
+  beside the top's release run; passed in 1,448 s.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger

@@ -208,4 +208,6 @@ Known weaknesses and open items:
 The figures in this README come from the runs named in the table, on
 commit 7dc521e; the commits after it change records, documents and the
 stamp rule only. CI (`bash .ci/run`) passed from a clean clone of that
-commit in 28 minutes with an empty HOME.
+commit in 28 minutes, and from a clean clone of commit 41f48af, which has
+the stamp fix, in 24 minutes, both with an empty HOME and at low priority
+beside other runs.
