@@ -28,6 +28,7 @@ include flow/top.mk
 include flow/flat.mk
 include flow/power.mk
 include flow/views.mk
+include flow/antenna.mk
 include flow/signoff.mk
 
 # ---------------------------------------------------------------------------
@@ -44,11 +45,12 @@ ci-top: ci-flow
 
 # The project's own checks: update latency, four-state outputs after reset,
 # the lane's scan chains, each with its fault demonstration, the bench with
-# its lane clock enable check, and the flat-timing verdict on its cases
+# its lane clock enable check, the flat-timing verdict on its cases, and the
+# stricter antenna reading on its small failing layout
 own-checks: ci-flow
 	$(MAKE) --no-print-directory latency xcheck
 	$(MAKE) --no-print-directory scan-flush scan-flush-broken scan-flush-case
-	$(MAKE) --no-print-directory bench flat-verdict-cases
+	$(MAKE) --no-print-directory bench flat-verdict-cases antenna-strict-demo
 
 signoff-ci:
 	signoff run signoff/sterna_vsr.toml --only lock,design,bench,coverage,mutants -j $(THREADS)

@@ -503,3 +503,64 @@ top's sign-off run had recorded its figures, and ended::
 A release run takes no pending row, so the rtl check's rows of section 5.2
 fail it; the rtl lines print the rows' reasons. Every other check passes
 at the release bars, the release DRC and the levels check among them.
+
+6. Third round: the rtl check again, and the stricter antenna reading
+======================================================================
+
+6.1 The rtl check again (rtl-rerun-2)
+-------------------------------------
+
+The sign-off command (version 1.6d, as in every run of section 5) ran its
+rtl check again on release-make-6's final database (``signoff run
+signoff/sterna_vsr.toml --only rtl -j 2``, own output folder). It ended
+as in top-signoff-11, in 147 s: ``OPEN rtl 3 of 6 items passed``, with 867
+of 7,384 registers, 9 outputs and 10 lane inputs different, 75 RTL and 108
+netlist registers without a partner, and the three items on their 'tool:'
+rows. Its list of points not proved holds 866 unmatched registers, 10
+undecided ones (among them ``u_dist.behind``, three bits of
+``u_dist.coef_data`` and two of ``u_regs.axil_rdata``) and one that
+differs (``lane_tri_valid``). The rows stay in ``signoff/pending``.
+
+6.2 The stricter antenna reading
+--------------------------------
+
+The sign-off command's drc check runs the kit's antenna deck, which counts
+a net as protected by any diffusion on it, also one that only a higher
+metal joins; the lane's abstract carries no antenna values, and the top's
+own check (``check_antennas``) reads the abstract. Neither had judged the
+final GDS more strictly. ``make antenna-strict`` (``flow/antenna.mk``,
+``flow/checks/antenna_strict.py``) now writes a copy of the kit's deck into
+the build folder, in which a diffusion protects a gate only from the metal
+step that joins it, runs it on the final GDS of the top (lanes and SRAMs
+included) and of the lane, and reads each report. The bar is the kit's
+Ant.b limit of 200, with ratios of up to 220 let stand, as the sign-off
+command's notes on closing give for this reading (section ihp-sg13g2);
+every gate between the two is listed. A missing report, a run that did not
+reach the deck's last rule, a missing category or an item of any other
+rule fails.
+
+Runs, all on release-make-6's GDS:
+
+==================== ==================================== =============================================
+Run                  What                                 Result
+==================== ==================================== =============================================
+antenna-strict-1     the copied deck by hand, 4 threads   top: 16 items, all Ant.b, on 4 gate polygons;
+                                                          lane: no item (top 21 min 42 s, lane 2 min 47 s)
+antenna-strict-2     ``make antenna-strict``              PASS at both levels; top worst ratio 200.5
+                                                          (20 min 9 s for the top)
+antenna-demo-1       ``make antenna-strict-demo``         FAIL as required: one inverter with 266 um2 of
+                                                          Metal1 on its input, ratio 1,100.9 (14 items)
+==================== ==================================== =============================================
+
+The four gate polygons are the inputs of two ``sg13g2_buf_1`` repair
+buffers (``fanout14590`` and ``fanout14645``) on one net, ``net19049``,
+which a ``sg13g2_buf_8`` at (1,630, 306) um drives north for about 700 um
+on Metal2 to Metal4. Its cumulative ratio is 200.5 from the Metal4 step on
+(Metal2 49.6, Metal3 42.1, Metal4 108.2), without a diffusion below
+Metal4; the kit's deck passes it. It stands under the bar of 220 and is
+listed as a known weakness; a diode at those inputs in the ECO stage would
+clear it in the next layout.
+
+The check joins ``make signoff`` as its step ``antenna`` after this
+record's commit, and CI runs ``make antenna-strict-demo``. Release
+1.0's make signoff run (section 7) predates the step.

@@ -180,6 +180,10 @@ lane-release-5   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --      
 top-release-2    sterna_vsr release (FAIL)   +0.098    0.00      +0.050 --         pass  1,118,830
 stamp-race-1     both       make stamps      --        --        --     --         --    see note
 ci-41f48af       both       CI (pass)        --        --        --     --         --    see note
+rtl-rerun-2      sterna_vsr rtl (OPEN)       --        --        --     --         --    see note
+antenna-strict-1 both       strict antenna   --        --        --     --         --    see note
+antenna-strict-2 both       strict antenna   --        --        --     --         pass  see note
+antenna-demo-1   demo       strict antenna   --        --        --     --         FAIL  see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -415,6 +419,15 @@ The runs differ as follows.
 * ci-41f48af: ``bash .ci/run`` from a clean clone of commit 41f48af (the
   stamp fix and the release records) with an empty HOME, at low priority
   beside the top's release run; passed in 1,448 s.
+* rtl-rerun-2 (record: clean-checkout sign-off, 1.0, section 6.1): the
+  sign-off command's rtl check alone on release-make-6's final database;
+  open on the same three 'tool:' rows as top-signoff-11.
+* antenna-strict-1, antenna-strict-2, antenna-demo-1 (same record, section
+  6.2): the stricter copy of the kit's antenna deck on release-make-6's
+  final GDS of both levels, by hand and by ``make antenna-strict``, and on
+  the small failing layout of ``make antenna-strict-demo``. The top's worst
+  ratio is 200.5 on one net (bar 220, kit limit 200); the lane has none
+  over 200.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger

@@ -107,8 +107,8 @@ tests, and `rumur` runs the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check and the flat-timing verdict cases (28 minutes from a clean clone of 7dc521e with an empty HOME, at low priority beside two sign-off runs) |
-| `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
+| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (28 minutes from a clean clone of 7dc521e with an empty HOME, at low priority beside two sign-off runs) |
+| `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, and the stricter antenna reading, a step added after release 1.0), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make views`, `make budgets` | hand-off views of both levels in build/views, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | builds and runs the eleven bench runs locally |
@@ -117,6 +117,7 @@ tests, and `rumur` runs the Murphi models.
 | `make place-top`, `make cts-top`, `make groute-top`, `make route-top`, `make final-top THREADS=8` | the top's stages, each rebuilt when the content of its inputs changes (the thread count is part of the route's and the ECO's inputs); `final-top` runs the ECO stage and writes GDS, DEF, netlist, SPEF and SDC |
 | `signoff run signoff/vsr_lane.toml`, then `signoff run signoff/sterna_vsr.toml` | the full sign-off of each level in both modes (the top's takes about 45 minutes) |
 | `make latency`, `make xcheck`, `make scan-flush-top`, `make power`, `make flat-sta FLAT_FROM=signoff` | the project's own checks of latency, unknown outputs, scan chains, idle power and flat timing; each fails on a miss |
+| `make antenna-strict`, `make antenna-strict-demo` | a stricter copy of the kit's antenna deck, written into the build folder, on the final GDS of both levels (Ant.b ratio at most 220, every gate over the kit's 200 listed; about 23 minutes), and the same check on a small layout that must fail (run record "clean-checkout sign-off, 1.0", section 6.2) |
 | `make check-top-rtl-synth` | the stand-in for the top's open rtl check: the sign-off command's rtl check on a database of the synthesized netlist; fails on anything but its PASS line |
 
 `build/` is a scratch folder and is never committed.
