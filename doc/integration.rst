@@ -458,3 +458,10 @@ The following items are open:
   once with them in place, on an earlier layout (lane-views-sta-1), and
   read the same figures; flat timing (section 4.3), which needs no lane
   model, passes.
+* The lane's abstract carries no antenna values, so the nets that cross
+  its edge are judged only in the top's GDS, where the lanes are drawn.
+  There the kit's antenna deck passes, and a stricter reading of it, in
+  which a diffusion protects a gate only from the metal step that joins it
+  (``make antenna-strict``), finds one net of the top at a ratio of 200.5
+  against the kit's limit of 200, under that check's bar of 220, and none
+  in the lane (run record "clean-checkout sign-off, 1.0", section 6.2).

@@ -184,6 +184,7 @@ rtl-rerun-2      sterna_vsr rtl (OPEN)       --        --        --     --      
 antenna-strict-1 both       strict antenna   --        --        --     --         --    see note
 antenna-strict-2 both       strict antenna   --        --        --     --         pass  see note
 antenna-demo-1   demo       strict antenna   --        --        --     --         FAIL  see note
+ci-1f5e79d       both       CI (pass)        --        --        --     --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -428,6 +429,9 @@ The runs differ as follows.
   the small failing layout of ``make antenna-strict-demo``. The top's worst
   ratio is 200.5 on one net (bar 220, kit limit 200); the lane has none
   over 200.
+* ci-1f5e79d: ``bash .ci/run`` from a clean clone of commit 1f5e79d (the
+  stricter antenna reading, with its demonstration in CI) with an empty
+  HOME, at low priority beside release-make-7; passed in 1,099 s.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger
