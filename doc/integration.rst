@@ -18,14 +18,18 @@ views are handed over as well, because the top's views rest on them and
 flat timing reads them.
 
 These notes describe release 1.0, the layout built by ``make signoff``
-from a clean checkout of commit 7dc521e (run release-make-6). The lane is
-signed off (SIGNOFF PASS, lane-signoff-12). The top's sign-off run
-(top-signoff-11) passes every check but rtl, which is open on rows of the
+from a clean checkout of commit 367dcd0 (run release-make-7), which is
+byte for byte, but for date fields, the layout of the earlier clean run
+of commit 7dc521e (release-make-6). The lane is signed off (SIGNOFF PASS,
+lane-signoff-13 and lane-signoff-12). The top's sign-off runs
+(top-signoff-12 and top-signoff-11) pass every check but rtl, which is open on rows of the
 pending list that name a fault of the sign-off command's rtl check, with
 a stand-in that passes; the top is therefore SIGNOFF OPEN, not signed off
 (README, Status). The figures in these notes come from the runs named with
 them: top-signoff-11 for the top, lane-signoff-12 for the lane and
-flat-sta-11 for flat timing. Section 9 lists what is estimated or still
+flat-sta-11 for flat timing, all of release-make-6, whose figures
+release-make-7's runs (top-signoff-12, lane-signoff-13, flat-sta-12)
+repeat. Section 9 lists what is estimated or still
 open, and section 7.4 gives the command that prints the budget tables
 again from a later run.
 
@@ -391,7 +395,8 @@ GDS and LEF checks, which still print it. Since the core inset, neither
 level needs it: ``make views THREADS=8``, as ``make signoff`` runs it,
 wrote every view of both levels from the final databases of
 release-make-6 (top-signoff-11 and lane-signoff-12) and passed all its
-checks with ``VIEWS_OVERHANG=0``.
+checks with ``VIEWS_OVERHANG=0``. release-make-7, the release 1.0 run,
+wrote the same views, byte for byte but for date fields.
 
 7.4 Budget tables
 -----------------
@@ -407,7 +412,9 @@ names only label the output. The tables of these notes were printed by::
      BUDGETS_LANE_RUN=lane-signoff-12 BUDGETS_FLAT_RUN=flat-sta-11
 
 in the build of ``make signoff`` (release-make-6), with the sign-off runs'
-default output folders.
+default output folders. The same command in release-make-7's build, the
+release 1.0 run, with that run's names (top-signoff-12, lane-signoff-13,
+flat-sta-12), printed the same tables.
 
 8. Scan
 =======

@@ -564,3 +564,72 @@ clear it in the next layout.
 The check joins ``make signoff`` as its step ``antenna`` after this
 record's commit, and CI runs ``make antenna-strict-demo``. Release
 1.0's make signoff run (section 7) predates the step.
+
+7. release-make-7: ``make signoff`` of commit 367dcd0
+=====================================================
+
+A clean clone of commit 367dcd0, which holds the stamp fix of section 5.5
+and the records of release 1.0, ran ``make signoff SIGNOFF_RECORD=1`` at
+8 threads from 18:10 to 21:44 (the lane's layout ended at 18:19, the
+top's sign-off run at 21:43), beside the antenna runs of section 6.2 and
+CI. It exited with status 0. Its summary (``build/make_signoff.txt``) read:
+
+======= =================================== ==============================================
+Result  Step                                Verdict or figure
+======= =================================== ==============================================
+pass    lane sign-off (lane-signoff-13)     SIGNOFF PASS, 28 checks
+pass    latency, xcheck, scan flush (lane)
+open    top sign-off (top-signoff-12)       SIGNOFF OPEN: 29 passed; open: rtl
+pass    rtl stand-in (rtl-standin-3)        rtl 7 of 7 items, SIGNOFF PARTIAL
+pass    scan flush (top)
+pass    floorplan targets (floorplan-chk-2) 10 of 10 items
+pass    idle power (top-power-11)           2.8% (6.89 of 242.91 mW)
+pass    flat timing (flat-sta-12)           FLAT-STA PASS
+======= =================================== ==============================================
+
+Every step passed or is open on the 'tool:' rows of ``signoff/pending``;
+the floorplan-targets step, which the stamp race had failed in
+release-make-6, passed four seconds after it started.
+
+The layout is release-make-6's: the lane's routed and final databases, the
+top's floorplan, routed and final databases (``5_route.odb`` e71325c8,
+``6_final.odb`` 9694fe81) and final netlist are the same files byte for
+byte, and the top's parasitics differ only in their date line. Of the
+hand-off views, the LEF, Liberty, netlist and SDC files of both levels are
+the same files; the SPEF files differ in their date line and the GDS files
+in their date fields alone (compared with those fields set to zero). The
+top's placed, clock-tree and global-route databases differ from
+release-make-6's in 3, 8 and about 70 bytes, which do not reach the
+routed database, as in section 5.1. The top's figures therefore equal
+those of sections 5.4 and 5.6: setup +0.098 ns, hold +0.050 ns (fast) and
++0.182 ns (slow), IR drop 0.099%, power 229.6 mW; the lane's are +0.857 ns
+and +0.053 ns. The recorded ``runs/signoff.csv`` is the committed file,
+unchanged. ``make budgets`` in the same build printed the tables of the
+integration notes again, equal to release-make-6's but for the run names,
+and the picture of the routed top from its final database is the
+committed one, byte for byte.
+
+The release runs ran in the same build after the sign-off runs had
+recorded. The lane's (lane-release-6, ``signoff run
+signoff/vsr_lane.toml --release -j 4``, own output folder) ended SIGNOFF
+PASS with 29 checks. The top's (top-release-3, ``signoff run
+signoff/sterna_vsr.toml --release -j 8``, own output folder, 21:49 to
+22:16) ended as top-release-2 did (section 5.7)::
+
+    FAIL  rtl          3 of 6 items passed
+    SIGNOFF FAIL sterna_vsr (not signed off): 30 passed; failed: rtl; not applicable: frozen, rebuilt, faults
+
+A release run takes no pending row, so the rtl check's 'tool:' rows fail
+it; every other check passes at the release bars, the release DRC, the
+levels and the record checks among them.
+
+``make antenna-strict`` on the same build's GDS (antenna-strict-3, from
+commit 4c91180, since the step joined ``make signoff`` after 367dcd0)
+passed at both levels with the figures of section 6.2.
+
+Release 1.0 is therefore marked again, on commit 367dcd0: its clean
+``make signoff`` ended with every step passing or open on 'tool:' rows and
+exited 0, the lane is signed off and passes its release run, and the top
+is SIGNOFF OPEN on the rtl rows alone. The mark on 7dc521e (section 5.6),
+whose ``make signoff`` exited 1 on the stamp race, is withdrawn; the two
+commits build the same layout.

@@ -185,6 +185,21 @@ antenna-strict-1 both       strict antenna   --        --        --     --      
 antenna-strict-2 both       strict antenna   --        --        --     --         pass  see note
 antenna-demo-1   demo       strict antenna   --        --        --     --         FAIL  see note
 ci-1f5e79d       both       CI (pass)        --        --        --     --         --    see note
+release-make-7   both       make signoff     pass/open --        --     --         --    see note
+lane-signoff-13  vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-place-22     sterna_vsr placement        +0.08     0.00      --     --         --    see note
+top-cts-18       sterna_vsr clock tree       -0.20     -2.74     +0.04  --         --    see note
+top-groute-30    sterna_vsr global route     -0.28     -0.37     -0.08  0 edges    --    see note
+top-route-8      sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-21       sterna_vsr ECO              +0.098    0.00      +0.050 --         0     see note
+top-signoff-12   sterna_vsr sign-off (OPEN)  +0.098    0.00      +0.050 --         pass  1,118,830
+rtl-standin-3    sterna_vsr rtl stand-in     --        --        --     --         --    see note
+floorplan-chk-2  sterna_vsr floorplan check  --        --        --     --         --    see note
+flat-sta-12      flat       flat timing      +0.060    0.00      +0.050 --         --    see note
+top-power-11     sterna_vsr idle power       --        --        --     --         --    see note
+lane-release-6   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --         0     429,195
+top-release-3    sterna_vsr release (FAIL)   +0.098    0.00      +0.050 --         pass  1,118,830
+antenna-strict-3 both       strict antenna   --        --        --     --         pass  see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -432,6 +447,19 @@ The runs differ as follows.
 * ci-1f5e79d: ``bash .ci/run`` from a clean clone of commit 1f5e79d (the
   stricter antenna reading, with its demonstration in CI) with an empty
   HOME, at low priority beside release-make-7; passed in 1,099 s.
+* release-make-7 and the runs under it, lane-signoff-13 to top-power-11
+  (record: clean-checkout sign-off, 1.0, section 7): ``make signoff
+  SIGNOFF_RECORD=1`` from a clean clone of commit 367dcd0, the release
+  1.0 run. Every step passed or is open on 'tool:' rows, and the run
+  exited 0. Its lane, top placement-to-final databases and views repeat
+  release-make-6's (byte for byte, or but for dates and a few bytes of
+  the placed, clock-tree and global-route databases), so its stage figures
+  are release-make-6's; the floorplan-targets step (floorplan-chk-2)
+  passed within the run.
+* lane-release-6, top-release-3: the release runs of both levels in
+  release-make-7's build (same record, section 7).
+* antenna-strict-3: ``make antenna-strict`` of commit 4c91180 on
+  release-make-7's GDS; the figures of antenna-strict-2.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger

@@ -11,15 +11,16 @@ which holds two windows so that one renders while the other streams. The
 top level (`sterna_vsr`) holds the buffer, the crossbar, the distributor, the
 streamer, the window controller and the AXI4-Lite registers.
 
-![Routed top level (release-make-6: top-route-7 after top-eco-20, top-signoff-11)](doc/img/sterna_vsr_route.png)
+![Routed top level (release-make-7: top-route-8 after top-eco-21, top-signoff-12)](doc/img/sterna_vsr_route.png)
 
-Release 1.0 is commit 7dc521e, from one `make signoff SIGNOFF_RECORD=1`
-of a clean clone of that commit (release-make-6, 13:14 to 17:13 UTC):
+Release 1.0 is commit 367dcd0, from one `make signoff SIGNOFF_RECORD=1`
+of a clean clone of that commit (release-make-7, 18:10 to 21:44 UTC),
+which exited 0 with every step passing or open on 'tool:' rows:
 
-* The lane is signed off: SIGNOFF PASS with 28 checks (lane-signoff-12),
-  and its release run, SIGNOFF PASS with 29 checks (lane-release-5).
+* The lane is signed off: SIGNOFF PASS with 28 checks (lane-signoff-13),
+  and its release run, SIGNOFF PASS with 29 checks (lane-release-6).
 * The top is **not signed off**: its sign-off run ends SIGNOFF OPEN
-  (top-signoff-11). 29 checks pass, DRC, LVS, timing, clocks, electrical
+  (top-signoff-12). 29 checks pass, DRC, LVS, timing, clocks, electrical
   limits, IR drop, equiv and gatesim among them. The one open check is rtl,
   which is listed in `signoff/pending` with reasons that start with
   'tool:'. On the scan-stitched netlists of this layout the sign-off
@@ -27,28 +28,29 @@ of a clean clone of that commit (release-make-6, 13:14 to 17:13 UTC):
   passes the synthesized netlist and the final netlists of other layouts
   of the same synthesized netlist (see Status). The stand-in, `make
   check-top-rtl-synth`, runs the same rtl check on the synthesized netlist
-  and passed (rtl-standin-2); the sign-off run's equiv check proves the
+  and passed (rtl-standin-3); the sign-off run's equiv check proves the
   final netlist equal to that netlist. The top's release run
-  (top-release-2) ends SIGNOFF FAIL on rtl alone, since a release takes
+  (top-release-3) ends SIGNOFF FAIL on rtl alone, since a release takes
   no pending row: 30 checks pass, the release DRC and the record check
   among them.
 * The own checks passed: update latency, four-state simulation, scan
-  flush of every chain at both levels, the rtl stand-in, flat timing in
-  both modes at the slow and fast corners (flat-sta-11) and the
-  idle-power figure (top-power-10, 2.8%).
-* **`make signoff` itself exited with an error**: its floorplan-targets
-  step failed one second after it started, before the check ran, because
-  two of the steps' sub-makes renewed the same content stamp at once and
-  one removed the other's file. The check, run alone on the same build
-  afterwards (floorplan-chk-1), passed all 10 items. Commit b207320,
-  after the release, writes stamps under a per-process name; it has not
-  had a clean `make signoff` of its own yet.
+  flush of every chain at both levels, the rtl stand-in, floorplan
+  targets, flat timing in both modes at the slow and fast corners
+  (flat-sta-12) and the idle-power figure (top-power-11, 2.8%). The
+  stricter antenna reading, added after the release, passed on the same
+  GDS (antenna-strict-3).
+* Release 1.0 was first marked on commit 7dc521e (release-make-6), whose
+  `make signoff` exited 1 on a race between two of its steps over a stamp
+  file, fixed in commit b207320. That mark is withdrawn. Both commits
+  build the same layout, and release-make-7 repeated release-make-6's
+  routed and final databases and hand-off views (run record
+  "clean-checkout sign-off, 1.0", section 7).
 
-The top's flow now repeats: clean builds of commits c4dc81b and 7dc521e,
-whose layout stages are the same, wrote the same placement, routed and
-final databases and the same hand-off views, byte for byte
-(release-make-4 and release-make-6); their clock-tree and global-route
-databases differ in a few bytes that do not reach the routed database.
+The top's flow repeats: clean builds of commits c4dc81b, 7dc521e and
+367dcd0, whose layout stages are the same, wrote the same routed and final
+databases and the same hand-off views (release-make-4, -6 and -7), but
+for date fields; their placed, clock-tree and global-route databases
+differ in a few bytes that do not reach the routed database.
 The released layout can thus be rebuilt from its checkout.
 
 Every stage of the top's flow times the slow corner at 1.12 times and the
@@ -65,37 +67,38 @@ locked limits now hold as goals.
 ## Targets and results
 
 The measured figures below name the run that made them (runs/runs.rst).
-Unless another run is named, they come from release-make-6, the clean
-`make signoff` of commit 7dc521e, and its release runs. The commits after
-7dc521e change records, documents and the stamp rule of the Makefile only.
+Unless another run is named, they come from release-make-7, the clean
+`make signoff` of commit 367dcd0, and its release runs. The commits after
+367dcd0 add the stricter antenna check and change records and documents;
+they change no design or layout stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.333 ns, slack >= 0 | lane +0.857 ns; top +0.098 ns | lane-signoff-12, top-signoff-11 |
-| Hold at every corner | slack >= 0 | lane +0.053 ns; top +0.050 ns (fast), +0.182 ns (slow), both modes | lane-signoff-12, top-signoff-11 |
-| Placed slack before routing | within 5% of the period (-0.42 ns) | lane +0.86 ns; top +0.08 ns (slow corner with 1.12 times the wire capacitance) | lane-place-3, top-place-21 |
-| Port-register clock arrivals | within 0.5 ns of the mean (with macros) | top 0.173 ns at the worst corner (slow); clock slew 110.1 ps (limit 150) | top-signoff-11 |
-| AXI4-Lite clock | 60 MHz, related to clk | `lite_clk` registers at 4.697 ns against a mean of 4.629 ns for `clk` at slow | top-signoff-11 |
-| Window render time | 60,000 cycles | 56,770 cycles | bench-figures-1, top-signoff-11 |
-| Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | latency-2, release-make-6 |
-| Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-11 |
+| Core clock, setup at slow 1.08 V 125 C | 8.333 ns, slack >= 0 | lane +0.857 ns; top +0.098 ns | lane-signoff-13, top-signoff-12 |
+| Hold at every corner | slack >= 0 | lane +0.053 ns; top +0.050 ns (fast), +0.182 ns (slow), both modes | lane-signoff-13, top-signoff-12 |
+| Placed slack before routing | within 5% of the period (-0.42 ns) | lane +0.86 ns; top +0.08 ns (slow corner with 1.12 times the wire capacitance) | lane-place-3, top-place-22 |
+| Port-register clock arrivals | within 0.5 ns of the mean (with macros) | top 0.173 ns at the worst corner (slow); clock slew 110.1 ps (limit 150) | top-signoff-12 |
+| AXI4-Lite clock | 60 MHz, related to clk | `lite_clk` registers at 4.697 ns against a mean of 4.629 ns for `clk` at slow | top-signoff-12 |
+| Window render time | 60,000 cycles | 56,770 cycles | bench-figures-1, top-signoff-12 |
+| Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | latency-2, release-make-7 |
+| Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-12 |
 | Lane outline | aspect <= 1.5, 58% utilization | 869.76 x 782.46 um (1.11), 59% placed | lane-place-3 |
-| Channels between partitions | at most 50 um | 18 channels of 50 um or less, 16 wider ones holding logic | floorplan-chk-1 (release-make-6's build) |
-| Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-12 |
-| Cells, top | 30,000 (x1.5 synthesized) | 46,817 (43,404 without buffers and ties) | top-signoff-11 |
-| Global route overflow, top | none | none | top-groute-29 |
-| Detailed route, top | no violations | none | top-route-7, top-eco-20 |
-| DRC and LVS, top | clean | DRC PASS, 0 violations; LVS PASS | top-signoff-11 |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | none over at either level | lane-signoff-12, top-signoff-11 |
-| Final netlist against RTL | proved | lane: rtl and equiv pass. Top: equiv passes; rtl open ('tool:' rows), its stand-in on the synthesized netlist passes | lane-signoff-12, top-signoff-11, rtl-standin-2 |
-| Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.117%; top 0.099% (worst rail, VSS) | lane-signoff-12, top-signoff-11 |
-| Power, full load | none set | top 229.6 mW with its lanes' 32.6 mW each counted apart | top-signoff-11 |
-| Idle standard-cell power | 15% of full load, typical corner | 2.8% (6.89 of 242.91 mW, routed and extracted top and lanes, 4,096-cycle windows) | top-power-10 |
+| Channels between partitions | at most 50 um | 18 channels of 50 um or less, 16 wider ones holding logic | floorplan-chk-2 (release-make-7) |
+| Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-13 |
+| Cells, top | 30,000 (x1.5 synthesized) | 46,817 (43,404 without buffers and ties) | top-signoff-12 |
+| Global route overflow, top | none | none | top-groute-30 |
+| Detailed route, top | no violations | none | top-route-8, top-eco-21 |
+| DRC and LVS, top | clean | DRC PASS, 0 violations; LVS PASS | top-signoff-12 |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | none over at either level | lane-signoff-13, top-signoff-12 |
+| Final netlist against RTL | proved | lane: rtl and equiv pass. Top: equiv passes; rtl open ('tool:' rows), its stand-in on the synthesized netlist passes | lane-signoff-13, top-signoff-12, rtl-standin-3 |
+| Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.117%; top 0.099% (worst rail, VSS) | lane-signoff-13, top-signoff-12 |
+| Power, full load | none set | top 229.6 mW with its lanes' 32.6 mW each counted apart | top-signoff-12 |
+| Idle standard-cell power | 15% of full load, typical corner | 2.8% (6.89 of 242.91 mW, routed and extracted top and lanes, 4,096-cycle windows) | top-power-11 |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30, 19 of 20 (102 is caught by make bench); lane 30 of 30, 20 of 20 | top-mutants-1, lane-mutants-1 |
 | Coverage | 90% lines and branches | top 894/894 lines, 369/369 branches; lane 363/363, 147/147 | top-ci-1, lane-ci-1 |
-| Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes | make scan-flush-top, release-make-6 and CI |
-| Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.060 ns, hold +0.182 ns; fast hold +0.050 ns; lane boundary paths +0.381 ns or more (setup) and +0.117 ns or more (hold) | flat-sta-11 |
-| Control outputs after reset | no unknown value | none unknown in 7,525 cycles (Icarus, RTL) | make xcheck, release-make-6 |
+| Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes | make scan-flush-top, release-make-7 and CI |
+| Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.060 ns, hold +0.182 ns; fast hold +0.050 ns; lane boundary paths +0.381 ns or more (setup) and +0.117 ns or more (hold) | flat-sta-12 |
+| Control outputs after reset | no unknown value | none unknown in 7,525 cycles (Icarus, RTL) | make xcheck, release-make-7 |
 
 ## Use
 
@@ -107,7 +110,7 @@ tests, and `rumur` runs the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (28 minutes from a clean clone of 7dc521e with an empty HOME, at low priority beside two sign-off runs) |
+| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (18 minutes from a clean clone of 1f5e79d with an empty HOME, at low priority beside a `make signoff` run; ci-1f5e79d) |
 | `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, and the stricter antenna reading, a step added after release 1.0), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make views`, `make budgets` | hand-off views of both levels in build/views, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -147,18 +150,16 @@ branches at both levels) and mutants in CI; the Murphi models (`make
 model`, outside CI); constraints by level and mode; the lane from synthesis
 to GDS with SIGNOFF PASS; the top from synthesis to GDS with the ECO stage
 in the flow; hand-off views of both levels (`make views`); the update
-latency, four-state, scan flush, idle-power, flat-timing and rtl stand-in
-checks, each failing on a bad input; `make signoff`; release 1.0.
+latency, four-state, scan flush, idle-power, flat-timing, rtl stand-in
+and stricter antenna checks, each failing on a bad input; `make signoff`; release 1.0.
 
-Release 1.0 (commit 7dc521e, release-make-6, runs/release.rst section 5):
-the lane is signed off (lane-signoff-12, lane-release-5); the top passes
-29 checks and is SIGNOFF OPEN on its rtl check alone (top-signoff-11), and
-its release run (top-release-2) ends SIGNOFF FAIL on rtl alone (30
-checks pass), since a release run takes no pending row. The figures were
-recorded with `--record` in runs/signoff.csv. `make signoff` exited with
-an error on a race between two of its steps (above); the step's check
-passed when run alone on the same build, and commit b207320 removes the
-race.
+Release 1.0 (commit 367dcd0, release-make-7; run record "clean-checkout
+sign-off, 1.0", section 7): the lane is signed off (lane-signoff-13,
+lane-release-6); the top passes 29 checks and is SIGNOFF OPEN on its rtl
+check alone (top-signoff-12), and its release run (top-release-3) ends
+SIGNOFF FAIL on rtl alone (30 checks pass), since a release run takes no
+pending row. The figures were recorded with `--record` in
+runs/signoff.csv. `make signoff` exited 0.
 
 Pending (signoff/pending), and why:
 
@@ -180,7 +181,9 @@ Pending (signoff/pending), and why:
   appeared on three layouts (top-signoff-3, release-make-3 and this one);
   the runs made on it (rtl-rerun-1, equiv-probe-1, rtl-probe-1) found no
   difference of function, and rtl-probe-1 finds it already in the placed
-  database, before the clock tree.
+  database, before the clock tree. Run again with the same command
+  version (1.6d) on the release layout (rtl-rerun-2), it gave the same
+  result.
 
 Known weaknesses and open items:
 
@@ -192,7 +195,8 @@ Known weaknesses and open items:
   bench`. The four-state simulation runs on the RTL only.
 * The clock tree stage's hold repair puts in about 3,500 delay cells
   (3,584 in the clock tree database of this draw, counted in
-  release-make-3's build; 3,831 in the final netlist of release-make-6),
+  release-make-3's build; 3,831 in the final netlist of release-make-6
+  and -7),
   mostly on short paths into logic gates; hold is closed by buffers, not
   by the tree alone.
 * The worst flat setup path at the slow corner (+0.060 ns) is the
@@ -200,15 +204,22 @@ Known weaknesses and open items:
   the tightest port of the block; the worst register-to-register path of
   the top's sign-off run has +0.098 ns.
 * The integration notes' port-budget, crossing, insertion-delay and IR
-  tables come from release-make-6 (`make budgets` in that build).
-* Commit b207320 (the stamp race fix) and the records after it have not
-  had a clean `make signoff`; its layout stages are unchanged, and the
-  release layout repeated byte for byte in two clean builds of the flow
-  before it.
+  tables were printed by `make budgets` in release-make-6's build;
+  release-make-7's build printed the same tables but for the run names.
+* The stricter antenna reading (`make antenna-strict`) finds one net of
+  the top, `net19049`, a repair buffer net about 700 um long, at a
+  cumulative ratio of 200.5 against the kit's Ant.b limit of 200, under
+  the check's bar of 220 (antenna-strict-2, antenna-strict-3). The kit's
+  deck, which the sign-off drc check runs, passes it. A diode at its two
+  buffer inputs would clear it in a later layout.
+* The antenna step joined `make signoff` after the release commit, so no
+  clean `make signoff` has run it as a step yet; `make antenna-strict`
+  ran on the release GDS by hand (antenna-strict-3).
 
 The figures in this README come from the runs named in the table, on
-commit 7dc521e; the commits after it change records, documents and the
-stamp rule only. CI (`bash .ci/run`) passed from a clean clone of that
-commit in 28 minutes, and from a clean clone of commit 41f48af, which has
-the stamp fix, in 24 minutes, both with an empty HOME and at low priority
-beside other runs.
+commit 367dcd0; the commits after it add the antenna check and change
+records and documents only. CI (`bash .ci/run`) passed from a clean clone
+of commit 41f48af, whose design and flow are the release's, in 24 minutes,
+and from a clean clone of commit 1f5e79d, which adds the antenna check to
+CI, in 18 minutes, both with an empty HOME and at low priority beside
+other runs.
