@@ -625,7 +625,12 @@ levels and the record checks among them.
 
 ``make antenna-strict`` on the same build's GDS (antenna-strict-3, from
 commit 4c91180, since the step joined ``make signoff`` after 367dcd0)
-passed at both levels with the figures of section 6.2.
+passed at both levels with the figures of section 6.2. The step itself, as
+``make signoff`` runs it, then ran alone from a clone of commit 37055ba on
+the same build (step-antenna-1, ``make signoff-step-antenna``, 22:19 to
+22:43) and passed; ``make signoff-summary`` over all twelve steps, the
+eleven of release-make-7 and this one, printed every step pass but the
+top's sign-off run, open on its 'tool:' rows, and exited 0.
 
 Release 1.0 is therefore marked again, on commit 367dcd0: its clean
 ``make signoff`` ended with every step passing or open on 'tool:' rows and

@@ -200,6 +200,7 @@ top-power-11     sterna_vsr idle power       --        --        --     --      
 lane-release-6   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --         0     429,195
 top-release-3    sterna_vsr release (FAIL)   +0.098    0.00      +0.050 --         pass  1,118,830
 antenna-strict-3 both       strict antenna   --        --        --     --         pass  see note
+step-antenna-1   both       make step        --        --        --     --         pass  see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -460,6 +461,11 @@ The runs differ as follows.
   release-make-7's build (same record, section 7).
 * antenna-strict-3: ``make antenna-strict`` of commit 4c91180 on
   release-make-7's GDS; the figures of antenna-strict-2.
+* step-antenna-1 (record: clean-checkout sign-off, 1.0, section 7):
+  ``make signoff-step-antenna`` and ``make signoff-summary`` from a clone
+  of commit 37055ba on release-make-7's build. The step passed in 24
+  minutes (figures of antenna-strict-2), and the summary of all twelve
+  steps exited 0 with the top open on its 'tool:' rows.
 * top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger

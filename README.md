@@ -213,8 +213,9 @@ Known weaknesses and open items:
   deck, which the sign-off drc check runs, passes it. A diode at its two
   buffer inputs would clear it in a later layout.
 * The antenna step joined `make signoff` after the release commit, so no
-  clean `make signoff` has run it as a step yet; `make antenna-strict`
-  ran on the release GDS by hand (antenna-strict-3).
+  clean `make signoff` has run it with the others yet. It ran alone on
+  the release build as `make signoff` runs it (step-antenna-1, pass), and
+  the summary of all twelve steps then exited 0.
 
 The figures in this README come from the runs named in the table, on
 commit 367dcd0; the commits after it add the antenna check and change
