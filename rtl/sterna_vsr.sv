@@ -161,12 +161,17 @@ module sterna_vsr (
   // clock, placed near it, so that no reset net crosses the die in one cycle.
   // The window controller forces every enable on in reset, so these
   // registers see the reset one edge after the controller does. Separate
-  // clocks also keep synthesis from merging the copies.
+  // clocks also keep synthesis from merging the copies. The distributor's
+  // copy shares its clock and input with the lanes' copies below, so it
+  // carries the keep attribute, which stops synthesis from merging equal
+  // registers; without it one flip-flop drove the distributor and all four
+  // lanes.
   logic       dist_rst_n;
   logic       xbar_rst_n;
   logic       stream_rst_n;
   logic [3:0] arm_rst_n;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     dist_rst_n <= core_rst_n;
   end
@@ -234,7 +239,9 @@ module sterna_vsr (
 
   // Each lane gets its own reset and enable registers, placed beside it.
   // The enable is forced on in reset so that the lane's gated registers
-  // see the reset.
+  // see the reset. The copies have the same clock and inputs, so each bit
+  // is written in a block of its own with the keep attribute, which stops
+  // synthesis from merging them into one flip-flop per signal.
   logic [3:0]       lane_rst_n;
   logic [3:0]       lane_en;
   logic [3:0]       upd_valid;
@@ -242,12 +249,15 @@ module sterna_vsr (
   logic [3:0][31:0] upd_data;
   logic [3:0]       upd_marker;
 
-  always_ff @(posedge clk) begin
-    lane_rst_n <= {4{core_rst_n}};
-    if (!core_rst_n) begin
-      lane_en <= 4'hf;
-    end else begin
-      lane_en <= {4{lane_clk_en}};
+  for (genvar i = 0; i < 4; i++) begin : g_lane_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_rst_n[i] <= core_rst_n;
+      if (!core_rst_n) begin
+        lane_en[i] <= 1'b1;
+      end else begin
+        lane_en[i] <= lane_clk_en;
+      end
     end
   end
 
