@@ -9,10 +9,12 @@
 # final GDS of the top (lanes and SRAMs included) and of the lane.
 #
 # Bar: every item is an Ant.b item (cumulative metal over gate area) with a
-# ratio of at most ANTENNA_ALLOW. The kit's Ant.b limit is 200; the
-# sign-off command's notes on closing (section ihp-sg13g2) let a ratio of
-# up to 220 stand in this stricter reading, and the check lists every gate
-# between the two. The top takes about 22 minutes at 4 threads.
+# ratio of at most ANTENNA_ALLOW, the kit's Ant.b limit of 200. (The
+# sign-off command's notes on closing, section ihp-sg13g2, let a ratio of up
+# to 220 stand in this stricter reading; release 1.0 was judged against that
+# bar, with one top net at 200.5.) The top's ECO stage holds the cumulative
+# limits 10% below the rules' in its own antenna check. The top takes about
+# 22 minutes at 4 threads.
 #
 # make antenna-strict-demo runs the same deck and verdict on a small layout
 # with one inverter whose input carries a long Metal1 wire; it must fail.
@@ -20,7 +22,7 @@
 
 ANTENNA_DIR     ?= build/antenna
 ANTENNA_THREADS ?= 4
-ANTENNA_ALLOW   ?= 220
+ANTENNA_ALLOW   ?= 200
 ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_STDCELL  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 ANTENNA_PY       = python3 flow/checks/antenna_strict.py

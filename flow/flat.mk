@@ -73,7 +73,7 @@ $(FLAT_BUILD)/%/figures.txt: $(FLAT_LIBS_slow) $(FLAT_LIBS_fast) FORCE
 	rm -f $@ $(@D)/crossings.txt
 	$(call flat_env,$(call flat_mode,$*),$(call flat_corner,$*),$(@D)) \
 	  $(FLAT_STA) > $(@D)/sta.log 2>&1 || { tail -n 20 $(@D)/sta.log; exit 1; }
-	test -s $@ && test -f $(@D)/crossings.txt
+	test -s $@ && test -f $(@D)/crossings.txt && test -s $(@D)/boundary.txt
 
 # ---------------------------------------------------------------------------
 # Figures table and verdict
@@ -91,6 +91,7 @@ flat-sta:
 	    mode corner wns tns fail wns tns fail setup hold setup hold; \
 	  cat $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/figures.txt); } > $(FLAT_BUILD)/figures.txt
 	cat $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/crossings.txt) > $(FLAT_BUILD)/crossings.txt
+	cat $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/boundary.txt) > $(FLAT_BUILD)/boundary.txt
 	cat $(FLAT_BUILD)/crossings.txt $(FLAT_BUILD)/figures.txt
 	awk -v sessions="$(FLAT_SESSIONS)" -f $(FLAT_VERDICT) $(FLAT_BUILD)/figures.txt \
 	  | tee $(FLAT_BUILD)/verdict.txt

@@ -73,10 +73,19 @@ $(LANE_BUILD)/6_final.gds: $(STAMPS)/gds-lane
 # ---------------------------------------------------------------------------
 # Routed views
 # ---------------------------------------------------------------------------
-# The views that the top reads, written from the final database with its
-# extracted parasitics under the same file names
+# The views that the top reads, written from the final database under the
+# same file names: the LEF from the abstract writer, and the Liberty views
+# of each corner as handed off (views.mk), each timed at its own corner's
+# extraction, so that the top is closed and signed off with the Liberty
+# that goes out with the lane. Before the lane is routed (the placed flow of
+# CI) the top reads the abstract writer's views of the placed lane.
 views-lane: $(LANE_FINAL)
 	$(MAKE) --no-print-directory abstract-lane LANE_ABSTRACT_SOURCE=6_final
+	$(MAKE) --no-print-directory $(VIEWS_CORNERS:%=$(VIEWS_DIR)/vsr_lane/vsr_lane_%.lib)
+	for corner in $(VIEWS_CORNERS); do \
+	  cmp -s $(VIEWS_DIR)/vsr_lane/vsr_lane_$$corner.lib $(LANE_BUILD)/vsr_lane_$$corner.lib || \
+	    cp $(VIEWS_DIR)/vsr_lane/vsr_lane_$$corner.lib $(LANE_BUILD)/vsr_lane_$$corner.lib; \
+	done
 
 # ---------------------------------------------------------------------------
 # Picture

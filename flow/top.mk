@@ -274,3 +274,32 @@ check-top-demo: $(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/3_place.odb
 clean-top:
 	rm -rf $(TOP_BUILD)/2_*.odb $(TOP_BUILD)/3_*.odb $(TOP_BUILD)/4_*.odb \
 	       $(TOP_REPORTS) $(TOP_LOGS) $(TOP_STAMPS)
+
+# ---------------------------------------------------------------------------
+# Hold delay cells by class
+# ---------------------------------------------------------------------------
+# Every delay cell of the final top, assigned to the worst hold path through
+# it without the delay cells, by launching group, capturing group and
+# endpoint kind (flow/reports/delay_cells.tcl and delay_classes.py). Two
+# sessions per mode, one thread each. CLASSES_TITLE heads the table.
+CLASSES_DIR   ?= build/hold_classes
+CLASSES_PARTS := func.0 func.1 shift.0 shift.1
+CLASSES_TITLE ?= Delay cells by class
+
+$(CLASSES_DIR)/%.tsv: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/reports/delay_cells.tcl
+	mkdir -p $(@D)
+	mode=$$(echo $* | cut -d. -f1); part=$$(echo $* | cut -d. -f2); \
+	TOP_CORNERS="slow fast" CELL_SDC=constraints/sterna_vsr.$$mode.sdc CELL_OUT=$@.new \
+	  CELL_PART=$$part CELL_PARTS=2 $(TOP_ENV) \
+	  openroad -no_init -no_splash -exit -threads 1 -log $(@D)/$*.log flow/reports/delay_cells.tcl
+	grep -q "FLW-0202" $(@D)/$*.log
+	mv $@.new $@
+
+.PHONY: hold-classes
+hold-classes:
+	rm -rf $(CLASSES_DIR)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(THREADS) \
+	  $(CLASSES_PARTS:%=$(CLASSES_DIR)/%.tsv)
+	python3 flow/reports/delay_classes.py $(CLASSES_DIR) --title "$(CLASSES_TITLE)" \
+	  --cells $(CLASSES_DIR)/cells.txt > $(CLASSES_DIR)/classes.rst
+	cat $(CLASSES_DIR)/classes.rst

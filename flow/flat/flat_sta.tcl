@@ -199,6 +199,30 @@ foreach direction {top_to_lane lane_to_top} {
   }
 }
 
+# Lane boundary paths of each lane's reset and clock enable, which the top
+# launches from a copy register beside the lane's pin
+set boundary {}
+if {[llength $blocks]} {
+  foreach lane [get_cells $blocks] {
+    foreach pin_name {rst_n clk_en} {
+      set pin [get_pins -quiet [get_full_name $lane]/$pin_name]
+      if {$pin == ""} {
+        error "no pin $pin_name on [get_full_name $lane]"
+      }
+      foreach {side check} {max setup min hold} {
+        lassign [worst_through $side $pin] slack start end
+        lappend boundary [format "%-6s %-6s %-16s %-6s %9s  %s -> %s" \
+          $mode $corner [get_full_name $pin] $check $slack $start $end]
+      }
+    }
+  }
+}
+set report [open $out/boundary.txt w]
+foreach path $boundary {
+  puts $report $path
+}
+close $report
+
 # ---------------------------------------------------------------------------
 # Figures
 # ---------------------------------------------------------------------------

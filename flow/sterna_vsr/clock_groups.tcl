@@ -18,7 +18,7 @@ proc clock_group_root {iterm} {
     }
     set inst [$driver getInst]
     set name [$inst getName]
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [regexp {^(arm|strip|clk|lite)_root_} $name]} {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [regexp {^(arm|strip|clk|lite|lane|sram)_root_} $name]} {
       return $name
     }
     set input [$inst findITerm A]
@@ -158,6 +158,22 @@ proc report_clock_groups {file_name insertion} {
       [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
   }
 
+  # Each channel's SRAM clock pins against the channel's registers
+  array set mean_of $means
+  set offset_lines {}
+  foreach group [lsort -dictionary [array names mean_of sram_root_*]] {
+    set channel [string map {sram_root_ arm_root_} $group]
+    if {[info exists mean_of($channel)]} {
+      lappend offset_lines [format "  %-20s %6.3f ns ahead of %s" $group \
+        [expr {$mean_of($channel) - $mean_of($group)}] $channel]
+    }
+  }
+  if {[llength $offset_lines]} {
+    puts $out ""
+    puts $out "SRAM clock offsets"
+    puts $out [join $offset_lines \n]
+  }
+
   set port_values {}
   set port_pins {}
   foreach pin [port_register_pins] {
@@ -193,7 +209,8 @@ proc report_clock_groups {file_name insertion} {
 # ---------------------------------------------------------------------------
 # Latency trim
 # ---------------------------------------------------------------------------
-# Mean latency of each group of at least eight sinks, and of each lane
+# Mean latency of each group of at least eight sinks, of each lane, and of
+# the SRAM roots and the lanes' reset and enable copies
 proc clock_group_means {insertion} {
   find_clock_pins
   foreach sink [clock_sinks $insertion] {
@@ -202,7 +219,7 @@ proc clock_group_means {insertion} {
   }
   set means {}
   foreach group [array names arrivals] {
-    if {[llength $arrivals($group)] < 8 && ![string match u_lane* $group]} continue
+    if {[llength $arrivals($group)] < 8 && ![regexp {^(u_lane|sram_root_|lane_root_)} $group]} continue
     set sum 0.0
     foreach value $arrivals($group) {
       set sum [expr {$sum + $value}]
@@ -265,13 +282,27 @@ proc clock_group_parent {group} {
   return [clock_group_root $input]
 }
 
-proc trim_clock_groups {insertion tolerance tag} {
+# offsets: pairs of a group pattern and a designed offset (ns): a group that
+# matches is trimmed to the target less its offset, and is left out of the
+# target itself.
+proc group_offset {group offsets} {
+  foreach {pattern value} $offsets {
+    if {[string match $pattern $group]} {
+      return $value
+    }
+  }
+  return 0.0
+}
+
+proc trim_clock_groups {insertion tolerance tag {offsets {}}} {
   set stage_delay 0.16
   set inserted 0
   array set mean [clock_group_means $insertion]
   set target 0.0
   foreach group [array names mean] {
-    set target [expr {max($target, $mean($group))}]
+    if {[group_offset $group $offsets] == 0.0} {
+      set target [expr {max($target, $mean($group))}]
+    }
   }
   utl::info FLW 102 [format "clock trim target %.3f ns" $target]
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -291,14 +322,14 @@ proc trim_clock_groups {insertion tolerance tag} {
     array unset before
     array unset count_of
     foreach group [array names mean] {
-      set gap [expr {$target - $mean($group)}]
+      set gap [expr {$target - [group_offset $group $offsets] - $mean($group)}]
       set count [expr {int(floor($gap / $stage_delay + 0.25))}]
       if {$gap > $tolerance && $count > 0 && [clock_group_input $group] != "NULL"} {
         set count_of($group) $count
       }
     }
     foreach group [lsort -dictionary [array names mean]] {
-      set gap [expr {$target - $mean($group)}]
+      set gap [expr {$target - [group_offset $group $offsets] - $mean($group)}]
       set input [clock_group_input $group]
       if {![info exists count_of($group)]} {
         utl::info FLW 104 [format "clock trim pass %d: %-32s %.3f ns, %.3f ns early" $pass $group $mean($group) $gap]

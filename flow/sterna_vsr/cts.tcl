@@ -132,6 +132,49 @@ foreach arm {0 1 2 3} {
 }
 
 # ---------------------------------------------------------------------------
+# SRAM clock roots
+# ---------------------------------------------------------------------------
+# The SRAM's input hold time is up to 1.05 ns at the slow corner and 0.41 ns
+# at the fast corner (specification, section 7). With its clock pins
+# balanced against the channel's registers, the short paths into the macros
+# took 3,180 of release 1.0's 3,831 delay cells (hold classes of release
+# 1.0, run hold-classes-1).
+# Each channel's two SRAM clock pins therefore get a root of their own,
+# driven by the arm's gate ahead of the channel root's delay chain, and are
+# brought to a designed offset ahead of the channel's registers by the
+# latency trim below (specification, section 9).
+foreach arm {0 1 2 3} {
+  set gate_net [gate_output $arm]
+  foreach pair {0 1} {
+    set arm_net [$block findNet "arm_clk_${arm}_${pair}"]
+    set arm_root [$block findInst "arm_root_${arm}_${pair}"]
+    set root [odb::dbInst_create $block $root_master "sram_root_${arm}_${pair}"]
+    set net  [odb::dbNet_create $block "sram_clk_${arm}_${pair}"]
+    $net setSigType CLOCK
+    set moved 0
+    foreach iterm [$arm_net getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$inst findITerm $pin] connect $net
+      incr moved
+    }
+    if {$moved != 2} {
+      utl::error FLW 130 "channel $pair of arm $arm has $moved SRAM clock pins, not 2"
+    }
+    [$root findITerm A] connect $gate_net
+    [$root findITerm X] connect $net
+    lassign [$arm_root getLocation] x y
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    utl::info FLW 131 "SRAM clock root sram_root_${arm}_${pair}: $moved clock pins"
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Strip and centre roots
 # ---------------------------------------------------------------------------
 # The ungated registers stand in the west strip (the distributor's input
@@ -205,6 +248,27 @@ add_region_root $clock_net clk_root_west   $west_box
 add_region_root $clock_net clk_root_centre $centre_box
 add_region_root [gate_net u_stream*] strip_root_east $east_box
 add_region_root [[$block findBTerm lite_clk] getNet] lite_root_west $west_box
+
+# The reset and enable copies of each lane stand beside the lane's rst_n and
+# clk_en pins (place.tcl), outside every box above. Each lane's copies get a
+# root of their own, trimmed below to the lanes' mean arrival like every
+# other group: left on the port's net they launched some tenths of a
+# nanosecond before the lane's registers, below the lane's 0.0 ns minimum
+# input budget.
+foreach lane {0 1 2 3} {
+  set inst [$block findInst u_lane$lane]
+  set xs {}
+  set ys {}
+  foreach pin {rst_n clk_en} {
+    lassign [[$inst findITerm $pin] getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set reach [um 60]
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
+                [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
+  add_region_root $clock_net lane_root_$lane $box
+}
 
 global_connect
 detailed_placement
@@ -300,6 +364,131 @@ proc feed_from_port {root_name port_name} {
 feed_from_port clk_root_west clk
 
 # ---------------------------------------------------------------------------
+# SRAM roots at the gate
+# ---------------------------------------------------------------------------
+# The tree builder balances each SRAM root against its channel root: it put
+# a chain of three buffers ahead of the SRAM root and two levels of tree
+# below it, which left the SRAM clock pins between 0.02 and 0.48 ns ahead of
+# the channel's registers (run top-cts-19), short of the designed offset.
+# Each SRAM root is therefore fed straight from the buffer at its arm's
+# gate, drives its two SRAM clock pins itself from the middle of the
+# channel, and the buffers that the tree builder put ahead of and below it
+# are removed. The latency trim below then pads it to its offset.
+proc remove_unloaded_chain {net} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {$net != "NULL" && [$net getBTermCount] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} break
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      odb::dbNet_destroy $net
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      utl::error FLW 132 "clock net [$net getName] ends at [$inst getName], which is no buffer"
+    }
+    set next [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  return $removed
+}
+
+proc feed_sram_roots {} {
+  set block [ord::get_db_block]
+  foreach arm {0 1 2 3} {
+    set gate_net "NULL"
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] == "sg13g2_slgcp_1" &&
+          [instance_index g_arm_gate [$inst getName]] == $arm} {
+        set gate_net [[$inst findITerm GCLK] getNet]
+      }
+    }
+    set gate_buffer "NULL"
+    foreach iterm [$gate_net getITerms] {
+      if {![$iterm isOutputSignal] && [string match gate_buf_* [[$iterm getInst] getName]]} {
+        set gate_buffer [$iterm getInst]
+      }
+    }
+    if {$gate_buffer == "NULL"} {
+      utl::error FLW 133 "no buffer at the gate of arm $arm"
+    }
+    set feed [[$gate_buffer findITerm X] getNet]
+    foreach pair {0 1} {
+      set root [$block findInst "sram_root_${arm}_${pair}"]
+      set input [$root findITerm A]
+      set old [$input getNet]
+      $input disconnect
+      $input connect $feed
+      set ahead [remove_unloaded_chain $old]
+
+      # The tree below the root, down to the SRAM clock pins
+      set output_net [[$root findITerm X] getNet]
+      set pins {}
+      set buffers {}
+      set nets {}
+      set stack [list $output_net]
+      while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            lappend pins $iterm
+          } else {
+            lappend buffers $inst
+            lappend stack [[$inst findITerm X] getNet]
+          }
+        }
+        if {$net != $output_net} {
+          lappend nets $net
+        }
+      }
+      if {[llength $pins] != 2} {
+        utl::error FLW 134 "sram_root_${arm}_${pair} reaches [llength $pins] SRAM clock pins, not 2"
+      }
+      set sum_x 0
+      set sum_y 0
+      set moved {}
+      foreach iterm $pins {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        lappend moved [list $inst $pin]
+      }
+      foreach inst $buffers {
+        odb::dbInst_destroy $inst
+      }
+      foreach net $nets {
+        odb::dbNet_destroy $net
+      }
+      foreach item $moved {
+        lassign $item inst pin
+        [$inst findITerm $pin] connect $output_net
+      }
+      $root setLocation [expr {$sum_x / 2}] [expr {$sum_y / 2}]
+      utl::info FLW 135 [format "sram_root_%d_%d fed from %s: %d buffers ahead and %d below removed" \
+        $arm $pair [$gate_buffer getName] $ahead [llength $buffers]]
+    }
+  }
+}
+feed_sram_roots
+
+# ---------------------------------------------------------------------------
 # Group latencies
 # ---------------------------------------------------------------------------
 # The tree builder balances the trees below one clock net, but not the lite
@@ -311,7 +500,10 @@ set lane_insertion [liberty_insertion $::env(LANE_LIB) clk]
 set clock_tolerance 0.1
 estimate_parasitics -placement
 report_clock_groups $::env(TOP_REPORTS)/4_cts_groups_before.rpt $lane_insertion
-set trim_count [trim_clock_groups $lane_insertion $clock_tolerance cts]
+# The SRAM roots are trimmed to the target less the designed offset, 0.8 ns
+# at the slow corner (specification, section 9)
+set sram_clock_offset 0.8
+set trim_count [trim_clock_groups $lane_insertion $clock_tolerance cts [list sram_root_* $sram_clock_offset]]
 utl::info FLW 106 "$trim_count clock delay buffers at the group roots"
 global_connect
 report_clock_groups $::env(TOP_REPORTS)/4_cts_groups.rpt $lane_insertion

@@ -201,6 +201,33 @@ proc unlock_cells {locked} {
   }
 }
 
+# The cumulative area limit (CAR) of every layer that has one, lowered by
+# a fraction; returns the layers with their limits, for the restore below
+proc tighten_cumulative_limits {fraction} {
+  set limits {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {![$layer hasDefaultAntennaRule]} continue
+    set rule [$layer getDefaultAntennaRule]
+    set car [$rule getCAR]
+    if {$car > 0} {
+      lappend limits [$layer getName] $car
+      $rule setCAR [expr {$car * (1.0 - $fraction)}]
+    }
+  }
+  if {[llength $limits] == 0} {
+    utl::error FLW 136 "no layer with a cumulative antenna limit"
+  }
+  utl::info FLW 137 "cumulative antenna limits lowered by [expr {100 * $fraction}]% on [expr {[llength $limits] / 2}] layers"
+  return $limits
+}
+
+proc restore_cumulative_limits {limits} {
+  foreach {name car} $limits {
+    [[[ord::get_db_tech] findLayer $name] getDefaultAntennaRule] setCAR $car
+  }
+  utl::info FLW 138 "cumulative antenna limits restored on [expr {[llength $limits] / 2}] layers"
+}
+
 # Diodes beside the pins of the check's report. Returns the number of nets
 # with violations; a report that does not name that many nets stops the stage.
 set diode_count 0
@@ -662,12 +689,23 @@ for {set round 1} {1} {incr round} {
   # top-eco-7 and top-eco-9, the last with diodes only on 2 nets). The
   # diodes therefore go in as the repair's cells do: one beside each pin
   # that the check names, inside an incremental global route.
+  #
+  # The kit's deck waives a gate's cumulative metal ratio once any diffusion
+  # joins its net, also on a higher metal; the project's stricter reading
+  # (make antenna-strict) counts the ratio up to the step where a diffusion
+  # joins, as this check does, and found one net at 200.5 against the 200
+  # of the rules after this stage (run antenna-strict-3), where this check
+  # had read 199.8. The cumulative limits are therefore held 10% below the
+  # rules' for this check, and put back before the database is written.
+  set antenna_margin 0.10
+  set car_limits [tighten_cumulative_limits $antenna_margin]
   set antenna_rounds 0
   while {[add_antenna_diodes $reports/5_eco_antennas_$round.rpt] && $antenna_rounds < 3} {
     route_round
     incr antenna_rounds
   }
   check_antennas -report_file $reports/5_eco_antennas.rpt
+  restore_cumulative_limits $car_limits
 
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect

@@ -466,10 +466,78 @@ foreach bank [lsort -integer [array names macro]] {
 utl::info FLW 49 "$tie_count tie cells fixed beside their SRAM pins"
 
 # ---------------------------------------------------------------------------
+# Reset and enable copies
+# ---------------------------------------------------------------------------
+# Each lane's reset and enable registers (lane_rst_n[i], lane_en[i]) stand
+# beside the lane's rst_n and clk_en pins, fixed for both global placements
+# like the registers at the SRAM pins. The clock tree stage gives them a
+# root of their own, trimmed to the lanes' mean arrival.
+proc pin_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    return "NULL"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    return "NULL"
+  }
+  return [$driver getInst]
+}
+set copy_count 0
+foreach lane {0 1 2 3} {
+  set inst [$block findInst u_lane$lane]
+  if {$inst == "NULL"} {
+    utl::error FLW 51 "no lane u_lane$lane"
+  }
+  set box [$inst getBBox]
+  lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] lx0 ly0 lx1 ly1
+  foreach pin {rst_n clk_en} prefix [list "lane_rst_n\[$lane\]" "lane_en\[$lane\]"] {
+    set iterm [$inst findITerm $pin]
+    set copy [pin_driver $iterm]
+    if {$copy == "NULL" || [string first $prefix [string map {\\ {}} [$copy getName]]] != 0} {
+      utl::error FLW 52 "u_lane$lane/$pin is not driven by its copy register ([expr {$copy == "NULL" ? "none" : [$copy getName]}])"
+    }
+    lassign [$iterm getAvgXY] ok px py
+    lassign [anchor_place $copy [microns $px] [microns $py] $lx0 $ly0 $lx1 $ly1] x y
+    $copy setLocation [um $x] [um $y]
+    $copy setPlacementStatus FIRM
+    lappend anchored $copy
+    incr copy_count
+    utl::info FLW 53 [format "%s fixed at %.2f %.2f beside u_lane%d/%s" [$copy getName] $x $y $lane $pin]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 # A first pass without the pins gives the pin placer real cell positions.
 global_placement -skip_io -density 0.60
+
+# The distributor's reset copy (dist_rst_n) stands at the centre of the
+# reset pins that it drives, fixed for the second pass
+set dist_copy [$block findInst {dist_rst_n$_DFF_P_}]
+if {$dist_copy == "NULL"} {
+  utl::error FLW 54 "no register dist_rst_n"
+}
+set sum_x 0
+set sum_y 0
+set loads 0
+foreach iterm [[[$dist_copy findITerm Q] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+}
+if {$loads == 0} {
+  utl::error FLW 55 "dist_rst_n drives no pin"
+}
+$dist_copy setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+$dist_copy setPlacementStatus FIRM
+lappend anchored $dist_copy
+utl::info FLW 56 [format "dist_rst_n fixed at %.2f %.2f, the centre of its %d loads" \
+  [microns [expr {$sum_x / $loads}]] [microns [expr {$sum_y / $loads}]] $loads]
 
 # ---------------------------------------------------------------------------
 # Scan chains and port buffers
