@@ -412,10 +412,11 @@ The SRAM's clock-to-output time is up to 6.73 ns at the slow corner, or
 7.07 ns with the 5% derate. With 0.25 ns of uncertainty and the flip-flop's
 setup time, about 0.9 ns remains for the wire and the clock skew. The read
 data register must therefore be placed within a few tens of microns of each
-``A_DOUT`` pin, with its clock balanced against the macro's. The merge path
+``A_DOUT`` pin, with its clock no earlier than the macro's. The merge path
 has a full cycle. The SRAM's input hold time is up to 1.05 ns at the slow
-corner and 0.41 ns at the fast corner, so short paths into the macro need
-hold buffers. The longest wires (I/O strip to centre, centre to arm mouth,
+corner and 0.41 ns at the fast corner, so the SRAM clock pins arrive ahead
+of their channel's registers by a designed offset (section 9), and hold
+buffers make up what the offset leaves. The longest wires (I/O strip to centre, centre to arm mouth,
 mouth to address pins, far read-data bit to the mouth) are under 900 um each,
 and each has its own register stage.
 
@@ -651,14 +652,16 @@ the lanes' Liberty latency.
 
 The clock tree stage places each arm's gate at the arm's mouth and gives
 each of the arm's two channels a root buffer of its own at the channel's
-mouth, driven by the gate, with the channel's registers and its two SRAM
-clock pins. An arm's channels lie on either side of two macros that no wire
+mouth, driven by the gate, with the channel's registers, and a second one
+for the channel's two SRAM clock pins (below). An arm's channels lie on either side of two macros that no wire
 crosses, and one tree for the whole arm had branches from one channel to
 the other that the global route took round through the centre (run
 top-groute-15). The stage builds the trees with leaf clusters of 8 sinks
 (the kit's fanout limit), and balances
-the lanes' clock pins and the SRAMs with the insertion delay of their
-Liberty views. Hold is then repaired at the slow and fast corners, in the
+the lanes' clock pins with the insertion delay of their Liberty views. The
+top's stages and its sign-off read the lane's hand-off Liberty views, each
+timed at its own corner's extraction (section 7), so that the top is
+signed off with the views that go out with the lane. Hold is then repaired at the slow and fast corners, in the
 functional mode and in shift mode.
 
 The same stage gives a root buffer of its own to the ungated registers of
@@ -671,7 +674,10 @@ gate or lane clock pin, as given in the following table.
 ======================== ====== ==============================================
 Group                    Sinks  Root
 ======================== ====== ==============================================
-arm_root_A_P (8)         450    channel P of arm A, below the arm's gate
+arm_root_A_P (8)         448    channel P of arm A, below the arm's gate
+sram_root_A_P (8)        2      the two SRAM clock pins of channel P of arm
+                                A, below the arm's gate, with a designed
+                                offset (below)
 u_xbar_gate              1,654  crossbar gate in the centre
 u_stream_gate            626    streamer gate, registers in the centre
 strip_root_east          669    below the streamer gate, east strip
@@ -679,16 +685,55 @@ u_dist_gate              530    distributor gate in the centre
 clk_root_centre          52     ungated, centre
 clk_root_west            253    ungated, west strip, fed from the ``clk`` pin
 lite_root_west           75     ``lite_clk``, west strip
+lane_root_L (4)          2      ungated, the reset and enable copies beside
+                                lane L's ``rst_n`` and ``clk_en`` pins
 u_lane0 to u_lane3       1      lane clock pin with its Liberty insertion delay
 ======================== ====== ==============================================
+
+Each lane's reset and enable copies (``lane_rst_n[L]`` and ``lane_en[L]``)
+are registers of their own, kept apart in synthesis by a keep attribute, and
+``dist_rst_n`` is a third copy of the same reset. Synthesis had merged equal
+registers on one clock, so that in release 1.0 one flip-flop drove the
+resets of the distributor and of all four lanes and another all four
+lanes' clock enables, with nets across the die. The placement stage fixes
+each lane's copies beside the lane's ``rst_n`` and ``clk_en`` pins and the
+distributor's copy at its load. Beside the pins they lie outside the boxes
+of the ungated roots, and left on the port's net they would launch some
+tenths of a nanosecond before the lane's registers, below the lane's
+0.0 ns minimum input budget (section 7.1). Each lane's copies therefore
+have a root of their own (``lane_root_L``), trimmed like every other group
+to the lanes' mean arrival.
+
+The SRAM clock pins arrive ahead of their channel's registers by a designed
+offset of 0.8 ns at the slow corner. With the pins balanced against the
+registers, the short paths into the macros took 3,180 of release 1.0's
+3,831 hold delay cells (the project's hold-class record). The offset is
+derived from the SRAM's input hold time (section 7): at the slow corner a
+path into the macro from a channel register starts with the register's
+clock-to-output time, about 0.34 ns, and at least one gate, about 0.10 ns,
+against up to 1.05 ns of hold time, 0.05 ns of hold uncertainty, 0.05 ns of
+repair margin and about 0.07 ns of derate on the clock path that the two
+do not share, which asks for 1.05 + 0.05 + 0.05 + 0.07 - 0.44 = 0.78 ns.
+The same buffers give about 0.35 ns at the fast corner, where the same sum
+is 0.41 + 0.05 + 0.05 + 0.03 - 0.17 = 0.37 ns; hold repair makes up the
+rest. The offset is bounded by the setup of the paths into the macro at
+the slow corner: in release 1.0 the tightest, the merge path from
+``forward_hit`` to ``A_DIN``, had +0.78 ns with 3.3 ns of hold delay cells
+on it, about 4.1 ns without them, and the address and enable pins had more
+than 5 ns, so an offset of 0.8 ns leaves each of them more than 3 ns. The
+read path from ``A_DOUT`` to the read data register (+0.84 ns in release
+1.0) gains the same 0.8 ns. Each channel's SRAM root is fed straight from the
+buffer at its arm's gate and drives its two clock pins from the middle of
+the channel; the tree builder's balancing buffers ahead of it and below it
+are removed, and the latency trim pads it to the target less the offset.
 
 Each clock gate drives an ``sg13g2_buf_16`` beside it, which drives the
 gate's tree: the scan clock gate has one drive strength, and the streamer's
 gate, driving the wire to its two tree roots itself, saw 376.6 fF against
 the 300 fF limit and 2.36 ns of slew (run top-signoff-3).
 
-Every group is built to one insertion delay at the slow corner, the latest
-group's mean latency after the tree (about 4.7 ns on placement parasitics
+Every group but the SRAM roots is built to one insertion delay at the slow
+corner, the latest group's mean latency after the tree (about 4.7 ns on placement parasitics
 with the slow corner's wire capacitance). A group that arrives more than
 0.1 ns earlier gets a chain of ``sg13g2_buf_4`` at its root, in up to three
 passes. A group whose root hangs below another group's (``strip_root_east``
@@ -773,7 +818,13 @@ non-negative increments commute. The crossing parameter t never exceeds
 
 The RTL is frozen from commit 4b1f042, which declares it in the README,
 and so is the lane's outline. A later change of the RTL needs a reason from
-a report, a review or a failing test, written in its commit. The die's
+a report, a review or a failing test, written in its commit. One such
+change was made for release 1.1: the review of release 1.0 found that
+synthesis had merged the reset and enable copies of the top module
+(``dist_rst_n``, ``lane_rst_n[3:0]``, ``lane_en[3:0]``) into two flip-flops
+with nets across the die. The copies now carry a keep attribute and each
+lane's are written bit by bit; the function and the cycle timing are
+unchanged (section 9). The die's
 outline is frozen from the commit that records the top's first detailed
 route (run top-route-1): the east I/O strip was widened to 120 um for the
 streamer's FIFO (section 8.1), and the global route is free of overflow
