@@ -201,6 +201,16 @@ lane-release-6   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --      
 top-release-3    sterna_vsr release (FAIL)   +0.098    0.00      +0.050 --         pass  1,118,830
 antenna-strict-3 both       strict antenna   --        --        --     --         pass  see note
 step-antenna-1   both       make step        --        --        --     --         pass  see note
+hold-classes-1   sterna_vsr delay cells      --        --        --     --         --    see note
+sram-bound-1     sterna_vsr SRAM paths       +0.784    --        --     --         --    see note
+flat-boundary-1  flat       lane boundary    --        --        +0.280 --         --    see note
+top-synth-3      sterna_vsr synthesis                                                    see note
+bench-keep-1     sterna_vsr bench (pass)                                                 see note
+top-place-23     sterna_vsr placement        +0.08     0.00      --     --         --    see note
+top-cts-19       sterna_vsr clock tree       -0.15     -0.15     +0.04  --         --    see note
+top-cts-20       sterna_vsr clock tree       +0.10     0.00      +0.04  --         --    see note
+top-groute-31    sterna_vsr global route     -0.28     -0.53     -0.01  0 edges    --    see note
+antenna-car-1    sterna_vsr antenna margin   --        --        --     --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -466,7 +476,48 @@ The runs differ as follows.
   of commit 37055ba on release-make-7's build. The step passed in 24
   minutes (figures of antenna-strict-2), and the summary of all twelve
   steps exited 0 with the top open on its 'tool:' rows.
-* top-eco-13, top-eco-14 (same record, section 6): the ECO stage with
+* hold-classes-1 (record: release 1.1, section 1): every one of the
+  3,831 delay cells of release-make-7's final top assigned to the worst
+  hold path through it without the delay cells, from
+  flow/reports/delay_cells.tcl in four sessions (both modes, two parts
+  each) and delay_classes.py. The paths into the SRAMs hold 3,180 cells
+  (2,065 through a reported path, 1,115 by their endpoint), input ports
+  into the west strip 226.
+* sram-bound-1 (same record, section 2): setup and hold of the paths into
+  and out of the SRAMs on release-make-7's final top at the slow corner.
+  Into the macro: A_DIN +0.784 ns (the merge path from forward_hit, with
+  3.3 ns of hold delay cells on it), A_ADDR +5.19 ns, A_MEN, A_WEN and
+  A_REN above +5.5 ns; out of it, A_DOUT to the read data register
+  +0.82 ns. A hold path into A_DIN: SRAM hold time 0.868 ns at the slow
+  corner and 0.342 ns at the fast one.
+* flat-boundary-1 (same record, section 3): the flat timing of
+  release-make-7's sign-off netlists and parasitics with the lane boundary
+  report of rst_n and clk_en. Worst hold: rst_n +0.280 ns and clk_en
+  +1.270 ns at the fast corner in both modes, all from the merged
+  flip-flops lane_rst_n[0] and lane_en[0].
+* top-synth-3: the RTL of commit 9b0d100; the synthesized netlist holds
+  dist_rst_n, lane_rst_n[0..3] and lane_en[0..3] as nine flip-flops, each
+  driving one rst_n or clk_en.
+* bench-keep-1: ``make bench`` on that RTL, eleven runs pass.
+* top-place-23, top-cts-19 (same record, section 4): the copies fixed
+  beside the lane pins (dist_rst_n at its one load in the west strip) and
+  the SRAM roots as the tree builder balanced them: 0.02 to 0.48 ns ahead
+  of their channels, 957 endpoints with hold misses (worst -0.28 ns) and
+  1,619 hold cells. Stopped after the clock tree.
+* top-cts-20, top-groute-31 (same record, section 4): the SRAM roots fed
+  from the gate's buffer, trimmed to 0.805 to 0.826 ns ahead of their
+  channels; 296 endpoints with hold misses before repair (worst
+  -0.22 ns), 238 delay cells after the clock tree stage and 311 after
+  global route (release 1.0: 3,584 and 3,735). Global route without
+  overflow, -0.28 ns of setup (u_dist cull paths) and -0.01 ns of hold
+  after its repair, as release 1.0's top-groute-30 (-0.28 and -0.08).
+* antenna-car-1 (same record, section 5): OpenROAD's antenna check on
+  release-make-7's final top, with the cumulative limits 10% below the
+  rules: 38 nets, against none at the rules' limits. The strict reading's
+  net19049 reads 199.82 in this check at Metal4 (49.58, 42.07 and 108.17
+  on Metal2 to Metal4, the strict reading's figures).
+* top-eco-13, top-eco-14 (record: clean-checkout sign-off, 1.0, section
+  6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
   on top-route-3; both stopped, since the limits stood in for the larger
   Liberty limits of strong cells.
