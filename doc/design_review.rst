@@ -297,7 +297,57 @@ state with both halves dirty. Window numbers wrap at 4.
 ``make model-cex`` rebuilds each model with one rule removed and passes
 only when the expected property fails.
 
-5. Open items
+5. Release 1.1 plan review
+==========================
+
+The plan for release 1.1 (the top's re-layout: reset and enable copies,
+SRAM clock arrival, hold recovery) was reviewed once, by reading, against
+the budgets and at corners and mode changes. Its findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The clock tree stage gives ungated registers a root only in the west
+       strip, the centre square and the east strip. The copies of
+       ``lane_rst_n[i]`` and ``lane_en[i]`` beside each lane's pins fall
+       outside those boxes, stay on the clock port's net without a trim and
+       launch some tenths of a nanosecond before the lanes' registers: the
+       top's side of ``rst_n`` and ``clk_en`` then starts below the lane's
+       0.0 ns minimum input budget, and ``rst_n`` (0.260 ns of hold inside
+       the lane at the fast corner) can miss hold, also at the scan data
+       pins in shift mode. In release 1.0 the merged flip-flop's long net
+       hid this.
+     - serious
+     - Each lane's copies get a clock root of their own (``lane_root_L``),
+       trimmed like every other group to the common target; the boundary
+       paths are read at the fast corner in both modes before and after.
+     - flat timing of the lane boundary paths of ``rst_n`` and ``clk_en``
+       in both modes at both corners: release 1.0 (flat-boundary-1) and
+       release 1.1 (the flat timing step of release-make-8)
+   * - V2
+     - The delay-cell target had no class sizes behind it: release 1.0's
+       record tied only 16 of its 3,830 delay cells to SRAM pins, and the
+       clock-tree record put the cause in the derates on unshared clock
+       path, which an SRAM clock offset does not change.
+     - minor
+     - The delay cells are classified by launching group, capturing group
+       and endpoint kind, each large class is fixed at its cause, and the
+       classification states what each class reaches and why; the SRAM
+       clock offset is used only if the paths into the macros form a large
+       class. The classification found them 3,180 of 3,831 cells, so the
+       offset is used (specification, section 9).
+     - classification tables of release 1.0 (hold-classes-1) and release
+       1.1 (hold-classes-2)
+
+6. Open items
 =============
 
 The lane's share of the static drop has not been estimated, and the

@@ -255,13 +255,29 @@ proc add_antenna_diodes {report_file} {
   global_route -start_incremental
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes {}
+  set gate_pins {}
+  # Every gate input of a reported net gets a diode, not only the pins that
+  # the check names: the new route of the net could otherwise put another of
+  # its pins over the limit, which it did with diodes on the named pins
+  # alone (44, 16 and 10 nets in three passes, release-make-8)
   foreach pin $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst == "NULL"} {
       utl::error FLW 111 "antenna report pin $pin not in the database"
     }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] != "sg13g2_antennanp"} {
+        dict set gate_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+      }
+    }
+  }
+  foreach {pin iterm} $gate_pins {
+    if {[info exists ::diode_at($pin)]} {
+      continue
+    }
+    set ::diode_at($pin) 1
     set diode [odb::dbInst_create $block $master "eco_diode_$::diode_count"]
     incr ::diode_count
     [$diode findITerm A] connect [$iterm getNet]
@@ -284,7 +300,7 @@ proc add_antenna_diodes {report_file} {
     }
   }
   global_route -end_incremental -allow_congestion
-  utl::info FLW 113 "[llength $pins] diodes on $count nets with antenna violations"
+  utl::info FLW 113 "[dict size $diodes] diodes on $count nets with antenna violations"
   return $count
 }
 
@@ -699,8 +715,13 @@ for {set round 1} {1} {incr round} {
   # rules' for this check, and put back before the database is written.
   set antenna_margin 0.10
   set car_limits [tighten_cumulative_limits $antenna_margin]
+  #
+  # The round count is tested before the check: tested after it, a fourth
+  # check put diodes in and took the wires off their nets with no detailed
+  # route to follow (release-make-8, whose ECO found 44, 16 and 10 nets in
+  # turn with the lowered limits).
   set antenna_rounds 0
-  while {[add_antenna_diodes $reports/5_eco_antennas_$round.rpt] && $antenna_rounds < 3} {
+  while {$antenna_rounds < 3 && [add_antenna_diodes $reports/5_eco_antennas_$round.rpt]} {
     route_round
     incr antenna_rounds
   }
