@@ -211,6 +211,9 @@ top-cts-19       sterna_vsr clock tree       -0.15     -0.15     +0.04  --      
 top-cts-20       sterna_vsr clock tree       +0.10     0.00      +0.04  --         --    see note
 top-groute-31    sterna_vsr global route     -0.28     -0.53     -0.01  0 edges    --    see note
 antenna-car-1    sterna_vsr antenna margin   --        --        --     --         --    see note
+ci-6bf5aca       both       CI (pass)        --        --        --     --         --    see note
+release-make-8   both       make signoff     stopped   --        --     --         --    see note
+candidate-make-1 both       make signoff     running   --        --     --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -516,6 +519,26 @@ The runs differ as follows.
   rules: 38 nets, against none at the rules' limits. The strict reading's
   net19049 reads 199.82 in this check at Metal4 (49.58, 42.07 and 108.17
   on Metal2 to Metal4, the strict reading's figures).
+* ci-6bf5aca: ``bash .ci/run`` from a clean clone of commit 6bf5aca, with
+  release 1.1's RTL and flow, with an empty HOME at low priority beside
+  release-make-8: exit 0 after 1,365 s.
+* release-make-8 (record: release 1.1, section 7): ``make signoff
+  SIGNOFF_RECORD=1`` from a clean clone of commit 6bf5aca, from 04:20.
+  The lane's layout and sign-off passed (SIGNOFF PASS, 27 checks; lock
+  not applicable, since the clone had no lock beside it), and so did the
+  latency, four-state and lane scan-flush steps. The top's placement,
+  clock tree and global route repeated the figures of top-place-23,
+  top-cts-20 and top-groute-31, and its detailed route ended at 06:01
+  with no violation. In the ECO stage's first round the antenna check with
+  the lowered limits named 44, 16 and 10 nets in turn, and a fourth check
+  named 7 more after the last pass, put diodes on them and took their
+  wires off with no detailed route to follow. The run was stopped at
+  07:06 in its ECO stage; commit 6205eb7 fixes the loop.
+* candidate-make-1 (same record, section 7): ``make signoff
+  SIGNOFF_RECORD=1`` of commit 6205eb7 in a copy of release-make-8's
+  build, from 06:54: the stages up to the detailed route, which 6205eb7
+  does not change, are release-make-8's, and the ECO stage and everything
+  after it run anew.
 * top-eco-13, top-eco-14 (record: clean-checkout sign-off, 1.0, section
   6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,

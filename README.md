@@ -46,6 +46,35 @@ which exited 0 with every step passing or open on 'tool:' rows:
   routed and final databases and hand-off views (run record
   "clean-checkout sign-off, 1.0", section 7).
 
+Release 1.1 is in progress and **not marked**. It re-lays out the top
+(run record "release 1.1"); the lane's layout, both outlines, the pins,
+the port budgets and the function stay as released:
+
+* The reset and enable copies (`dist_rst_n`, `lane_rst_n[3:0]`,
+  `lane_en[3:0]`), which synthesis had merged into two flip-flops with nets
+  across the die, are kept apart (commit 9b0d100, the RTL change named in
+  the specification, section 13), fixed beside the pins they drive and
+  clocked from roots of their own, trimmed like every other clock group.
+* The 3,831 delay cells of release 1.0 were classified (hold-classes-1):
+  3,180 sit on the short paths into the SRAMs, whose input hold time is up
+  to 1.05 ns. The SRAM clock pins now lead their channel's registers by a
+  designed 0.8 ns at the slow corner (specification, section 9). After
+  the clock tree stage the top holds 238 delay cells instead of 3,584,
+  and 311 after global route instead of 3,735 (top-cts-20,
+  top-groute-31).
+* The ECO stage checks antennas with the cumulative limits 10% below the
+  rules', and `make antenna-strict` bars at the kit's 200.
+* The top reads the lane's hand-off Liberty views.
+* The first clean `make signoff` of this work (release-make-8, commit
+  6bf5aca) was stopped in its ECO stage: with the lowered limits the
+  antenna loop ran out of passes after a check that had put diodes in and
+  taken their nets' wires off, which would have left nets without a
+  detailed route (fixed in commit 6205eb7). A `make signoff` of commit
+  6205eb7 on release-make-8's build, whose stages up to the detailed route
+  that commit does not change, was running when these notes were written
+  (candidate-make-1); release 1.1 needs a clean `make signoff` of its
+  commit.
+
 The top's flow repeats: clean builds of commits c4dc81b, 7dc521e and
 367dcd0, whose layout stages are the same, wrote the same routed and final
 databases and the same hand-off views (release-make-4, -6 and -7), but
@@ -100,6 +129,28 @@ they change no design or layout stage.
 | Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.060 ns, hold +0.182 ns; fast hold +0.050 ns; lane boundary paths +0.381 ns or more (setup) and +0.117 ns or more (hold) | flat-sta-12 |
 | Control outputs after reset | no unknown value | none unknown in 7,525 cycles (Icarus, RTL) | make xcheck, release-make-7 |
 
+### Release 1.0 against release 1.1
+
+Release 1.1's column holds what its runs have measured so far; the rest
+waits for its sign-off.
+
+| Figure | Release 1.0 (release-make-7) | Release 1.1 work |
+|---|---|---|
+| Delay cells, final netlist | 3,831: 3,180 on paths into the SRAMs, 226 from input ports into the west strip, 207 at scan data pins between groups, 137 at registers between groups, 63 within one group, 18 from other input ports (hold-classes-1) | 238 after the clock tree stage, 311 after global route (top-cts-20, top-groute-31); final netlist not yet measured |
+| Delay cells by stage | 3,584 after the clock tree, 3,735 after global route | 238 and 311 |
+| Hold repair at the clock tree stage | 1,607 endpoints, worst -0.92 ns before repair | 296 endpoints, worst -0.22 ns (top-cts-20) |
+| SRAM clock lead over the channel's registers | about 0 (balanced) | 0.805 to 0.826 ns at the slow corner (top-cts-20) |
+| Instances of the top, fill and decap aside | 69,354 in the final database | 65,569 after global route (top-groute-31) |
+| Full-load and idle standard-cell power | 242.91 and 6.89 mW, 2.8% (top-power-11) | not yet measured |
+| Worst setup / hold, slow corner | +0.098 / +0.182 ns (top-signoff-12) | not yet measured |
+| Worst setup / hold, typical corner | +1.800 / +0.111 ns | not yet measured |
+| Worst setup / hold, fast corner | +2.466 / +0.050 ns | not yet measured |
+| Flat timing | PASS: setup +0.060 ns, hold +0.050 ns (flat-sta-12) | not yet measured |
+| Lane boundary, `rst_n` hold at the fast corner | +0.280 ns (lane 0), from the merged flip-flop (flat-boundary-1) | not yet measured |
+| Lane boundary, `clk_en` hold at the fast corner | +1.270 ns (lane 1) | not yet measured |
+| Stricter antenna reading | one top net at 200.5, none in the lane (antenna-strict-3) | not yet measured |
+| Top rtl check | OPEN, 'tool:' rows (top-signoff-12) | not yet run |
+
 ## Use
 
 The project needs the tools of this machine: the `signoff` command (the
@@ -120,7 +171,8 @@ tests, and `rumur` runs the Murphi models.
 | `make place-top`, `make cts-top`, `make groute-top`, `make route-top`, `make final-top THREADS=8` | the top's stages, each rebuilt when the content of its inputs changes (the thread count is part of the route's and the ECO's inputs); `final-top` runs the ECO stage and writes GDS, DEF, netlist, SPEF and SDC |
 | `signoff run signoff/vsr_lane.toml`, then `signoff run signoff/sterna_vsr.toml` | the full sign-off of each level in both modes (the top's takes about 45 minutes) |
 | `make latency`, `make xcheck`, `make scan-flush-top`, `make power`, `make flat-sta FLAT_FROM=signoff` | the project's own checks of latency, unknown outputs, scan chains, idle power and flat timing; each fails on a miss |
-| `make antenna-strict`, `make antenna-strict-demo` | a stricter copy of the kit's antenna deck, written into the build folder, on the final GDS of both levels (Ant.b ratio at most 220, every gate over the kit's 200 listed; about 23 minutes), and the same check on a small layout that must fail (run record "clean-checkout sign-off, 1.0", section 6.2) |
+| `make antenna-strict`, `make antenna-strict-demo` | a stricter copy of the kit's antenna deck, written into the build folder, on the final GDS of both levels (Ant.b ratio at most the kit's 200 since release 1.1's work; release 1.0 was judged against 220; about 23 minutes), and the same check on a small layout that must fail (run record "clean-checkout sign-off, 1.0", section 6.2) |
+| `make hold-classes` | every delay cell of the final top by launching clock group, capturing clock group and endpoint kind, with the worst slack that hold repair had to make up (run record "release 1.1", section 1) |
 | `make check-top-rtl-synth` | the stand-in for the top's open rtl check: the sign-off command's rtl check on a database of the synthesized netlist; fails on anything but its PASS line |
 
 `build/` is a scratch folder and is never committed.
@@ -161,6 +213,16 @@ SIGNOFF FAIL on rtl alone (30 checks pass), since a release run takes no
 pending row. The figures were recorded with `--record` in
 runs/signoff.csv. `make signoff` exited 0.
 
+Open for release 1.1 (run record "release 1.1"): a clean `make signoff`
+of the release commit and the release runs of both levels; the figures of
+the comparison table that wait for it (delay cells by class in the final
+netlist, power, slack at each corner, flat timing, the lane boundary paths
+of `rst_n` and `clk_en`, the stricter antenna reading, the rtl verdict);
+the integration notes' tables from that run; and the layout picture. The
+RTL change, the clock structure, the antenna margin and the lane views are
+in the flow, and the clock tree and global route stages have been judged
+(top-cts-20, top-groute-31).
+
 Pending (signoff/pending), and why:
 
 * tool: `sterna_vsr:rtl:registers`, `sterna_vsr:rtl:outputs` and
@@ -187,18 +249,21 @@ Pending (signoff/pending), and why:
 
 Known weaknesses and open items:
 
-* The lane's Liberty views that the top's flow and sign-off read are timed
-  with the nominal extraction at every corner. With the hand-off views at
-  their own corner extraction in their place, the top's figures did not
-  change (lane-views-sta-1).
+* In release 1.0 the lane's Liberty views that the top's flow and
+  sign-off read are timed with the nominal extraction at every corner.
+  With the hand-off views at their own corner extraction in their place,
+  the top's figures did not change (lane-views-sta-1). From release 1.1's
+  work on, the top reads the hand-off views.
 * Top mutant 102 survives the sign-off draw and is caught by `make
   bench`. The four-state simulation runs on the RTL only.
-* The clock tree stage's hold repair puts in about 3,500 delay cells
-  (3,584 in the clock tree database of this draw, counted in
-  release-make-3's build; 3,831 in the final netlist of release-make-6
-  and -7),
-  mostly on short paths into logic gates; hold is closed by buffers, not
-  by the tree alone.
+* Release 1.0's clock tree stage puts in 3,584 delay cells (3,831 in the
+  final netlist of release-make-6 and -7), 3,180 of them on the short
+  paths into the SRAMs (hold-classes-1; the release 1.0 record's figure of
+  16 counted only cells that drive an SRAM pin themselves). Release 1.1's
+  SRAM clock lead takes that class away at its cause (238 delay cells
+  after the clock tree stage). The input ports into the west strip (226
+  cells in 1.0) keep theirs: their hold is set by the derate on the whole
+  capture latency of about 4.7 ns, which no sharing of the tree reduces.
 * The worst flat setup path at the slow corner (+0.060 ns) is the
   `pix_tready` input budget of 3.3 ns into the streamer's FIFO registers,
   the tightest port of the block; the worst register-to-register path of
@@ -207,20 +272,24 @@ Known weaknesses and open items:
   tables were printed by `make budgets` in release-make-6's build;
   release-make-7's build printed the same tables but for the run names.
 * The stricter antenna reading (`make antenna-strict`) finds one net of
-  the top, `net19049`, a repair buffer net about 700 um long, at a
-  cumulative ratio of 200.5 against the kit's Ant.b limit of 200, under
-  the check's bar of 220 (antenna-strict-2, antenna-strict-3). The kit's
-  deck, which the sign-off drc check runs, passes it. A diode at its two
-  buffer inputs would clear it in a later layout.
+  release 1.0's top, `net19049`, a repair buffer net about 700 um long, at
+  a cumulative ratio of 200.5 against the kit's Ant.b limit of 200, under
+  the bar of 220 that release 1.0 was judged against (antenna-strict-2,
+  antenna-strict-3). The kit's deck, which the sign-off drc check runs,
+  passes it. Release 1.1's ECO stage checks antennas with the cumulative
+  limits 10% below the rules', and the stricter reading now bars at 200.
 * The antenna step joined `make signoff` after the release commit, so no
   clean `make signoff` has run it with the others yet. It ran alone on
   the release build as `make signoff` runs it (step-antenna-1, pass), and
   the summary of all twelve steps then exited 0.
 
-The figures in this README come from the runs named in the table, on
-commit 367dcd0; the commits after it add the antenna check and change
-records and documents only. CI (`bash .ci/run`) passed from a clean clone
-of commit 41f48af, whose design and flow are the release's, in 24 minutes,
-and from a clean clone of commit 1f5e79d, which adds the antenna check to
-CI, in 18 minutes, both with an empty HOME and at low priority beside
-other runs.
+The figures of the targets table come from the runs named in it, on
+commit 367dcd0 (release 1.0). The release 1.1 column of the comparison
+table comes from the runs named there, on commits e1bd771 to 6bf5aca,
+whose stages up to global route are those of every later commit so far.
+CI (`bash .ci/run`) passed from a clean clone of commit 41f48af, whose
+design and flow are release 1.0's, in 24 minutes, from a clean clone of
+commit 1f5e79d, which adds the antenna check to CI, in 18 minutes, and
+from a clean clone of commit 6bf5aca, with release 1.1's RTL and flow, in
+23 minutes (ci-6bf5aca), each with an empty HOME and at low priority
+beside other runs.
