@@ -362,9 +362,13 @@ the lane's timing model. It has combinational arcs from ``scan_en`` to
 ``axil_rvalid``, through the reset hold of scan mode. ``scan_en`` is
 static in functional operation.
 
-The lane's hand-off models differ from the lane models that the top's own
-flow and its sign-off runs read, which were written at nominal RC with no
-input driver. At the slow corner the hand-off model's setup constraints
+In release 1.0 the lane's hand-off models differ from the lane models
+that the top's own flow and its sign-off runs read, which were written at
+nominal RC with no input driver. From the release 1.1 work on (commit
+e1bd771), ``make views-lane`` copies the hand-off models into the files
+that the top reads, so that the top is closed and signed off with the
+models that go out with the lane; the differences below are release
+1.0's. At the slow corner the hand-off model's setup constraints
 are up to 169 ps larger, its hold constraints up to 97 ps smaller and its
 clock-to-output times up to 95 ps longer. At the typical and fast corners
 the differences are 49 ps or less.
@@ -460,8 +464,9 @@ The following items are open:
   sign-off command with a stand-in check (README, Status). Every other
   check of the top passes, equiv and gatesim of the final netlist among
   them.
-* The lane's hand-off timing models are not those that the top's own
-  timing read (section 7.3). The top's slack and clock checks were run
+* In release 1.0 the lane's hand-off timing models are not those that
+  the top's own timing read (section 7.3); from the release 1.1 work on
+  they are. The top's slack and clock checks were run
   once with them in place, on an earlier layout (lane-views-sta-1), and
   read the same figures; flat timing (section 4.3), which needs no lane
   model, passes.
@@ -472,3 +477,6 @@ The following items are open:
   (``make antenna-strict``), finds one net of the top at a ratio of 200.5
   against the kit's limit of 200, under that check's bar of 220, and none
   in the lane (run record "clean-checkout sign-off, 1.0", section 6.2).
+  For release 1.1 the top's ECO stage checks antennas with the
+  cumulative limits 10% below the rules', and the stricter reading bars
+  at 200 (run record "release 1.1", section 5).
