@@ -69,11 +69,20 @@ the port budgets and the function stay as released:
   6bf5aca) was stopped in its ECO stage: with the lowered limits the
   antenna loop ran out of passes after a check that had put diodes in and
   taken their nets' wires off, which would have left nets without a
-  detailed route (fixed in commit 6205eb7). A `make signoff` of commit
-  6205eb7 on release-make-8's build, whose stages up to the detailed route
-  that commit does not change, was running when these notes were written
-  (candidate-make-1); release 1.1 needs a clean `make signoff` of its
-  commit.
+  detailed route (fixed in commit 6205eb7).
+* A `make signoff` of commit 6205eb7 on release-make-8's build, whose
+  stages up to the detailed route that commit does not change
+  (candidate-make-1), gave a final netlist with **351 delay cells**
+  (release 1.0: 3,831), none of them on the paths into the SRAMs
+  (hold-classes-2). The lane passed its sign-off (SIGNOFF PASS, 28
+  checks). The top's sign-off run (top-signoff-13) **failed its antenna
+  check** on 5 crossbar nets between 200.96 and 277.45: with the 10%
+  margin the ECO stage's antenna passes put diodes on 44 nets and more,
+  and their reroutes made new violations as fast as the diodes removed old
+  ones (run record "release 1.1", section 8). That candidate is not a
+  release. The margin is being moved to the route stage, where OpenROAD's
+  own diode insertion repairs before any ECO change, at 2%, which covers
+  the difference between the stricter reading and OpenROAD's check.
 
 The top's flow repeats: clean builds of commits c4dc81b, 7dc521e and
 367dcd0, whose layout stages are the same, wrote the same routed and final
@@ -131,16 +140,18 @@ they change no design or layout stage.
 
 ### Release 1.0 against release 1.1
 
-Release 1.1's column holds what its runs have measured so far; the rest
-waits for its sign-off.
+Release 1.1's column holds what the runs of its work have measured so
+far; the rest waits for a sign-off of the release. candidate-make-1 is not
+a release (its top fails the antenna check), so its figures show the
+clock structure's effect, not a signed-off layout.
 
 | Figure | Release 1.0 (release-make-7) | Release 1.1 work |
 |---|---|---|
-| Delay cells, final netlist | 3,831: 3,180 on paths into the SRAMs, 226 from input ports into the west strip, 207 at scan data pins between groups, 137 at registers between groups, 63 within one group, 18 from other input ports (hold-classes-1) | 238 after the clock tree stage, 311 after global route (top-cts-20, top-groute-31); final netlist not yet measured |
-| Delay cells by stage | 3,584 after the clock tree, 3,735 after global route | 238 and 311 |
+| Delay cells, final netlist | 3,831: 3,180 on paths into the SRAMs, 226 from input ports into the west strip, 207 at scan data pins between groups, 137 at registers between groups, 63 within one group, 18 from other input ports (hold-classes-1) | 351: none on paths into the SRAMs, 127 from input ports into the west strip, 136 at scan data pins between groups, 70 at registers between groups, 18 from other input ports (candidate-make-1, hold-classes-2) |
+| Delay cells by stage | 3,584 after the clock tree, 3,735 after global route | 238 and 311 (top-cts-20, top-groute-31) |
 | Hold repair at the clock tree stage | 1,607 endpoints, worst -0.92 ns before repair | 296 endpoints, worst -0.22 ns (top-cts-20) |
 | SRAM clock lead over the channel's registers | about 0 (balanced) | 0.805 to 0.826 ns at the slow corner (top-cts-20) |
-| Instances of the top, fill and decap aside | 69,354 in the final database | 65,569 after global route (top-groute-31) |
+| Instances of the top, fill and decap aside | 69,354 in the final database | 66,233 in the final database (candidate-make-1) |
 | Full-load and idle standard-cell power | 242.91 and 6.89 mW, 2.8% (top-power-11) | not yet measured |
 | Worst setup / hold, slow corner | +0.098 / +0.182 ns (top-signoff-12) | not yet measured |
 | Worst setup / hold, typical corner | +1.800 / +0.111 ns | not yet measured |
@@ -148,8 +159,8 @@ waits for its sign-off.
 | Flat timing | PASS: setup +0.060 ns, hold +0.050 ns (flat-sta-12) | not yet measured |
 | Lane boundary, `rst_n` hold at the fast corner | +0.280 ns (lane 0), from the merged flip-flop (flat-boundary-1) | not yet measured |
 | Lane boundary, `clk_en` hold at the fast corner | +1.270 ns (lane 1) | not yet measured |
-| Stricter antenna reading | one top net at 200.5, none in the lane (antenna-strict-3) | not yet measured |
-| Top rtl check | OPEN, 'tool:' rows (top-signoff-12) | not yet run |
+| Stricter antenna reading | one top net at 200.5, none in the lane (antenna-strict-3) | lane: none (candidate-make-1); top: the sign-off antenna check itself fails on 5 nets up to 277.45 (top-signoff-13) |
+| Top rtl check | OPEN, 'tool:' rows (top-signoff-12) | not yet read |
 
 ## Use
 
