@@ -4,6 +4,7 @@
 
 read_db $::env(TOP_BUILD)/5_route.odb
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] antenna.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -199,33 +200,6 @@ proc unlock_cells {locked} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-}
-
-# The cumulative area limit (CAR) of every layer that has one, lowered by
-# a fraction; returns the layers with their limits, for the restore below
-proc tighten_cumulative_limits {fraction} {
-  set limits {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {![$layer hasDefaultAntennaRule]} continue
-    set rule [$layer getDefaultAntennaRule]
-    set car [$rule getCAR]
-    if {$car > 0} {
-      lappend limits [$layer getName] $car
-      $rule setCAR [expr {$car * (1.0 - $fraction)}]
-    }
-  }
-  if {[llength $limits] == 0} {
-    utl::error FLW 136 "no layer with a cumulative antenna limit"
-  }
-  utl::info FLW 137 "cumulative antenna limits lowered by [expr {100 * $fraction}]% on [expr {[llength $limits] / 2}] layers"
-  return $limits
-}
-
-proc restore_cumulative_limits {limits} {
-  foreach {name car} $limits {
-    [[[ord::get_db_tech] findLayer $name] getDefaultAntennaRule] setCAR $car
-  }
-  utl::info FLW 138 "cumulative antenna limits restored on [expr {[llength $limits] / 2}] layers"
 }
 
 # Diodes beside the pins of the check's report. Returns the number of nets
@@ -706,15 +680,10 @@ for {set round 1} {1} {incr round} {
   # diodes therefore go in as the repair's cells do: one beside each pin
   # that the check names, inside an incremental global route.
   #
-  # The kit's deck waives a gate's cumulative metal ratio once any diffusion
-  # joins its net, also on a higher metal; the project's stricter reading
-  # (make antenna-strict) counts the ratio up to the step where a diffusion
-  # joins, as this check does, and found one net at 200.5 against the 200
-  # of the rules after this stage (run antenna-strict-3), where this check
-  # had read 199.8. The cumulative limits are therefore held 10% below the
-  # rules' for this check, and put back before the database is written.
-  set antenna_margin 0.10
-  set car_limits [tighten_cumulative_limits $antenna_margin]
+  # The cumulative limits are held below the rules' for this check as in
+  # the route stage (antenna.tcl), and put back before the database is
+  # written.
+  set car_limits [tighten_cumulative_limits $::antenna_margin]
   #
   # The round count is tested before the check: tested after it, a fourth
   # check put diodes in and took the wires off their nets with no detailed

@@ -4,6 +4,7 @@
 
 read_db $::env(TOP_BUILD)/5_1_groute.odb
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] antenna.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -23,13 +24,17 @@ detailed_route {*}$route_args
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
+# With the cumulative limits a margin below the rules' (antenna.tcl); the
+# pass count is tested first, so that no repair is left without its route
+set car_limits [tighten_cumulative_limits $antenna_margin]
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {$rounds < 3 && [check_antennas]} {
   repair_antennas sg13g2_antennanp -iterations 5
   detailed_route {*}$route_args
   incr rounds
 }
 check_antennas -report_file $reports/5_route_antennas.rpt
+restore_cumulative_limits $car_limits
 
 # ---------------------------------------------------------------------------
 # Filler cells
