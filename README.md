@@ -152,7 +152,7 @@ clock structure's effect, not a signed-off layout.
 | Hold repair at the clock tree stage | 1,607 endpoints, worst -0.92 ns before repair | 296 endpoints, worst -0.22 ns (top-cts-20) |
 | SRAM clock lead over the channel's registers | about 0 (balanced) | 0.805 to 0.826 ns at the slow corner (top-cts-20) |
 | Instances of the top, fill and decap aside | 69,354 in the final database | 66,233 in the final database (candidate-make-1) |
-| Full-load and idle standard-cell power | 242.91 and 6.89 mW, 2.8% (top-power-11) | not yet measured |
+| Full-load and idle standard-cell power | 242.91 and 6.89 mW, 2.8% (top-power-11) | 241.43 and 8.06 mW, 3.3% (candidate-make-1, top-power-12) |
 | Worst setup / hold, slow corner | +0.098 / +0.182 ns (top-signoff-12) | not yet measured |
 | Worst setup / hold, typical corner | +1.800 / +0.111 ns | not yet measured |
 | Worst setup / hold, fast corner | +2.466 / +0.050 ns | not yet measured |
@@ -160,7 +160,7 @@ clock structure's effect, not a signed-off layout.
 | Lane boundary, `rst_n` hold at the fast corner | +0.280 ns (lane 0), from the merged flip-flop (flat-boundary-1) | not yet measured |
 | Lane boundary, `clk_en` hold at the fast corner | +1.270 ns (lane 1) | not yet measured |
 | Stricter antenna reading | one top net at 200.5, none in the lane (antenna-strict-3) | lane: none (candidate-make-1); top: the sign-off antenna check itself fails on 5 nets up to 277.45 (top-signoff-13) |
-| Top rtl check | OPEN, 'tool:' rows (top-signoff-12) | not yet read |
+| Top rtl check | OPEN, 'tool:' rows (top-signoff-12) | PASS, 7 of 7 items; the rows are removed (top-signoff-13) |
 
 ## Use
 
@@ -234,29 +234,19 @@ RTL change, the clock structure, the antenna margin and the lane views are
 in the flow, and the clock tree and global route stages have been judged
 (top-cts-20, top-groute-31).
 
-Pending (signoff/pending), and why:
-
-* tool: `sterna_vsr:rtl:registers`, `sterna_vsr:rtl:outputs` and
-  `sterna_vsr:rtl:macros`. On the scan-stitched netlists of this layout
-  the rtl check reports about 870 of 7,384 registers, 9 outputs and 10
-  lane inputs as different, with 75 RTL and 108 netlist registers left
-  without a partner, although the register names and their Q nets are
-  those of netlists that pass. The same check passes the synthesized
-  netlist (7 of 7 items) and the final netlist of release-make-2, a layout
-  of the same synthesized netlist, and an own combinational comparison
-  (equiv-probe-1, ABC `cec` over 35,050 points) found release-make-3's
-  failing final netlist equal to release-make-2's passing one. This layout
-  is the one that commit 4fc9c6c and every later commit place, so every
-  clean build meets it. Stand-in: `make check-top-rtl-synth` (rtl on the
-  synthesized netlist) with the sign-off run's equiv check (final netlist
-  against the synthesized one); `make signoff` runs both. A layout whose
-  final netlist passes rtl would need the rows removed. The failure
-  appeared on three layouts (top-signoff-3, release-make-3 and this one);
-  the runs made on it (rtl-rerun-1, equiv-probe-1, rtl-probe-1) found no
-  difference of function, and rtl-probe-1 finds it already in the placed
-  database, before the clock tree. Run again with the same command
-  version (1.6d) on the release layout (rtl-rerun-2), it gave the same
-  result.
+Pending (signoff/pending): no row. The three 'tool:' rows of the top's
+rtl check (`sterna_vsr:rtl:registers`, `:outputs` and `:macros`) were
+removed after the rtl check passed on the final netlist of the release 1.1
+work (top-signoff-13 in candidate-make-1: 7 of 7 items; two of 27,542
+compare points, `u_dist.behind` and `u_dist.s1_culled`, rest on 20,000
+random cycles rather than a proof, as the check notes). The check had
+reported 870 of 7,384 registers as different on release 1.0's layout,
+with registers that have the same name on both sides left without a
+partner. That layout held the merged flip-flop named `lane_rst_n[0]`
+whose output net was `dist_rst_n`; with the copies kept apart the pairing
+holds. The stand-in `make check-top-rtl-synth` stays a step of `make
+signoff`. Release 1.0's sign-off (top-signoff-12) stays open on those
+rows as recorded.
 
 Known weaknesses and open items:
 
