@@ -213,7 +213,12 @@ top-groute-31    sterna_vsr global route     -0.28     -0.53     -0.01  0 edges 
 antenna-car-1    sterna_vsr antenna margin   --        --        --     --         --    see note
 ci-6bf5aca       both       CI (pass)        --        --        --     --         --    see note
 release-make-8   both       make signoff     stopped   --        --     --         --    see note
-candidate-make-1 both       make signoff     running   --        --     --         --    see note
+candidate-make-1 both       make signoff     FAIL      --        --     --         --    see note
+lane-signoff-14  vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+top-eco-22       sterna_vsr ECO              +0.052    0.00      +0.051 --         0     see note
+top-signoff-13   sterna_vsr sign-off (FAIL)  see note  --        --     --         --    see note
+top-power-12     sterna_vsr idle power       --        --        --     --         --    see note
+hold-classes-2   sterna_vsr delay cells      --        --        --     --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -538,7 +543,19 @@ The runs differ as follows.
   SIGNOFF_RECORD=1`` of commit 6205eb7 in a copy of release-make-8's
   build, from 06:54: the stages up to the detailed route, which 6205eb7
   does not change, are release-make-8's, and the ECO stage and everything
-  after it run anew.
+  after it ran anew. The top's sign-off failed on antenna (top-signoff-13),
+  so the candidate is not a release.
+* lane-signoff-14, top-eco-22, top-signoff-13, top-power-12 (record:
+  release 1.1, section 7): the runs of candidate-make-1. The lane passed
+  28 checks, the lock among them. The ECO stage ended after three rounds
+  with setup +0.052 ns and hold +0.051 ns on its own extraction and 5 nets
+  over its lowered antenna limits. The top's sign-off failed its antenna
+  check on 5 crossbar nets between 200.96 and 277.45 and passed rtl (7 of
+  7, two compare points on random cycles), slack, clocks, corners,
+  electrical, routing, IR, power, equiv, gatesim and LVS. Idle power 3.3%
+  of full load (8.06 of 241.43 mW).
+* hold-classes-2 (record: release 1.1, section 9): the 351 delay cells of
+  candidate-make-1's final top, none on the paths into the SRAMs.
 * top-eco-13, top-eco-14 (record: clean-checkout sign-off, 1.0, section
   6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
