@@ -219,6 +219,7 @@ top-eco-22       sterna_vsr ECO              +0.052    0.00      +0.051 --      
 top-signoff-13   sterna_vsr sign-off (FAIL)  see note  --        --     --         --    see note
 top-power-12     sterna_vsr idle power       --        --        --     --         --    see note
 hold-classes-2   sterna_vsr delay cells      --        --        --     --         --    see note
+antenna-strict-4 both       strict antenna   --        --        --     --         FAIL  see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -556,6 +557,9 @@ The runs differ as follows.
   of full load (8.06 of 241.43 mW).
 * hold-classes-2 (record: release 1.1, section 9): the 351 delay cells of
   candidate-make-1's final top, none on the paths into the SRAMs.
+* antenna-strict-4 (record: release 1.1, section 7): the antenna step of
+  candidate-make-1. Lane: no item. Top: 12 gate polygons above 200
+  (201.9 to 299.1) on the crossbar nets of top-signoff-13; FAIL.
 * top-eco-13, top-eco-14 (record: clean-checkout sign-off, 1.0, section
   6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,

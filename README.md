@@ -159,7 +159,7 @@ clock structure's effect, not a signed-off layout.
 | Flat timing | PASS: setup +0.060 ns, hold +0.050 ns (flat-sta-12) | not yet measured |
 | Lane boundary, `rst_n` hold at the fast corner | +0.280 ns (lane 0), from the merged flip-flop (flat-boundary-1) | not yet measured |
 | Lane boundary, `clk_en` hold at the fast corner | +1.270 ns (lane 1) | not yet measured |
-| Stricter antenna reading | one top net at 200.5, none in the lane (antenna-strict-3) | lane: none (candidate-make-1); top: the sign-off antenna check itself fails on 5 nets up to 277.45 (top-signoff-13) |
+| Stricter antenna reading | one top net at 200.5, none in the lane (antenna-strict-3) | lane: none; top: 12 gate polygons from 201.9 to 299.1, and the sign-off antenna check itself fails on 5 nets up to 277.45 (candidate-make-1: antenna-strict-4, top-signoff-13) |
 | Top rtl check | OPEN, 'tool:' rows (top-signoff-12) | PASS, 7 of 7 items; the rows are removed (top-signoff-13) |
 
 ## Use
