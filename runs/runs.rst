@@ -220,6 +220,7 @@ top-signoff-13   sterna_vsr sign-off (FAIL)  see note  --        --     --      
 top-power-12     sterna_vsr idle power       --        --        --     --         --    see note
 hold-classes-2   sterna_vsr delay cells      --        --        --     --         --    see note
 antenna-strict-4 both       strict antenna   --        --        --     --         FAIL  see note
+flat-sta-13      flat       flat timing      +0.052    0.00      +0.051 --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -557,6 +558,9 @@ The runs differ as follows.
   of full load (8.06 of 241.43 mW).
 * hold-classes-2 (record: release 1.1, section 9): the 351 delay cells of
   candidate-make-1's final top, none on the paths into the SRAMs.
+* flat-sta-13 (record: release 1.1, section 7): the flat timing step of
+  candidate-make-1, PASS, with the lane boundary report of rst_n and
+  clk_en (worst hold at the fast corner +0.444 and +0.937 ns).
 * antenna-strict-4 (record: release 1.1, section 7): the antenna step of
   candidate-make-1. Lane: no item. Top: 12 gate polygons above 200
   (201.9 to 299.1) on the crossbar nets of top-signoff-13; FAIL.

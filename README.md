@@ -153,12 +153,12 @@ clock structure's effect, not a signed-off layout.
 | SRAM clock lead over the channel's registers | about 0 (balanced) | 0.805 to 0.826 ns at the slow corner (top-cts-20) |
 | Instances of the top, fill and decap aside | 69,354 in the final database | 66,233 in the final database (candidate-make-1) |
 | Full-load and idle standard-cell power | 242.91 and 6.89 mW, 2.8% (top-power-11) | 241.43 and 8.06 mW, 3.3% (candidate-make-1, top-power-12) |
-| Worst setup / hold, slow corner | +0.098 / +0.182 ns (top-signoff-12) | not yet measured |
-| Worst setup / hold, typical corner | +1.800 / +0.111 ns | not yet measured |
-| Worst setup / hold, fast corner | +2.466 / +0.050 ns | not yet measured |
-| Flat timing | PASS: setup +0.060 ns, hold +0.050 ns (flat-sta-12) | not yet measured |
-| Lane boundary, `rst_n` hold at the fast corner | +0.280 ns (lane 0), from the merged flip-flop (flat-boundary-1) | not yet measured |
-| Lane boundary, `clk_en` hold at the fast corner | +1.270 ns (lane 1) | not yet measured |
+| Worst setup / hold, slow corner | +0.098 / +0.182 ns (top-signoff-12) | +0.052 / +0.104 ns (top-signoff-13) |
+| Worst setup / hold, typical corner | +1.800 / +0.111 ns | +2.059 / +0.090 ns |
+| Worst setup / hold, fast corner | +2.466 / +0.050 ns | +2.703 / +0.051 ns |
+| Flat timing | PASS: setup +0.060 ns, hold +0.050 ns (flat-sta-12) | PASS: setup +0.052 ns, hold +0.051 ns (flat-sta-13) |
+| Lane boundary, `rst_n` hold at the fast corner, both modes | +0.280 ns (lane 0), from the merged flip-flop (flat-boundary-1) | +0.444 ns (lane 1), each lane from its own copy (flat-sta-13) |
+| Lane boundary, `clk_en` hold at the fast corner, both modes | +1.270 ns (lane 1) | +0.937 ns (lane 1) |
 | Stricter antenna reading | one top net at 200.5, none in the lane (antenna-strict-3) | lane: none; top: 12 gate polygons from 201.9 to 299.1, and the sign-off antenna check itself fails on 5 nets up to 277.45 (candidate-make-1: antenna-strict-4, top-signoff-13) |
 | Top rtl check | OPEN, 'tool:' rows (top-signoff-12) | PASS, 7 of 7 items; the rows are removed (top-signoff-13) |
 
