@@ -330,8 +330,10 @@ the following table.
        trimmed like every other group to the common target; the boundary
        paths are read at the fast corner in both modes before and after.
      - flat timing of the lane boundary paths of ``rst_n`` and ``clk_en``
-       in both modes at both corners: release 1.0 (flat-boundary-1) and
-       release 1.1 (the flat timing step of release-make-8)
+       in both modes at both corners: release 1.0 (flat-boundary-1, hold at
+       ``rst_n`` +0.280 ns at the fast corner) and the release 1.1 work
+       (flat-sta-13 in candidate-make-1, +0.444 ns); to be read again on
+       the release layout
    * - V2
      - The delay-cell target had no class sizes behind it: release 1.0's
        record tied only 16 of its 3,830 delay cells to SRAM pins, and the
@@ -344,8 +346,9 @@ the following table.
        clock offset is used only if the paths into the macros form a large
        class. The classification found them 3,180 of 3,831 cells, so the
        offset is used (specification, section 9).
-     - classification tables of release 1.0 (hold-classes-1) and release
-       1.1 (hold-classes-2)
+     - classification tables of release 1.0 (hold-classes-1, 3,831 cells)
+       and of the release 1.1 work (hold-classes-2 in candidate-make-1,
+       351 cells, none on the paths into the SRAMs)
 
 6. Open items
 =============
