@@ -212,6 +212,7 @@ top-cts-20       sterna_vsr clock tree       +0.10     0.00      +0.04  --      
 top-groute-31    sterna_vsr global route     -0.28     -0.53     -0.01  0 edges    --    see note
 antenna-car-1    sterna_vsr antenna margin   --        --        --     --         --    see note
 ci-6bf5aca       both       CI (pass)        --        --        --     --         --    see note
+ci-cca83f6       both       CI (pass)        --        --        --     --         --    see note
 release-make-8   both       make signoff     stopped   --        --     --         --    see note
 candidate-make-1 both       make signoff     FAIL      --        --     --         --    see note
 lane-signoff-14  vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
@@ -529,6 +530,9 @@ The runs differ as follows.
 * ci-6bf5aca: ``bash .ci/run`` from a clean clone of commit 6bf5aca, with
   release 1.1's RTL and flow, with an empty HOME at low priority beside
   release-make-8: exit 0 after 1,365 s.
+* ci-cca83f6: ``bash .ci/run`` from a clean clone of commit cca83f6 (the
+  route-stage antenna margin, the empty pending list), with an empty HOME
+  at low priority beside other runs: exit 0 after 1,120 s.
 * release-make-8 (record: release 1.1, section 7): ``make signoff
   SIGNOFF_RECORD=1`` from a clean clone of commit 6bf5aca, from 04:20.
   The lane's layout and sign-off passed (SIGNOFF PASS, 27 checks; lock

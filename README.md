@@ -292,5 +292,7 @@ CI (`bash .ci/run`) passed from a clean clone of commit 41f48af, whose
 design and flow are release 1.0's, in 24 minutes, from a clean clone of
 commit 1f5e79d, which adds the antenna check to CI, in 18 minutes, and
 from a clean clone of commit 6bf5aca, with release 1.1's RTL and flow, in
-23 minutes (ci-6bf5aca), each with an empty HOME and at low priority
-beside other runs.
+23 minutes (ci-6bf5aca), and from a clean clone of commit cca83f6, with
+the route-stage antenna margin and no pending row, in 19 minutes
+(ci-cca83f6), each with an empty HOME and at low priority beside other
+runs.
