@@ -222,6 +222,7 @@ top-power-12     sterna_vsr idle power       --        --        --     --      
 hold-classes-2   sterna_vsr delay cells      --        --        --     --         --    see note
 antenna-strict-4 both       strict antenna   --        --        --     --         FAIL  see note
 flat-sta-13      flat       flat timing      +0.052    0.00      +0.051 --         --    see note
+top-route-9      sterna_vsr detailed route   --        --        --     --         0     see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -530,6 +531,11 @@ The runs differ as follows.
 * ci-6bf5aca: ``bash .ci/run`` from a clean clone of commit 6bf5aca, with
   release 1.1's RTL and flow, with an empty HOME at low priority beside
   release-make-8: exit 0 after 1,365 s.
+* top-route-9 (record: release 1.1, section 10): the route stage of
+  commit 7ded911 on release-make-8's global route, at 6 threads: no
+  routing violation; its antenna passes with the cumulative limits 2%
+  below the rules' named 156 nets, then 20, 2 and none, and OpenROAD's
+  repair put in 318 diodes. Its ECO stage (top-eco-23) followed.
 * ci-cca83f6: ``bash .ci/run`` from a clean clone of commit cca83f6 (the
   route-stage antenna margin, the empty pending list), with an empty HOME
   at low priority beside other runs: exit 0 after 1,120 s.
