@@ -223,6 +223,8 @@ hold-classes-2   sterna_vsr delay cells      --        --        --     --      
 antenna-strict-4 both       strict antenna   --        --        --     --         FAIL  see note
 flat-sta-13      flat       flat timing      +0.052    0.00      +0.051 --         --    see note
 top-route-9      sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-23       sterna_vsr ECO              +0.049    0.00      +0.050 --         0     see note
+antenna-check-1  sterna_vsr sign-off antenna --        --        --     --         pass  see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -535,7 +537,11 @@ The runs differ as follows.
   commit 7ded911 on release-make-8's global route, at 6 threads: no
   routing violation; its antenna passes with the cumulative limits 2%
   below the rules' named 156 nets, then 20, 2 and none, and OpenROAD's
-  repair put in 318 diodes. Its ECO stage (top-eco-23) followed.
+  repair put in 318 diodes. Its ECO stage (top-eco-23) found 3 nets over
+  the lowered limits in its first round, 11 diodes, and none after, and
+  ended with setup +0.049 ns and hold +0.050 ns; 348 delay cells in the
+  final netlist. antenna-check-1: ``signoff run --only antenna`` on that
+  final database, pass.
 * ci-cca83f6: ``bash .ci/run`` from a clean clone of commit cca83f6 (the
   route-stage antenna margin, the empty pending list), with an empty HOME
   at low priority beside other runs: exit 0 after 1,120 s.

@@ -80,9 +80,15 @@ the port budgets and the function stay as released:
   margin the ECO stage's antenna passes put diodes on 44 nets and more,
   and their reroutes made new violations as fast as the diodes removed old
   ones (run record "release 1.1", section 8). That candidate is not a
-  release. The margin is being moved to the route stage, where OpenROAD's
-  own diode insertion repairs before any ECO change, at 2%, which covers
-  the difference between the stricter reading and OpenROAD's check.
+  release. Commit 7ded911 moves the margin to the route stage, where
+  OpenROAD's own diode insertion repairs before any ECO change, at 2%,
+  which covers the difference between the stricter reading and OpenROAD's
+  check. Tried on release-make-8's global route in a build of its own at 6
+  threads (top-route-9, top-eco-23), the route stage ended with no net
+  over the lowered limits, the ECO stage put diodes on 3 nets, the final
+  netlist holds 348 delay cells, and the sign-off command's antenna check
+  passed on it (antenna-check-1). Release 1.1 needs a clean `make
+  signoff` of a commit with this change.
 
 The top's flow repeats: clean builds of commits c4dc81b, 7dc521e and
 367dcd0, whose layout stages are the same, wrote the same routed and final
