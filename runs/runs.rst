@@ -225,6 +225,7 @@ flat-sta-13      flat       flat timing      +0.052    0.00      +0.051 --      
 top-route-9      sterna_vsr detailed route   --        --        --     --         0     see note
 top-eco-23       sterna_vsr ECO              +0.049    0.00      +0.050 --         0     see note
 antenna-check-1  sterna_vsr sign-off antenna --        --        --     --         pass  see note
+antenna-strict-5 both       strict antenna   --        --        --     --         pass  see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -541,7 +542,8 @@ The runs differ as follows.
   the lowered limits in its first round, 11 diodes, and none after, and
   ended with setup +0.049 ns and hold +0.050 ns; 348 delay cells in the
   final netlist. antenna-check-1: ``signoff run --only antenna`` on that
-  final database, pass.
+  final database, pass. antenna-strict-5: ``make antenna-strict`` on its
+  final GDS, no item in the lane or the top, pass.
 * ci-cca83f6: ``bash .ci/run`` from a clean clone of commit cca83f6 (the
   route-stage antenna margin, the empty pending list), with an empty HOME
   at low priority beside other runs: exit 0 after 1,120 s.

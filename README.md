@@ -86,8 +86,9 @@ the port budgets and the function stay as released:
   check. Tried on release-make-8's global route in a build of its own at 6
   threads (top-route-9, top-eco-23), the route stage ended with no net
   over the lowered limits, the ECO stage put diodes on 3 nets, the final
-  netlist holds 348 delay cells, and the sign-off command's antenna check
-  passed on it (antenna-check-1). Release 1.1 needs a clean `make
+  netlist holds 348 delay cells, the sign-off command's antenna check
+  passed on it (antenna-check-1), and the stricter reading found no item
+  at either level (antenna-strict-5). Release 1.1 needs a clean `make
   signoff` of a commit with this change.
 
 The top's flow repeats: clean builds of commits c4dc81b, 7dc521e and
