@@ -582,6 +582,12 @@ The runs differ as follows.
 * antenna-strict-4 (record: release 1.1, section 7): the antenna step of
   candidate-make-1. Lane: no item. Top: 12 gate polygons above 200
   (201.9 to 299.1) on the crossbar nets of top-signoff-13; FAIL.
+* idle-trace-1 (record: release 1.1, section 11): the idle window of
+  top-power-11 (release 1.0) and top-power-12 (candidate-make-1), each
+  cell of the top level on its own (``flow/reports/instance_power.tcl``
+  and ``instance_power.py``, by hand): of the 1.17 mW more, 0.84 mW is in
+  the tree builder's padding buffers (``delaybuf_*``, sg13g2_buf_16), which
+  pad the four lane copies' roots to the clock trunk's latency.
 * top-eco-13, top-eco-14 (record: clean-checkout sign-off, 1.0, section
   6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,
