@@ -585,9 +585,14 @@ The runs differ as follows.
 * idle-trace-1 (record: release 1.1, section 11): the idle window of
   top-power-11 (release 1.0) and top-power-12 (candidate-make-1), each
   cell of the top level on its own (``flow/reports/instance_power.tcl``
-  and ``instance_power.py``, by hand): of the 1.17 mW more, 0.84 mW is in
-  the tree builder's padding buffers (``delaybuf_*``, sg13g2_buf_16), which
-  pad the four lane copies' roots to the clock trunk's latency.
+  and ``instance_power.py``, by hand): of the 1.17 mW more, 0.78 mW is in
+  the four lane copies' roots and the 33 buffers that serve them alone,
+  29 of them the tree builder's sg13g2_buf_16 padding.
+* top-cts-21 (same record, section 11): a trial of the clock tree stage
+  with each copies' root fed from its lane's clock pin net, on
+  release-make-9's placement at 4 threads: 29 padding buffers removed, 38
+  trim buffers added, 244 hold buffers, setup +0.10 ns and hold +0.05 ns;
+  about 0.46 mW less at idle by estimate; not adopted.
 * top-eco-13, top-eco-14 (record: clean-checkout sign-off, 1.0, section
   6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,

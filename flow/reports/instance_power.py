@@ -7,8 +7,10 @@
 # buffers are named delaybuf_*, clkbuf_*, trim_cts*_GROUP_*, and so on),
 # largest difference first, in mW. With --chain NAME, also follows the
 # clock buffer chain that drives each cell whose name starts with NAME back
-# through the netlist given by --netlist, and prints its length and how many
-# of its cells are delaybuf_*. A line that does not parse stops the script.
+# through the netlist given by --netlist, and prints its length, how many of
+# its cells are delaybuf_*, and its own part: the buffers up to the first net
+# with another load, which serve that cell alone, with their power in the
+# AFTER file. A line that does not parse stops the script.
 #
 #   instance_power.py BEFORE.tsv AFTER.tsv [--rows N] [--chain lane_root_ --netlist AFTER.v]
 # ===========================================================================
@@ -49,27 +51,42 @@ def table(title, before, after, key, rows):
     print()
 
 
-def chains(netlist, start):
+def chains(netlist, start, power):
     text = open(netlist).read()
     driver = {}
     inputs = {}
+    loads = collections.Counter()
     for match in re.finditer(r"\n\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.S):
         cell, name, body = match.groups()
         pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*?)\)", body)}
         inputs[name] = pins
         if "X" in pins and "A" in pins:
             driver[pins["X"]] = (name, pins["A"])
+        for pin, net in pins.items():
+            if pin not in ("X", "Y", "Q", "Q_N", "GCLK"):
+                loads[net] += 1
     found = sorted(name for name in inputs if name.startswith(start))
     if not found:
         sys.exit(f"{netlist}: no cell named {start}*")
+    own_all = []
     for name in found:
         net = inputs[name].get("A", "")
         chain = []
+        own = []
+        alone = True
         while net in driver and len(chain) < 1000:
+            alone = alone and loads[net] == 1
             cell, net = driver[net]
             chain.append(cell)
+            if alone:
+                own.append(cell)
         padding = sum(1 for cell in chain if cell.startswith("delaybuf_"))
-        print(f"{name:40s} {len(chain):3d} buffers up to the clock port, {padding} of them delaybuf_*")
+        own_padding = sum(1 for cell in own if cell.startswith("delaybuf_"))
+        print(f"{name:24s} {len(chain):3d} buffers up to the clock port, {padding} delaybuf_*; "
+              f"{len(own)} its own ({own_padding} delaybuf_*)")
+        own_all += own
+    print(f"{'own buffers, all':24s} {len(own_all):3d}, "
+          f"{sum(power.get(cell, ('', 0.0))[1] for cell in own_all) * 1e3:.3f} mW")
 
 
 def main():
@@ -87,7 +104,7 @@ def main():
     if args.chain:
         if not args.netlist:
             sys.exit("--chain needs --netlist")
-        chains(args.netlist, args.chain)
+        chains(args.netlist, args.chain, after)
 
 
 if __name__ == "__main__":
