@@ -285,6 +285,7 @@ clean-top:
 CLASSES_DIR   ?= build/hold_classes
 CLASSES_PARTS := func.0 func.1 shift.0 shift.1
 CLASSES_TITLE ?= Delay cells by class
+CLASSES_SOURCE ?= the final top of this build
 
 $(CLASSES_DIR)/%.tsv: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/reports/delay_cells.tcl
 	mkdir -p $(@D)
@@ -300,6 +301,6 @@ hold-classes:
 	rm -rf $(CLASSES_DIR)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(THREADS) \
 	  $(CLASSES_PARTS:%=$(CLASSES_DIR)/%.tsv)
-	python3 flow/reports/delay_classes.py $(CLASSES_DIR) --title "$(CLASSES_TITLE)" \
+	python3 flow/reports/delay_classes.py $(CLASSES_DIR) --title "$(CLASSES_TITLE)" --source "$(CLASSES_SOURCE)" \
 	  --cells $(CLASSES_DIR)/cells.txt > $(CLASSES_DIR)/classes.rst
 	cat $(CLASSES_DIR)/classes.rst
