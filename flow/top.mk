@@ -204,8 +204,9 @@ images-top: $(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/3_place.odb
 	test -s $(TOP_REPORTS)/floorplan.png && test -s $(TOP_REPORTS)/placement.png
 
 # The routed top, with its wires and supply grid, for the documentation
-image-top-route: $(TOP_BUILD)/6_final.odb
-	IMAGE_ODB=$< IMAGE_VIEW=grid IMAGE_FILE=$(abspath doc/img/sterna_vsr_route.png) \
+image-top-route:
+	@test -f $(TOP_BUILD)/6_final.odb || { echo "$(TOP_BUILD)/6_final.odb not found: run make final-top first"; exit 1; }
+	IMAGE_ODB=$(TOP_BUILD)/6_final.odb IMAGE_VIEW=grid IMAGE_FILE=$(abspath doc/img/sterna_vsr_route.png) \
 	  $(TOP_IMAGE) $(TOP_SCRIPTS)/images.tcl
 	test -s doc/img/sterna_vsr_route.png
 
@@ -282,12 +283,18 @@ clean-top:
 # it without the delay cells, by launching group, capturing group and
 # endpoint kind (flow/reports/delay_cells.tcl and delay_classes.py). Two
 # sessions per mode, one thread each. CLASSES_TITLE heads the table.
+# It reads the final database as it stands and never rebuilds it: a layout
+# target here would renew the route's stamp, which holds the thread count,
+# and route the top again in a build of make signoff run at another count.
+# image-top-route reads it the same way.
 CLASSES_DIR   ?= build/hold_classes
 CLASSES_PARTS := func.0 func.1 shift.0 shift.1
 CLASSES_TITLE ?= Delay cells by class
 CLASSES_SOURCE ?= the final top of this build
 
-$(CLASSES_DIR)/%.tsv: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/reports/delay_cells.tcl
+$(CLASSES_DIR)/%.tsv: flow/reports/delay_cells.tcl
+	@for file in $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef; do \
+	  test -f $$file || { echo "$$file not found: run make final-top first"; exit 1; }; done
 	mkdir -p $(@D)
 	mode=$$(echo $* | cut -d. -f1); part=$$(echo $* | cut -d. -f2); \
 	TOP_CORNERS="slow fast" CELL_SDC=constraints/sterna_vsr.$$mode.sdc CELL_OUT=$@.new \
