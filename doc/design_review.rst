@@ -332,8 +332,9 @@ the following table.
      - flat timing of the lane boundary paths of ``rst_n`` and ``clk_en``
        in both modes at both corners: release 1.0 (flat-boundary-1, hold at
        ``rst_n`` +0.280 ns at the fast corner) and the release 1.1 work
-       (flat-sta-13 in candidate-make-1, +0.444 ns); to be read again on
-       the release layout
+       (flat-sta-13 in candidate-make-1, +0.444 ns) and release 1.1
+       (flat-sta-14 in release-make-9: hold at ``rst_n`` +0.444 ns and at
+       ``clk_en`` +0.937 ns at the fast corner, both modes)
    * - V2
      - The delay-cell target had no class sizes behind it: release 1.0's
        record tied only 16 of its 3,830 delay cells to SRAM pins, and the
@@ -348,7 +349,9 @@ the following table.
        offset is used (specification, section 9).
      - classification tables of release 1.0 (hold-classes-1, 3,831 cells)
        and of the release 1.1 work (hold-classes-2 in candidate-make-1,
-       351 cells, none on the paths into the SRAMs)
+       351 cells, none on the paths into the SRAMs), and of release 1.1
+       (hold-classes-3 in release-make-9, 348 cells, none on the paths
+       into the SRAMs)
 
 6. Open items
 =============
@@ -357,3 +360,9 @@ The lane's share of the static drop has not been estimated, and the
 idle-power limit has been checked only against the list of ungated
 registers. Both stay open until the project's own power and drop figures
 are measured. Flat timing across the lane boundary (S3) has not been run.
+
+These items have since been measured on release 1.1: the lane's static
+drop is 0.117% of its 1% share (lane-signoff-15), idle standard-cell power
+is 3.3% of full load from gate-level activity of the routed layout
+(top-power-13), and flat timing across the lane boundary passes in both
+modes at the slow and fast corners (flat-sta-14).

@@ -17,21 +17,18 @@ and the top-level logic. The controller sees the top level only. The lane's
 views are handed over as well, because the top's views rest on them and
 flat timing reads them.
 
-These notes describe release 1.0, the layout built by ``make signoff``
-from a clean checkout of commit 367dcd0 (run release-make-7), which is
-byte for byte, but for date fields, the layout of the earlier clean run
-of commit 7dc521e (release-make-6). The lane is signed off (SIGNOFF PASS,
-lane-signoff-13 and lane-signoff-12). The top's sign-off runs
-(top-signoff-12 and top-signoff-11) pass every check but rtl, which is open on rows of the
-pending list that name a fault of the sign-off command's rtl check, with
-a stand-in that passes; the top is therefore SIGNOFF OPEN, not signed off
-(README, Status). The figures in these notes come from the runs named with
-them: top-signoff-11 for the top, lane-signoff-12 for the lane and
-flat-sta-11 for flat timing, all of release-make-6, whose figures
-release-make-7's runs (top-signoff-12, lane-signoff-13, flat-sta-12)
-repeat. Section 9 lists what is estimated or still
-open, and section 7.4 gives the command that prints the budget tables
-again from a later run.
+These notes describe release 1.1, the layout built by ``make signoff``
+from a clean checkout of commit f665e5c (run release-make-9). Both levels
+are signed off: the lane with SIGNOFF PASS (lane-signoff-15, release run
+lane-release-7) and the top with SIGNOFF PASS (top-signoff-14, release run
+top-release-4). The lane's layout is that of release 1.0; the top is laid
+out anew (README, "Release 1.0 against release 1.1"). The figures in these
+notes come from the runs named with them: top-signoff-14 for the top,
+lane-signoff-15 for the lane and flat-sta-14 for flat timing, all of
+release-make-9, and the budget tables were printed by budgets-3 in that
+run's build. Section 9 lists what is estimated or still open, and section
+7.4 gives the command that prints the budget tables again from a later
+run.
 
 2. Clocks
 =========
@@ -63,33 +60,42 @@ pin.
 ========== ======== ============ ============ ============
 Level      Clock    Slow         Typical      Fast
 ========== ======== ============ ============ ============
-sterna_vsr clk      3.22 to 3.40 2.09 to 2.23 1.47 to 1.56
-sterna_vsr lite_clk 3.88 to 4.60 2.48 to 2.85 1.66 to 1.93
+sterna_vsr clk      2.94 to 4.54 1.93 to 2.98 1.36 to 1.49
+sterna_vsr lite_clk 4.09 to 4.86 2.60 to 3.01 1.73 to 2.03
 vsr_lane   clk      1.28 to 1.43 0.82 to 0.94 0.57 to 0.65
 ========== ======== ============ ============ ============
 
+The top's figures are the rise and fall values of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
+``write_timing_model`` writes into the hand-off views (section 7.3). At
+the slow corner they spread further than the registers' own arrivals:
+sign-off measures the ``clk`` port registers at a mean of 4.577 ns, within
+0.165 ns of it (top-signoff-14), and the budgets of section 4 count from
+that mean.
+
 The block's ``lite_clk`` port registers receive their clock at a mean of
-4.697 ns and its ``clk`` port registers at a mean of 4.629 ns at the slow
-corner (1.960 and 2.025 ns at the fast corner), so the crossings between
-the two clocks have margin on both sides with the edges aligned at the
-pins. The worst crossing paths of top-signoff-11 (func mode) are given in
-the following table (ns).
+5.017 ns and its ``clk`` port registers at a mean of 4.577 ns at the slow
+corner (2.072 and 1.982 ns at the fast corner), so ``lite_clk`` arrives
+0.44 ns after ``clk`` at the slow corner (release 1.0: 0.07 ns); the crossings
+between the two clocks still have margin on both sides with the edges
+aligned at the pins. The worst crossing paths of top-signoff-14 (func
+mode, printed by budgets-3) are given in the following table (ns).
 
 ============= ====== ===== =====
 Crossing      Corner Setup Hold
 ============= ====== ===== =====
-clk->lite_clk slow   2.901 1.061
-clk->lite_clk fast   5.917 0.535
-lite_clk->clk slow   2.508 1.776
-lite_clk->clk fast   6.214 0.471
+clk->lite_clk slow   3.133 0.360
+clk->lite_clk fast   6.108 0.216
+lite_clk->clk slow   2.289 1.179
+lite_clk->clk fast   6.124 0.337
 ============= ====== ===== =====
 
 A lag of ``lite_clk`` behind ``clk`` at the pins adds to the setup slack
 of the paths into ``lite_clk`` and to the hold slack of the paths out of
 it, and takes the same from the other two. With these figures every
 crossing passes at the slow and fast corners with ``lite_clk`` lagging
-``clk`` at the pins by -0.471 to +0.535 ns, which holds the aligned edges
-that the specification states with at least 0.47 ns to spare on either
+``clk`` at the pins by -0.337 to +0.216 ns, which holds the aligned edges
+that the specification states with at least 0.21 ns to spare on either
 side.
 
 3. Resets
@@ -151,38 +157,39 @@ scan_en, scan_in, scan_out in shift          both     10.0        10
 ============================================ ======== =========== =========
 
 The measured slack of each interface in the functional mode is given in
-the following table (ns, run top-signoff-11). Setup and hold are the worst
+the following table (ns, run top-signoff-14). Setup and hold are the worst
 paths from the inputs or to the outputs at each corner, with the budgets
 above, the sign-off extraction and 5% derates.
 
 =================== === ======== ===== ====== ========== ========= ========== =========
 Interface           Dir Clock    Ports Budget Setup slow Hold slow Setup fast Hold fast
 =================== === ======== ===== ====== ========== ========= ========== =========
-Core reset          in  clk      1     4.2    1.798      0.812     2.905      0.437
-Triangle stream     in  clk      130   4.2    0.562      0.651     2.500      0.335
-Triangle stream     out clk      1     4.2    1.288      0.985     3.104      0.226
-Window start        in  clk      10    4.2    0.688      0.724     2.466      0.383
-Window start        out clk      1     4.2    1.411      0.777     3.136      0.163
-Pixel stream        in  clk      1     3.3    0.108      0.930     2.979      0.313
-Pixel stream        out clk      66    3.3    3.753      0.279     4.425      0.070
-Register reset      in  lite_clk 1     7.5    6.827      0.852     8.116      0.259
-AXI4-Lite           in  lite_clk 65    7.5    4.200      0.293     7.199      0.066
-AXI4-Lite           out lite_clk 41    7.5    6.737      0.459     8.096      0.153
+Core reset          in  clk      1     4.2    2.288      0.423     3.151      0.218
+Triangle stream     in  clk      130   4.2    1.128      0.055     2.753      0.065
+Triangle stream     out clk      1     4.2    1.213      0.846     3.052      0.220
+Window start        in  clk      10    4.2    1.393      0.407     2.797      0.220
+Window start        out clk      1     4.2    1.241      0.783     3.058      0.201
+Pixel stream        in  clk      1     3.3    0.217      0.525     3.088      0.130
+Pixel stream        out clk      66    3.3    3.665      0.400     4.364      0.133
+Register reset      in  lite_clk 1     7.5    7.142      0.526     8.213      0.164
+AXI4-Lite           in  lite_clk 65    7.5    3.637      0.270     7.003      0.066
+AXI4-Lite           out lite_clk 41    7.5    6.461      0.458     7.994      0.155
 Scan enable         in  both     1     3.0    none       none      none       none
-Scan chains 0 to 10 in  clk      11    3.0    1.850      0.414     3.696      0.099
-Scan chains 0 to 10 out clk      11    3.0    1.954      0.642     3.740      0.222
-Scan chain 11       in  lite_clk 1     3.0    10.885     1.114     12.498     0.314
-Scan chain 11       out lite_clk 1     3.0    11.950     1.220     12.727     0.556
+Scan chains 0 to 10 in  clk      11    3.0    1.496      0.437     3.591      0.126
+Scan chains 0 to 10 out clk      11    3.0    1.754      0.674     3.645      0.271
+Scan chain 11       in  lite_clk 1     3.0    10.790     1.132     12.463     0.327
+Scan chain 11       out lite_clk 1     3.0    12.017     1.165     12.768     0.520
 =================== === ======== ===== ====== ========== ========= ========== =========
 
 Every budget is met at both corners. The tightest are ``pix_tready``
-(0.108 ns of setup at the slow corner, into the streamer's FIFO
-registers), the AXI4-Lite inputs (0.066 ns of hold at the fast corner) and
-the pixel stream outputs (0.070 ns of hold at the fast corner). The port
-registers' clocks lie within 0.173 ns of the mean arrival that the budgets
-count from at every corner (run top-signoff-11). ``scan_en`` is held by
+(0.217 ns of setup at the slow corner, into the streamer's FIFO
+registers), the triangle stream inputs (0.055 ns of hold at the slow
+corner and 0.065 ns at the fast corner, at ``tri_tdata[57]``) and the
+AXI4-Lite inputs (0.066 ns of hold at the fast corner). The port
+registers' clocks lie within 0.165 ns of the mean arrival that the budgets
+count from at every corner (run top-signoff-14). ``scan_en`` is held by
 case analysis in both modes, so no path is timed from it. In shift mode
-the scan ports have at least 26.517 ns of setup slack and 0.099 ns of hold
+the scan ports have at least 26.163 ns of setup slack and 0.126 ns of hold
 slack.
 
 4.2 Lane
@@ -192,7 +199,7 @@ The lane's ports have budgets of 3.0 ns at every port in the functional
 mode, and 10.0 ns at the scan ports in shift mode, counted from the mean
 clock arrival at the lane's registers (Sterna-VSR specification, section
 7.1). The measured slack in the functional mode is given in the following
-table (ns, run lane-signoff-12).
+table (ns, run lane-signoff-15).
 
 ====================== === ===== ===== ====== ========== ========= ========== =========
 Interface              Dir Clock Ports Budget Setup slow Hold slow Setup fast Hold fast
@@ -215,21 +222,24 @@ Every lane port meets its budget. In shift mode the lane's scan ports have
 
 Flat timing joins the netlists and extraction of both levels and times the
 paths across the lane boundary directly, without the lane's Liberty view.
-The worst boundary paths of run flat-sta-11 are given in the following
+The worst boundary paths of run flat-sta-14 are given in the following
 table (ns).
 
 ===== ====== ================= ================ =================== ==================
 Mode  Corner Into lanes, setup Into lanes, hold Out of lanes, setup Out of lanes, hold
 ===== ====== ================= ================ =================== ==================
-func  slow   1.360             0.677            0.381               1.254
-func  fast   3.562             0.117            3.792               0.362
-shift slow   26.027            0.677            26.504              1.254
-shift fast   28.229            0.117            28.459              0.362
+func  slow   1.002             0.576            0.170               1.172
+func  fast   3.409             0.139            3.669               0.409
+shift slow   25.669            0.576            26.413              1.173
+shift fast   28.076            0.139            28.336              0.409
 ===== ====== ================= ================ =================== ==================
 
 Every boundary path passes. The tightest are the triangle-ready output
-of lane 2 into the distributor (0.381 ns of setup at the slow corner) and
-the scan inputs of lane 0 (0.117 ns of hold at the fast corner).
+of lane 2 into the distributor (0.170 ns of setup at the slow corner) and
+the lane inputs at the fast corner (0.139 ns of hold). Each lane's
+``rst_n`` and ``clk_en`` come from its own copy beside the pins, with at
+least 0.444 and 0.937 ns of hold at the fast corner in both modes
+(flat-sta-14, build/flat/boundary.txt of the run).
 
 5. Pins and layers
 ==================
@@ -282,8 +292,8 @@ and belongs to the controller's own budget.
 ========== ===== ====================== ==============
 Level      Share Worst drop             Run
 ========== ===== ====================== ==============
-sterna_vsr 2%    0.084% VDD, 0.099% VSS top-signoff-11
-vsr_lane   1%    0.117% VDD, 0.099% VSS lane-signoff-12
+sterna_vsr 2%    0.148% VDD, 0.087% VSS top-signoff-14
+vsr_lane   1%    0.117% VDD, 0.099% VSS lane-signoff-15
 ========== ===== ====================== ==============
 
 7. Views
@@ -398,9 +408,8 @@ SDC     every clock, a -min and a -max delay on every port, ``scan_en`` held at
 GDS and LEF checks, which still print it. Since the core inset, neither
 level needs it: ``make views THREADS=8``, as ``make signoff`` runs it,
 wrote every view of both levels from the final databases of
-release-make-6 (top-signoff-11 and lane-signoff-12) and passed all its
-checks with ``VIEWS_OVERHANG=0``. release-make-7, the release 1.0 run,
-wrote the same views, byte for byte but for date fields.
+release-make-9 (top-signoff-14 and lane-signoff-15) and passed all its
+checks with ``VIEWS_OVERHANG=0``.
 
 7.4 Budget tables
 -----------------
@@ -412,13 +421,13 @@ each level, mode and corner, and takes about one minute. It first checks
 that the lane's Liberty views are those that the top's run read. The run
 names only label the output. The tables of these notes were printed by::
 
-   make budgets THREADS=4 BUDGETS_TOP_RUN=top-signoff-11 \
-     BUDGETS_LANE_RUN=lane-signoff-12 BUDGETS_FLAT_RUN=flat-sta-11
+   make budgets THREADS=4 BUDGETS_TOP_RUN=top-signoff-14 \
+     BUDGETS_LANE_RUN=lane-signoff-15 BUDGETS_FLAT_RUN=flat-sta-14
 
-in the build of ``make signoff`` (release-make-6), with the sign-off runs'
-default output folders. The same command in release-make-7's build, the
-release 1.0 run, with that run's names (top-signoff-12, lane-signoff-13,
-flat-sta-12), printed the same tables.
+in the build of ``make signoff`` (release-make-9), with the sign-off runs'
+default output folders (run budgets-3). ``make budgets`` starts no layout
+stage. Release 1.0's tables were printed by the same command in
+release-make-6's and release-make-7's builds.
 
 8. Scan
 =======
@@ -459,24 +468,15 @@ the SRAM's timing at all three corners.
 
 The following items are open:
 
-* The top is not signed off: its sign-off run is SIGNOFF OPEN on the
-  rtl check, whose failure on this layout is listed as a fault of the
-  sign-off command with a stand-in check (README, Status). Every other
-  check of the top passes, equiv and gatesim of the final netlist among
-  them.
 * In release 1.0 the lane's hand-off timing models are not those that
-  the top's own timing read (section 7.3); from the release 1.1 work on
-  they are. The top's slack and clock checks were run
-  once with them in place, on an earlier layout (lane-views-sta-1), and
-  read the same figures; flat timing (section 4.3), which needs no lane
-  model, passes.
+  the top's own timing read (section 7.3); from release 1.1 on they are,
+  and the top is signed off with them.
 * The lane's abstract carries no antenna values, so the nets that cross
   its edge are judged only in the top's GDS, where the lanes are drawn.
-  There the kit's antenna deck passes, and a stricter reading of it, in
-  which a diffusion protects a gate only from the metal step that joins it
-  (``make antenna-strict``), finds one net of the top at a ratio of 200.5
-  against the kit's limit of 200, under that check's bar of 220, and none
-  in the lane (run record "clean-checkout sign-off, 1.0", section 6.2).
-  For release 1.1 the top's ECO stage checks antennas with the
-  cumulative limits 10% below the rules', and the stricter reading bars
-  at 200 (run record "release 1.1", section 5).
+  There the kit's antenna deck passes, and so does a stricter reading of
+  it, in which a diffusion protects a gate only from the metal step that
+  joins it (``make antenna-strict``, bar 200): it finds no item at either
+  level of release 1.1 (antenna-strict-6). Release 1.0's top had one net
+  at 200.5.
+* The top's Liberty models give clock tree path arcs that spread more
+  widely than the measured arrivals (section 2).

@@ -226,6 +226,21 @@ top-route-9      sterna_vsr detailed route   --        --        --     --      
 top-eco-23       sterna_vsr ECO              +0.049    0.00      +0.050 --         0     see note
 antenna-check-1  sterna_vsr sign-off antenna --        --        --     --         pass  see note
 antenna-strict-5 both       strict antenna   --        --        --     --         pass  see note
+idle-trace-1     sterna_vsr idle power cells --        --        --     --         --    see note
+top-cts-21       sterna_vsr clock tree       +0.10     0.00      +0.05  --         --    see note
+release-make-9   both       make signoff     pass      --        --     --         --    see note
+lane-signoff-15  vsr_lane   sign-off (PASS)  +0.857    0.00      +0.053 --         0     429,195
+lane-release-7   vsr_lane   release (PASS)   +0.857    0.00      +0.053 --         0     429,195
+top-groute-32    sterna_vsr global route     -0.28     -0.53     -0.01  0 edges    --    see note
+top-route-10     sterna_vsr detailed route   --        --        --     --         0     see note
+top-eco-24       sterna_vsr ECO              +0.049    0.00      +0.050 --         0     see note
+top-signoff-14   sterna_vsr sign-off (PASS)  +0.049    0.00      +0.050 --         pass  1,060,147
+top-release-4    sterna_vsr release (PASS)   +0.049    0.00      +0.050 --         pass  1,060,147
+top-power-13     sterna_vsr idle power       --        --        --     --         --    see note
+antenna-strict-6 both       strict antenna   --        --        --     --         pass  see note
+flat-sta-14      flat       flat timing      +0.049    0.00      +0.050 --         --    see note
+hold-classes-3   sterna_vsr delay cells      --        --        --     --         --    see note
+budgets-3        both       budget tables    --        --        --     --         --    see note
 ================ ========== ================ ========= ========= ====== ========== ===== ============
 
 The runs differ as follows.
@@ -520,7 +535,7 @@ The runs differ as follows.
   of their channels, 957 endpoints with hold misses (worst -0.28 ns) and
   1,619 hold cells. Stopped after the clock tree.
 * top-cts-20, top-groute-31 (same record, section 4): the SRAM roots fed
-  from the gate's buffer, trimmed to 0.805 to 0.826 ns ahead of their
+  from the gate's buffer, trimmed to 0.696 to 0.826 ns ahead of their
   channels; 296 endpoints with hold misses before repair (worst
   -0.22 ns), 238 delay cells after the clock tree stage and 311 after
   global route (release 1.0: 3,584 and 3,735). Global route without
@@ -593,6 +608,30 @@ The runs differ as follows.
   release-make-9's placement at 4 threads: 29 padding buffers removed, 38
   trim buffers added, 244 hold buffers, setup +0.10 ns and hold +0.05 ns;
   about 0.46 mW less at idle by estimate; not adopted.
+* release-make-9 (record: release 1.1, section 12): ``make signoff
+  SIGNOFF_RECORD=1`` of a clean clone of commit f665e5c at 8 threads,
+  11:40 to 14:35 UTC, with the lock beside the clone; exit 0, every step
+  passed. The release 1.1 run.
+* lane-signoff-15, lane-release-7 (same record): the lane's sign-off run
+  in release-make-9 (SIGNOFF PASS, 28 checks, the lock among them) and its
+  release run (SIGNOFF PASS, 29 checks).
+* top-groute-32, top-route-10, top-eco-24 (same record): the top's global
+  route, detailed route and ECO stages of release-make-9. No overflow; the
+  route's antenna passes named 156, 20, 2 and no nets over the lowered
+  limits, no routing violation; the routed and ECO databases are byte for
+  byte those of top-route-9 and top-eco-23.
+* top-signoff-14, top-release-4 (same record): the top's sign-off run in
+  release-make-9, SIGNOFF PASS with 30 checks, rtl and antenna among them,
+  and its release run, SIGNOFF PASS with 31 checks, the record check
+  among them (20 of 20).
+* top-power-13, antenna-strict-6, flat-sta-14 (same record): the idle
+  power (3.3%, 8.06 of 241.42 mW), stricter antenna (no item at either
+  level) and flat timing (PASS, setup +0.049 ns, hold +0.050 ns) steps of
+  release-make-9.
+* hold-classes-3 (same record): the 348 delay cells of release-make-9's
+  final top by class (runs/hold_classes/release_1_1.rst).
+* budgets-3 (same record): ``make budgets`` in release-make-9's build,
+  the tables of the integration notes, section 4.
 * top-eco-13, top-eco-14 (record: clean-checkout sign-off, 1.0, section
   6): the ECO stage with
   design-level slew and capacitance limits 3% and 1% inside the kit's,

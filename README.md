@@ -11,7 +11,58 @@ which holds two windows so that one renders while the other streams. The
 top level (`sterna_vsr`) holds the buffer, the crossbar, the distributor, the
 streamer, the window controller and the AXI4-Lite registers.
 
-![Routed top level (release-make-7: top-route-8 after top-eco-21, top-signoff-12)](doc/img/sterna_vsr_route.png)
+![Routed top level (release 1.1, release-make-9: top-route-10 after top-eco-24, top-signoff-14)](doc/img/sterna_vsr_route.png)
+
+Release 1.1 is commit f665e5c, from one `make signoff SIGNOFF_RECORD=1`
+of a clean clone of that commit (release-make-9, 11:40 to 14:35 UTC on
+2026-12-26, 174 minutes at 8 threads), which exited 0 with every step
+passing (run record "release 1.1", section 12):
+
+* The lane is signed off: SIGNOFF PASS with 28 checks, the lock among
+  them (lane-signoff-15), and its release run, SIGNOFF PASS with 29
+  checks (lane-release-7). Its layout is release 1.0's.
+* The top is signed off: SIGNOFF PASS with 30 checks, rtl, DRC, LVS,
+  timing, clocks, electrical limits, antenna, IR drop, equiv and gatesim
+  among them (top-signoff-14), and its release run, SIGNOFF PASS with 31
+  checks, the record check among them (top-release-4). signoff/pending
+  has no row.
+* The own checks passed: update latency, four-state simulation, scan
+  flush of every chain at both levels, the rtl stand-in, floorplan
+  targets, flat timing in both modes at the slow and fast corners
+  (flat-sta-14), the idle-power figure (top-power-13, 3.3%) and the
+  stricter antenna reading, with no item over 200 at either level
+  (antenna-strict-6).
+
+Release 1.1 re-lays out the top; the lane's layout, both outlines, the
+pins, the port budgets and the function stay as in release 1.0:
+
+* The reset and enable copies (`dist_rst_n`, `lane_rst_n[3:0]`,
+  `lane_en[3:0]`), which synthesis had merged into two flip-flops with nets
+  across the die, are kept apart (commit 9b0d100, the RTL change named in
+  the specification, section 13), fixed beside the pins they drive and
+  clocked from roots of their own, trimmed like every other clock group.
+* Each channel's two SRAM clock pins have their own root, fed from the
+  arm gate's buffer, and lead the channel's registers by a designed 0.8 ns
+  at the slow corner (specification, section 9). Of release 1.0's 3,831
+  delay cells, 3,180 sat on the short paths into the SRAMs
+  (hold-classes-1); release 1.1's final netlist holds 348, none of them
+  there (hold-classes-3).
+* The route stage checks antennas against cumulative limits 2% below the
+  rules' and repairs with OpenROAD's diode insertion, and the ECO stage
+  checks with the same margin; `make antenna-strict` bars at the kit's
+  200.
+* The top's flow and sign-off read the lane's hand-off Liberty views.
+
+Two earlier attempts did not give a release: release-make-8 (commit
+6bf5aca) was stopped in its ECO stage on a fault of its antenna loop, and
+candidate-make-1 (commit 6205eb7) failed the top's antenna check on 5
+crossbar nets that the ECO stage's reroutes had made (run record "release
+1.1", sections 7, 8 and 10).
+
+The commits after f665e5c add records, documents and the analysis
+scripts of flow/reports, and make `make hold-classes` and `make
+image-top-route` read the final database without rebuilding it; they
+change no design or layout stage.
 
 Release 1.0 is commit 367dcd0, from one `make signoff SIGNOFF_RECORD=1`
 of a clean clone of that commit (release-make-7, 18:10 to 21:44 UTC),
@@ -46,57 +97,15 @@ which exited 0 with every step passing or open on 'tool:' rows:
   routed and final databases and hand-off views (run record
   "clean-checkout sign-off, 1.0", section 7).
 
-Release 1.1 is in progress and **not marked**. It re-lays out the top
-(run record "release 1.1"); the lane's layout, both outlines, the pins,
-the port budgets and the function stay as released:
-
-* The reset and enable copies (`dist_rst_n`, `lane_rst_n[3:0]`,
-  `lane_en[3:0]`), which synthesis had merged into two flip-flops with nets
-  across the die, are kept apart (commit 9b0d100, the RTL change named in
-  the specification, section 13), fixed beside the pins they drive and
-  clocked from roots of their own, trimmed like every other clock group.
-* The 3,831 delay cells of release 1.0 were classified (hold-classes-1):
-  3,180 sit on the short paths into the SRAMs, whose input hold time is up
-  to 1.05 ns. The SRAM clock pins now lead their channel's registers by a
-  designed 0.8 ns at the slow corner (specification, section 9). After
-  the clock tree stage the top holds 238 delay cells instead of 3,584,
-  and 311 after global route instead of 3,735 (top-cts-20,
-  top-groute-31).
-* The ECO stage checks antennas with the cumulative limits 10% below the
-  rules', and `make antenna-strict` bars at the kit's 200.
-* The top reads the lane's hand-off Liberty views.
-* The first clean `make signoff` of this work (release-make-8, commit
-  6bf5aca) was stopped in its ECO stage: with the lowered limits the
-  antenna loop ran out of passes after a check that had put diodes in and
-  taken their nets' wires off, which would have left nets without a
-  detailed route (fixed in commit 6205eb7).
-* A `make signoff` of commit 6205eb7 on release-make-8's build, whose
-  stages up to the detailed route that commit does not change
-  (candidate-make-1), gave a final netlist with **351 delay cells**
-  (release 1.0: 3,831), none of them on the paths into the SRAMs
-  (hold-classes-2). The lane passed its sign-off (SIGNOFF PASS, 28
-  checks). The top's sign-off run (top-signoff-13) **failed its antenna
-  check** on 5 crossbar nets between 200.96 and 277.45: with the 10%
-  margin the ECO stage's antenna passes put diodes on 44 nets and more,
-  and their reroutes made new violations as fast as the diodes removed old
-  ones (run record "release 1.1", section 8). That candidate is not a
-  release. Commit 7ded911 moves the margin to the route stage, where
-  OpenROAD's own diode insertion repairs before any ECO change, at 2%,
-  which covers the difference between the stricter reading and OpenROAD's
-  check. Tried on release-make-8's global route in a build of its own at 6
-  threads (top-route-9, top-eco-23), the route stage ended with no net
-  over the lowered limits, the ECO stage put diodes on 3 nets, the final
-  netlist holds 348 delay cells, the sign-off command's antenna check
-  passed on it (antenna-check-1), and the stricter reading found no item
-  at either level (antenna-strict-5). Release 1.1 needs a clean `make
-  signoff` of a commit with this change.
-
 The top's flow repeats: clean builds of commits c4dc81b, 7dc521e and
 367dcd0, whose layout stages are the same, wrote the same routed and final
 databases and the same hand-off views (release-make-4, -6 and -7), but
 for date fields; their placed, clock-tree and global-route databases
-differ in a few bytes that do not reach the routed database.
-The released layout can thus be rebuilt from its checkout.
+differ in a few bytes that do not reach the routed database. Release
+1.1's clean build (release-make-9) wrote the same routed and ECO
+databases, byte for byte, as the trial top-route-9 and top-eco-23 in a
+build of their own. The released layouts can thus be rebuilt from their
+checkouts.
 
 Every stage of the top's flow times the slow corner at 1.12 times and the
 fast corner at 0.88 times the nominal wire capacitance, as sign-off does.
@@ -105,69 +114,67 @@ insertion delay, slew and capacitance are repaired with the scan enable
 free, and an ECO stage repairs timing and electrical limits on the same
 extraction as sign-off.
 
-The RTL is frozen from commit 4b1f042 on, and so are both outlines: the
-lane's 869.76 x 782.46 um and the top's 2,854.60 x 2,649.32 um, which the
-locked limits now hold as goals.
+The RTL is frozen from commit 4b1f042 on, but for one change for release
+1.1 that keeps the reset and enable copies apart (commit 9b0d100;
+specification, section 13), and so are both outlines: the lane's 869.76 x
+782.46 um and the top's 2,854.60 x 2,649.32 um, which the locked limits
+now hold as goals.
 
 ## Targets and results
 
 The measured figures below name the run that made them (runs/runs.rst).
-Unless another run is named, they come from release-make-7, the clean
-`make signoff` of commit 367dcd0, and its release runs. The commits after
-367dcd0 add the stricter antenna check and change records and documents;
-they change no design or layout stage.
+Unless another run is named, they come from release-make-9, the clean
+`make signoff` of commit f665e5c (release 1.1), and its release runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.333 ns, slack >= 0 | lane +0.857 ns; top +0.098 ns | lane-signoff-13, top-signoff-12 |
-| Hold at every corner | slack >= 0 | lane +0.053 ns; top +0.050 ns (fast), +0.182 ns (slow), both modes | lane-signoff-13, top-signoff-12 |
-| Placed slack before routing | within 5% of the period (-0.42 ns) | lane +0.86 ns; top +0.08 ns (slow corner with 1.12 times the wire capacitance) | lane-place-3, top-place-22 |
-| Port-register clock arrivals | within 0.5 ns of the mean (with macros) | top 0.173 ns at the worst corner (slow); clock slew 110.1 ps (limit 150) | top-signoff-12 |
-| AXI4-Lite clock | 60 MHz, related to clk | `lite_clk` registers at 4.697 ns against a mean of 4.629 ns for `clk` at slow | top-signoff-12 |
-| Window render time | 60,000 cycles | 56,770 cycles | bench-figures-1, top-signoff-12 |
-| Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | latency-2, release-make-7 |
-| Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-12 |
+| Core clock, setup at slow 1.08 V 125 C | 8.333 ns, slack >= 0 | lane +0.857 ns; top +0.049 ns | lane-signoff-15, top-signoff-14 |
+| Hold at every corner | slack >= 0 | lane +0.053 ns; top +0.050 ns (fast), +0.087 ns (typical), +0.055 ns (slow), both modes | lane-signoff-15, top-signoff-14 |
+| Placed slack before routing | within 5% of the period (-0.42 ns) | lane +0.86 ns; top +0.08 ns (slow corner with 1.12 times the wire capacitance) | lane-place-3, top-place-23 |
+| Port-register clock arrivals | within 0.5 ns of the mean (with macros) | top 0.165 ns at the worst corner (slow); clock slew 85.3 ps (limit 150) | top-signoff-14 |
+| AXI4-Lite clock | 60 MHz, related to clk | `lite_clk` registers at 5.017 ns against a mean of 4.577 ns for `clk` at slow; every crossing passes with the edges aligned at the pins | top-signoff-14, budgets-3 |
+| Window render time | 60,000 cycles | 56,770 cycles | bench-figures-1, top-signoff-14 |
+| Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | the latency step of release-make-9 |
+| Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-14 |
 | Lane outline | aspect <= 1.5, 58% utilization | 869.76 x 782.46 um (1.11), 59% placed | lane-place-3 |
-| Channels between partitions | at most 50 um | 18 channels of 50 um or less, 16 wider ones holding logic | floorplan-chk-2 (release-make-7) |
-| Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-13 |
-| Cells, top | 30,000 (x1.5 synthesized) | 46,817 (43,404 without buffers and ties) | top-signoff-12 |
-| Global route overflow, top | none | none | top-groute-30 |
-| Detailed route, top | no violations | none | top-route-8, top-eco-21 |
-| DRC and LVS, top | clean | DRC PASS, 0 violations; LVS PASS | top-signoff-12 |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | none over at either level | lane-signoff-13, top-signoff-12 |
-| Final netlist against RTL | proved | lane: rtl and equiv pass. Top: equiv passes; rtl open ('tool:' rows), its stand-in on the synthesized netlist passes | lane-signoff-13, top-signoff-12, rtl-standin-3 |
-| Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.117%; top 0.099% (worst rail, VSS) | lane-signoff-13, top-signoff-12 |
-| Power, full load | none set | top 229.6 mW with its lanes' 32.6 mW each counted apart | top-signoff-12 |
-| Idle standard-cell power | 15% of full load, typical corner | 2.8% (6.89 of 242.91 mW, routed and extracted top and lanes, 4,096-cycle windows) | top-power-11 |
+| Channels between partitions | at most 50 um | 18 channels of 50 um or less, 16 wider ones holding logic | the floorplan step of release-make-9 |
+| Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-15 |
+| Cells, top | 30,000 (x1.5 synthesized) | 46,869 (43,477 without buffers and ties) | top-signoff-14 |
+| Delay cells, final top | at most 1,900 (release 1.1) | 348 (release 1.0: 3,831) | hold-classes-3 |
+| Global route overflow, top | none | none | top-groute-32 |
+| Detailed route, top | no violations | none | top-route-10, top-eco-24 |
+| DRC and LVS, top | clean | DRC PASS, 0 violations; LVS PASS | top-signoff-14 |
+| Antenna, stricter reading | no gate over the kit's Ant.b limit of 200 | no item at either level | antenna-strict-6 |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | none over at either level | lane-signoff-15, top-signoff-14 |
+| Final netlist against RTL | proved | lane: rtl and equiv pass. Top: rtl (7 of 7 items) and equiv pass | lane-signoff-15, top-signoff-14 |
+| Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.117%; top 0.148% (worst rail, VDD) | lane-signoff-15, top-signoff-14 |
+| Power, full load | none set | top 227.8 mW with its lanes' 32.6 mW each counted apart | top-signoff-14 |
+| Idle standard-cell power | 15% of full load, typical corner | 3.3% (8.06 of 241.42 mW, routed and extracted top and lanes, 4,096-cycle windows) | top-power-13 |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30, 19 of 20 (102 is caught by make bench); lane 30 of 30, 20 of 20 | top-mutants-1, lane-mutants-1 |
 | Coverage | 90% lines and branches | top 894/894 lines, 369/369 branches; lane 363/363, 147/147 | top-ci-1, lane-ci-1 |
-| Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes | make scan-flush-top, release-make-7 and CI |
-| Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.060 ns, hold +0.182 ns; fast hold +0.050 ns; lane boundary paths +0.381 ns or more (setup) and +0.117 ns or more (hold) | flat-sta-12 |
-| Control outputs after reset | no unknown value | none unknown in 7,525 cycles (Icarus, RTL) | make xcheck, release-make-7 |
+| Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes | make scan-flush-top, release-make-9 and CI |
+| Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.049 ns, hold +0.097 ns; fast hold +0.050 ns; lane boundary paths +0.170 ns or more (setup) and +0.139 ns or more (hold) | flat-sta-14 |
+| Control outputs after reset | no unknown value | none unknown in 7,526 cycles (Icarus, RTL) | the xcheck step of release-make-9 |
 
 ### Release 1.0 against release 1.1
 
-Release 1.1's column holds what the runs of its work have measured so
-far; the rest waits for a sign-off of the release. candidate-make-1 is not
-a release (its top fails the antenna check), so its figures show the
-clock structure's effect, not a signed-off layout.
-
-| Figure | Release 1.0 (release-make-7) | Release 1.1 work |
+| Figure | Release 1.0 (commit 367dcd0, release-make-7) | Release 1.1 (commit f665e5c, release-make-9) |
 |---|---|---|
-| Delay cells, final netlist | 3,831: 3,180 on paths into the SRAMs, 226 from input ports into the west strip, 207 at scan data pins between groups, 137 at registers between groups, 63 within one group, 18 from other input ports (hold-classes-1) | 351: none on paths into the SRAMs, 127 from input ports into the west strip, 136 at scan data pins between groups, 70 at registers between groups, 18 from other input ports (candidate-make-1, hold-classes-2) |
-| Delay cells by stage | 3,584 after the clock tree, 3,735 after global route | 238 and 311 (top-cts-20, top-groute-31) |
-| Hold repair at the clock tree stage | 1,607 endpoints, worst -0.92 ns before repair | 296 endpoints, worst -0.22 ns (top-cts-20) |
-| SRAM clock lead over the channel's registers | about 0 (balanced) | 0.805 to 0.826 ns at the slow corner (top-cts-20) |
-| Instances of the top, fill and decap aside | 69,354 in the final database | 66,233 in the final database (candidate-make-1) |
-| Full-load and idle standard-cell power | 242.91 and 6.89 mW, 2.8% (top-power-11) | 241.43 and 8.06 mW, 3.3% (candidate-make-1, top-power-12) |
-| Worst setup / hold, slow corner | +0.098 / +0.182 ns (top-signoff-12) | +0.052 / +0.104 ns (top-signoff-13) |
-| Worst setup / hold, typical corner | +1.800 / +0.111 ns | +2.059 / +0.090 ns |
-| Worst setup / hold, fast corner | +2.466 / +0.050 ns | +2.703 / +0.051 ns |
-| Flat timing | PASS: setup +0.060 ns, hold +0.050 ns (flat-sta-12) | PASS: setup +0.052 ns, hold +0.051 ns (flat-sta-13) |
-| Lane boundary, `rst_n` hold at the fast corner, both modes | +0.280 ns (lane 0), from the merged flip-flop (flat-boundary-1) | +0.444 ns (lane 1), each lane from its own copy (flat-sta-13) |
-| Lane boundary, `clk_en` hold at the fast corner, both modes | +1.270 ns (lane 1) | +0.937 ns (lane 1) |
-| Stricter antenna reading | one top net at 200.5, none in the lane (antenna-strict-3) | lane: none; top: 12 gate polygons from 201.9 to 299.1, and the sign-off antenna check itself fails on 5 nets up to 277.45 (candidate-make-1: antenna-strict-4, top-signoff-13) |
-| Top rtl check | OPEN, 'tool:' rows (top-signoff-12) | PASS, 7 of 7 items; the rows are removed (top-signoff-13) |
+| Delay cells in the final netlist, by class | 3,831: 3,180 on paths into the SRAMs, 226 from input ports into the west strip, 207 at scan data pins between groups, 137 at registers between groups, 63 within one group, 18 from other input ports (hold-classes-1) | 348: none on paths into the SRAMs, 127 from input ports into the west strip, 134 at scan data pins between groups, 69 at registers between groups, 18 from other input ports (hold-classes-3) |
+| Delay cells by stage | 3,584 after the clock tree, 3,735 after global route | 238 and 311 (release-make-9's clock tree and global route stages; top-cts-20, top-groute-32) |
+| SRAM clock lead over the channel's registers | about 0 (balanced) | 0.696 to 0.826 ns at the slow corner after the clock tree stage's trim, 0.805 or more at seven of the eight roots; 0.666 to 0.900 ns on the global route's parasitics |
+| Instances of the top, fill and decap aside | 69,354 | 65,943 |
+| Synthesized cells of the top | 46,817 | 46,869 (the 7 reset and enable copies kept apart) |
+| Full-load and idle standard-cell power | 242.91 and 6.89 mW, 2.8% (top-power-11) | 241.42 and 8.06 mW, 3.3% (top-power-13); the rise is in the clock paths to the copies' roots (idle-trace-1) |
+| Worst setup / hold, slow corner | +0.098 / +0.182 ns (top-signoff-12) | +0.049 / +0.055 ns (top-signoff-14) |
+| Worst setup / hold, typical corner | +1.800 / +0.111 ns | +2.062 / +0.087 ns |
+| Worst setup / hold, fast corner | +2.466 / +0.050 ns | +2.753 / +0.050 ns |
+| Flat timing | PASS: setup +0.060 ns, hold +0.050 ns (flat-sta-12) | PASS: setup +0.049 ns, hold +0.050 ns (flat-sta-14) |
+| Lane boundary, `rst_n` at the fast corner, both modes | hold +0.280 ns (lane 0), from the merged flip-flop (flat-boundary-1) | hold +0.444 ns (lane 1), each lane from its own copy; setup at least +4.142 ns at slow (flat-sta-14) |
+| Lane boundary, `clk_en` at the fast corner, both modes | hold +1.270 ns (lane 1) | hold +0.937 ns (lane 1); setup at least +4.832 ns at slow |
+| Stricter antenna reading | one top net at 200.5, none in the lane (antenna-strict-3) | no item at either level (antenna-strict-6) |
+| Top rtl check | OPEN, 'tool:' rows (top-signoff-12) | PASS, 7 of 7 items, no pending row (top-signoff-14) |
+| Top verdict | SIGNOFF OPEN; release run FAIL on rtl alone (top-release-3) | SIGNOFF PASS; release run PASS (top-release-4) |
 
 ## Use
 
@@ -219,87 +226,82 @@ passing runs and its lane clock enable check; coverage (100% lines and
 branches at both levels) and mutants in CI; the Murphi models (`make
 model`, outside CI); constraints by level and mode; the lane from synthesis
 to GDS with SIGNOFF PASS; the top from synthesis to GDS with the ECO stage
-in the flow; hand-off views of both levels (`make views`); the update
-latency, four-state, scan flush, idle-power, flat-timing, rtl stand-in
-and stricter antenna checks, each failing on a bad input; `make signoff`; release 1.0.
+in the flow, with SIGNOFF PASS since release 1.1; hand-off views of both
+levels (`make views`); the update latency, four-state, scan flush,
+idle-power, flat-timing, rtl stand-in and stricter antenna checks, each
+failing on a bad input; `make signoff`; release 1.0; release 1.1.
+
+Release 1.1 (commit f665e5c, release-make-9; run record "release 1.1",
+section 12): both levels are signed off (lane-signoff-15, lane-release-7,
+top-signoff-14, top-release-4), every own check passed, and `make
+signoff` exited 0. The figures were recorded with `--record` in
+runs/signoff.csv, and the release runs' record check found all 20 equal.
+The target of at most 1,900 delay cells is met with 348, hold is met at
+every corner in both modes, and setup is at least 0 at both levels and
+flat.
 
 Release 1.0 (commit 367dcd0, release-make-7; run record "clean-checkout
 sign-off, 1.0", section 7): the lane is signed off (lane-signoff-13,
 lane-release-6); the top passes 29 checks and is SIGNOFF OPEN on its rtl
 check alone (top-signoff-12), and its release run (top-release-3) ends
 SIGNOFF FAIL on rtl alone (30 checks pass), since a release run takes no
-pending row. The figures were recorded with `--record` in
-runs/signoff.csv. `make signoff` exited 0.
+pending row. `make signoff` exited 0.
 
-Open for release 1.1 (run record "release 1.1"): a clean `make signoff`
-of the release commit and the release runs of both levels; the figures of
-the comparison table that wait for it (delay cells by class in the final
-netlist, power, slack at each corner, flat timing, the lane boundary paths
-of `rst_n` and `clk_en`, the stricter antenna reading, the rtl verdict);
-the integration notes' tables from that run; and the layout picture. The
-RTL change, the clock structure, the antenna margin and the lane views are
-in the flow, and the clock tree and global route stages have been judged
-(top-cts-20, top-groute-31).
-
-Pending (signoff/pending): no row. The three 'tool:' rows of the top's
-rtl check (`sterna_vsr:rtl:registers`, `:outputs` and `:macros`) were
-removed after the rtl check passed on the final netlist of the release 1.1
-work (top-signoff-13 in candidate-make-1: 7 of 7 items; two of 27,542
-compare points, `u_dist.behind` and `u_dist.s1_culled`, rest on 20,000
-random cycles rather than a proof, as the check notes). The check had
-reported 870 of 7,384 registers as different on release 1.0's layout,
-with registers that have the same name on both sides left without a
-partner. That layout held the merged flip-flop named `lane_rst_n[0]`
-whose output net was `dist_rst_n`; with the copies kept apart the pairing
-holds. The stand-in `make check-top-rtl-synth` stays a step of `make
-signoff`. Release 1.0's sign-off (top-signoff-12) stays open on those
-rows as recorded.
+Pending (signoff/pending): no row. The three 'tool:' rows of release
+1.0's rtl check (`sterna_vsr:rtl:registers`, `:outputs` and `:macros`)
+were removed once the check passed on a final netlist of the release 1.1
+work (top-signoff-13), and it passed again on release 1.1's
+(top-signoff-14: 7 of 7 items). The check notes that two of its compare
+points, `u_dist.behind` and `u_dist.s1_culled`, rest on 20,000 random
+cycles rather than a proof. On release 1.0's layout it had reported 870
+of 7,384 registers as different, with registers of the same name on both
+sides left without a partner; that layout held the merged flip-flop named
+`lane_rst_n[0]` whose output net was `dist_rst_n`, and with the copies
+kept apart the pairing holds. The stand-in `make check-top-rtl-synth`
+stays a step of `make signoff`.
 
 Known weaknesses and open items:
 
-* In release 1.0 the lane's Liberty views that the top's flow and
-  sign-off read are timed with the nominal extraction at every corner.
-  With the hand-off views at their own corner extraction in their place,
-  the top's figures did not change (lane-views-sta-1). From release 1.1's
-  work on, the top reads the hand-off views.
+* Idle standard-cell power rose from 2.8% of full load in release 1.0 to
+  3.3% (6.89 to 8.06 mW). Of the 1.17 mW, 0.78 mW is in the four copies'
+  roots and the 33 buffers that serve them alone, 29 of them the tree
+  builder's sg13g2_buf_16 padding to the ungated trunk's latency
+  (idle-trace-1). A trial that feeds each root from its lane's clock pin
+  net (top-cts-21) removed those 29 buffers for 38 trim buffers, about
+  0.46 mW less by estimate; it is not in the flow.
+* The input ports into the west strip keep 127 delay cells (226 in 1.0):
+  their hold is set by the derate on the whole capture latency of about
+  4.6 ns, which no sharing of the tree reduces. The paths between clock
+  groups keep 203 for the derate on 1.4 to 4.7 ns of clock path that their
+  two ends do not share, most of it the trim chains at the group roots.
+* `lite_clk`'s port registers now receive their clock 0.44 ns after
+  `clk`'s at the slow corner (release 1.0: 0.07 ns): the lite root is
+  trimmed on placement parasitics and came out later once routed. Every
+  crossing still passes with the edges aligned at the pins, with 0.216 ns
+  to spare at the fast corner (integration notes, section 2).
+* The top's hand-off Liberty views give a clock tree path for `clk` of
+  2.94 to 4.54 ns at the slow corner, min and max of rise and fall, as
+  write_timing_model writes them, where sign-off measures a mean arrival
+  of 4.577 ns at the port registers; the port budgets count from the
+  measured mean.
+* The worst setup paths at the slow corner have +0.049 ns, inside the
+  crossbar (`entry_valid[13]` to `lane_ready[3]`) and, in flat timing, the
+  same path; `pix_tready` into the streamer's FIFO registers, the tightest
+  port, has +0.217 ns.
 * Top mutant 102 survives the sign-off draw and is caught by `make
   bench`. The four-state simulation runs on the RTL only.
-* Release 1.0's clock tree stage puts in 3,584 delay cells (3,831 in the
-  final netlist of release-make-6 and -7), 3,180 of them on the short
-  paths into the SRAMs (hold-classes-1; the release 1.0 record's figure of
-  16 counted only cells that drive an SRAM pin themselves). Release 1.1's
-  SRAM clock lead takes that class away at its cause (238 delay cells
-  after the clock tree stage). The input ports into the west strip (226
-  cells in 1.0) keep theirs: their hold is set by the derate on the whole
-  capture latency of about 4.7 ns, which no sharing of the tree reduces.
-* The worst flat setup path at the slow corner (+0.060 ns) is the
-  `pix_tready` input budget of 3.3 ns into the streamer's FIFO registers,
-  the tightest port of the block; the worst register-to-register path of
-  the top's sign-off run has +0.098 ns.
-* The integration notes' port-budget, crossing, insertion-delay and IR
-  tables were printed by `make budgets` in release-make-6's build;
-  release-make-7's build printed the same tables but for the run names.
-* The stricter antenna reading (`make antenna-strict`) finds one net of
-  release 1.0's top, `net19049`, a repair buffer net about 700 um long, at
-  a cumulative ratio of 200.5 against the kit's Ant.b limit of 200, under
-  the bar of 220 that release 1.0 was judged against (antenna-strict-2,
-  antenna-strict-3). The kit's deck, which the sign-off drc check runs,
-  passes it. Release 1.1's ECO stage checks antennas with the cumulative
-  limits 10% below the rules', and the stricter reading now bars at 200.
-* The antenna step joined `make signoff` after the release commit, so no
-  clean `make signoff` has run it with the others yet. It ran alone on
-  the release build as `make signoff` runs it (step-antenna-1, pass), and
-  the summary of all twelve steps then exited 0.
+* `make hold-classes` and `make image-top-route` once depended on the
+  final database as a make target, so that called at another thread count
+  in a build of `make signoff` they began to route the top again; in
+  release-make-9's build that run was stopped before it wrote a database
+  (run record "release 1.1", section 12). They now read the database as
+  it stands. The analysis targets are to be called with the thread count
+  of the build (`THREADS=8` for `make signoff`).
 
-The figures of the targets table come from the runs named in it, on
-commit 367dcd0 (release 1.0). The release 1.1 column of the comparison
-table comes from the runs named there, on commits e1bd771 to 6bf5aca,
-whose stages up to global route are those of every later commit so far.
-CI (`bash .ci/run`) passed from a clean clone of commit 41f48af, whose
-design and flow are release 1.0's, in 24 minutes, from a clean clone of
-commit 1f5e79d, which adds the antenna check to CI, in 18 minutes, and
-from a clean clone of commit 6bf5aca, with release 1.1's RTL and flow, in
-23 minutes (ci-6bf5aca), and from a clean clone of commit cca83f6, with
-the route-stage antenna margin and no pending row, in 19 minutes
-(ci-cca83f6), each with an empty HOME and at low priority beside other
-runs.
+The figures of the targets table and of release 1.1's column come from
+the runs named in them, on commit f665e5c (release 1.1); release 1.0's
+column from its runs on commit 367dcd0. CI (`bash .ci/run`) passed from a
+clean clone of commit 6bf5aca, with release 1.1's RTL and flow, in 23
+minutes (ci-6bf5aca), and from a clean clone of commit cca83f6, with the
+route-stage antenna margin and no pending row, in 19 minutes (ci-cca83f6),
+each with an empty HOME and at low priority beside other runs.
