@@ -186,7 +186,7 @@ tests, and `rumur` runs the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (18 minutes from a clean clone of 1f5e79d with an empty HOME, at low priority beside a `make signoff` run; ci-1f5e79d) |
+| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (22 minutes from a clean clone of c9b5d27 with an empty HOME, at low priority; ci-c9b5d27) |
 | `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, and the stricter antenna reading, a step added after release 1.0), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make views`, `make budgets` | hand-off views of both levels in build/views, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -301,7 +301,7 @@ Known weaknesses and open items:
 The figures of the targets table and of release 1.1's column come from
 the runs named in them, on commit f665e5c (release 1.1); release 1.0's
 column from its runs on commit 367dcd0. CI (`bash .ci/run`) passed from a
-clean clone of commit 6bf5aca, with release 1.1's RTL and flow, in 23
-minutes (ci-6bf5aca), and from a clean clone of commit cca83f6, with the
-route-stage antenna margin and no pending row, in 19 minutes (ci-cca83f6),
-each with an empty HOME and at low priority beside other runs.
+clean clone of commit cca83f6, with release 1.1's RTL and flow and no
+pending row, in 19 minutes (ci-cca83f6), and from a clean clone of commit
+c9b5d27, which marks release 1.1, in 22 minutes (ci-c9b5d27), each with
+an empty HOME and at low priority beside other runs.
