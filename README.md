@@ -267,8 +267,9 @@ Known weaknesses and open items:
   roots and the 33 buffers that serve them alone, 29 of them the tree
   builder's sg13g2_buf_16 padding to the ungated trunk's latency
   (idle-trace-1). A trial that feeds each root from its lane's clock pin
-  net (top-cts-21) removed those 29 buffers for 38 trim buffers, about
-  0.46 mW less by estimate; it is not in the flow.
+  net (top-cts-21, top-groute-33) removed those 29 buffers for 38 trim
+  buffers, about 0.46 mW less by estimate, with 293 delay cells at global
+  route against 311 and no overflow; it is not in the flow.
 * The input ports into the west strip keep 127 delay cells (226 in 1.0):
   their hold is set by the derate on the whole capture latency of about
   4.6 ns, which no sharing of the tree reduces. The paths between clock
