@@ -199,3 +199,24 @@ power-demo: power-tools power-parasitics $(POWER_DEMO_WINDOWS)
 	  fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "POWER DEMO PASS"; else echo "POWER DEMO FAIL"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Clock network power by part
+# ---------------------------------------------------------------------------
+# The clock network of both windows of the last power run, by level and
+# part, as a table (flow/reports/clock_power.py). Each window takes about
+# three minutes on one core.
+CLOCK_POWER_DIR   := build/clock_power
+CLOCK_POWER_TITLE ?= Clock network power
+CLOCK_POWER_BUILD ?= the build's power work folder
+
+.PHONY: clock-power
+clock-power:
+	mkdir -p $(CLOCK_POWER_DIR)
+	for window in idle full; do \
+	  POWER_WORK=$(POWER_WORK) POWER_WINDOW=$$window CLOCK_POWER_OUT=$(CLOCK_POWER_DIR)/$$window.tsv \
+	    sta -no_init -no_splash -exit flow/reports/clock_power.tcl > $(CLOCK_POWER_DIR)/$$window.log 2>&1 || \
+	    { tail -n 5 $(CLOCK_POWER_DIR)/$$window.log; exit 1; }; \
+	done
+	python3 flow/reports/clock_power.py $(CLOCK_POWER_DIR)/idle.tsv $(CLOCK_POWER_DIR)/full.tsv \
+	  --output $(CLOCK_POWER_DIR)/clock_power.rst --title "$(CLOCK_POWER_TITLE)" --build "$(CLOCK_POWER_BUILD)"
