@@ -29,6 +29,7 @@ include flow/flat.mk
 include flow/power.mk
 include flow/views.mk
 include flow/antenna.mk
+include flow/reports/clock_slew.mk
 include flow/signoff.mk
 
 # ---------------------------------------------------------------------------

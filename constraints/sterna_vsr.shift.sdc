@@ -12,6 +12,13 @@ create_clock -name lite_clk -period 40.0 [get_ports lite_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk lite_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk lite_clk}]
 
+# Clock slew at the register clock pins, at every corner. Slews at the slow
+# corner run about 1.4 times the typical ones, so the limit keeps the
+# typical corner near 110 ps, inside sign-off's 150 ps there. The timer
+# stores a clock-path limit without checking it, so
+# flow/reports/clock_slew.tcl checks it.
+set_max_transition 0.15 -clock_path [all_clocks]
+
 # ---------------------------------------------------------------------------
 # On-chip variation
 # ---------------------------------------------------------------------------
