@@ -123,7 +123,7 @@ $(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_groute.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS)/route.tcl $(TOP_SCRIPTS)/antenna.tcl $(TOP_SCRIPTS)/timing.tcl,THREADS=$(THREADS))
 
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/antenna.tcl $(TOP_SCRIPTS)/timing.tcl,THREADS=$(THREADS) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR))
+	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/antenna.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(LANE_LIB),THREADS=$(THREADS) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR))
 
 $(TOP_STAMPS)/final: $(TOP_BUILD)/5_eco.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(TOP_SCRIPTS)/timing.tcl)

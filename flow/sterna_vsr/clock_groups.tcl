@@ -236,10 +236,43 @@ proc clock_group_input {group} {
   if {$inst == "NULL"} {
     return "NULL"
   }
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    set below [gate_tree_input $inst]
+    if {$below != "NULL"} {
+      return $below
+    }
+  }
   foreach pin {clk CLK A} {
     set iterm [$inst findITerm $pin]
     if {$iterm != "NULL"} {
       return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# A gate whose buffer also feeds another group's root is padded below that
+# branch, at the input of its own tree, so that the other group keeps its
+# latency
+proc gate_tree_input {gate} {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output == "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal] || ![string match gate_buf_* [[$iterm getInst] getName]]} continue
+    set tree "NULL"
+    set branches 0
+    foreach load [[[[$iterm getInst] findITerm X] getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {[regexp {^(arm|strip|clk|lite|lane|sram)_root_} [[$load getInst] getName]]} {
+        incr branches
+      } elseif {[$load getMTerm] != "NULL" && [[$load getMTerm] getName] == "A"} {
+        set tree $load
+      }
+    }
+    if {$branches > 0 && $tree != "NULL"} {
+      return $tree
     }
   }
   return "NULL"
@@ -279,7 +312,8 @@ proc clock_group_parent {group} {
   if {$input == "NULL" || [[$input getInst] getMaster] == "NULL" || [[[$input getInst] getMaster] isBlock]} {
     return ""
   }
-  return [clock_group_root $input]
+  set parent [clock_group_root $input]
+  return [expr {$parent eq $group ? "" : $parent}]
 }
 
 # offsets: pairs of a group pattern and a designed offset (ns): a group that
@@ -309,9 +343,13 @@ proc trim_clock_groups {insertion tolerance tag {offsets {}}} {
     if {$pass > 1} {
       array unset mean
       array set mean [clock_group_means $insertion]
+      # Measured across each chain itself: a group's own mean also moves
+      # when a chain takes a heavy root off a net that it shares
       set measured {}
       foreach group [array names padded] {
-        lappend measured [expr {($mean($group) - $before($group)) / $padded($group)}]
+        set last  [get_property [get_pins $chain_end($group)] arrival_max_rise]
+        set first [get_property [get_pins $chain_of($group)_0/A] arrival_max_rise]
+        lappend measured [expr {($last - $first) / $padded($group)}]
       }
       if {[llength $measured]} {
         set stage_delay [expr {max(0.05, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
@@ -319,8 +357,9 @@ proc trim_clock_groups {insertion tolerance tag {offsets {}}} {
       utl::info FLW 103 [format "clock trim: %.3f ns a stage measured" $stage_delay]
     }
     array unset padded
-    array unset before
     array unset count_of
+    array unset chain_of
+    array unset chain_end
     foreach group [array names mean] {
       set gap [expr {$target - [group_offset $group $offsets] - $mean($group)}]
       set count [expr {int(floor($gap / $stage_delay + 0.25))}]
@@ -344,8 +383,9 @@ proc trim_clock_groups {insertion tolerance tag {offsets {}}} {
       set count $count_of($group)
       set name [string map {/ _ \\ {} [ {} ] {} . _} "trim_${tag}${pass}_$group"]
       insert_clock_delay $input $count $name
+      set chain_of($group) $name
+      set chain_end($group) "[[$input getInst] getName]/[[$input getMTerm] getName]"
       set padded($group) $count
-      set before($group) $mean($group)
       incr inserted $count
       utl::info FLW 105 [format "clock trim pass %d: %-32s %.3f ns, %.3f ns early, %d buffers" \
         $pass $group $mean($group) $gap $count]

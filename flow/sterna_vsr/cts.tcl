@@ -276,19 +276,40 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
-# The kit limits every net to a fanout of 8, clock nets included. The lanes'
-# clock pins and the SRAMs are balanced with the insertion delay of their
-# Liberty views. Dummy loads are left out, because the tree builder finds no
-# master for its sg13g2_inv_16 dummy in this database (CTS-0118). The clock
-# nets keep the default spacing, since global routing spent most of its time
-# taking the tree's wider rule off congested nets (GRT-0273).
+# The kit limits every net to a fanout of 8, clock nets included. Each level
+# is sized for its load: sg13g2_buf_16 at each tree's root, sg13g2_buf_8 in
+# the H-trees and sg13g2_buf_4 at the leaves. Dummy loads are left out,
+# because the tree builder finds no master for its sg13g2_inv_16 dummy in
+# this database (CTS-0118). The clock nets keep the default spacing, since
+# global routing spent most of its time taking the tree's wider rule off
+# congested nets (GRT-0273).
+# The tree builder's own latency balancing is turned off. It took every
+# gated tree's latency from its own estimate and padded the ungated trunk
+# with 163 sg13g2_buf_16 in chains of up to 29, up to 2.2 ns on the path to
+# the latest group, after which the latency trim below still padded the
+# streamer's gate by 1.4 ns (run clock-trace-1). The trim alone balances
+# the groups, on the timer's latencies.
 set cluster_size    8
-set buffer_distance 150
-clock_tree_synthesis -root_buf sg13g2_buf_16 \
+set buffer_distance 200
+clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
   -distance_between_buffers $buffer_distance -repair_clock_nets \
-  -dont_use_dummy_load -apply_ndr none
+  -dont_use_dummy_load -apply_ndr none -no_insertion_delay
+
+# The tree builder gives each H-tree's last level the root's master. Those
+# buffers drive a few leaf buffers each and take the tree's master.
+set tree_master [[ord::get_db] findMaster sg13g2_buf_8]
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+  if {![string match clkbuf_* $name] || [string match clkbuf_0_* $name]} continue
+  $inst swapMaster $tree_master
+  incr resized
+}
+utl::info FLW 141 "$resized tree buffers below the roots set to sg13g2_buf_8"
 
 set_propagated_clock [all_clocks]
 
@@ -362,6 +383,43 @@ proc feed_from_port {root_name port_name} {
   utl::info FLW 79 "$root_name fed from port $port_name, $removed tree buffers removed"
 }
 feed_from_port clk_root_west clk
+
+# ---------------------------------------------------------------------------
+# Clock port buffers
+# ---------------------------------------------------------------------------
+# The port's driver drove the wires to the west root and to the trunk's
+# root with 0.27 ns of slew at the typical corner (release 1.1). A
+# sg13g2_buf_16 beside each clock pin drives them instead, so that the pin
+# sees one input.
+proc buffer_clock_port {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${port_name}_pin_buf]
+  set net [odb::dbNet_create $block ${port_name}_pin]
+  $net setSigType CLOCK
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+  foreach load $loads {
+    lassign $load inst pin
+    [$inst findITerm $pin] connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set box [$port getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {max([$box xMin], [$core xMin] + [um 5])}]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [um 5]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 150 "$port_name drives [$buffer getName] beside its pin, [llength $loads] loads moved"
+}
+foreach port {clk lite_clk} {
+  buffer_clock_port $port
+}
 
 # ---------------------------------------------------------------------------
 # SRAM roots at the gate
@@ -489,6 +547,113 @@ proc feed_sram_roots {} {
 feed_sram_roots
 
 # ---------------------------------------------------------------------------
+# Lane copies' roots at the lane's clock pin
+# ---------------------------------------------------------------------------
+# Fed from the ungated trunk, each lane's reset and enable copies' root took
+# a chain of padding that serves only nine registers and toggles in every
+# cycle, idle included (run idle-trace-1). Each root is fed from the net
+# that drives its lane's clock pin instead, so that the copies share the
+# lane's clock path up to the pin, and the chain ahead is removed. The trim
+# below pads the root by about the lane's insertion delay.
+proc feed_lane_roots {} {
+  set block [ord::get_db_block]
+  foreach lane {0 1 2 3} {
+    set lane_net [[[$block findInst u_lane$lane] findITerm clk] getNet]
+    set loads 0
+    foreach iterm [$lane_net getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads >= 8} {
+      utl::error FLW 139 "the clock net [$lane_net getName] of u_lane$lane has $loads loads already"
+    }
+    set input [[$block findInst lane_root_$lane] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $lane_net
+    set removed [remove_unloaded_chain $old]
+    utl::info FLW 142 "lane_root_$lane fed from [$lane_net getName] at u_lane$lane/clk, $removed buffers ahead removed"
+  }
+}
+feed_lane_roots
+
+# ---------------------------------------------------------------------------
+# East strip root at the streamer's gate
+# ---------------------------------------------------------------------------
+# The east strip's registers lie 950 um east of the streamer's gate. As a
+# sink of the gate's tree the strip root came 0.8 ns after the gate's own
+# registers, the latest group of all, and the trim then padded the gate
+# ahead of it (run top-cts-23). The root is fed straight from the buffer at
+# the gate, and the tree builder's branch to it is removed.
+proc feed_strip_root {} {
+  set block [ord::get_db_block]
+  set gate_buffer "NULL"
+  foreach inst [$block getInsts] {
+    if {[string match gate_buf_u_stream* [$inst getName]]} {
+      set gate_buffer $inst
+    }
+  }
+  if {$gate_buffer == "NULL"} {
+    utl::error FLW 143 "no buffer at the streamer's clock gate"
+  }
+  set input [[$block findInst strip_root_east] findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  $input connect [[$gate_buffer findITerm X] getNet]
+  set removed [remove_unloaded_chain $old]
+  utl::info FLW 144 "strip_root_east fed from [$gate_buffer getName], $removed buffers ahead removed"
+}
+feed_strip_root
+
+# ---------------------------------------------------------------------------
+# Clock slew
+# ---------------------------------------------------------------------------
+# Sized for their loads, some tree buffers were too weak for their wires:
+# the lanes' clock pins and the copies' roots beside them, the arm gates
+# and the first stage of each trim chain came at 0.3 to 0.6 ns at the slow
+# corner on the global route (run top-groute-34). Every clock buffer whose
+# loads see more than the target on placement parasitics is sized up a
+# step, ahead of the trim so that the trim sees the final drivers, and once
+# more after it for the chains.
+set clock_slew_target 0.11
+proc repair_clock_slew {target} {
+  set block [ord::get_db_block]
+  set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set sized {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      set step [lsearch $steps $master]
+      if {$step < 0 || $step == [llength $steps] - 1} continue
+      set net [[$inst findITerm X] getNet]
+      if {$net == "NULL" || [$net getSigType] != "CLOCK"} continue
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin == ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst > $target} {
+        lappend sized [list $inst [lindex $steps [expr {$step + 1}]]]
+      }
+    }
+    if {[llength $sized] == 0} break
+    foreach item $sized {
+      lassign $item inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    incr resized [llength $sized]
+    utl::info FLW 151 "clock slew pass $pass: [llength $sized] clock buffers sized up"
+  }
+  estimate_parasitics -placement
+  return $resized
+}
+set resized [repair_clock_slew $clock_slew_target]
+utl::info FLW 152 "$resized clock buffers sized up for slew"
+
+# ---------------------------------------------------------------------------
 # Group latencies
 # ---------------------------------------------------------------------------
 # The tree builder balances the trees below one clock net, but not the lite
@@ -499,12 +664,16 @@ source [file join [file dirname [info script]] clock_groups.tcl]
 set lane_insertion [liberty_insertion $::env(LANE_LIB) clk]
 set clock_tolerance 0.1
 estimate_parasitics -placement
+
 report_clock_groups $::env(TOP_REPORTS)/4_cts_groups_before.rpt $lane_insertion
 # The SRAM roots are trimmed to the target less the designed offset, 0.8 ns
 # at the slow corner (specification, section 9)
 set sram_clock_offset 0.8
 set trim_count [trim_clock_groups $lane_insertion $clock_tolerance cts [list sram_root_* $sram_clock_offset]]
 utl::info FLW 106 "$trim_count clock delay buffers at the group roots"
+set resized [repair_clock_slew $clock_slew_target]
+utl::info FLW 153 "$resized clock buffers sized up for slew after the trim"
+
 global_connect
 report_clock_groups $::env(TOP_REPORTS)/4_cts_groups.rpt $lane_insertion
 

@@ -5,6 +5,7 @@
 read_db $::env(TOP_BUILD)/5_route.odb
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] antenna.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -146,6 +147,74 @@ proc misread_nets {} {
     }
   }
   return $nets
+}
+
+# ---------------------------------------------------------------------------
+# lite_clk alignment
+# ---------------------------------------------------------------------------
+# The lite root's trim chain is sized on placement parasitics, and after
+# routing lite_clk's port registers came 0.44 ns after clk's at the slow
+# corner (release 1.1). Each round measures the lag on the extraction and
+# takes stages off the chain, or adds them, to bring it within half a stage.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc lite_lag {} {
+  find_clock_pins
+  foreach sink [clock_sinks [liberty_insertion $::env(LANE_LIB) clk]] {
+    lassign $sink group pin arrival
+    set arrival_of($pin) $arrival
+    set group_of($pin) $group
+  }
+  set lite {}
+  set core {}
+  foreach pin [port_register_pins] {
+    if {![info exists arrival_of($pin)]} continue
+    if {$group_of($pin) eq "lite_root_west"} {
+      lappend lite $arrival_of($pin)
+    } else {
+      lappend core $arrival_of($pin)
+    }
+  }
+  if {[llength $lite] == 0 || [llength $core] == 0} {
+    utl::error FLW 147 "no port registers of lite_clk or of clk found"
+  }
+  return [expr {[mean $lite] - [mean $core]}]
+}
+
+# Stages to add (positive) or take off (negative) at the lite root, from the
+# delay of the last stage on the extraction
+proc lite_stages {lag} {
+  set block [ord::get_db_block]
+  set input [[$block findInst lite_root_west] findITerm A]
+  set driver [[[$input getNet] getFirstOutput] getInst]
+  set stage [expr {[get_property [get_pins lite_root_west/A] arrival_max_rise] -
+                   [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+  set count [expr {-int(round($lag / $stage))}]
+  utl::info FLW 148 [format "lite_clk lag %.3f ns, %.3f ns a trim stage, %d stages" $lag $stage $count]
+  return $count
+}
+
+proc align_lite {count} {
+  set block [ord::get_db_block]
+  set input [[$block findInst lite_root_west] findITerm A]
+  if {$count > 0} {
+    insert_clock_delay $input $count trim_eco_lite_root_west
+    return
+  }
+  for {set stage 0} {$stage < -$count} {incr stage} {
+    set net [$input getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match trim_*lite_root_west_* [$driver getName]]} {
+      utl::error FLW 149 "lite_root_west is driven by [$driver getName], not a trim stage"
+    }
+    set source [[$driver findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $input connect $source
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -530,7 +599,7 @@ proc net_pins {net} {
 # later rounds take those: on top-eco-10 the second round started at
 # -0.251 ns after the first had repaired to -0.129 ns.
 set rounds       3
-set setup_margin 0.05
+set setup_margin 0.10
 set hold_margin  0.05
 set routed     $build/5_route.odb
 set drc_report $reports/5_route_drc.rpt
@@ -542,8 +611,10 @@ for {set round 1} {1} {incr round} {
   shift_mode
   set shift_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   func_mode
-  utl::info FLW 91 [format "round %d: setup %.3f ns, hold %.3f ns, shift hold %.3f ns" \
-    $round $setup_slack $hold_slack $shift_hold]
+  set lag [lite_lag]
+  set lite_count [lite_stages $lag]
+  utl::info FLW 91 [format "round %d: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, lite_clk lag %.3f ns" \
+    $round $setup_slack $hold_slack $shift_hold $lag]
 
   # Nets with DRC markers after the last detailed route
   if {![file exists $drc_report]} {
@@ -564,7 +635,8 @@ for {set round 1} {1} {incr round} {
   # the limit (electrical_rows), so every row calls for a round
   set electrical [expr {[llength [electrical_rows]] / 2}]
   utl::info FLW 120 "$electrical pins over or within [expr {round($electrical_margin * 100)}]% of their slew or capacitance limit, or over the fanout limit"
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold >= 0 && [llength $drc_nets] == 0 && $electrical == 0} {
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold >= 0 && [llength $drc_nets] == 0 && $electrical == 0 &&
+      $lite_count == 0} {
     utl::info FLW 92 "round $round: no repair needed"
     break
   }
@@ -593,6 +665,9 @@ for {set round 1} {1} {incr round} {
   # detailed route after their diodes stopped on congested guides (DRT-0352,
   # runs top-eco-4 and top-eco-7).
   global_route -start_incremental
+  if {$lite_count != 0} {
+    align_lite $lite_count
+  }
   repair_electrical_pins
   buffer_weak_drivers 60
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal

@@ -268,8 +268,10 @@ proc repair_electrical {report} {
 }
 repair_electrical $::env(TOP_REPORTS)/congestion_design.rpt
 
+# Setup is repaired to 0.10 ns. At 0.05 ns the routed top kept only the
+# margin itself, +0.049 ns at sign-off (release 1.1).
 estimate_parasitics -global_routing
-set setup_margin 0.05
+set setup_margin 0.10
 set hold_margin  0.03
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
