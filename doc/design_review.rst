@@ -353,7 +353,71 @@ the following table.
        (hold-classes-3 in release-make-9, 348 cells, none on the paths
        into the SRAMs)
 
-6. Open items
+6. Release 1.2 plan review
+==========================
+
+The plan for release 1.2 (clock-tree power and latency at both levels) was
+reviewed once, by reading the requirements, the plan and the released
+clock records, for what breaks between the parts when the latency and the
+buffer sizes change. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The top's worst setup path at the slow corner (``entry_valid[13]`` to
+       ``lane_ready[3]``, +0.049 ns) shares its clock path down to the
+       crossbar tree's third level, with 0.40 ns of reconvergence credit.
+       Its slack is what the global route and ECO stages leave with their
+       repair margin of 0.05 ns, so a rebuilt tree would meet or miss the
+       bar by chance.
+     - serious
+     - The global route and ECO stages repair setup to a margin of 0.10 ns,
+       and the port paths are read again if the register nearest the mean
+       arrival moves.
+     - slack by corner before and after: release 1.1 +0.049 ns at the slow
+       corner (top-signoff-14) and release 1.2 +0.079 ns (top-signoff-15,
+       worst path inside the distributor, runs/release12_paths.rst);
+       ``pix_tready`` read again, +0.217 and +0.327 ns (budgets-3,
+       budgets-4)
+   * - W2
+     - The plan sized the tree within a clock slew limit that no SDC sets.
+       Only sign-off's 150 ps at register clock pins at the typical corner
+       applies, and leaves of sg13g2_buf_2 would pass it while adding about
+       50 ps between leaves of 40 and 60 fF, on the paths that run between
+       two leaves.
+     - serious
+     - Every SDC sets ``set_max_transition 0.15 -clock_path`` for both
+       modes. The timer stores that limit without checking it, so ``make
+       clock-slew`` checks it at the register clock pins at every corner
+       and reports the rest of the network. Leaves are sg13g2_buf_4.
+     - worst clock-pin slew at every corner (clock-slew-1 in
+       release-make-10: top 124.4, 88.8 and 69.0 ps at the register clock
+       pins at slow, typical and fast, lane 87.9, 56.4 and 37.2 ps) with
+       the check's failing demonstration, and hold at every corner
+       (top-signoff-15: +0.051 ns at fast)
+   * - W3
+     - The power target had no derivation and could not be met from the
+       top's tree alone, since the four lanes' trees held about 69 of the
+       clock network's 121.5 mW while the lane was optional.
+     - serious
+     - The lane's tree is in the job, rebuilt from its clock tree stage,
+       signed off again and its views renewed before the top's clock tree
+       stage reads them. The target rests on the cell figures of the
+       records (about 19 uW of cell power for a sg13g2_buf_16 at 120 MHz
+       against 4 uW for a sg13g2_buf_4).
+     - the breakdown by level and part before and after (clock-power-1 and
+       clock-power-2: lane tree 19.05 to 6.99 mW, top 44.60 to 21.16 mW, all
+       120.79 to 49.12 mW) and the lane's new sign-off and release runs
+       (lane-signoff-18, lane-release-8)
+
+7. Open items
 =============
 
 The lane's share of the static drop has not been estimated, and the

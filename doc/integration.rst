@@ -17,15 +17,16 @@ and the top-level logic. The controller sees the top level only. The lane's
 views are handed over as well, because the top's views rest on them and
 flat timing reads them.
 
-These notes describe release 1.1, the layout built by ``make signoff``
-from a clean checkout of commit f665e5c (run release-make-9). Both levels
-are signed off: the lane with SIGNOFF PASS (lane-signoff-15, release run
-lane-release-7) and the top with SIGNOFF PASS (top-signoff-14, release run
-top-release-4). The lane's layout is that of release 1.0; the top is laid
-out anew (README, "Release 1.0 against release 1.1"). The figures in these
-notes come from the runs named with them: top-signoff-14 for the top,
-lane-signoff-15 for the lane and flat-sta-14 for flat timing, all of
-release-make-9, and the budget tables were printed by budgets-3 in that
+These notes describe release 1.2, the layout built by ``make signoff``
+from a clean checkout of commit 9827eb2 (run release-make-10). Both levels
+are signed off: the lane with SIGNOFF PASS (lane-signoff-18, release run
+lane-release-8) and the top with SIGNOFF PASS (top-signoff-15, release run
+top-release-5). Both levels' clock trees are built anew, which moves their
+insertion delays (section 2); the pins, outlines and port budgets are
+release 1.1's (README, "Release 1.1 against release 1.2"). The figures in
+these notes come from the runs named with them: top-signoff-15 for the
+top, lane-signoff-18 for the lane and flat-sta-15 for flat timing, all of
+release-make-10, and the budget tables were printed by budgets-4 in that
 run's build. Section 9 lists what is estimated or still open, and section
 7.4 gives the command that prints the budget tables again from a later
 run.
@@ -60,42 +61,51 @@ pin.
 ========== ======== ============ ============ ============
 Level      Clock    Slow         Typical      Fast
 ========== ======== ============ ============ ============
-sterna_vsr clk      2.94 to 4.54 1.93 to 2.98 1.36 to 1.49
-sterna_vsr lite_clk 4.09 to 4.86 2.60 to 3.01 1.73 to 2.03
-vsr_lane   clk      1.28 to 1.43 0.82 to 0.94 0.57 to 0.65
+sterna_vsr clk      1.30 to 3.30 0.87 to 2.10 0.62 to 0.87
+sterna_vsr lite_clk 2.58 to 2.99 1.64 to 1.86 1.10 to 1.26
+vsr_lane   clk      1.08 to 1.33 0.68 to 0.84 0.46 to 0.56
 ========== ======== ============ ============ ============
 
 The top's figures are the rise and fall values of the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
-``write_timing_model`` writes into the hand-off views (section 7.3). At
-the slow corner they spread further than the registers' own arrivals:
-sign-off measures the ``clk`` port registers at a mean of 4.577 ns, within
-0.165 ns of it (top-signoff-14), and the budgets of section 4 count from
-that mean.
+``write_timing_model`` writes into the hand-off views (section 7.3). They
+do not hold the registers' own arrivals. Sign-off measures the ``clk``
+port registers at a mean of 3.030, 1.939 and 1.316 ns at the slow,
+typical and fast corners, within 0.211 ns of it (top-signoff-15), so that
+at the fast corner the mean lies above the arcs. An integrator times the
+block's ports from the measured mean, to which the budgets of section 4
+and the views' constraint arcs refer, and balances the parent's clock
+tree against the mean as well. The arcs give only the spread of the
+block's own sinks, the early reset synchronizer among them.
+
+Release 1.2 moves both levels' insertion delays. At the slow corner the
+top's ``clk`` port registers arrive at a mean of 3.030 ns against 4.577 ns
+in release 1.1 (typical 1.939 against 2.900 ns, fast 1.316 against 1.982
+ns), and the lane's clock tree path arcs are 1.08 to 1.33 ns against 1.28
+to 1.43 ns. A parent tree balanced to release 1.1 must be trimmed again.
 
 The block's ``lite_clk`` port registers receive their clock at a mean of
-5.017 ns and its ``clk`` port registers at a mean of 4.577 ns at the slow
-corner (2.072 and 1.982 ns at the fast corner), so ``lite_clk`` arrives
-0.44 ns after ``clk`` at the slow corner (release 1.0: 0.07 ns); the crossings
-between the two clocks still have margin on both sides with the edges
-aligned at the pins. The worst crossing paths of top-signoff-14 (func
-mode, printed by budgets-3) are given in the following table (ns).
+3.033 ns and its ``clk`` port registers at a mean of 3.030 ns at the slow
+corner (1.270 and 1.316 ns at the fast corner), so ``lite_clk`` arrives
+0.003 ns after ``clk`` at the slow corner (release 1.1: 0.44 ns, release
+1.0: 0.07 ns). The worst crossing paths of top-signoff-15 (func mode,
+printed by budgets-4) are given in the following table (ns).
 
 ============= ====== ===== =====
 Crossing      Corner Setup Hold
 ============= ====== ===== =====
-clk->lite_clk slow   3.133 0.360
-clk->lite_clk fast   6.108 0.216
-lite_clk->clk slow   2.289 1.179
-lite_clk->clk fast   6.124 0.337
+clk->lite_clk slow   2.664 1.023
+clk->lite_clk fast   5.956 0.447
+lite_clk->clk slow   2.011 1.073
+lite_clk->clk fast   6.015 0.294
 ============= ====== ===== =====
 
 A lag of ``lite_clk`` behind ``clk`` at the pins adds to the setup slack
 of the paths into ``lite_clk`` and to the hold slack of the paths out of
 it, and takes the same from the other two. With these figures every
 crossing passes at the slow and fast corners with ``lite_clk`` lagging
-``clk`` at the pins by -0.337 to +0.216 ns, which holds the aligned edges
-that the specification states with at least 0.21 ns to spare on either
+``clk`` at the pins by -0.294 to +0.447 ns, which holds the aligned edges
+that the specification states with at least 0.29 ns to spare on either
 side.
 
 3. Resets
@@ -157,40 +167,39 @@ scan_en, scan_in, scan_out in shift          both     10.0        10
 ============================================ ======== =========== =========
 
 The measured slack of each interface in the functional mode is given in
-the following table (ns, run top-signoff-14). Setup and hold are the worst
+the following table (ns, run top-signoff-15). Setup and hold are the worst
 paths from the inputs or to the outputs at each corner, with the budgets
 above, the sign-off extraction and 5% derates.
 
 =================== === ======== ===== ====== ========== ========= ========== =========
 Interface           Dir Clock    Ports Budget Setup slow Hold slow Setup fast Hold fast
 =================== === ======== ===== ====== ========== ========= ========== =========
-Core reset          in  clk      1     4.2    2.288      0.423     3.151      0.218
-Triangle stream     in  clk      130   4.2    1.128      0.055     2.753      0.065
-Triangle stream     out clk      1     4.2    1.213      0.846     3.052      0.220
-Window start        in  clk      10    4.2    1.393      0.407     2.797      0.220
-Window start        out clk      1     4.2    1.241      0.783     3.058      0.201
-Pixel stream        in  clk      1     3.3    0.217      0.525     3.088      0.130
-Pixel stream        out clk      66    3.3    3.665      0.400     4.364      0.133
-Register reset      in  lite_clk 1     7.5    7.142      0.526     8.213      0.164
-AXI4-Lite           in  lite_clk 65    7.5    3.637      0.270     7.003      0.066
-AXI4-Lite           out lite_clk 41    7.5    6.461      0.458     7.994      0.155
+Core reset          in  clk      1     4.2    2.274      0.770     3.217      0.286
+Triangle stream     in  clk      130   4.2    1.063      0.452     2.805      0.158
+Triangle stream     out clk      1     4.2    1.407      0.645     3.068      0.202
+Window start        in  clk      10    4.2    1.334      0.795     2.836      0.312
+Window start        out clk      1     4.2    1.360      0.606     3.057      0.189
+Pixel stream        in  clk      1     3.3    0.327      0.591     3.160      0.147
+Pixel stream        out clk      66    3.3    3.679      0.372     4.352      0.148
+Register reset      in  lite_clk 1     7.5    7.323      0.741     8.287      0.249
+AXI4-Lite           in  lite_clk 65    7.5    4.027      0.242     7.151      0.056
+AXI4-Lite           out lite_clk 41    7.5    6.507      0.459     8.014      0.151
 Scan enable         in  both     1     3.0    none       none      none       none
-Scan chains 0 to 10 in  clk      11    3.0    1.496      0.437     3.591      0.126
-Scan chains 0 to 10 out clk      11    3.0    1.754      0.674     3.645      0.271
-Scan chain 11       in  lite_clk 1     3.0    10.790     1.132     12.463     0.327
-Scan chain 11       out lite_clk 1     3.0    12.017     1.165     12.768     0.520
+Scan chains 0 to 10 in  clk      11    3.0    1.770      0.527     3.714      0.093
+Scan chains 0 to 10 out clk      11    3.0    1.890      0.723     3.698      0.251
+Scan chain 11       in  lite_clk 1     3.0    11.065     1.265     12.575     0.380
+Scan chain 11       out lite_clk 1     3.0    12.021     1.165     12.759     0.529
 =================== === ======== ===== ====== ========== ========= ========== =========
 
 Every budget is met at both corners. The tightest are ``pix_tready``
-(0.217 ns of setup at the slow corner, into the streamer's FIFO
-registers), the triangle stream inputs (0.055 ns of hold at the slow
-corner and 0.065 ns at the fast corner, at ``tri_tdata[57]``) and the
-AXI4-Lite inputs (0.066 ns of hold at the fast corner). The port
-registers' clocks lie within 0.165 ns of the mean arrival that the budgets
-count from at every corner (run top-signoff-14). ``scan_en`` is held by
-case analysis in both modes, so no path is timed from it. In shift mode
-the scan ports have at least 26.163 ns of setup slack and 0.126 ns of hold
-slack.
+(0.327 ns of setup at the slow corner, into the streamer's FIFO
+registers), the AXI4-Lite inputs (0.056 ns of hold at the fast corner, at
+``axil_awaddr[10]``) and the scan inputs (0.093 ns of hold at the fast
+corner). The port registers' clocks lie within 0.211 ns of the mean
+arrival that the budgets count from at every corner (run top-signoff-15).
+``scan_en`` is held by case analysis in both modes, so no path is timed
+from it. In shift mode the scan ports have at least 26.437 ns of setup
+slack and 0.093 ns of hold slack.
 
 4.2 Lane
 --------
@@ -199,47 +208,47 @@ The lane's ports have budgets of 3.0 ns at every port in the functional
 mode, and 10.0 ns at the scan ports in shift mode, counted from the mean
 clock arrival at the lane's registers (Sterna-VSR specification, section
 7.1). The measured slack in the functional mode is given in the following
-table (ns, run lane-signoff-15).
+table (ns, run lane-signoff-18).
 
 ====================== === ===== ===== ====== ========== ========= ========== =========
 Interface              Dir Clock Ports Budget Setup slow Hold slow Setup fast Hold fast
 ====================== === ===== ===== ====== ========== ========= ========== =========
-Reset and clock enable in  clk   2     3.0    2.193      0.835     4.023      0.260
-Coefficient bus        in  clk   21    3.0    1.854      0.395     3.853      0.119
-Triangle port          in  clk   118   3.0    1.691      0.271     3.819      0.079
-Triangle port          out clk   1     3.0    4.314      0.615     4.784      0.208
-Update port            in  clk   1     3.0    1.476      0.558     3.720      0.175
-Update port            out clk   34    3.0    4.213      0.516     4.747      0.178
-Scan                   in  clk   3     3.0    3.768      0.236     4.555      0.053
-Scan                   out clk   2     3.0    3.612      0.559     4.550      0.186
+Reset and clock enable in  clk   2     3.0    2.290      0.830     4.060      0.266
+Coefficient bus        in  clk   21    3.0    1.929      0.383     3.887      0.122
+Triangle port          in  clk   118   3.0    1.801      0.272     3.856      0.084
+Triangle port          out clk   1     3.0    4.298      0.632     4.783      0.210
+Update port            in  clk   1     3.0    1.521      0.583     3.733      0.190
+Update port            out clk   34    3.0    4.198      0.541     4.749      0.181
+Scan                   in  clk   3     3.0    3.790      0.218     4.562      0.051
+Scan                   out clk   2     3.0    3.683      0.626     4.573      0.207
 ====================== === ===== ===== ====== ========== ========= ========== =========
 
 Every lane port meets its budget. In shift mode the lane's scan ports have
-28.28 ns of setup slack and 0.053 ns of hold slack.
+28.35 ns of setup slack and 0.051 ns of hold slack.
 
 4.3 Lane boundary in flat timing
 --------------------------------
 
 Flat timing joins the netlists and extraction of both levels and times the
 paths across the lane boundary directly, without the lane's Liberty view.
-The worst boundary paths of run flat-sta-14 are given in the following
+The worst boundary paths of run flat-sta-15 are given in the following
 table (ns).
 
 ===== ====== ================= ================ =================== ==================
 Mode  Corner Into lanes, setup Into lanes, hold Out of lanes, setup Out of lanes, hold
 ===== ====== ================= ================ =================== ==================
-func  slow   1.002             0.576            0.170               1.172
-func  fast   3.409             0.139            3.669               0.409
-shift slow   25.669            0.576            26.413              1.173
-shift fast   28.076            0.139            28.336              0.409
+func  slow   1.416             0.520            0.698               1.066
+func  fast   3.591             0.101            3.712               0.400
+shift slow   26.083            0.520            26.524              1.066
+shift fast   28.258            0.101            28.379              0.400
 ===== ====== ================= ================ =================== ==================
 
-Every boundary path passes. The tightest are the triangle-ready output
-of lane 2 into the distributor (0.170 ns of setup at the slow corner) and
-the lane inputs at the fast corner (0.139 ns of hold). Each lane's
-``rst_n`` and ``clk_en`` come from its own copy beside the pins, with at
-least 0.444 and 0.937 ns of hold at the fast corner in both modes
-(flat-sta-14, build/flat/boundary.txt of the run).
+Every boundary path passes. The tightest are the lanes' outputs into the
+distributor (0.698 ns of setup at the slow corner) and the lane inputs at
+the fast corner (0.101 ns of hold). Each lane's ``rst_n`` and ``clk_en``
+come from its own copy beside the pins, with at least 0.471 and 0.836 ns
+of hold at the fast corner in both modes (flat-sta-15,
+build/flat/boundary.txt of the run).
 
 5. Pins and layers
 ==================
@@ -292,8 +301,8 @@ and belongs to the controller's own budget.
 ========== ===== ====================== ==============
 Level      Share Worst drop             Run
 ========== ===== ====================== ==============
-sterna_vsr 2%    0.148% VDD, 0.087% VSS top-signoff-14
-vsr_lane   1%    0.117% VDD, 0.099% VSS lane-signoff-15
+sterna_vsr 2%    0.177% VDD, 0.092% VSS top-signoff-15
+vsr_lane   1%    0.065% VDD, 0.056% VSS lane-signoff-18
 ========== ===== ====================== ==============
 
 7. Views
@@ -408,7 +417,7 @@ SDC     every clock, a -min and a -max delay on every port, ``scan_en`` held at
 GDS and LEF checks, which still print it. Since the core inset, neither
 level needs it: ``make views THREADS=8``, as ``make signoff`` runs it,
 wrote every view of both levels from the final databases of
-release-make-9 (top-signoff-14 and lane-signoff-15) and passed all its
+release-make-10 (top-signoff-15 and lane-signoff-18) and passed all its
 checks with ``VIEWS_OVERHANG=0``.
 
 7.4 Budget tables
@@ -421,11 +430,11 @@ each level, mode and corner, and takes about one minute. It first checks
 that the lane's Liberty views are those that the top's run read. The run
 names only label the output. The tables of these notes were printed by::
 
-   make budgets THREADS=4 BUDGETS_TOP_RUN=top-signoff-14 \
-     BUDGETS_LANE_RUN=lane-signoff-15 BUDGETS_FLAT_RUN=flat-sta-14
+   make budgets THREADS=4 BUDGETS_TOP_RUN=top-signoff-15 \
+     BUDGETS_LANE_RUN=lane-signoff-18 BUDGETS_FLAT_RUN=flat-sta-15
 
-in the build of ``make signoff`` (release-make-9), with the sign-off runs'
-default output folders (run budgets-3). ``make budgets`` starts no layout
+in the build of ``make signoff`` (release-make-10), with the sign-off runs'
+default output folders (run budgets-4). ``make budgets`` starts no layout
 stage. Release 1.0's tables were printed by the same command in
 release-make-6's and release-make-7's builds.
 
@@ -476,7 +485,8 @@ The following items are open:
   There the kit's antenna deck passes, and so does a stricter reading of
   it, in which a diffusion protects a gate only from the metal step that
   joins it (``make antenna-strict``, bar 200): it finds no item at either
-  level of release 1.1 (antenna-strict-6). Release 1.0's top had one net
-  at 200.5.
-* The top's Liberty models give clock tree path arcs that spread more
-  widely than the measured arrivals (section 2).
+  level of release 1.1 (antenna-strict-6) or of release 1.2
+  (antenna-strict-7). Release 1.0's top had one net at 200.5.
+* The top's Liberty models give clock tree path arcs that do not hold the
+  measured mean arrival at the fast corner (section 2); the ports are
+  timed from the measured mean.

@@ -11,7 +11,49 @@ which holds two windows so that one renders while the other streams. The
 top level (`sterna_vsr`) holds the buffer, the crossbar, the distributor, the
 streamer, the window controller and the AXI4-Lite registers.
 
-![Routed top level (release 1.1, release-make-9: top-route-10 after top-eco-24, top-signoff-14)](doc/img/sterna_vsr_route.png)
+![Routed top level (release 1.2, release-make-10: top-route-11 after top-eco-25, top-signoff-15)](doc/img/sterna_vsr_route.png)
+
+Release 1.2 is commit 9827eb2, from one `make signoff SIGNOFF_RECORD=1`
+of a clean clone of that commit (release-make-10, 17:54 to 20:57 UTC on
+2026-12-26, 183 minutes at 8 threads), which exited 0 with every step
+passing (run record "release 1.2", section 4):
+
+* The lane is signed off: SIGNOFF PASS with 28 checks (lane-signoff-18),
+  and its release run, SIGNOFF PASS with 29 checks (lane-release-8).
+* The top is signed off: SIGNOFF PASS with 30 checks (top-signoff-15),
+  and its release run, SIGNOFF PASS with 31 checks, the record check
+  among them (20 of 20, top-release-5). signoff/pending has no row.
+* The own checks passed: update latency, four-state simulation, scan
+  flushes, the rtl stand-in, floorplan targets, flat timing in both modes
+  (flat-sta-15), idle power (top-power-14, 2.6%), the stricter antenna
+  reading with no item over 200 (antenna-strict-7) and, new in release
+  1.2, the clock slew at the register clock pins of both levels at every
+  corner (clock-slew-1).
+
+Release 1.2 rebuilds the clock trees of both levels for power and latency.
+The RTL, the function, both outlines, the pins, the top's port budgets and
+the SRAM clock lead stay as released:
+
+* Each tree level is sized for its load: sg13g2_buf_16 at the roots,
+  sg13g2_buf_8 in the H-trees and sg13g2_buf_4 at the leaves, with no
+  dummy loads, in the lane and at the top. The clock network takes 49.1 mW
+  of 169.7 mW of standard-cell power at full load, against 120.8 of 241.4
+  mW in release 1.1 (clock-power-2 against clock-power-1).
+* The tree builder's own latency balancing is off at the top, and the
+  latency trim alone balances the groups. The east strip's root, the
+  latest group in release 1.1, is fed straight from the streamer's gate.
+  `clk` reaches the port registers at a mean of 3.03 ns at the slow corner
+  (release 1.1: 4.58 ns).
+* Each lane's reset and enable copies' root is fed from its lane's clock
+  pin net, and idle standard-cell power is 4.48 mW (release 1.1: 8.06 mW,
+  release 1.0: 6.89 mW).
+* Every SDC sets a clock slew limit of 0.15 ns, which `make clock-slew`
+  checks at the register clock pins at every corner. The global route and
+  ECO stages repair setup to a margin of 0.10 ns. The ECO stage measures
+  `lite_clk` against `clk` on the extraction and moves the lite root's
+  trim by whole stages; in release-make-10 it found 0.031 ns and left the
+  chain. `lite_clk`'s port registers arrive 0.003 ns after `clk`'s at the
+  slow corner (release 1.1: 0.44 ns).
 
 Release 1.1 is commit f665e5c, from one `make signoff SIGNOFF_RECORD=1`
 of a clean clone of that commit (release-make-9, 11:40 to 14:35 UTC on
@@ -59,10 +101,11 @@ candidate-make-1 (commit 6205eb7) failed the top's antenna check on 5
 crossbar nets that the ECO stage's reroutes had made (run record "release
 1.1", sections 7, 8 and 10).
 
-The commits after f665e5c add records, documents and the analysis
-scripts of flow/reports, and make `make hold-classes` and `make
+The commits from f665e5c to 2835216 add records, documents and the
+analysis scripts of flow/reports, and make `make hold-classes` and `make
 image-top-route` read the final database without rebuilding it; they
-change no design or layout stage.
+change no design or layout stage. The commits after 9827eb2 add records
+and documents only.
 
 Release 1.0 is commit 367dcd0, from one `make signoff SIGNOFF_RECORD=1`
 of a clean clone of that commit (release-make-7, 18:10 to 21:44 UTC),
@@ -123,38 +166,71 @@ now hold as goals.
 ## Targets and results
 
 The measured figures below name the run that made them (runs/runs.rst).
-Unless another run is named, they come from release-make-9, the clean
-`make signoff` of commit f665e5c (release 1.1), and its release runs.
+Unless another run is named, they come from release-make-10, the clean
+`make signoff` of commit 9827eb2 (release 1.2), and its release runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.333 ns, slack >= 0 | lane +0.857 ns; top +0.049 ns | lane-signoff-15, top-signoff-14 |
-| Hold at every corner | slack >= 0 | lane +0.053 ns; top +0.050 ns (fast), +0.087 ns (typical), +0.055 ns (slow), both modes | lane-signoff-15, top-signoff-14 |
-| Placed slack before routing | within 5% of the period (-0.42 ns) | lane +0.86 ns; top +0.08 ns (slow corner with 1.12 times the wire capacitance) | lane-place-3, top-place-23 |
-| Port-register clock arrivals | within 0.5 ns of the mean (with macros) | top 0.165 ns at the worst corner (slow); clock slew 85.3 ps (limit 150) | top-signoff-14 |
-| AXI4-Lite clock | 60 MHz, related to clk | `lite_clk` registers at 5.017 ns against a mean of 4.577 ns for `clk` at slow; every crossing passes with the edges aligned at the pins | top-signoff-14, budgets-3 |
-| Window render time | 60,000 cycles | 56,770 cycles | bench-figures-1, top-signoff-14 |
-| Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | the latency step of release-make-9 |
-| Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-14 |
+| Core clock, setup at slow 1.08 V 125 C | 8.333 ns, slack >= 0, at least release 1.1's | lane +0.911 ns (1.1: +0.857); top +0.079 ns (1.1: +0.049) | lane-signoff-18, top-signoff-15 |
+| Hold at every corner | slack >= 0 | lane +0.051 ns; top +0.051 ns (fast), +0.116 ns (typical), +0.212 ns (slow), both modes | lane-signoff-18, top-signoff-15 |
+| Placed slack before routing | within 5% of the period (-0.42 ns) | lane +0.86 ns; top +0.08 ns (slow corner with 1.12 times the wire capacitance) | the placement stages of release-make-10 |
+| Clock network power at full load | at least 30% below release 1.1 (120.8 mW); each lane's tree and the top's own tree 25% below theirs | 49.1 mW, 59% below; each lane 19.05 to 6.99 mW (63%); top 44.60 to 21.16 mW (53%) | clock-power-2, clock-power-1 |
+| Mean arrival of `clk` at the port registers | at most 3.3 ns at slow | 3.030 ns (typical 1.939, fast 1.316; release 1.1: 4.577) | top-signoff-15 |
+| Port-register clock arrivals | within 0.5 ns of the mean (with macros) | top 0.211 ns at the worst corner (slow) | top-signoff-15 |
+| Clock slew at register clock pins | 150 ps at typical (sign-off); the project's 150 ps at every corner | top 124.4, 88.8 and 69.0 ps at slow, typical and fast; lane 87.9, 56.4, 37.2 ps; sign-off's figure 88.8 ps | clock-slew-1, top-signoff-15 |
+| AXI4-Lite clock | 60 MHz, related to clk; port registers within 0.1 ns of `clk`'s mean at slow | `lite_clk` registers at 3.033 ns against 3.030 ns for `clk` at slow (+0.003 ns); every crossing passes with the edges aligned at the pins, 0.294 ns to spare | top-signoff-15, budgets-4 |
+| Window render time | 60,000 cycles | 56,770 cycles | bench-figures-1, top-signoff-15 |
+| Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | the latency step of release-make-10 |
+| Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-15 |
 | Lane outline | aspect <= 1.5, 58% utilization | 869.76 x 782.46 um (1.11), 59% placed | lane-place-3 |
-| Channels between partitions | at most 50 um | 18 channels of 50 um or less, 16 wider ones holding logic | the floorplan step of release-make-9 |
-| Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-15 |
-| Cells, top | 30,000 (x1.5 synthesized) | 46,869 (43,477 without buffers and ties) | top-signoff-14 |
-| Delay cells, final top | at most 1,900 (release 1.1) | 348 (release 1.0: 3,831) | hold-classes-3 |
-| Global route overflow, top | none | none | top-groute-32 |
-| Detailed route, top | no violations | none | top-route-10, top-eco-24 |
-| DRC and LVS, top | clean | DRC PASS, 0 violations; LVS PASS | top-signoff-14 |
-| Antenna, stricter reading | no gate over the kit's Ant.b limit of 200 | no item at either level | antenna-strict-6 |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | none over at either level | lane-signoff-15, top-signoff-14 |
-| Final netlist against RTL | proved | lane: rtl and equiv pass. Top: rtl (7 of 7 items) and equiv pass | lane-signoff-15, top-signoff-14 |
-| Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.117%; top 0.148% (worst rail, VDD) | lane-signoff-15, top-signoff-14 |
-| Power, full load | none set | top 227.8 mW with its lanes' 32.6 mW each counted apart | top-signoff-14 |
-| Idle standard-cell power | 15% of full load, typical corner | 3.3% (8.06 of 241.42 mW, routed and extracted top and lanes, 4,096-cycle windows) | top-power-13 |
+| Channels between partitions | at most 50 um | 18 channels of 50 um or less, 16 wider ones holding logic | the floorplan step of release-make-10 |
+| Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-18 |
+| Cells, top | 30,000 (x1.5 synthesized) | 46,869 (43,477 without buffers and ties) | top-signoff-15 |
+| Delay cells, final top | at most 1,900 | 169 (release 1.1: 348) | hold-classes-4 |
+| Global route overflow, top | none | none | top-groute-36 |
+| Detailed route, top | no violations | none | top-route-11, top-eco-25 |
+| DRC and LVS, top | clean | DRC PASS, 0 violations; LVS PASS | top-signoff-15 |
+| Antenna, stricter reading | no gate over the kit's Ant.b limit of 200 | no item at either level | antenna-strict-7 |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | none over at either level | lane-signoff-18, top-signoff-15 |
+| Final netlist against RTL | proved | lane: rtl and equiv pass. Top: rtl (7 of 7 items) and equiv pass | lane-signoff-18, top-signoff-15 |
+| Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.065%; top 0.177% (release 1.1: 0.117% and 0.148%) | lane-signoff-18, top-signoff-15 |
+| Power, full load | none set | top 164.6 mW with its lanes' 21.5 mW each counted apart (release 1.1: 227.8 and 32.6 mW) | top-signoff-15, lane-signoff-18 |
+| Idle standard-cell power | 15% of full load, typical corner; at most release 1.0's 6.89 mW | 2.6% (4.48 of 169.66 mW, routed and extracted top and lanes, 4,096-cycle windows) | top-power-14 |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30, 19 of 20 (102 is caught by make bench); lane 30 of 30, 20 of 20 | top-mutants-1, lane-mutants-1 |
 | Coverage | 90% lines and branches | top 894/894 lines, 369/369 branches; lane 363/363, 147/147 | top-ci-1, lane-ci-1 |
-| Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes | make scan-flush-top, release-make-9 and CI |
-| Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.049 ns, hold +0.097 ns; fast hold +0.050 ns; lane boundary paths +0.170 ns or more (setup) and +0.139 ns or more (hold) | flat-sta-14 |
-| Control outputs after reset | no unknown value | none unknown in 7,526 cycles (Icarus, RTL) | the xcheck step of release-make-9 |
+| Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes | make scan-flush-top, release-make-10 and CI |
+| Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.079 ns, hold +0.211 ns; fast hold +0.051 ns; lane boundary paths +4.243 ns or more (setup, slow) and +0.471 ns or more (hold, fast) | flat-sta-15 |
+| Control outputs after reset | no unknown value | none unknown in 7,526 cycles (Icarus, RTL) | the xcheck step of release-make-10 |
+
+### Release 1.1 against release 1.2
+
+The clock network's power is read at the typical corner on the routed and
+extracted top with its lanes, in the windows of `make power`
+(runs/clock_power/release_1_1.rst and release_1_2.rst). Latency and slack
+are sign-off's.
+
+| Figure | Release 1.1 (commit f665e5c, release-make-9) | Release 1.2 (commit 9827eb2, release-make-10) |
+|---|---|---|
+| Clock network at full load, all levels | 120.79 mW, 50.0% of standard-cell power | 49.12 mW, 29.0% |
+| Top's own tree at full load | 44.60 mW: 167 padding sg13g2_buf_16 3.73, leaves 1,130 sg13g2_buf_16 27.50, group trees 308 cells 11.19, trim 117 sg13g2_buf_4 0.66, trunk 12 sg13g2_buf_16 0.40, gates, gate buffers and roots 1.08 | 21.16 mW: no padding, leaves 1,100 cells (979 sg13g2_buf_4, 74 sg13g2_buf_8, 47 sg13g2_buf_16) 13.29, group trees 252 cells 5.62, trim 127 sg13g2_buf_4 0.71, trunk 14 cells 0.49, gates, gate buffers and roots 1.04 |
+| Each lane's tree at full load | 19.05 mW: tree 221 sg13g2_buf_16 6.72, leaves 465 sg13g2_buf_16 11.03, 224 dummy loads 1.29 | 6.99 mW: pin buffer and root 0.06, tree 144 sg13g2_buf_8 2.32, leaves 458 cells (452 sg13g2_buf_4) 4.61, no dummy loads |
+| Clock network at idle | 6.19 mW (3.12 of it padding) | 2.61 mW |
+| Floor: leaf nets and register clock pins, full load | 108.27 mW | 106.51 mW |
+| Standard-cell power, full load and idle | 241.42 and 8.06 mW, 3.3% (top-power-13) | 169.66 and 4.48 mW, 2.6% (top-power-14) |
+| Mean `clk` arrival at the port registers, slow / typical / fast | 4.577 / 2.900 / 1.982 ns | 3.030 / 1.939 / 1.316 ns |
+| Group means at slow, groups of 8 sinks or more (final top, the flow's late arrivals) | 4.70 to 5.27 ns; SRAM roots 0.72 to 0.87 ns ahead of their channels | 3.08 to 3.49 ns; SRAM roots 0.74 to 0.92 ns ahead of their channels |
+| Lane insertion at slow / typical / fast (hand-off views) | 1.28-1.43 / 0.82-0.94 / 0.57-0.65 ns | 1.08-1.33 / 0.68-0.84 / 0.46-0.56 ns |
+| Worst clock slew at register clock pins, slow / typical / fast | top 121 / 88 / 70 ps, from the kit's own Liberty copies (sign-off 85.3 ps at typical) | top 124 / 89 / 69 ps (sign-off 88.8 ps at typical) |
+| `lite_clk` port registers against `clk`'s mean, slow | +0.440 ns | +0.003 ns |
+| Worst setup / hold, slow | +0.049 / +0.055 ns | +0.079 / +0.212 ns |
+| Worst setup / hold, typical | +2.062 / +0.087 ns | +2.142 / +0.116 ns |
+| Worst setup / hold, fast | +2.753 / +0.050 ns | +2.805 / +0.051 ns |
+| Lane setup / hold | +0.857 / +0.053 ns | +0.911 / +0.051 ns |
+| Flat timing | PASS: setup +0.049, hold +0.050 ns (flat-sta-14) | PASS: setup +0.079, hold +0.051 ns (flat-sta-15) |
+| Lane boundary hold at fast, both modes | `rst_n` +0.444, `clk_en` +0.937 ns | `rst_n` +0.471, `clk_en` +0.836 ns |
+| Delay cells by class | 348: 127 ports into the west strip, 134 scan data pins between groups, 69 registers between groups, 18 other ports (hold-classes-3) | 169: 129 ports into the west strip, 24 scan data pins between groups, 6 registers between groups, 5 SRAM pins, 4 other ports, 1 without a constrained endpoint (hold-classes-4) |
+| Cells of the top and of a lane (placed) | 65,923 and 26,519 | 65,533 and 26,213 |
+| Static IR drop, top and lane | 0.148% and 0.117% | 0.177% and 0.065% |
 
 ### Release 1.0 against release 1.1
 
@@ -187,7 +263,7 @@ tests, and `rumur` runs the Murphi models.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (22 minutes from a clean clone of c9b5d27 with an empty HOME, at low priority; ci-c9b5d27) |
-| `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, and the stricter antenna reading, a step added after release 1.0), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
+| `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, the stricter antenna reading, a step added after release 1.0, and the clock slew check, added in release 1.2), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make views`, `make budgets` | hand-off views of both levels in build/views, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | builds and runs the eleven bench runs locally |
@@ -197,6 +273,8 @@ tests, and `rumur` runs the Murphi models.
 | `signoff run signoff/vsr_lane.toml`, then `signoff run signoff/sterna_vsr.toml` | the full sign-off of each level in both modes (the top's takes about 45 minutes) |
 | `make latency`, `make xcheck`, `make scan-flush-top`, `make power`, `make flat-sta FLAT_FROM=signoff` | the project's own checks of latency, unknown outputs, scan chains, idle power and flat timing; each fails on a miss |
 | `make antenna-strict`, `make antenna-strict-demo` | a stricter copy of the kit's antenna deck, written into the build folder, on the final GDS of both levels (Ant.b ratio at most the kit's 200 since release 1.1's work; release 1.0 was judged against 220; about 23 minutes), and the same check on a small layout that must fail (run record "clean-checkout sign-off, 1.0", section 6.2) |
+| `make clock-slew`, `make clock-slew-demo` | the clock slew of both levels from the hand-off views at every corner in both modes, failing on a register clock pin over the SDC's clock-path limit, and the same check on a view whose limit is set below its slews, which must fail |
+| `make clock-power` | the clock network's power by level and part from the last `make power`, as a table (record: release 1.2, section 1) |
 | `make hold-classes` | every delay cell of the final top by launching clock group, capturing clock group and endpoint kind, with the worst slack that hold repair had to make up (run record "release 1.1", section 1) |
 | `make check-top-rtl-synth` | the stand-in for the top's open rtl check: the sign-off command's rtl check on a database of the synthesized netlist; fails on anything but its PASS line |
 
@@ -228,8 +306,19 @@ model`, outside CI); constraints by level and mode; the lane from synthesis
 to GDS with SIGNOFF PASS; the top from synthesis to GDS with the ECO stage
 in the flow, with SIGNOFF PASS since release 1.1; hand-off views of both
 levels (`make views`); the update latency, four-state, scan flush,
-idle-power, flat-timing, rtl stand-in and stricter antenna checks, each
-failing on a bad input; `make signoff`; release 1.0; release 1.1.
+idle-power, flat-timing, rtl stand-in, stricter antenna and clock slew
+checks, each failing on a bad input; `make signoff`; release 1.0; release
+1.1; release 1.2.
+
+Release 1.2 (commit 9827eb2, release-make-10; run record "release 1.2",
+section 4): both levels are signed off (lane-signoff-18, lane-release-8,
+top-signoff-15, top-release-5), every own check passed, and `make
+signoff` exited 0. The figures were recorded with `--record` in
+runs/signoff.csv. The targets of the clock job are met: the clock network
+is 59% below release 1.1's at full load, each lane's tree 63% and the
+top's own tree 53% below theirs, `clk` reaches the port registers at a
+mean of 3.03 ns at the slow corner, `lite_clk`'s within 0.003 ns of it,
+and idle power is 4.48 mW.
 
 Release 1.1 (commit f665e5c, release-make-9; run record "release 1.1",
 section 12): both levels are signed off (lane-signoff-15, lane-release-7,
@@ -262,47 +351,46 @@ stays a step of `make signoff`.
 
 Known weaknesses and open items:
 
-* Idle standard-cell power rose from 2.8% of full load in release 1.0 to
-  3.3% (6.89 to 8.06 mW). Of the 1.17 mW, 0.78 mW is in the four copies'
-  roots and the 33 buffers that serve them alone, 29 of them the tree
-  builder's sg13g2_buf_16 padding to the ungated trunk's latency
-  (idle-trace-1). A trial that feeds each root from its lane's clock pin
-  net (top-cts-21, top-groute-33) removed those 29 buffers for 38 trim
-  buffers, about 0.46 mW less by estimate, with 293 delay cells at global
-  route against 311 and no overflow; it is not in the flow.
-* The input ports into the west strip keep 127 delay cells (226 in 1.0):
-  their hold is set by the derate on the whole capture latency of about
-  4.6 ns, which no sharing of the tree reduces. The paths between clock
-  groups keep 203 for the derate on 1.4 to 4.7 ns of clock path that their
-  two ends do not share, most of it the trim chains at the group roots.
-* `lite_clk`'s port registers now receive their clock 0.44 ns after
-  `clk`'s at the slow corner (release 1.0: 0.07 ns): the lite root is
-  trimmed on placement parasitics and came out later once routed. Every
-  crossing still passes with the edges aligned at the pins, with 0.216 ns
-  to spare at the fast corner (integration notes, section 2).
-* The top's hand-off Liberty views give a clock tree path for `clk` of
-  2.94 to 4.54 ns at the slow corner, min and max of rise and fall, as
-  write_timing_model writes them, where sign-off measures a mean arrival
-  of 4.577 ns at the port registers; the port budgets count from the
-  measured mean.
-* The worst setup paths at the slow corner have +0.049 ns, inside the
-  crossbar (`entry_valid[13]` to `lane_ready[3]`) and, in flat timing, the
-  same path; `pix_tready` into the streamer's FIFO registers, the tightest
-  port, has +0.217 ns.
+* Two figures of release 1.1 that release 1.2 was to keep read worse,
+  both well inside their limits: the lanes' `clk_en` boundary hold at the
+  fast corner is +0.836 ns (release 1.1: +0.937 ns), and the top's static
+  drop is 0.177% of VDD (0.148%, limit 2%).
+* Away from the register clock pins the clock network keeps slow edges
+  on a few long wires, which the clock slew check reports but does not
+  bar: 0.41 ns at the slow corner (0.34 ns at typical) at the input of
+  the ungated trunk's root, which the buffer at the clock pin drives
+  across the west arm, and 0.2 to 0.5 ns on the global route at the first
+  stage of some trim chains and at the arm gates' clock pins. Sizing
+  reaches only buffers already at sg13g2_buf_16, and repeaters on those
+  wires, tried at the clock tree stage, raised the latency target above
+  4 ns (run record "release 1.2", section 3).
+* The reset synchronizer's register on the ungated trunk (group `clk`,
+  one sink) is left out of the trim, as every group under eight sinks
+  but the lanes, copies and SRAM roots, and receives `clk` about 1.6 ns
+  before the groups; sign-off's clock skew figure is 2.0 ns (release
+  1.1: 0.75 ns, when the tree builder's padding delayed it with the
+  rest). Its paths pass, one with a delay cell.
+* The top's hand-off Liberty views give `clk` clock tree path arcs of
+  1.30 to 3.30 ns at the slow corner, 0.87 to 2.10 ns at typical and 0.62
+  to 0.87 ns at fast, against measured means of 3.030, 1.939 and 1.316 ns
+  at the port registers: at the fast corner the mean lies above the arcs.
+  The integration notes give both and time the ports from the mean.
+* The input ports into the west strip keep 129 delay cells, for the
+  derate on the whole capture latency.
+* The worst setup path at the slow corner is inside the distributor
+  (`cull_data[22]` to `s1_culled`, +0.079 ns); `pix_tready`, the tightest
+  port, has +0.327 ns.
 * Top mutant 102 survives the sign-off draw and is caught by `make
   bench`. The four-state simulation runs on the RTL only.
-* `make hold-classes` and `make image-top-route` once depended on the
-  final database as a make target, so that called at another thread count
-  in a build of `make signoff` they began to route the top again; in
-  release-make-9's build that run was stopped before it wrote a database
-  (run record "release 1.1", section 12). They now read the database as
-  it stands. The analysis targets are to be called with the thread count
-  of the build (`THREADS=8` for `make signoff`).
+* The analysis targets (`make hold-classes`, `make image-top-route`,
+  `make budgets`) read the final databases as they stand and are to be
+  called with the thread count of the build (`THREADS=8` for `make
+  signoff`).
 
-The figures of the targets table and of release 1.1's column come from
-the runs named in them, on commit f665e5c (release 1.1); release 1.0's
-column from its runs on commit 367dcd0. CI (`bash .ci/run`) passed from a
-clean clone of commit cca83f6, with release 1.1's RTL and flow and no
-pending row, in 19 minutes (ci-cca83f6), and from a clean clone of commit
-c9b5d27, which marks release 1.1, in 22 minutes (ci-c9b5d27), each with
-an empty HOME and at low priority beside other runs.
+The figures of the targets table and of release 1.2's column come from
+the runs named in them, on commit 9827eb2 (release 1.2); release 1.1's
+column from its runs on commit f665e5c, and release 1.0's from its runs
+on commit 367dcd0. CI (`bash .ci/run`) passed from a clean clone of commit
+9827eb2, which release 1.2 is, in 20 minutes (ci-9827eb2), and from clean
+clones of commits cca83f6 and c9b5d27 (release 1.1's flow), each with an
+empty HOME and at low priority beside other runs.
