@@ -657,8 +657,23 @@ for the channel's two SRAM clock pins (below). An arm's channels lie on either s
 crosses, and one tree for the whole arm had branches from one channel to
 the other that the global route took round through the centre (run
 top-groute-15). The stage builds the trees with leaf clusters of 8 sinks
-(the kit's fanout limit), and balances
-the lanes' clock pins with the insertion delay of their Liberty views. The
+(the kit's fanout limit), each level sized for its load: ``sg13g2_buf_16``
+at each tree's root, ``sg13g2_buf_8`` in the H-trees, ``sg13g2_buf_4`` at
+the leaves, and a buffer every 200 um. The tree builder's own latency
+balancing is turned off, since it padded the ungated trunk with chains of
+up to 29 ``sg13g2_buf_16`` on its own estimates of the gated trees; the
+latency trim below balances the groups on the timer's latencies. A buffer
+beside each clock pin drives the wires from the pin, and every clock
+buffer whose loads see more than 0.11 ns of slew at the slow corner on
+placement parasitics is sized up a step. Every SDC sets a clock slew limit
+of 0.15 ns at every corner, held at the register clock pins (``make
+clock-slew``). Slews at the slow corner run about 1.4 times the typical
+ones, so the limit keeps the typical corner near 110 ps, 40 ps inside
+sign-off's 150 ps, a margin for the skew that the smaller leaves add
+between two leaves. The lane's own tree is sized the
+same way, with a buffer beside its clock pin and its gate beside the
+tree's root. The lanes' clock pins are balanced with the insertion delay
+of their Liberty views. The
 top's stages and its sign-off read the lane's hand-off Liberty views, each
 timed at its own corner's extraction (section 7), so that the top is
 signed off with the views that go out with the lane. Hold is then repaired at the slow and fast corners, in the
@@ -701,8 +716,9 @@ distributor's copy at its load. Beside the pins they lie outside the boxes
 of the ungated roots, and left on the port's net they would launch some
 tenths of a nanosecond before the lane's registers, below the lane's
 0.0 ns minimum input budget (section 7.1). Each lane's copies therefore
-have a root of their own (``lane_root_L``), trimmed like every other group
-to the lanes' mean arrival.
+have a root of their own (``lane_root_L``), fed from the net that drives
+the lane's clock pin, so that the copies share the lane's clock path up to
+the pin, and trimmed like every other group to the lanes' mean arrival.
 
 The SRAM clock pins arrive ahead of their channel's registers by a designed
 offset of 0.8 ns at the slow corner. With the pins balanced against the
@@ -733,17 +749,24 @@ gate, driving the wire to its two tree roots itself, saw 376.6 fF against
 the 300 fF limit and 2.36 ns of slew (run top-signoff-3).
 
 Every group but the SRAM roots is built to one insertion delay at the slow
-corner, the latest group's mean latency after the tree (about 4.7 ns on placement parasitics
-with the slow corner's wire capacitance). A group that arrives more than
-0.1 ns earlier gets a chain of ``sg13g2_buf_4`` at its root, in up to three
-passes. A group whose root hangs below another group's (``strip_root_east``
-below the streamer gate) is padded only in a pass after its parent's, since
-the parent's chain delays it too. The west root is fed from the clock pin
+corner, the latest group's mean latency after the tree (about 3.0 ns on
+placement parasitics with the slow corner's wire capacitance). A group
+that arrives more than 0.1 ns earlier gets a chain of ``sg13g2_buf_4`` at
+its root, in up to three passes, with the stage delay measured across the
+chains themselves. The east strip's registers lie about 950 um east of
+the streamer's gate, and as a sink of the gate's tree their root was the
+latest group of all, so ``strip_root_east`` is fed straight from the
+buffer at the gate. A gate whose buffer also feeds another group's root is
+padded below that branch, at its own tree's input. A group whose root
+hangs below another group's is padded only in a pass after its parent's,
+since the parent's chain delays it too. The west root is fed from the clock pin
 beside it through such a chain, since a branch from the centre across the
 west arm came 0.8 ns late once routed.
 ``lite_clk`` is brought to the same latency as ``clk``, so that the two
 clocks, which are in phase at the pins, are also in phase at their
-registers. The port registers of every interface then lie within 0.5 ns of
+registers. The trim is sized on placement parasitics, so the ECO stage
+measures ``lite_clk``'s port registers against ``clk``'s on the extraction
+and adds or removes whole stages of the lite root's chain. The port registers of every interface then lie within 0.5 ns of
 their mean clock arrival, the sign-off bar with macros.
 
 10. Test
