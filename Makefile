@@ -28,6 +28,7 @@ include flow/top.mk
 include flow/flat.mk
 include flow/power.mk
 include flow/views.mk
+include flow/spares/spares.mk
 include flow/antenna.mk
 include flow/reports/clock_slew.mk
 include flow/signoff.mk

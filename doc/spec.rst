@@ -605,6 +605,72 @@ vsr_lane        869.76 x 782.46         1.11     59% placed, 64% with tree
 sterna_vsr      2,854.60 x 2,649.32     1.08     see the run records
 =============== ======================= ======== ==========================
 
+8.6 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a change of function
+after release can be made in the metal layers alone. A group serves a
+change of a few gates and up to two registers. Its mix is given in the
+following table. The lane's groups hold one register each, because two
+would take the placed lane above 59.8%, near the top of its utilization
+band.
+
+=========================== ====== ====== ======================================
+Cell                        Top    Lane   Inputs
+=========================== ====== ====== ======================================
+``sg13g2_sdfrbpq_1``        2      1      D, SCD, SCE tied low, RESET_B tied high
+``sg13g2_nand2_1``          1      1      tied
+``sg13g2_nor2_1``           1      1      tied
+``sg13g2_inv_1``            2      2      tied
+``sg13g2_mux2_1``           1      1      tied
+``sg13g2_xor2_1``           1      1      tied
+``sg13g2_a21oi_1``          1      1      tied
+``sg13g2_o21ai_1``          1      1      tied
+``sg13g2_buf_1``            2      2      tied
+``sg13g2_antennanp``        2      2      open
+``sg13g2_tiehi``            2      2      one drives the resets and some inputs
+``sg13g2_tielo``            4      3      all but one drive the other inputs
+=========================== ====== ====== ======================================
+
+Every input is tied through the group's own tie cells, at most 8 pins to
+a tie cell (the kit's fanout limit), and every output is open. The
+unloaded tie-high and tie-low serve a change that needs a constant. The
+diodes are there because a metal-only change cannot add one, and a new
+wire to a gate input may need one.
+
+The groups are placed after global placement, at sites chosen by a greedy
+cover of the placed cells, so that no standard cell lies more than 150 um
+(straight line, to the group's box) from a group: the cover radius is
+140 um at the top and 135 um in the lane. Each group is legalized on two
+rows beside its site, fixed before detailed placement and kept from
+sizing, buffering and removal (dont_touch on every cell but the
+registers, whose clock pins the tree builder must reach). The groups are
+inserted after the scan chains are stitched, so no chain takes a spare
+register, and the scan flush lists them as off the chains. The outline
+is computed before the groups go in and stays as frozen.
+
+Each spare register is a sink of the gated clock whose sinks lie nearest:
+at the top the distributor's, crossbar's, streamer's or an arm's gate,
+and in the lane the lane's gate. It therefore draws no clock power while
+its gate is closed, a change needs no new clock branch, and the tree
+builder keeps every leaf within 8 sinks. Its scan enable and scan input
+are tied low and its reset high.
+
+Every spare instance is named ``spare_gNN_*`` with the group's number,
+and carries the group in the database property ``spare_group``. The RTL's
+own registers ``spare_data``, ``spare_marker`` and ``spare_valid`` in the
+lane are not spare cells. The hand-off views carry the list of every spare
+cell of each level with its cell, group, location and, for a register,
+its clock gate, group root and leaf buffer (``*_spares.csv``, written by
+the flow from the final database).
+
+A metal-only change may connect spare cells, reconnect the inputs of
+existing cells and use the free output of a tie cell. It must leave every
+cell, filler and diode where it is, because those are on the base layers.
+A spare register reaches its clock from the leaf that already drives it;
+its reset comes from a tie cell, so a change that needs the reset must
+wire the local reset net to RESET_B and free the tie.
+
 9. Clock structure and idle power
 =================================
 

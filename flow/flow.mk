@@ -20,6 +20,7 @@ ORFS_RESULTS = orfs/results/ihp-sg13g2/$(1)/base
 LANE_ENV = LANE_BUILD=$(LANE_BUILD) LANE_SDC=constraints/vsr_lane.func.sdc \
            LANE_CORNERS="slow fast" LANE_TIMING_DRIVEN=$(LANE_TIMING_DRIVEN) \
            LANE_ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
+SPARE_SCRIPTS := flow/spares/spares.tcl flow/spares/spare_sites.py flow/spares/spare_distance.py
 LANE_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -63,11 +64,11 @@ $(STAMPS)/floorplan-lane: $(LANE_BUILD)/1_synth.v FORCE
 	             constraints/vsr_lane.func.sdc)
 
 $(STAMPS)/place-lane: $(LANE_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< $(LANE_SCRIPTS)/place.tcl $(LANE_SCRIPTS)/setup.tcl \
+	$(call stamp,$< $(LANE_SCRIPTS)/place.tcl $(LANE_SCRIPTS)/setup.tcl $(SPARE_SCRIPTS) \
 	             constraints/vsr_lane.func.sdc,LANE_TIMING_DRIVEN=$(LANE_TIMING_DRIVEN))
 
 $(STAMPS)/abstract-lane: $(LANE_BUILD)/$(LANE_ABSTRACT_SOURCE).odb FORCE
-	$(call stamp,$< $(LANE_SCRIPTS)/abstract.tcl $(LANE_SCRIPTS)/setup.tcl,$(LANE_ABSTRACT_SOURCE))
+	$(call stamp,$< $(LANE_SCRIPTS)/abstract.tcl $(LANE_SCRIPTS)/setup.tcl flow/views/port_clocks.tcl,$(LANE_ABSTRACT_SOURCE))
 
 # The top's synthesis reads the lane as a black box, so it follows only the
 # lane's pins, not its timing

@@ -109,21 +109,22 @@ $(TOP_STAMPS)/pdn: $(TOP_BUILD)/2_pins.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS)/pdn.tcl)
 
 $(TOP_STAMPS)/place: $(TOP_BUILD)/2_pdn.odb $(TOP_SRAM_LIB) FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SRAM_LIB) $(LANE_LIB) $(TOP_SCRIPTS)/place.tcl \
+	$(call stamp,$< $(TOP_SDC) $(TOP_SRAM_LIB) $(LANE_LIB) $(TOP_SCRIPTS)/place.tcl $(SPARE_SCRIPTS) \
 	             $(TOP_SCRIPTS)/scan.tcl $(TOP_SCRIPTS)/pin_sides.tcl $(TOP_SCRIPTS)/timing.tcl)
 
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/3_place.odb $(TOP_SRAM_LIB_FAST) FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SRAM_LIB_FAST) $(LANE_LIB) $(LANE_LIB_FAST) \
-	             $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/geometry.tcl)
+	             $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/geometry.tcl \
+	             flow/reports/clock_pin_slew.tcl)
 
 $(TOP_STAMPS)/groute: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(TOP_SCRIPTS)/timing.tcl,TOP_GROUTE_OVERFLOW=$(TOP_GROUTE_OVERFLOW))
+	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(TOP_SCRIPTS)/timing.tcl flow/reports/clock_pin_slew.tcl,TOP_GROUTE_OVERFLOW=$(TOP_GROUTE_OVERFLOW))
 
 $(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_groute.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS)/route.tcl $(TOP_SCRIPTS)/antenna.tcl $(TOP_SCRIPTS)/timing.tcl,THREADS=$(THREADS))
 
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/antenna.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(LANE_LIB),THREADS=$(THREADS) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR))
+	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/antenna.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/clock_groups.tcl flow/reports/clock_pin_slew.tcl $(LANE_LIB),THREADS=$(THREADS) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR))
 
 $(TOP_STAMPS)/final: $(TOP_BUILD)/5_eco.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(TOP_SCRIPTS)/timing.tcl)

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -13,6 +14,7 @@ import sys
 import time
 
 SEED = 1
+SPARE_PATTERN = "spare_g[0-9]*"
 PERIOD_NS = 40
 BUILD_SECONDS = 1800
 RUN_SECONDS = 600
@@ -657,7 +659,7 @@ def find_tool(name):
     return path
 
 
-def analyse(design, report):
+def analyse(design, report, work):
     if design.unknown:
         report.note("cells without a model: " + " ".join(sorted(design.unknown)))
 
@@ -676,6 +678,22 @@ def analyse(design, report):
     for chain in chains:
         for leaf in chain.flops:
             placed.setdefault(id(leaf), []).append(chain.index)
+
+    # Spare registers for metal-only changes stand off the chains
+    spares = [leaf for leaf in scan_flops if fnmatch.fnmatchcase(leaf.path[-1], SPARE_PATTERN)]
+    stitched = [leaf for leaf in spares if id(leaf) in placed]
+    text = f"{len(spares)} spare flip-flops ({SPARE_PATTERN}) off the chains"
+    if stitched:
+        text = f"{len(stitched)} of {len(spares)} spare flip-flops on a chain (first {stitched[0].name})"
+    report.check(not stitched, text)
+    if spares:
+        path = os.path.join(work, "spares_off_chains.txt")
+        with open(path, "w") as handle:
+            for leaf in sorted(spares, key=lambda leaf: leaf.name):
+                handle.write(f"{leaf.name} {leaf.cell}\n")
+        report.note(f"spare flip-flops listed in {path}")
+    spare_ids = {id(leaf) for leaf in spares}
+    scan_flops = [leaf for leaf in scan_flops if id(leaf) not in spare_ids]
     missing = [leaf for leaf in scan_flops if id(leaf) not in placed]
     shared = [leaf for leaf in scan_flops if len(placed.get(id(leaf), [])) > 1]
     text = f"{len(scan_flops)} scan flip-flops, each on exactly one chain"
@@ -853,7 +871,7 @@ def run(args, report, netlists):
     verilator = find_tool(args.verilator)
     design, models = load(args, netlists)
     print(f"scan flush of {args.top} in {' '.join(netlists)}", flush=True)
-    chains = analyse(design, report)
+    chains = analyse(design, report, args.work)
     syncs = [leaf for leaf in design.leaves
              if kind_of(leaf.cell) in ("scan", "flop") and SYNC_PATTERN.search(leaf.name)]
     if not any(chain.flops for chain in chains):

@@ -38,6 +38,42 @@ proc is_cell {inst} {
   return [expr {![$master isBlock] && [$master getType] == "CORE" && ![$master isFiller]}]
 }
 
+# Largest distance from a standard cell to a spare group, from the cell
+# centres and the groups' boxes
+proc spare_reach {block work} {
+  file mkdir $work
+  set cells [open $work/cells.txt w]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master isFiller]} continue
+    set box [$inst getBBox]
+    if {[regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} {
+      dict lappend boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    puts $cells [format "%.2f %.2f" [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  close $cells
+  if {![dict size $boxes]} {
+    return [list 0 "no spare group"]
+  }
+  set file [open $work/groups.txt w]
+  dict for {group list} $boxes {
+    puts $file [format "%.2f %.2f %.2f %.2f" \
+      [microns [tcl::mathfunc::min {*}[lmap box $list {lindex $box 0}]]] \
+      [microns [tcl::mathfunc::min {*}[lmap box $list {lindex $box 1}]]] \
+      [microns [tcl::mathfunc::max {*}[lmap box $list {lindex $box 2}]]] \
+      [microns [tcl::mathfunc::max {*}[lmap box $list {lindex $box 3}]]]]
+  }
+  close $file
+  set reach [exec python3 [file join [file dirname [info script]] .. spares spare_distance.py] \
+               $work/cells.txt $work/groups.txt]
+  return [list [expr {[lindex $reach 0] <= 150.0}] "[dict size $boxes] groups, largest distance $reach"]
+}
+
+set spare_work [file join [file dirname $::env(CHECK_ODB)] floorplan_spares]
 set top  [open_block $::env(CHECK_ODB)]
 set lane [open_block $::env(LANE_ODB)]
 
@@ -50,16 +86,27 @@ if {$lane == "NULL"} {
 } else {
   set core [$lane getCoreArea]
   set area 0.0
+  set spare_area 0.0
+  set spares 0
+  # Spare cells count with their tie cells and diodes
   foreach inst [$lane getInsts] {
-    if {[is_cell $inst]} {
+    set spare [string match spare_g\[0-9\]* [$inst getName]]
+    if {[is_cell $inst] || $spare} {
       set master [$inst getMaster]
-      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+      set area [expr {$area + $size}]
+      if {$spare} {
+        set spare_area [expr {$spare_area + $size}]
+        incr spares
+      }
     }
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilization [expr {100.0 * $area / $core_area}]
   result lane_utilization [expr {abs($utilization - 58.0) <= 2.0}] \
-    [format "%.1f%% (%.0f um2 of cells in %.0f um2)" $utilization $area $core_area]
+    [format "%.1f%% (%.0f um2 of cells in %.0f um2), %.1f%% without the %d spare cells" \
+      $utilization $area $core_area [expr {100.0 * ($area - $spare_area) / $core_area}] $spares]
+  result lane_spares {*}[spare_reach $lane $spare_work/vsr_lane]
   set die [$lane getDieArea]
   set aspect [expr {double(max([$die dx], [$die dy])) / min([$die dx], [$die dy])}]
   result lane_aspect [expr {$aspect <= 1.5}] \
@@ -79,6 +126,24 @@ if {$top == "NULL"} {
   set aspect [expr {double(max([$die dx], [$die dy])) / min([$die dx], [$die dy])}]
   result top_aspect [expr {$aspect >= 1.0 && $aspect <= 1.25}] \
     [format "%.3f (%.2f x %.2f um)" $aspect [microns [$die dx]] [microns [$die dy]]]
+
+  # -------------------------------------------------------------------------
+  # Spare groups: every cell within 150 um of one
+  # -------------------------------------------------------------------------
+  set area 0.0
+  set spare_area 0.0
+  foreach inst [$top getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master isFiller]} continue
+    set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {$area + $size}]
+    if {[string match spare_g\[0-9\]* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $size}]
+    }
+  }
+  lassign [spare_reach $top $spare_work/sterna_vsr] ok figure
+  result top_spares $ok [format "%s, %.0f um2 of %.0f um2 of standard cells (%.2f%%)" \
+    $figure $spare_area $area [expr {100.0 * $spare_area / $area}]]
 
   # -------------------------------------------------------------------------
   # Macro orientation per arm

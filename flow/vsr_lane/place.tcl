@@ -51,6 +51,14 @@ global_placement -density $density {*}$placement_mode
 write_db $build/3_1_global_place.odb
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# One register a group keeps the placed utilization inside its band
+source [file join [file dirname [info script]] .. spares spares.tcl]
+file mkdir $build/reports
+insert_spares 1 135 * $build/spares $build/reports/3_spares.rpt
+
+# ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
