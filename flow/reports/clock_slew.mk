@@ -88,10 +88,11 @@ clock-slew:
 	rm -f $(CLOCK_SLEW_SESSIONS:%=$(CLOCK_SLEW_BUILD)/%/status)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(CLOCK_SLEW_JOBS) \
 	  $(CLOCK_SLEW_SESSIONS:%=$(CLOCK_SLEW_BUILD)/%/status)
-	{ printf '%-10s %-5s %-6s %9s %9s %9s %9s %9s %9s %-7s  %s\n' \
-	    "" "" "" limit register register network network over "" "worst pins"; \
-	  printf '%-10s %-5s %-6s %9s %9s %9s %9s %9s %9s %-7s  %s\n' \
-	    level mode corner ns pins "worst ns" pins "worst ns" pins verdict "register, network"; \
+	{ printf '%-10s %-5s %-6s %7s %8s %8s %8s %8s %8s %8s %8s %8s %7s %5s %-7s  %s\n' \
+	    "" "" "" limit port buffer gate trim lane sram register other network over "" "worst pin"; \
+	  printf '%-10s %-5s %-6s %7s %8s %8s %8s %8s %8s %8s %8s %8s %7s %5s %-7s  %s\n' \
+	    level mode corner ns "worst ns" "worst ns" "worst ns" "worst ns" "worst ns" "worst ns" \
+	    "worst ns" "worst ns" pins pins verdict "(kind)"; \
 	  cat $(CLOCK_SLEW_SESSIONS:%=$(CLOCK_SLEW_BUILD)/%/row.txt); } > $(CLOCK_SLEW_BUILD)/summary.txt
 	cat $(CLOCK_SLEW_BUILD)/summary.txt
 	failed=0; \
@@ -110,13 +111,21 @@ clock-slew:
 # ---------------------------------------------------------------------------
 # Failing inputs
 # ---------------------------------------------------------------------------
-# The lane's functional view at the typical corner, read twice with its SDC
-# changed. A clock limit of CLOCK_SLEW_DEMO_LIMIT, below the slew at every
-# register clock pin, must fail on the pins over it. The same SDC with no
-# limit at all must stop the session. The override is left empty in both,
-# so the limit comes from the SDC alone. The target fails otherwise.
+# The lane's functional view at the typical corner, read with its SDC
+# changed, in three cases that must each stop the session with their own
+# message. The override is left empty, so the limit comes from the SDC
+# alone. The target fails otherwise.
+#   tight      a clock limit of CLOCK_SLEW_DEMO_LIMIT, below the slew at
+#              every register clock pin
+#   slow_edge  the SDC's own limit with a clk input transition of
+#              CLOCK_SLEW_DEMO_EDGE, over the limit at the port and at the
+#              pin buffer's input, while the tree restores the edge before
+#              every register clock pin. The port's driving cell is taken
+#              out, because the timer keeps it ahead of the transition.
+#   no_limit   no clock limit at all
 CLOCK_SLEW_DEMO       := $(CLOCK_SLEW_BUILD)/demo
 CLOCK_SLEW_DEMO_LIMIT ?= 0.020
+CLOCK_SLEW_DEMO_EDGE  ?= 0.300
 CLOCK_SLEW_DEMO_SDC   := $(CLOCK_SLEW_VIEWS)/vsr_lane/vsr_lane.func.sdc
 clock_slew_demo = $(call clock_slew_env,vsr_lane,func,typ,$(CLOCK_SLEW_DEMO)/$(1)) \
                   CLOCK_SLEW_SDC=$(CLOCK_SLEW_DEMO)/$(1).sdc CLOCK_SLEW_LIMIT=
@@ -127,10 +136,19 @@ clock-slew-demo:
 	{ cat $(CLOCK_SLEW_DEMO)/no_limit.sdc; \
 	  echo 'set_max_transition $(CLOCK_SLEW_DEMO_LIMIT) -clock_path [get_clocks clk]'; } \
 	  > $(CLOCK_SLEW_DEMO)/tight.sdc
+	{ grep -v '^set_driving_cell .*\[get_ports {clk}\]$$' $(CLOCK_SLEW_DEMO_SDC); \
+	  echo 'set_input_transition $(CLOCK_SLEW_DEMO_EDGE) [get_ports clk]'; } \
+	  > $(CLOCK_SLEW_DEMO)/slow_edge.sdc
 	if $(call clock_slew_demo,tight) $(CLOCK_SLEW_STA) > $(CLOCK_SLEW_DEMO)/tight.log 2>&1; then exit 1; fi
 	grep "^Limit of clk .* from the SDC$$" $(CLOCK_SLEW_DEMO)/tight.log
-	grep "^CLOCK SLEW FAIL: [1-9][0-9]* register clock pins over the limit" $(CLOCK_SLEW_DEMO)/tight.log
+	grep "^CLOCK SLEW FAIL: [1-9][0-9]* clock network pins over the limit (.*register clock pin [1-9]" \
+	  $(CLOCK_SLEW_DEMO)/tight.log
 	grep ' FAIL  ' $(CLOCK_SLEW_DEMO)/tight/row.txt
+	if $(call clock_slew_demo,slow_edge) $(CLOCK_SLEW_STA) > $(CLOCK_SLEW_DEMO)/slow_edge.log 2>&1; then exit 1; fi
+	grep "^Limit of clk .* from the SDC$$" $(CLOCK_SLEW_DEMO)/slow_edge.log
+	grep "^CLOCK SLEW FAIL: [1-9][0-9]* clock network pins over the limit (.*clock port 1" \
+	  $(CLOCK_SLEW_DEMO)/slow_edge.log | grep -v 'register clock pin'
+	grep ' FAIL  ' $(CLOCK_SLEW_DEMO)/slow_edge/row.txt
 	if $(call clock_slew_demo,no_limit) $(CLOCK_SLEW_STA) > $(CLOCK_SLEW_DEMO)/no_limit.log 2>&1; then exit 1; fi
 	grep "^CLOCK SLEW FAIL: limits: the SDC sets no clock slew limit for clk" $(CLOCK_SLEW_DEMO)/no_limit.log
 	test ! -e $(CLOCK_SLEW_DEMO)/no_limit/row.txt

@@ -173,39 +173,58 @@ foreach clock [all_clocks] {
 # ---------------------------------------------------------------------------
 # Clock network
 # ---------------------------------------------------------------------------
-# Every leaf pin and port that the timer propagates a clock to. A lane's
-# clk is a hierarchical pin with no slew of its own, so the leaf pins on
-# both sides of it stand for it.
-set network {}
-foreach pin [get_pins -hierarchical *] {
-  if {![get_property $pin is_hierarchical] && [llength [get_property $pin clocks]]} {
-    lappend network $pin
-  }
-}
-foreach port [get_ports *] {
-  set pin [sta::find_pin [get_full_name $port]]
-  if {[llength [get_property $pin clocks]]} {
-    lappend network $pin
-  }
-}
+source [file join [file dirname [info script]] clock_pin_slew.tcl]
+set network [clock_network_pins]
 if {![llength $network]} {
   fail "network: no pin is reached by a clock"
 }
 
-set slews {}
-set over {}
+# A lane's clk is a hierarchical pin with no slew of its own. The leaf pins
+# on either side of it, the driver outside and the loads inside, stand for
+# it. Every pin of the lane is looked at, so that any other clock into the
+# lane is found as well.
+set lane_pins {}
+foreach block $blocks {
+  foreach boundary [get_pins $block/*] {
+    set term [$boundary term]
+    set inside [expr {$term eq "NULL" ? "NULL" : [$term net]}]
+    foreach {net direction} [list [$boundary net] output $inside input] {
+      if {$net eq "NULL"} continue
+      foreach pin [get_pins -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction
+            && [llength [get_property $pin clocks]]} {
+          dict set lane_pins [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+}
+if {[llength $blocks] && ![dict size $lane_pins]} {
+  fail "network: no clock reaches a pin of the blocks $blocks"
+}
+
+# Slew, kind and limit of each pin, the tightest limit of its clocks
+set scene [lindex [sta::scenes] 0]
+set readings {}
+set kind_of {}
+set no_slew {}
 foreach pin $network {
-  set name  [get_full_name $pin]
-  set slew  [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set name [get_full_name $pin]
+  set slew [clock_pin_slew $pin $scene]
+  if {$slew eq ""} {
+    lappend no_slew $name
+    continue
+  }
   set limit [tcl::mathfunc::min {*}[lmap clock [get_property $pin clocks] {
     dict get $limits [get_full_name $clock]
   }]]
-  dict set slews $name $slew
-  if {$slew > $limit} {
-    lappend over [list $name $slew $limit]
-  }
+  set kind [clock_pin_kind $pin $lane_pins]
+  lappend readings [list $name $kind $slew $limit]
+  dict set kind_of $name $kind
 }
-set over [lsort -real -decreasing -index 1 $over]
+if {[llength $no_slew]} {
+  fail "network: [llength $no_slew] clock network pins without a slew, the first: [lindex $no_slew 0]"
+}
 
 # Every driver on the clock network must carry parasitics. A driver on no
 # net, such as a dummy load of the tree, has no wire to annotate.
@@ -256,95 +275,56 @@ if {$clock_drivers == 0 || [llength $bare]} {
 # ---------------------------------------------------------------------------
 # Register clock pins
 # ---------------------------------------------------------------------------
-# The SRAM clock pins count with the network, not with the registers
-set registers {}
-set own_registers {}
-set macro_pins 0
+# A register that no clock reaches would be missing from the tables
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  if {![dict exists $slews $name]} {
-    lappend unclocked $name
-    continue
-  }
-  if {[get_property [$pin instance] is_memory]} {
-    incr macro_pins
-    continue
-  }
-  lappend registers $name
-  set inside 0
-  foreach block $blocks {
-    if {[string match "$block/*" $name]} {
-      set inside 1
-    }
-  }
-  if {!$inside} {
-    lappend own_registers $name
+  if {![dict exists $kind_of [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
   }
 }
 if {[llength $unclocked]} {
   fail "registers: [llength $unclocked] register clock pins reached by no clock, the first:\
     [lindex $unclocked 0]"
 }
-if {![llength $registers]} {
+
+set stats [clock_kind_stats $readings]
+if {[lindex [dict get $stats register] 0] == 0} {
   fail "registers: no register clock pin on the clock network"
 }
-
-proc worst {names} {
-  set worst [list "" -1]
-  foreach name $names {
-    set slew [dict get $::slews $name]
-    if {$slew > [lindex $worst 1]} {
-      set worst [list $name $slew]
-    }
-  }
-  return $worst
-}
-
-lassign [worst $registers] register_pin register_slew
-lassign [worst [dict keys $slews]] network_pin network_slew
-lassign [worst $own_registers] own_pin own_slew
 
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
-# The limit binds at the register clock pins, where smaller leaves add skew
-# between two leaves. The rest of the network is reported against it.
-set network_over [llength $over]
-set register_set [dict create]
-foreach name $registers {
-  dict set register_set $name 1
-}
-set over [lmap entry $over {
-  if {![dict exists $register_set [lindex $entry 0]]} continue
-  set entry
-}]
+set over [clock_pins_over $readings]
 set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
 set limit [tcl::mathfunc::min {*}[dict values $limits]]
-set row [format "%-10s %-5s %-6s %9.4f %9d %9.4f %9d %9.4f %9d %-7s  %s  %s" \
-  $design $mode $corner $limit [llength $registers] $register_slew [llength $network] \
-  $network_slew [llength $over] $verdict $register_pin $network_pin]
+lassign [dict get $stats all] pins over_count worst worst_pin
 
+set columns {}
+foreach kind $clock_pin_kinds {
+  lassign [dict get $stats $kind] kind_pins kind_over kind_worst
+  if {$kind_pins} {
+    lappend columns [format %8.4f $kind_worst]
+  } else {
+    lappend columns [format %8s -]
+  }
+}
+set row [format "%-10s %-5s %-6s %7.4f %s %7d %5d %-7s  %s (%s)" $design $mode $corner $limit \
+  [join $columns] $pins $over_count $verdict $worst_pin [dict get $kind_of $worst_pin]]
+
+set table [clock_kind_table $stats]
 set report [open $out/clock_slew.rpt w]
-puts $report "Clock slew of $design, mode $mode, corner $corner (ns)"
+puts $report "Clock slew of $design, mode $mode, corner $corner"
 puts $report ""
 dict for {name value} $limits {
-  puts $report [format "Limit of %-25s %.4f" $name $value]
+  puts $report [format "Limit of %-10s %.4f ns" $name $value]
 }
-puts $report [format "%-34s %6d" "Clock network pins" [llength $network]]
-puts $report [format "%-34s %6d" "Register clock pins" [llength $registers]]
-puts $report [format "%-34s %6d" "  of which outside the blocks" [llength $own_registers]]
-puts $report [format "%-34s %6d" "SRAM clock pins" $macro_pins]
-puts $report [format "%-34s %7.5f  %s" "Worst at register clock pins" $register_slew $register_pin]
-if {[llength $blocks]} {
-  puts $report [format "%-34s %7.5f  %s" "  outside the blocks" $own_slew $own_pin]
-}
-puts $report [format "%-34s %7.5f  %s" "Worst on the clock network" $network_slew $network_pin]
-puts $report [format "%-34s %6d" "Network pins over the limit" $network_over]
-puts $report [format "%-34s %6d" "Register clock pins over the limit" [llength $over]]
 puts $report ""
-foreach entry $over {
-  puts $report [format "%8.4f %8.4f  %s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+puts $report $table
+puts $report ""
+puts $report "Pins over the limit: [llength $over]"
+if {[llength $over]} {
+  puts $report [clock_over_table $over]
 }
 close $report
 
@@ -352,20 +332,15 @@ set file [open $out/row.txt w]
 puts $file $row
 close $file
 
-puts [format "Clock network pins %d, register clock pins %d (%d outside the blocks), SRAM clock pins %d" \
-  [llength $network] [llength $registers] [llength $own_registers] $macro_pins]
-puts [format "Worst at register clock pins %.5f ns, %s" $register_slew $register_pin]
-if {[llength $blocks]} {
-  puts [format "Worst at register clock pins outside the blocks %.5f ns, %s" $own_slew $own_pin]
-}
-puts [format "Worst on the clock network %.5f ns, %s" $network_slew $network_pin]
-foreach entry [lrange $over 0 9] {
-  puts [format "  over %.4f ns (limit %.4f)  %s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+puts $table
+if {[llength $over]} {
+  puts [clock_over_table [lrange $over 0 9]]
 }
 puts $row
 
 if {[llength $over]} {
-  lassign [lindex $over 0] name slew
-  fail [format "%d register clock pins over the limit, the worst %.4f ns at %s" [llength $over] $slew $name]
+  lassign [lindex $over 0] name kind slew
+  fail [format "%d clock network pins over the limit (%s), the worst %.4f ns at %s (%s)" \
+    [llength $over] [clock_kind_counts $over] $slew $name $clock_pin_label($kind)]
 }
 puts "CLOCK SLEW PASS"

@@ -278,6 +278,50 @@ proc gate_tree_input {gate} {
   return "NULL"
 }
 
+# Nearest point on a placement row, so that a clock cell placed along a wire
+# that crosses a macro lands in the channel beside it
+proc row_point {x y} {
+  if {![info exists ::row_segments]} {
+    set ::row_segments {}
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      lappend ::row_segments [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best {}
+  set best_distance {}
+  foreach segment $::row_segments {
+    lassign $segment x0 y0 x1 y1
+    set px [expr {min(max($x, $x0), $x1 - 5000)}]
+    set py [expr {min(max($y, $y0), $y1 - 1)}]
+    set distance [expr {hypot($px - $x, $py - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best [list $px $y0]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver != "NULL"} {
+    lassign [$driver getAvgXY] ok x y
+    return [list $x $y]
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] ok x y
+    if {$ok} {
+      return [list $x $y]
+    }
+  }
+  return {}
+}
+
+# A chain's stages stand along the line from the source's driver to the
+# root, so that each stage drives a share of the wire. All at the root, the
+# first stage took the whole wire and up to 0.22 ns of slew at the slow
+# corner (release 1.2).
 proc insert_clock_delay {iterm count name} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -285,6 +329,11 @@ proc insert_clock_delay {iterm count name} {
   set inst   [$iterm getInst]
   set pin    [[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] ok x y
+  set start [driver_location $source]
+  if {![llength $start]} {
+    set start [list $x $y]
+  }
+  lassign $start sx sy
   $iterm disconnect
   for {set stage 0} {$stage < $count} {incr stage} {
     set buffer [odb::dbInst_create $block $master ${name}_$stage]
@@ -292,11 +341,211 @@ proc insert_clock_delay {iterm count name} {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
+    set fraction [expr {($stage + 1.0) / ($count + 1.0)}]
+    lassign [row_point [expr {round($sx + ($x - $sx) * $fraction)}] \
+                       [expr {round($sy + ($y - $sy) * $fraction)}]] bx by
+    $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
     set source $net
   }
   [$inst findITerm $pin] connect $source
+}
+
+# ---------------------------------------------------------------------------
+# Clock buffer sizes
+# ---------------------------------------------------------------------------
+# Sized for their loads, some tree buffers were too weak for their wires:
+# the lanes' clock pins and the copies' roots beside them, the arm gates
+# and the first stage of each trim chain came at 0.3 to 0.6 ns at the slow
+# corner on the global route (run top-groute-34). Every clock buffer whose
+# loads see more than the target is sized up a step. With estimate 0 the
+# parasitics already loaded (an extraction) are used.
+# Clock buffers short of the largest size whose loads see more than target
+proc clock_sizable {target} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] || $master eq "sg13g2_buf_16"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net == "NULL" || [$net getSigType] != "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [pin_slew $iterm] > $target} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+proc repair_clock_slew {target {estimate 1}} {
+  set block [ord::get_db_block]
+  set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    set sized {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      set step [lsearch $steps $master]
+      if {$step < 0 || $step == [llength $steps] - 1} continue
+      set net [[$inst findITerm X] getNet]
+      if {$net == "NULL" || [$net getSigType] != "CLOCK"} continue
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin == ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst > $target} {
+        lappend sized [list $inst [lindex $steps [expr {$step + 1}]]]
+      }
+    }
+    if {[llength $sized] == 0} break
+    foreach item $sized {
+      lassign $item inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    incr resized [llength $sized]
+    utl::info FLW 151 "clock slew pass $pass: [llength $sized] clock buffers sized up"
+  }
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  return $resized
+}
+
+# Clock network pins over the limit on the parasitics loaded
+proc clock_slew_misses {limit} {
+  set misses 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] != "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[pin_slew $iterm] > $limit} {
+        incr misses
+      }
+    }
+  }
+  return $misses
+}
+
+# ---------------------------------------------------------------------------
+# Clock wire repeaters
+# ---------------------------------------------------------------------------
+# Clock pins whose edge is slower than the target on placement parasitics
+# lie at the end of a long wire from a driver that is already the largest
+# buffer, or that drives loads far apart. Such loads, with the far loads
+# within 200 um of them, move to a chain of repeaters along the wire. Only
+# the pins that miss get one: repeaters on every long wire padded the
+# latest groups and raised the trim target above 4 ns (release 1.2).
+proc pin_slew {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin == ""} {
+    return 0.0
+  }
+  return [get_property $pin slew_max]
+}
+
+# The wire's own share of the slew grows with the square of its length, so
+# a load at slew s gets n repeaters in a chain, n + 1 = sqrt((s - s0) /
+# (t - s0)) rounded up, with s0 the edge of a driver beside its load and t
+# the target less a margin for the routed wire, which the placement
+# estimate reads short. One repeater to a pass put three on the trunk, at
+# 0.06 ns each, and 0.30 ns on every group's latency.
+proc repair_clock_wires {target {passes 2} {tag ""}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set floor 0.03
+  set aim [expr {$target - 0.01}]
+  set added 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {$tag eq ""} {
+      estimate_parasitics -placement
+    }
+    set work {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] != "CLOCK"} continue
+      set start [driver_location $net]
+      if {![llength $start]} continue
+      lassign $start dx dy
+      set driver [$net getFirstOutput]
+      set driver_slew [expr {$driver != "NULL" ? [pin_slew $driver] : 0.0}]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}] [pin_slew $iterm]]
+      }
+      if {[llength $loads] < 1} continue
+      set missed {}
+      foreach load $loads {
+        if {[lindex $load 4] > $target || $driver_slew > $target} {
+          lappend missed $load
+        }
+      }
+      if {![llength $missed]} continue
+      set far [lindex [lsort -real -decreasing -index 3 $missed] 0]
+      if {[lindex $far 3] < [um 250]} continue
+      lassign $far far_iterm fx fy
+      set cluster {}
+      set slew $driver_slew
+      foreach load $loads {
+        lassign $load iterm x y distance load_slew
+        if {abs($x - $fx) + abs($y - $fy) <= [um 200]} {
+          lappend cluster $load
+          set slew [expr {max($slew, $load_slew)}]
+        }
+      }
+      if {[llength $cluster] == [llength $loads] && [llength $loads] > 1} continue
+      set count [expr {max(1, int(ceil(sqrt(($slew - $floor) / ($aim - $floor)))) - 1)}]
+      lappend work [list $net $dx $dy $cluster $count]
+    }
+    if {![llength $work]} break
+    foreach item $work {
+      lassign $item net dx dy cluster count
+      set sum_x 0
+      set sum_y 0
+      foreach load $cluster {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set cx [expr {$sum_x / [llength $cluster]}]
+      set cy [expr {$sum_y / [llength $cluster]}]
+      set base [string map {/ _ \\ {} [ {} ] {} . _} "clock_repeater_${tag}${pass}_[$net getName]"]
+      set source $net
+      for {set index 0} {$index < $count} {incr index} {
+        set name ${base}_$index
+        set repeater [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block ${name}_clk]
+        $out setSigType CLOCK
+        [$repeater findITerm A] connect $source
+        [$repeater findITerm X] connect $out
+        set fraction [expr {($index + 1.0) / ($count + 1.0)}]
+        lassign [row_point [expr {round($dx + ($cx - $dx) * $fraction)}] \
+                           [expr {round($dy + ($cy - $dy) * $fraction)}]] rx ry
+        $repeater setLocation $rx $ry
+        $repeater setPlacementStatus PLACED
+        set source $out
+        incr added
+        utl::info FLW 158 [format "clock repeater %s at %.1f %.1f, %d of %d toward %d loads of %s" $name \
+          [expr {$rx / 1000.0}] [expr {$ry / 1000.0}] [expr {$index + 1}] $count [llength $cluster] [$net getName]]
+      }
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$inst findITerm $pin] connect $source
+      }
+    }
+  }
+  if {$tag eq ""} {
+    estimate_parasitics -placement
+  }
+  return $added
 }
 
 # Every group that arrives more than tolerance before the latest one gets a

@@ -270,6 +270,59 @@ foreach lane {0 1 2 3} {
   add_region_root $clock_net lane_root_$lane $box
 }
 
+# ---------------------------------------------------------------------------
+# Lone registers
+# ---------------------------------------------------------------------------
+# A register outside every root's box, such as each arm's reset copy at the
+# arm's gate or the reset synchronizer just outside the west strip, stayed
+# on the gate's or the port's net as a group of one, which the trim passes
+# over: the synchronizer arrived 1.6 ns before the groups (release 1.2).
+# Each such register joins the root of the same clock whose sinks lie
+# nearest, so that the tree builder gives it a short branch.
+proc hang_lone_registers {net roots} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach name $roots {
+    set root [$block findInst $name]
+    set points {}
+    foreach iterm [[[$root findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend points {*}[lrange [$iterm getAvgXY] 1 2]
+    }
+    lappend sinks $root $points
+  }
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {![register_clock_pin $iterm]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set best "NULL"
+    set best_distance {}
+    foreach {root points} $sinks {
+      foreach {sx sy} $points {
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $root
+          set best_distance $distance
+        }
+      }
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin] connect [[$best findITerm X] getNet]
+    utl::info FLW 155 [format "%s joins %s, %.1f um from its nearest sink" [$inst getName] \
+      [$best getName] [expr {$best_distance / 1000.0}]]
+    incr moved
+  }
+  return $moved
+}
+
+foreach arm {0 1 2 3} {
+  hang_lone_registers [gate_output $arm] [list arm_root_${arm}_0 arm_root_${arm}_1]
+}
+hang_lone_registers $clock_net {clk_root_west clk_root_centre lane_root_0 lane_root_1 lane_root_2 lane_root_3}
+hang_lone_registers [[$block findBTerm lite_clk] getNet] {lite_root_west}
+
 global_connect
 detailed_placement
 
@@ -607,49 +660,10 @@ feed_strip_root
 # ---------------------------------------------------------------------------
 # Clock slew
 # ---------------------------------------------------------------------------
-# Sized for their loads, some tree buffers were too weak for their wires:
-# the lanes' clock pins and the copies' roots beside them, the arm gates
-# and the first stage of each trim chain came at 0.3 to 0.6 ns at the slow
-# corner on the global route (run top-groute-34). Every clock buffer whose
-# loads see more than the target on placement parasitics is sized up a
-# step, ahead of the trim so that the trim sees the final drivers, and once
-# more after it for the chains.
+# Clock buffers are sized up ahead of the trim, so that the trim sees the
+# final drivers, and once more after it for the chains
 set clock_slew_target 0.11
-proc repair_clock_slew {target} {
-  set block [ord::get_db_block]
-  set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set resized 0
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    estimate_parasitics -placement
-    set sized {}
-    foreach inst [$block getInsts] {
-      set master [[$inst getMaster] getName]
-      set step [lsearch $steps $master]
-      if {$step < 0 || $step == [llength $steps] - 1} continue
-      set net [[$inst findITerm X] getNet]
-      if {$net == "NULL" || [$net getSigType] != "CLOCK"} continue
-      set worst 0.0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin == ""} continue
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-      if {$worst > $target} {
-        lappend sized [list $inst [lindex $steps [expr {$step + 1}]]]
-      }
-    }
-    if {[llength $sized] == 0} break
-    foreach item $sized {
-      lassign $item inst master
-      $inst swapMaster [[ord::get_db] findMaster $master]
-    }
-    incr resized [llength $sized]
-    utl::info FLW 151 "clock slew pass $pass: [llength $sized] clock buffers sized up"
-  }
-  estimate_parasitics -placement
-  return $resized
-}
+source [file join [file dirname [info script]] clock_groups.tcl]
 set resized [repair_clock_slew $clock_slew_target]
 utl::info FLW 152 "$resized clock buffers sized up for slew"
 
@@ -660,7 +674,8 @@ utl::info FLW 152 "$resized clock buffers sized up for slew"
 # clock against the core clock, nor the region roots against each other.
 # Every group is brought to the latest one's mean latency, a lane's with its
 # Liberty insertion delay, from its own root, on placement parasitics.
-source [file join [file dirname [info script]] clock_groups.tcl]
+set repeaters [repair_clock_wires 0.10]
+utl::info FLW 156 "$repeaters clock repeaters on long wires"
 set lane_insertion [liberty_insertion $::env(LANE_LIB) clk]
 set clock_tolerance 0.1
 estimate_parasitics -placement
@@ -713,6 +728,8 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 set reports $::env(TOP_REPORTS)
+source [file join [file dirname [info script]] .. reports clock_pin_slew.tcl]
+report_clock_pin_slew $reports/4_cts_clock_slew.rpt 0.15
 puts "After repair"
 report_worst_slack -max
 report_tns -max

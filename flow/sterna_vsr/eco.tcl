@@ -6,6 +6,7 @@ read_db $::env(TOP_BUILD)/5_route.odb
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] antenna.tcl]
 source [file join [file dirname [info script]] clock_groups.tcl]
+source [file join [file dirname [info script]] .. reports clock_pin_slew.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -600,12 +601,17 @@ proc net_pins {net} {
 # -0.251 ns after the first had repaired to -0.129 ns.
 set rounds       3
 set setup_margin 0.10
+set clock_slew_limit  0.15
+set clock_slew_target 0.13
+set setup_gain   0.005
 set hold_margin  0.05
+set previous_setup {}
 set routed     $build/5_route.odb
 set drc_report $reports/5_route_drc.rpt
 for {set round 1} {1} {incr round} {
   extract $routed
   report_slacks "Round $round, extracted"
+  report_clock_pin_slew $reports/5_eco_clock_slew_$round.rpt 0.15
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   shift_mode
@@ -634,12 +640,24 @@ for {set round 1} {1} {incr round} {
   # Fanout rows stand only where the loads without antenna diodes are over
   # the limit (electrical_rows), so every row calls for a round
   set electrical [expr {[llength [electrical_rows]] / 2}]
+  set clock_misses [clock_slew_misses $clock_slew_limit]
+  set clock_sizable [clock_sizable $clock_slew_target]
+  utl::info FLW 159 "$clock_misses clock network pins over $clock_slew_limit ns of slew, $clock_sizable clock buffers to size up"
   utl::info FLW 120 "$electrical pins over or within [expr {round($electrical_margin * 100)}]% of their slew or capacitance limit, or over the fanout limit"
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold >= 0 && [llength $drc_nets] == 0 && $electrical == 0 &&
-      $lite_count == 0} {
-    utl::info FLW 92 "round $round: no repair needed"
+  # Setup is repaired to its margin. A round whose repair gained nothing on
+  # the round before ends the loop once setup is met.
+  set clean [expr {$hold_slack >= 0 && $shift_hold >= 0 && [llength $drc_nets] == 0 && $electrical == 0 &&
+                   $lite_count == 0 && ($clock_misses == 0 || $clock_sizable == 0)}]
+  if {$clean && $setup_slack >= $setup_margin} {
+    utl::info FLW 92 [format "round %d: setup %.3f ns at its margin, no repair needed" $round $setup_slack]
     break
   }
+  if {$clean && $setup_slack >= 0 && $previous_setup ne "" && $setup_slack <= $previous_setup + $setup_gain} {
+    utl::info FLW 157 [format "round %d: setup %.3f ns, short of its %.2f ns margin, the last round gained %.3f ns" \
+      $round $setup_slack $setup_margin [expr {$setup_slack - $previous_setup}]]
+    break
+  }
+  set previous_setup $setup_slack
   if {$round > $rounds} {
     utl::warn FLW 86 "timing or routing still fails after $rounds repair rounds"
     break
@@ -670,6 +688,8 @@ for {set round 1} {1} {incr round} {
   }
   repair_electrical_pins
   buffer_weak_drivers 60
+  repair_clock_slew $clock_slew_target 0
+  repair_clock_wires $clock_slew_target 1 eco${round}_
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
   shift_mode

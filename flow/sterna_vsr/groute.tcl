@@ -325,6 +325,8 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \
   -digits 3 > $::env(TOP_REPORTS)/5_1_groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $::env(TOP_REPORTS)/5_1_groute_electrical.rpt
+source [file join [file dirname [info script]] .. reports clock_pin_slew.tcl]
+report_clock_pin_slew $::env(TOP_REPORTS)/5_1_groute_clock_slew.rpt 0.15
 report_design_area
 
 write_db $::env(TOP_BUILD)/5_1_groute.odb
