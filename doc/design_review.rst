@@ -417,7 +417,105 @@ buffer sizes change. Its findings are listed in the following table.
        120.79 to 49.12 mW) and the lane's new sign-off and release runs
        (lane-signoff-18, lane-release-8)
 
-7. Open items
+7. Release 1.3 plan review
+==========================
+
+The plan for release 1.3 (spare cells at both levels, and a clock network
+inside its own slew limit) was reviewed once, by reading the requirements,
+the plan and the released records, flow scripts and views, for what
+breaks between the parts when spare cells join both levels and the clock
+slew is repaired at every clock pin. Its findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Idle power was 4.476 mW (top-power-14), and the bar allowed only the
+       spares' leakage on top of it. A spare flip-flop on an ungated root
+       costs about 4.3 uW at idle, a new leaf there about 15 uW, a
+       repeater on the ungated trunk about 35 uW, and a chain of its own
+       for the reset synchronizer's register about 68 uW, some 0.2 mW in
+       all.
+     - serious
+     - Spare flip-flops join a gated group where one lies within reach, a
+       lone register joins the nearest trimmed tree of its own clock, and
+       the idle bar is release 1.2's 4.48 mW plus an allowance itemized
+       before the work from the clock-power table, never above release
+       1.0's 6.89 mW, with the ratio below 15%.
+     - the allowance (run record "release 1.3", section 1) and the idle
+       power of the release run (top-power-15)
+   * - X2
+     - The plan put repeaters after the tree builder so that it balances
+       nothing against them, but the builder balances nothing since
+       release 1.2, and the trim pads every group to the latest. Release
+       1.2's repeater trials already ran after the builder and raised the
+       trim target to 5.61 and 4.32 ns (top-cts-29, top-cts-30), and the
+       trim placed every stage at the group's root, leaving the long wire
+       on its first stage.
+     - serious
+     - Only the pins that miss get repeaters, ahead of the trim, in a
+       chain along the wire, and every trim chain's stages are placed
+       along the wire from their driver. A trial on the placement records
+       the trim target, port-register mean and spread, group band and
+       clock power, and the clock tree and ECO stages print the clock-pin
+       slew.
+     - the clock tree trials (top-cts-32 to top-cts-35, run record
+       "release 1.3", section 3) and ``make clock-slew`` over every clock
+       network pin in the release run (clock-slew-3)
+   * - X3
+     - A parent balances its tree against one number per clock pin, as
+       this top does with the lane's views. Arcs that span every register
+       would put the top's max arc at the group band, 3.49 ns at the slow
+       corner, against a port-register mean of about 3.0 ns, so that the
+       parent would launch about 0.46 ns late and ``pix_tready`` (+0.327
+       ns) would fail in the chip.
+     - serious
+     - The views' clock-tree arcs span the port registers, from which the
+       budgets count. The integration notes name the figure a parent
+       balances against, give the whole register spread, and state that
+       the top reads the lane's views by the same rule. The cause of the
+       fast corner's arcs is found.
+     - the views' arcs against the port registers' arrivals at each corner
+       (view-arcs-1 on release 1.2, view-arcs-2 in the release run) and
+       the integration notes, section 2
+   * - X4
+     - The placed lane is at 59.1% (lane-place-3). About 17 groups of the
+       full mix add about 232 um2 each (59.7%). One tie cell per tied pin,
+       as the lane's flow ties today, adds about 3,330 um2 more (60.2%),
+       and one tie cell per group drives about 25 pins against the fanout
+       limit of 8. Spares inserted before the outline is computed would
+       grow the outline.
+     - serious
+     - At most 8 spare pins to a tie cell, the spares go in after the
+       outline is computed, the lane's placed utilization with the spares
+       stays at most 59.8%, and the lane's mix is cut before the distance
+       rule is given up.
+     - the floorplan step's ``lane_utilization`` and ``lane_spares``
+       figures and the electrical check of both levels' sign-off runs
+       (lane-signoff-19, top-signoff-16)
+   * - X5
+     - Release 1.2's final database has fill on every free site and its
+       clock leaves full at 8 sinks. A spare flip-flop hung on a leaf
+       there reads as fanout 9, an unclocked one is reported by the
+       timer's setup check, and unrouted spare nets carry no parasitics,
+       none of which a build with the spares placed before the tree
+       would have.
+     - moderate
+     - The logic checks are tried on release 1.2's final netlist with the
+       spares; ``constrained`` and ``electrical`` on a build from the
+       placement through the clock tree, route and ECO stages.
+     - spare-trial-1 and spare-trial-2 (the five logic checks at both
+       levels) and the release run's sign-off (lane-signoff-19,
+       top-signoff-16)
+
+8. Open items
 =============
 
 The lane's share of the static drop has not been estimated, and the

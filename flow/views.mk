@@ -18,6 +18,7 @@ VIEWS_TOP_FINAL  = $(abspath $(VIEWS_TOP_FROM))
 
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 VIEWS_CHECK    = python3 $(VIEWS_SCRIPTS)/check_view.py
+VIEWS_REPORTS  := flow/reports
 
 # ---------------------------------------------------------------------------
 # Corners
@@ -117,7 +118,9 @@ endef
 # Parasitics and Liberty of one corner
 # ---------------------------------------------------------------------------
 # $(1) level, $(2) folder of its final database, $(3) corner. The Liberty
-# view is timed with the functional SDC and the corner's own parasitics.
+# view is timed with the functional SDC and the corner's own parasitics,
+# and its clock tree arcs span the port registers' clock arrivals of the
+# same session (logs/liberty_CORNER.clocks).
 define views_corner
 $(VIEWS_DIR)/$(1)/$(1)_$(3).spef: $(2)/6_final.odb $(VIEWS_SCRIPTS)/spef.tcl \
     $(VIEWS_DIR)/$(1)/logs/$(1).ports $(VIEWS_DIR)/$(1)/logs/$(1).nets
@@ -132,7 +135,7 @@ $(VIEWS_DIR)/$(1)/$(1)_$(3).spef: $(2)/6_final.odb $(VIEWS_SCRIPTS)/spef.tcl \
 
 $(VIEWS_DIR)/$(1)/$(1)_$(3).lib: $(2)/6_final.odb $(VIEWS_DIR)/$(1)/$(1)_$(3).spef \
     $(call VIEWS_LIBS_$(1),$(3)) constraints/$(1).func.sdc \
-    $(VIEWS_SCRIPTS)/liberty.tcl $(VIEWS_SCRIPTS)/load.tcl
+    $(VIEWS_SCRIPTS)/liberty.tcl $(VIEWS_SCRIPTS)/load.tcl $(VIEWS_SCRIPTS)/port_clocks.tcl
 	VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(3).spef \
 	  VIEW_LIBS="$(call VIEWS_LIBS_$(1),$(3))" VIEW_SDC=constraints/$(1).func.sdc \
 	  VIEW_DESIGN=$(1) VIEW_LIBRARY=$(1)_$(3) VIEW_OUT=$$@.raw \
@@ -142,6 +145,17 @@ $(VIEWS_DIR)/$(1)/$(1)_$(3).lib: $(2)/6_final.odb $(VIEWS_DIR)/$(1)/$(1)_$(3).sp
 	$(VIEWS_CHECK) lib $$@.new --design $(1) --ports $(VIEWS_DIR)/$(1)/logs/$(1).ports \
 	  --library $(1)_$(3) --clocks $(VIEWS_CLOCKS_$(1))
 	mv $$@.raw.sdc $(VIEWS_DIR)/$(1)/logs/liberty_$(3).sdc
+	mv $$@.raw.clocks $(VIEWS_DIR)/$(1)/logs/liberty_$(3).clocks
+	mv $$@.new $$@
+
+# Port register clock arrivals measured again for make view-arcs, in a
+# session of the final database with the view's own constraints
+$(VIEWS_DIR)/$(1)/logs/arcs_$(3).tsv: $(VIEWS_DIR)/$(1)/$(1)_$(3).lib \
+    $(VIEWS_REPORTS)/view_arcs.tcl $(VIEWS_SCRIPTS)/port_clocks.tcl $(VIEWS_SCRIPTS)/load.tcl
+	VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(3).spef \
+	  VIEW_LIBS="$(call VIEWS_LIBS_$(1),$(3))" VIEW_SDC=$(VIEWS_DIR)/$(1)/logs/liberty_$(3).sdc \
+	  VIEW_OUT=$$@.new \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/$(1)/logs/arcs_$(3).log $(VIEWS_REPORTS)/view_arcs.tcl
 	mv $$@.new $$@
 endef
 
@@ -178,6 +192,23 @@ views:
 	@echo "VIEWS DONE: $(VIEWS_DIR)"
 
 views-files: $(VIEWS_ALL)
+
+# ---------------------------------------------------------------------------
+# Clock tree arcs against the port registers
+# ---------------------------------------------------------------------------
+# Table of each view's clock tree arcs beside the port registers' clock
+# arrivals, in the views folder. Fails on any arc that differs.
+VIEWS_ARCS = $(foreach level,vsr_lane sterna_vsr,$(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(level)/logs/arcs_%.tsv))
+
+.PHONY: view-arcs view-arcs-files
+
+view-arcs:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(THREADS) view-arcs-files
+	python3 $(VIEWS_REPORTS)/view_arcs.py --views $(VIEWS_DIR) --corners $(VIEWS_CORNERS) \
+	  --level vsr_lane $(VIEWS_CLOCKS_vsr_lane) --level sterna_vsr $(VIEWS_CLOCKS_sterna_vsr) \
+	  --out $(VIEWS_DIR)/view_arcs.rst
+
+view-arcs-files: $(VIEWS_ARCS)
 
 # ---------------------------------------------------------------------------
 # Partition budgets

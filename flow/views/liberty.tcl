@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 # ---------------------------------------------------------------------------
 # Constraints
@@ -55,3 +56,18 @@ close $sdc_file
 # ---------------------------------------------------------------------------
 write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $::env(VIEW_DESIGN) \
   $::env(VIEW_OUT)
+
+# ---------------------------------------------------------------------------
+# Clock tree arcs
+# ---------------------------------------------------------------------------
+# write_timing_model spans its clock tree arcs over every register and
+# macro clock pin. It ranks a lane's clock pin with the lane's own clock
+# tree arc added but writes the arrival at the pin alone, which gave the
+# top's fast view a max arc of 0.871 ns (u_lane0/clk) where the registers
+# behind that pin arrive at 1.433 ns. The arcs are set again to the span of
+# the port registers, with a lane's own arcs added at its clock pin. The
+# model holds no derates, and neither do the arrivals.
+unset_timing_derate
+set port_clocks [port_clock_arrivals]
+write_port_clock_table $::env(VIEW_OUT).clocks $port_clocks
+write_port_clock_arcs $::env(VIEW_OUT) $::env(VIEW_DESIGN) $port_clocks

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. views port_clocks.tcl]
 
 set source $::env(LANE_ABSTRACT_SOURCE)
 set view   $::env(LANE_VIEW)
@@ -46,4 +47,12 @@ if {[string index $source 0] >= 6} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name vsr_lane_$view -cell_name vsr_lane \
-  $build/vsr_lane_$view.lib
+  $build/vsr_lane_$view.lib.raw
+
+# The top balances its tree against the max clock tree arc, so the arcs
+# are set to the span of the lane's port registers, as in the hand-off
+# views, rather than of every register
+set port_clocks [port_clock_arrivals]
+write_port_clock_table $build/logs/4_abstract_$view.clocks $port_clocks
+write_port_clock_arcs $build/vsr_lane_$view.lib.raw vsr_lane $port_clocks
+file rename -force $build/vsr_lane_$view.lib.raw $build/vsr_lane_$view.lib
