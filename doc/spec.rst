@@ -638,13 +638,16 @@ unloaded tie-high and tie-low serve a change that needs a constant. The
 diodes are there because a metal-only change cannot add one, and a new
 wire to a gate input may need one.
 
-The groups are placed after global placement, at sites chosen by a greedy
-cover of the placed cells, so that no standard cell lies more than 150 um
-(straight line, to the group's box) from a group: the cover radius is
-140 um at the top and 135 um in the lane. Each group is legalized on two
-rows beside its site, fixed before detailed placement and kept from
-sizing, buffering and removal (dont_touch on every cell but the
-registers, whose clock pins the tree builder must reach). The groups are
+The groups are placed once the placement stage has legalized and repaired
+the cells, at sites chosen by a greedy cover of those cells, so that no
+standard cell lies more than 150 um (straight line, to the group's box)
+from a group. The cover radius is 135 um at both levels, which leaves room
+for the clock tree and repair cells that come later. Each group is placed
+on two rows beside its site and fixed, the placement is legalized again
+around it, and its cells are kept from sizing, buffering and removal
+(dont_touch on every cell but the registers, whose clock pins the tree
+builder must reach). A cover made on the global placement left cells
+258 um from a group after legalization (run top-place-26). The groups are
 inserted after the scan chains are stitched, so no chain takes a spare
 register, and the scan flush lists them as off the chains. The outline
 is computed before the groups go in and stays as frozen.

@@ -460,6 +460,9 @@ proc repair_clock_wires {target {passes 2} {tag ""}} {
   set master [[ord::get_db] findMaster sg13g2_buf_16]
   set floor 0.03
   set aim [expr {$target - 0.01}]
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {250 * $units}]
+  set span  [expr {200 * $units}]
   set added 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     if {$tag eq ""} {
@@ -488,13 +491,13 @@ proc repair_clock_wires {target {passes 2} {tag ""}} {
       }
       if {![llength $missed]} continue
       set far [lindex [lsort -real -decreasing -index 3 $missed] 0]
-      if {[lindex $far 3] < [um 250]} continue
+      if {[lindex $far 3] < $reach} continue
       lassign $far far_iterm fx fy
       set cluster {}
       set slew $driver_slew
       foreach load $loads {
         lassign $load iterm x y distance load_slew
-        if {abs($x - $fx) + abs($y - $fy) <= [um 200]} {
+        if {abs($x - $fx) + abs($y - $fy) <= $span} {
           lappend cluster $load
           set slew [expr {max($slew, $load_slew)}]
         }

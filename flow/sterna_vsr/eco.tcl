@@ -689,7 +689,12 @@ for {set round 1} {1} {incr round} {
   repair_electrical_pins
   buffer_weak_drivers 60
   repair_clock_slew $clock_slew_target 0
-  repair_clock_wires $clock_slew_target 1 eco${round}_
+
+  # Repeaters move their loads' latency, so they go in with the first round
+  # only, and the later rounds repair the timing that they shift
+  if {$round == 1} {
+    repair_clock_wires $clock_slew_target 1 eco${round}_
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
   shift_mode

@@ -565,16 +565,6 @@ foreach inst $anchored {
 }
 
 # ---------------------------------------------------------------------------
-# Spare cells
-# ---------------------------------------------------------------------------
-# Groups of two registers and a few gates for metal-only changes, within
-# 140 um of every cell, after the chains so that no chain takes them. A
-# group with no gated tree within 150 um (beside the lanes) clocks its
-# registers from clk.
-source [file join [file dirname [info script]] .. spares spares.tcl]
-insert_spares 2 140 * $::env(TOP_BUILD)/spares $::env(TOP_REPORTS)/3_spares.rpt clk 150
-
-# ---------------------------------------------------------------------------
 # Repair and legalisation
 # ---------------------------------------------------------------------------
 # Repair cells join no group, and the legaliser keeps every cell of no group
@@ -605,16 +595,10 @@ proc driver_group {inst} {
   return "NULL"
 }
 
-# The spare groups stay out of the fences: they are fixed already, and a
-# group across the line between two channel fences would leave cells
-# outside the fence that their corner joined
 proc join_fences {} {
   set joined 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getGroup] != "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[string match spare_g\[0-9\]* [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -677,6 +661,18 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100
 utl::info FLW 44 "[join_fences] setup repair cells joined a fence"
 detailed_placement -max_displacement {600 600}
 optimize_mirroring
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Groups of two registers and a few gates for metal-only changes, within
+# 135 um of every legal cell, after the chains so that no chain takes them.
+# A group with no gated tree within 150 um (beside the lanes) clocks its
+# registers from clk. The groups join no fence, and the cells that they
+# cover move aside in one more legalisation.
+source [file join [file dirname [info script]] .. spares spares.tcl]
+insert_spares 2 135 * $::env(TOP_BUILD)/spares $::env(TOP_REPORTS)/3_spares.rpt clk 150
+detailed_placement -max_displacement {600 600}
 if {[catch {check_placement -verbose} message]} {
   write_db $::env(TOP_BUILD)/3_place_failed.odb
   utl::error FLW 45 "placement is not legal, see 3_place_failed.odb: $message"

@@ -51,14 +51,6 @@ global_placement -density $density {*}$placement_mode
 write_db $build/3_1_global_place.odb
 
 # ---------------------------------------------------------------------------
-# Spare cells
-# ---------------------------------------------------------------------------
-# One register a group keeps the placed utilization inside its band
-source [file join [file dirname [info script]] .. spares spares.tcl]
-file mkdir $build/reports
-insert_spares 1 135 * $build/spares $build/reports/3_spares.rpt
-
-# ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -77,6 +69,16 @@ detailed_placement
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 detailed_placement
 optimize_mirroring
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# One register a group keeps the placed utilization inside its band. The
+# cells that the groups cover move aside in one more legalisation.
+source [file join [file dirname [info script]] .. spares spares.tcl]
+file mkdir $build/reports
+insert_spares 1 135 * $build/spares $build/reports/3_spares.rpt
+detailed_placement
 
 # Buffers from repair join the supply nets
 global_connect
