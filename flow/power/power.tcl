@@ -109,7 +109,8 @@ dict for {instance path} $parasitics {
 }
 
 # A driver on no net, such as a dummy load of a clock tree or an unused
-# input port, has no wire and is not counted
+# input port, has no wire and is not counted, and neither has one whose
+# net reaches no other pin, such as a spare tie cell's
 if {$top_spef ne ""} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
@@ -121,6 +122,7 @@ if {$top_spef ne ""} {
     set summaries 0
     set section ""
     set floating 0
+    set unloaded 0
     set unannotated 0
     set partial 0
     foreach line [split $parasitic_report "\n"] {
@@ -134,6 +136,9 @@ if {$top_spef ne ""} {
             set pin [sta::find_pin $name]
             if {$pin ne "NULL" && [$pin net] eq "NULL"} {
                 incr floating
+            } elseif {$pin ne "NULL" && [llength [get_pins -quiet -of_objects [$pin net]]] == 1
+                      && ![llength [get_ports -quiet -of_objects [$pin net]]]} {
+                incr unloaded
             } else {
                 incr unannotated
             }
@@ -145,7 +150,7 @@ if {$top_spef ne ""} {
     }
     check [expr {$unannotated + $partial == 0}] \
         "parasitics annotate every driver on a net ($unannotated unannotated,\
-         $partial partially, $floating on no net)"
+         $partial partially, $floating on no net, $unloaded on a net with no load)"
 } else {
     say "  note  no SPEF for $top, its nets carry pin loads only"
 }
