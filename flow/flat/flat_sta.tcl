@@ -87,12 +87,14 @@ puts -nonewline $report $annotation
 close $report
 
 # A driver on no net, such as a dummy load of the clock tree, has no wire
-# to annotate and is left out
+# to annotate and is left out, and so is one whose net reaches no other pin
+# (the spare groups' unloaded tie cells)
 set summaries 0
 set section ""
 set floating 0
 set unannotated {}
 set partial 0
+set unloaded 0
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ unannotated drivers} $line]} {
     set section driver
@@ -104,6 +106,9 @@ foreach line [split $annotation "\n"] {
     set pin [sta::find_pin $name]
     if {$pin ne "NULL" && [$pin net] eq "NULL"} {
       incr floating
+    } elseif {$pin ne "NULL" && [llength [get_pins -quiet -of_objects [$pin net]]] == 1
+              && ![llength [get_ports -quiet -of_objects [$pin net]]]} {
+      incr unloaded
     } else {
       lappend unannotated $name
     }
@@ -113,7 +118,7 @@ if {$summaries != 2} {
   error "parasitics: no annotation summary in $out/annotation.rpt"
 }
 puts "Parasitics: [llength $unannotated] unannotated drivers, $partial partially\
-  unannotated, $floating on no net"
+  unannotated, $floating on no net, $unloaded on a net with no load"
 if {[llength $unannotated] + $partial > 0} {
   puts [join [lrange $unannotated 0 9] "\n"]
   error "parasitics: [llength $unannotated] drivers unannotated and $partial partially,\
