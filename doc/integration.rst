@@ -17,19 +17,19 @@ and the top-level logic. The controller sees the top level only. The lane's
 views are handed over as well, because the top's views rest on them and
 flat timing reads them.
 
-These notes describe release 1.2, the layout built by ``make signoff``
-from a clean checkout of commit 9827eb2 (run release-make-10). Both levels
-are signed off: the lane with SIGNOFF PASS (lane-signoff-18, release run
-lane-release-8) and the top with SIGNOFF PASS (top-signoff-15, release run
-top-release-5). Both levels' clock trees are built anew, which moves their
-insertion delays (section 2); the pins, outlines and port budgets are
-release 1.1's (README, "Release 1.1 against release 1.2"). The figures in
-these notes come from the runs named with them: top-signoff-15 for the
-top, lane-signoff-18 for the lane and flat-sta-15 for flat timing, all of
-release-make-10, and the budget tables were printed by budgets-4 in that
-run's build. Section 9 lists what is estimated or still open, and section
-7.4 gives the command that prints the budget tables again from a later
-run.
+These notes describe release 1.3, the layout built by ``make signoff``
+from a clean checkout of commit 1df249c (run release-make-11). Both levels
+are signed off: the lane with SIGNOFF PASS (lane-signoff-19, release run
+lane-release-9) and the top with SIGNOFF PASS (top-signoff-16). Release
+1.3 adds spare cells at both levels (section 7.1 lists them) and rewrites
+the views' clock-tree arcs (section 2); the pins, outlines and port
+budgets are release 1.2's. The figures of sections 2 and 4 come from
+top-signoff-16, lane-signoff-19, flat-sta-17 and the budget tables of
+budgets-5 in that run's build; the supply figures of section 6 and the
+view checks of section 7.3 are release 1.2's (top-signoff-15,
+release-make-10) where a run of release 1.2 is named. Section 9 lists
+what is estimated or still open, and section 7.4 gives the command that
+prints the budget tables again from a later run.
 
 2. Clocks
 =========
@@ -52,60 +52,74 @@ arrives at their registers, so their phase at the boundary is that of
 ``lite_clk``, which is in phase with ``clk`` at the pins. Nothing else in
 the block is asynchronous.
 
-The insertion delays inside the block are given in the following table
-(ns, min and max of rise and fall), as the hand-off Liberty views carry
-them (section 7). The port budgets of section 4 count from the mean clock
-arrival at the block's registers, which lies this far behind the clock
-pin.
+The block's port budgets (section 4) count from the mean clock arrival of
+its registers, which lies behind the clock pin by the insertion delay. The
+hand-off Liberty views carry the insertion delay as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
+and these arcs span the port registers (the first register behind each
+input and the last ahead of each output), not every register of the
+block. The arcs and the port registers' arrivals are given in the
+following table (ns, rise), from ``make view-arcs`` on the final databases
+of release-make-11.
 
-========== ======== ============ ============ ============
-Level      Clock    Slow         Typical      Fast
-========== ======== ============ ============ ============
-sterna_vsr clk      1.30 to 3.30 0.87 to 2.10 0.62 to 0.87
-sterna_vsr lite_clk 2.58 to 2.99 1.64 to 1.86 1.10 to 1.26
-vsr_lane   clk      1.08 to 1.33 0.68 to 0.84 0.46 to 0.56
-========== ======== ============ ============ ============
+========== ======== ====== ============ =========== ============
+Level      Clock    Corner Arcs         Port mean   Port pins
+========== ======== ====== ============ =========== ============
+sterna_vsr clk      slow   2.861-3.703  3.033       932
+sterna_vsr clk      typ    1.774-2.465  1.916       932
+sterna_vsr clk      fast   1.197-1.749  1.302       932
+sterna_vsr lite_clk slow   3.031-3.050  3.041       44
+sterna_vsr lite_clk typ    1.880-1.895  1.888       44
+sterna_vsr lite_clk fast   1.272-1.285  1.279       44
+vsr_lane   clk      slow   1.267-1.322  1.300       586
+vsr_lane   clk      typ    0.799-0.839  0.820       586
+vsr_lane   clk      fast   0.533-0.563  0.546       586
+========== ======== ====== ============ =========== ============
 
-The top's figures are the rise and fall values of the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
-``write_timing_model`` writes into the hand-off views (section 7.3). They
-do not hold the registers' own arrivals. Sign-off measures the ``clk``
-port registers at a mean of 3.030, 1.939 and 1.316 ns at the slow,
-typical and fast corners, within 0.211 ns of it (top-signoff-15), so that
-at the fast corner the mean lies above the arcs. An integrator times the
-block's ports from the measured mean, to which the budgets of section 4
-and the views' constraint arcs refer, and balances the parent's clock
-tree against the mean as well. The arcs give only the spread of the
-block's own sinks, the early reset synchronizer among them.
+A parent that balances its clock tree against one number per clock pin
+balances against the mean of the port registers in this table, which is
+the midpoint of the arcs to within 0.03 ns at the lane and within 0.25 ns
+at the top. The top's max arc is set by the lanes' clock pins with the
+lanes' own arcs added, because scan chains 0 to 7 enter and leave the
+lanes directly; the top's own port registers end earlier. The top reads the lane's views by the same rule: its clock tree
+stage balances each lane's clock pin against the lane's
+``max_clock_tree_path`` arc, which spans the lane's port registers. The
+block's other registers spread further than its port registers: at the
+slow corner the groups of the top's ``clk`` lie between 3.13 and
+3.93 ns on the flow's final arrivals (the SRAM roots 0.53 to 0.86 ns
+ahead, designed 0.8 ns), and sign-off's
+clock skew figure over every register is 0.867 ns (top-signoff-16).
+Sign-off's own mean over every ``clk`` register, with the SDC's input
+driver and derates, is 3.257 ns at the slow corner.
 
-Release 1.2 moves both levels' insertion delays. At the slow corner the
-top's ``clk`` port registers arrive at a mean of 3.030 ns against 4.577 ns
-in release 1.1 (typical 1.939 against 2.900 ns, fast 1.316 against 1.982
-ns), and the lane's clock tree path arcs are 1.08 to 1.33 ns against 1.28
-to 1.43 ns. A parent tree balanced to release 1.1 must be trimmed again.
+Before release 1.3 the views' arcs spanned every register, and
+``write_timing_model`` took a hardened lane's pin arrival without the
+lane's own latency. Release 1.2's fast view therefore gave 0.62 to 0.87
+ns against port registers at 1.18 to 1.43 ns. A parent tree balanced to
+release 1.2's views must be trimmed again.
 
 The block's ``lite_clk`` port registers receive their clock at a mean of
-3.033 ns and its ``clk`` port registers at a mean of 3.030 ns at the slow
-corner (1.270 and 1.316 ns at the fast corner), so ``lite_clk`` arrives
-0.003 ns after ``clk`` at the slow corner (release 1.1: 0.44 ns, release
-1.0: 0.07 ns). The worst crossing paths of top-signoff-15 (func mode,
-printed by budgets-4) are given in the following table (ns).
+3.041 ns and its ``clk`` port registers at a mean of 3.033 ns at the slow
+corner (1.279 and 1.302 ns at the fast corner), so ``lite_clk`` arrives
+0.008 ns after ``clk`` at the slow corner (release 1.2: 0.003 ns). The
+worst crossing paths of top-signoff-16 (func mode, printed by budgets-5)
+are given in the following table (ns).
 
 ============= ====== ===== =====
 Crossing      Corner Setup Hold
 ============= ====== ===== =====
-clk->lite_clk slow   2.664 1.023
-clk->lite_clk fast   5.956 0.447
-lite_clk->clk slow   2.011 1.073
-lite_clk->clk fast   6.015 0.294
+clk->lite_clk slow   2.857 1.052
+clk->lite_clk fast   6.006 0.475
+lite_clk->clk slow   2.852 0.758
+lite_clk->clk fast   6.302 0.204
 ============= ====== ===== =====
 
 A lag of ``lite_clk`` behind ``clk`` at the pins adds to the setup slack
 of the paths into ``lite_clk`` and to the hold slack of the paths out of
 it, and takes the same from the other two. With these figures every
 crossing passes at the slow and fast corners with ``lite_clk`` lagging
-``clk`` at the pins by -0.294 to +0.447 ns, which holds the aligned edges
-that the specification states with at least 0.29 ns to spare on either
+``clk`` at the pins by -0.204 to +0.475 ns, which holds the aligned edges
+that the specification states with at least 0.20 ns to spare on either
 side.
 
 3. Resets
@@ -167,36 +181,36 @@ scan_en, scan_in, scan_out in shift          both     10.0        10
 ============================================ ======== =========== =========
 
 The measured slack of each interface in the functional mode is given in
-the following table (ns, run top-signoff-15). Setup and hold are the worst
+the following table (ns, run top-signoff-16). Setup and hold are the worst
 paths from the inputs or to the outputs at each corner, with the budgets
 above, the sign-off extraction and 5% derates.
 
 =================== === ======== ===== ====== ========== ========= ========== =========
 Interface           Dir Clock    Ports Budget Setup slow Hold slow Setup fast Hold fast
 =================== === ======== ===== ====== ========== ========= ========== =========
-Core reset          in  clk      1     4.2    2.274      0.770     3.217      0.286
-Triangle stream     in  clk      130   4.2    1.063      0.452     2.805      0.158
-Triangle stream     out clk      1     4.2    1.407      0.645     3.068      0.202
-Window start        in  clk      10    4.2    1.334      0.795     2.836      0.312
-Window start        out clk      1     4.2    1.360      0.606     3.057      0.189
-Pixel stream        in  clk      1     3.3    0.327      0.591     3.160      0.147
-Pixel stream        out clk      66    3.3    3.679      0.372     4.352      0.148
-Register reset      in  lite_clk 1     7.5    7.323      0.741     8.287      0.249
-AXI4-Lite           in  lite_clk 65    7.5    4.027      0.242     7.151      0.056
-AXI4-Lite           out lite_clk 41    7.5    6.507      0.459     8.014      0.151
+Core reset          in  clk      1     4.2    2.078      0.938     3.092      0.402
+Triangle stream     in  clk      130   4.2    0.992      0.369     2.712      0.182
+Triangle stream     out clk      1     4.2    2.203      0.492     3.399      0.093
+Window start        in  clk      10    4.2    1.782      0.396     2.980      0.189
+Window start        out clk      1     4.2    2.207      0.445     3.403      0.076
+Pixel stream        in  clk      1     3.3    0.225      0.626     3.077      0.201
+Pixel stream        out clk      66    3.3    3.762      0.307     4.431      0.081
+Register reset      in  lite_clk 1     7.5    7.328      0.727     8.287      0.246
+AXI4-Lite           in  lite_clk 65    7.5    4.252      0.254     7.219      0.062
+AXI4-Lite           out lite_clk 41    7.5    6.552      0.465     8.029      0.153
 Scan enable         in  both     1     3.0    none       none      none       none
-Scan chains 0 to 10 in  clk      11    3.0    1.770      0.527     3.714      0.093
-Scan chains 0 to 10 out clk      11    3.0    1.890      0.723     3.698      0.251
-Scan chain 11       in  lite_clk 1     3.0    11.065     1.265     12.575     0.380
-Scan chain 11       out lite_clk 1     3.0    12.021     1.165     12.759     0.529
+Scan chains 0 to 10 in  clk      11    3.0    1.391      0.541     3.494      0.085
+Scan chains 0 to 10 out clk      11    3.0    1.543      0.829     3.530      0.288
+Scan chain 11       in  lite_clk 1     3.0    10.645     1.590     12.428     0.498
+Scan chain 11       out lite_clk 1     3.0    11.782     1.374     12.597     0.673
 =================== === ======== ===== ====== ========== ========= ========== =========
 
 Every budget is met at both corners. The tightest are ``pix_tready``
-(0.327 ns of setup at the slow corner, into the streamer's FIFO
-registers), the AXI4-Lite inputs (0.056 ns of hold at the fast corner, at
-``axil_awaddr[10]``) and the scan inputs (0.093 ns of hold at the fast
-corner). The port registers' clocks lie within 0.211 ns of the mean
-arrival that the budgets count from at every corner (run top-signoff-15).
+(0.225 ns of setup at the slow corner, into the streamer's FIFO
+registers), the AXI4-Lite inputs (0.062 ns of hold at the fast corner, at
+``axil_awaddr[5]``) and the scan inputs (0.085 ns of hold at the fast
+corner). The port registers' clocks lie within 0.341 ns of the mean
+arrival that the budgets count from at every corner (run top-signoff-16).
 ``scan_en`` is held by case analysis in both modes, so no path is timed
 from it. In shift mode the scan ports have at least 26.437 ns of setup
 slack and 0.093 ns of hold slack.
@@ -208,47 +222,47 @@ The lane's ports have budgets of 3.0 ns at every port in the functional
 mode, and 10.0 ns at the scan ports in shift mode, counted from the mean
 clock arrival at the lane's registers (Sterna-VSR specification, section
 7.1). The measured slack in the functional mode is given in the following
-table (ns, run lane-signoff-18).
+table (ns, run lane-signoff-19).
 
 ====================== === ===== ===== ====== ========== ========= ========== =========
 Interface              Dir Clock Ports Budget Setup slow Hold slow Setup fast Hold fast
 ====================== === ===== ===== ====== ========== ========= ========== =========
-Reset and clock enable in  clk   2     3.0    2.290      0.830     4.060      0.266
-Coefficient bus        in  clk   21    3.0    1.929      0.383     3.887      0.122
-Triangle port          in  clk   118   3.0    1.801      0.272     3.856      0.084
-Triangle port          out clk   1     3.0    4.298      0.632     4.783      0.210
-Update port            in  clk   1     3.0    1.521      0.583     3.733      0.190
-Update port            out clk   34    3.0    4.198      0.541     4.749      0.181
-Scan                   in  clk   3     3.0    3.790      0.218     4.562      0.051
-Scan                   out clk   2     3.0    3.683      0.626     4.573      0.207
+Reset and clock enable in  clk   2     3.0    2.271      0.856     4.052      0.273
+Coefficient bus        in  clk   21    3.0    1.875      0.379     3.867      0.123
+Triangle port          in  clk   118   3.0    1.770      0.267     3.850      0.084
+Triangle port          out clk   1     3.0    4.254      0.666     4.769      0.221
+Update port            in  clk   1     3.0    1.520      0.568     3.731      0.186
+Update port            out clk   34    3.0    4.153      0.546     4.735      0.184
+Scan                   in  clk   3     3.0    3.812      0.207     4.570      0.047
+Scan                   out clk   2     3.0    3.634      0.615     4.559      0.204
 ====================== === ===== ===== ====== ========== ========= ========== =========
 
 Every lane port meets its budget. In shift mode the lane's scan ports have
-28.35 ns of setup slack and 0.051 ns of hold slack.
+28.30 ns of setup slack and 0.047 ns of hold slack.
 
 4.3 Lane boundary in flat timing
 --------------------------------
 
 Flat timing joins the netlists and extraction of both levels and times the
 paths across the lane boundary directly, without the lane's Liberty view.
-The worst boundary paths of run flat-sta-15 are given in the following
+The worst boundary paths of run flat-sta-17 are given in the following
 table (ns).
 
 ===== ====== ================= ================ =================== ==================
 Mode  Corner Into lanes, setup Into lanes, hold Out of lanes, setup Out of lanes, hold
 ===== ====== ================= ================ =================== ==================
-func  slow   1.416             0.520            0.698               1.066
-func  fast   3.591             0.101            3.712               0.400
-shift slow   26.083            0.520            26.524              1.066
-shift fast   28.258            0.101            28.379              0.400
+func  slow   0.867             0.446            0.096               0.971
+func  fast   3.290             0.045            3.564               0.254
+shift slow   25.534            0.446            26.234              0.971
+shift fast   27.957            0.045            28.231              0.254
 ===== ====== ================= ================ =================== ==================
 
 Every boundary path passes. The tightest are the lanes' outputs into the
-distributor (0.698 ns of setup at the slow corner) and the lane inputs at
-the fast corner (0.101 ns of hold). Each lane's ``rst_n`` and ``clk_en``
-come from its own copy beside the pins, with at least 0.471 and 0.836 ns
-of hold at the fast corner in both modes (flat-sta-15,
-build/flat/boundary.txt of the run).
+top at the slow corner (0.096 ns of setup) and the lane inputs at the fast
+corner (0.045 ns of hold). Each lane's ``rst_n`` and ``clk_en`` come from
+its own copy beside the pins, with at least 0.466 and 0.746 ns of hold at
+the fast corner in both modes (flat-sta-17, build/flat/boundary.txt of the
+run).
 
 5. Pins and layers
 ==================
@@ -333,6 +347,8 @@ LEVEL_typ.spef             parasitics, nominal RC
 LEVEL_fast.spef            parasitics, min RC
 LEVEL.func.sdc             constraints of the functional mode
 LEVEL.shift.sdc            constraints of the scan shift mode
+LEVEL_spares.csv           spare cells: instance, cell, group, location, clock
+LEVEL_spares.rpt           spare groups, cells, area and largest distance
 ========================== ===================================================
 
 The inputs are the make variables ``VIEWS_LANE_FROM`` and
@@ -373,6 +389,20 @@ because the model would add them to every clock-to-output table on top of
 the load that the parent finds. ``scan_en`` is left free, so the model
 carries the functional and the shift arcs. The input constraints are
 scalar values, taken at the slew of the SDC's ``sg13g2_buf_4`` driver.
+
+``write_timing_model`` takes the clock-tree arcs over every register, and
+for a hardened block below it takes the arrival at the block's clock pin
+without the block's own latency. At the fast corner of release 1.2 that
+gave the top a max arc at a lane's clock pin, 0.87 ns, with the lane's
+0.56 ns inside it left out, and a min arc at the early reset synchronizer,
+0.62 ns. Both writers therefore measure the port registers (the first
+register behind each input and the last ahead of each output, a lane's
+clock pin counted with the lane view's own arcs) in the same session and
+rewrite the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+every clock to their earliest and latest arrival. A model that cannot be
+rewritten stops the step. ``make view-arcs`` measures the arrivals again
+on the final database and fails where an arc differs from them
+(``build/views/view_arcs.rst``).
 
 The top's model reads the lane's hand-off model of the same corner. Its
 arcs through the lanes, which are the scan chains 0 to 7, therefore rest on

@@ -735,8 +735,8 @@ latency trim below balances the groups on the timer's latencies. A buffer
 beside each clock pin drives the wires from the pin, and every clock
 buffer whose loads see more than 0.11 ns of slew at the slow corner on
 placement parasitics is sized up a step. Every SDC sets a clock slew limit
-of 0.15 ns at every corner, held at the register clock pins (``make
-clock-slew``). Slews at the slow corner run about 1.4 times the typical
+of 0.15 ns at every corner, held at every pin of the clock network of both
+levels (``make clock-slew``). Slews at the slow corner run about 1.4 times the typical
 ones, so the limit keeps the typical corner near 110 ps, 40 ps inside
 sign-off's 150 ps, a margin for the skew that the smaller leaves add
 between two leaves. The lane's own tree is sized the
@@ -817,12 +817,34 @@ gate's tree: the scan clock gate has one drive strength, and the streamer's
 gate, driving the wire to its two tree roots itself, saw 376.6 fF against
 the 300 fF limit and 2.36 ns of slew (run top-signoff-3).
 
+A clock wire that one driver carries too far is repeated ahead of the
+trim. Where a pin reads more than 0.10 ns of slew at the slow corner on
+placement parasitics, about 0.15 ns once routed, and lies more than 250 um
+from a driver that sizing cannot help, its loads within 200 um move to a
+chain of ``sg13g2_buf_16`` placed along the wire, the number from the
+slew (the wire's share grows with the square of its length). The trunk
+from the ``clk`` pin to the root in the centre, 1,500 um across the west
+arm, gets two, and the branches to the far gates and channel roots one
+each. Only the pins that miss are repeated, because the trim pads every
+group to the latest, and release 1.2's repeaters on every long wire
+raised the target above 4 ns. The repeaters on the trunk delay every
+group alike, and the target rose from about 3.0 to about 3.2 ns. The ECO
+stage sizes the clock buffers whose loads read over 0.13 ns on the
+extraction and, in its first round, repeats the far loads of the largest.
+
 Every group but the SRAM roots is built to one insertion delay at the slow
-corner, the latest group's mean latency after the tree (about 3.0 ns on
+corner, the latest group's mean latency after the tree (about 3.2 ns on
 placement parasitics with the slow corner's wire capacitance). A group
 that arrives more than 0.1 ns earlier gets a chain of ``sg13g2_buf_4`` at
 its root, in up to three passes, with the stage delay measured across the
-chains themselves. The east strip's registers lie about 950 um east of
+chains themselves. The stages of a chain are placed along the line from
+the source's driver to the root, so that each drives a share of the wire:
+placed at the root, the first stage took the whole wire (up to 0.22 ns in
+release 1.2). A register outside every root's box, such as an arm's
+reset copy at the arm's gate or the reset synchronizer just outside the
+west strip, joins the root of its own clock whose sinks lie nearest, so
+that no group of one sink stays untrimmed (release 1.2's synchronizer
+came 1.6 ns early). The east strip's registers lie about 950 um east of
 the streamer's gate, and as a sink of the gate's tree their root was the
 latest group of all, so ``strip_root_east`` is fed straight from the
 buffer at the gate. A gate whose buffer also feeds another group's root is

@@ -19,3 +19,14 @@ endef
 
 $(eval $(call spare_list,vsr_lane,$(VIEWS_LANE_FINAL)))
 $(eval $(call spare_list,sterna_vsr,$(VIEWS_TOP_FINAL)))
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+.PHONY: image-lane-spares
+
+image-lane-spares:
+	@test -f $(LANE_BUILD)/6_final.odb || { echo "$(LANE_BUILD)/6_final.odb not found: run make final-lane first"; exit 1; }
+	IMAGE_ODB=$(LANE_BUILD)/6_final.odb IMAGE_FILE=$(abspath doc/img/vsr_lane_spares.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/spares/spare_image.tcl
+	test -s doc/img/vsr_lane_spares.png

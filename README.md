@@ -11,7 +11,58 @@ which holds two windows so that one renders while the other streams. The
 top level (`sterna_vsr`) holds the buffer, the crossbar, the distributor, the
 streamer, the window controller and the AXI4-Lite registers.
 
-![Routed top level (release 1.2, release-make-10: top-route-11 after top-eco-25, top-signoff-15)](doc/img/sterna_vsr_route.png)
+![Routed top level (release 1.3, release-make-11: top-route-12 after top-eco-27, top-signoff-16)](doc/img/sterna_vsr_route.png)
+
+![A lane with its 21 spare groups marked (release 1.3, release-make-11, lane-signoff-19)](doc/img/vsr_lane_spares.png)
+
+Release 1.3 is commit 1df249c, from one `make signoff SIGNOFF_RECORD=1`
+of a clean clone of that commit (release-make-11, 00:02 to 03:29 UTC on
+2026-12-27, 207 minutes at 8 threads). Both levels are signed off there,
+but `make signoff` did not exit 0: three of its own checks failed (run
+record "release 1.3", section 7).
+
+* The lane is signed off: SIGNOFF PASS with 28 checks (lane-signoff-19),
+  and its release run, SIGNOFF PASS with 29 checks (lane-release-9).
+* The top is signed off: SIGNOFF PASS with 30 checks (top-signoff-16),
+  and its release run, top-release-7, started once the sign-off run had
+  recorded its figures (top-release-6, started earlier, failed only its
+  record check against release 1.2's figures, with 30 checks passing).
+* The own checks of latency, four-state simulation, scan flushes (the
+  spare registers off the chains), the rtl stand-in, floorplan targets
+  (the spares' distance and the lane's utilization among them), the
+  stricter antenna reading (antenna-strict-8) and the views' clock-tree
+  arcs (view-arcs-2) passed.
+* The clock slew check failed on 10 pins of the top's clock network at
+  the slow corner (clock-slew-3, in signoff/pending). The idle power and
+  flat timing checks failed on the spare groups' unloaded tie cells, whose
+  one-pin nets carry no parasitics. Both checks now count such a driver
+  apart (commits 68f882a and 2171195, which change no design or layout
+  stage), and run again on release-make-11's build they passed (top-power-16, flat-sta-17).
+
+Release 1.3 makes the block ready for a change after tape-out in the metal
+layers alone, and holds the clock network to its own slew limit. The RTL,
+the function, both outlines, the pins, the top's port budgets and the
+SRAM clock lead stay as released:
+
+* Both levels carry groups of spare cells (specification, section 8.6):
+  95 groups at the top, each with two `sg13g2_sdfrbpq_1`, ten gates, two
+  diodes and six tie cells (1,900 cells, 25,855 um2, 2.5% of the
+  standard-cell area), and 21 in each lane with one register (378 cells,
+  4,229 um2, the placed lane at 59.7%). At placement no standard cell lies
+  more than 150 um from a group (134.5 um at the top, 133.4 um in the
+  lane, floorplan step). The spare registers are clock sinks of the
+  nearest gated tree, or of `clk` where none lies within 150 um (30 of
+  190 at the top), and off the scan chains. The hand-off views list every
+  spare cell (`*_spares.csv`).
+* The clock network's pins over the SDCs' 0.15 ns fell from 23 to 10 at
+  the slow corner (clock-slew-2 on release 1.2, clock-slew-3): repeater
+  chains on the long wires whose pins miss, trim stages placed along the
+  wire, and clock sizing and repeaters in the ECO stage. The reset
+  synchronizer and the arms' reset copies hang on trimmed trees, and
+  sign-off's clock skew figure fell from 2.00 to 0.87 ns.
+* The hand-off views' clock-tree arcs span the port registers at every
+  corner (`make view-arcs`), and the ECO stage stops at its 0.10 ns setup
+  margin or when a round gains nothing.
 
 Release 1.2 is commit 9827eb2, from one `make signoff SIGNOFF_RECORD=1`
 of a clean clone of that commit (release-make-10, 17:54 to 20:57 UTC on
@@ -101,7 +152,9 @@ candidate-make-1 (commit 6205eb7) failed the top's antenna check on 5
 crossbar nets that the ECO stage's reroutes had made (run record "release
 1.1", sections 7, 8 and 10).
 
-The commits from f665e5c to 2835216 add records, documents and the
+The commits after 1df249c change the idle power and flat timing checks
+(a driver on a one-pin net counted apart) and add records and documents;
+they change no design or layout stage. The commits from f665e5c to 2835216 add records, documents and the
 analysis scripts of flow/reports, and make `make hold-classes` and `make
 image-top-route` read the final database without rebuilding it; they
 change no design or layout stage. The commits after 9827eb2 add records
@@ -166,41 +219,83 @@ now hold as goals.
 ## Targets and results
 
 The measured figures below name the run that made them (runs/runs.rst).
-Unless another run is named, they come from release-make-10, the clean
-`make signoff` of commit 9827eb2 (release 1.2), and its release runs.
+Unless another run is named, they come from release-make-11, the clean
+`make signoff` of commit 1df249c (release 1.3), and its release runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.333 ns, slack >= 0, at least release 1.1's | lane +0.911 ns (1.1: +0.857); top +0.079 ns (1.1: +0.049) | lane-signoff-18, top-signoff-15 |
-| Hold at every corner | slack >= 0 | lane +0.051 ns; top +0.051 ns (fast), +0.116 ns (typical), +0.212 ns (slow), both modes | lane-signoff-18, top-signoff-15 |
-| Placed slack before routing | within 5% of the period (-0.42 ns) | lane +0.86 ns; top +0.08 ns (slow corner with 1.12 times the wire capacitance) | the placement stages of release-make-10 |
-| Clock network power at full load | at least 30% below release 1.1 (120.8 mW); each lane's tree and the top's own tree 25% below theirs | 49.1 mW, 59% below; each lane 19.05 to 6.99 mW (63%); top 44.60 to 21.16 mW (53%) | clock-power-2, clock-power-1 |
-| Mean arrival of `clk` at the port registers | at most 3.3 ns at slow | 3.030 ns (typical 1.939, fast 1.316; release 1.1: 4.577) | top-signoff-15 |
-| Port-register clock arrivals | within 0.5 ns of the mean (with macros) | top 0.211 ns at the worst corner (slow) | top-signoff-15 |
-| Clock slew at register clock pins | 150 ps at typical (sign-off); the project's 150 ps at every corner | top 124.4, 88.8 and 69.0 ps at slow, typical and fast; lane 87.9, 56.4, 37.2 ps; sign-off's figure 88.8 ps | clock-slew-1, top-signoff-15 |
-| AXI4-Lite clock | 60 MHz, related to clk; port registers within 0.1 ns of `clk`'s mean at slow | `lite_clk` registers at 3.033 ns against 3.030 ns for `clk` at slow (+0.003 ns); every crossing passes with the edges aligned at the pins, 0.294 ns to spare | top-signoff-15, budgets-4 |
-| Window render time | 60,000 cycles | 56,770 cycles | bench-figures-1, top-signoff-15 |
-| Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | the latency step of release-make-10 |
-| Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-15 |
-| Lane outline | aspect <= 1.5, 58% utilization | 869.76 x 782.46 um (1.11), 59% placed | lane-place-3 |
-| Channels between partitions | at most 50 um | 18 channels of 50 um or less, 16 wider ones holding logic | the floorplan step of release-make-10 |
-| Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-18 |
-| Cells, top | 30,000 (x1.5 synthesized) | 46,869 (43,477 without buffers and ties) | top-signoff-15 |
-| Delay cells, final top | at most 1,900 | 169 (release 1.1: 348) | hold-classes-4 |
-| Global route overflow, top | none | none | top-groute-36 |
-| Detailed route, top | no violations | none | top-route-11, top-eco-25 |
-| DRC and LVS, top | clean | DRC PASS, 0 violations; LVS PASS | top-signoff-15 |
-| Antenna, stricter reading | no gate over the kit's Ant.b limit of 200 | no item at either level | antenna-strict-7 |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | none over at either level | lane-signoff-18, top-signoff-15 |
-| Final netlist against RTL | proved | lane: rtl and equiv pass. Top: rtl (7 of 7 items) and equiv pass | lane-signoff-18, top-signoff-15 |
-| Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.065%; top 0.177% (release 1.1: 0.117% and 0.148%) | lane-signoff-18, top-signoff-15 |
-| Power, full load | none set | top 164.6 mW with its lanes' 21.5 mW each counted apart (release 1.1: 227.8 and 32.6 mW) | top-signoff-15, lane-signoff-18 |
-| Idle standard-cell power | 15% of full load, typical corner; at most release 1.0's 6.89 mW | 2.6% (4.48 of 169.66 mW, routed and extracted top and lanes, 4,096-cycle windows) | top-power-14 |
+| Core clock, setup at slow 1.08 V 125 C | 8.333 ns, slack >= 0; at least release 1.2's; top at least +0.10 ns | lane +0.973 ns (1.2: +0.911); top +0.020 ns (1.2: +0.079), **below release 1.2's and the 0.10 ns target** | lane-signoff-19, top-signoff-16 |
+| Hold at every corner | slack >= 0 | lane +0.047 ns; top +0.051 ns (fast), +0.130 ns (typical), +0.254 ns (slow), both modes | lane-signoff-19, top-signoff-16 |
+| Placed slack before routing | within 5% of the period (-0.42 ns) | lane +0.83 ns; top +0.01 ns (slow corner with 1.12 times the wire capacitance) | the placement stages of release-make-11 |
+| Spare cells | groups within 150 um of every standard cell; about 1% of the top's cell area; lane at most 59.8% | top 95 groups, 1,900 cells, 2.5%, largest distance 134.5 um at placement; lane 21 groups, 378 cells, 59.7%, 133.4 um; on the final top 281.6 um (a clock buffer of a lane-copy tree, see the weaknesses) | the floorplan step of release-make-11, the spare lists of the views |
+| Clock slew at every clock network pin | the SDCs' 150 ps at every corner, both modes | lane: every pin, worst 121.7 ps; top: 10 pins over at slow, 3 at typical, 1 at fast, worst 426 ps at an ECO repeater's input (release 1.2: 23 at slow, 407 ps); register clock pins 123.6, 77.0, 49.4 ps; sign-off's figure 77.0 ps | clock-slew-3, top-signoff-16 |
+| Mean arrival of `clk` | at most 3.3 ns at slow | sign-off's mean over every register 3.257 ns (typical 2.077, fast 1.415; release 1.2: 3.030); the port registers 3.033 ns | top-signoff-16, view-arcs-2 |
+| Port-register clock arrivals | within 0.5 ns of the mean (with macros) | top 0.341 ns at the worst corner (slow) | top-signoff-16 |
+| Clock skew, sign-off's figure | none set; the lone registers on trimmed trees | 0.867 ns (release 1.2: 2.000, release 1.1: 0.75) | top-signoff-16 |
+| Views' clock-tree arcs | span the port registers at every corner | both levels, every clock and corner match within 1 ps | view-arcs-2 |
+| AXI4-Lite clock | 60 MHz, related to clk; port registers within 0.1 ns of `clk`'s at slow | port registers 3.041 against 3.033 ns (+0.008 ns); sign-off's means over every register 3.094 against 3.257 ns | view-arcs-2, top-signoff-16 |
+| Window render time | 60,000 cycles | 56,770 cycles | bench-figures-1, top-signoff-16 |
+| Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | the latency step of release-make-11 |
+| Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-16 |
+| Lane outline | aspect <= 1.5, 58% utilization | 869.76 x 782.46 um (1.11), 59.7% placed with the spares, 59.1% without | the floorplan step of release-make-11 |
+| Channels between partitions | at most 50 um | 18 channels of 50 um or less, 16 wider ones holding logic | the floorplan step of release-make-11 |
+| Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-19 |
+| Cells, top | 30,000 (x1.5 synthesized) | 46,869 (43,477 without buffers and ties) | top-signoff-16 |
+| Delay cells, final top | at most 1,900 | 291 (release 1.2: 169) | the final netlist of release-make-11 |
+| Global route overflow, top | none | none | top-groute-40 |
+| Detailed route, top | no violations | none | top-route-12, top-eco-27 |
+| DRC and LVS, top | clean | DRC PASS, 0 violations; LVS PASS | top-signoff-16 |
+| Antenna, stricter reading | no gate over the kit's Ant.b limit of 200 | no item at either level | antenna-strict-8 |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | none over at either level | lane-signoff-19, top-signoff-16 |
+| Final netlist against RTL | proved | lane: rtl and equiv pass. Top: rtl and equiv pass | lane-signoff-19, top-signoff-16 |
+| Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.066%; top 0.073% (release 1.2: 0.065% and 0.177%) | lane-signoff-19, top-signoff-16 |
+| Power, full load | none set | top 169.1 mW with its lanes' 21.7 mW each counted apart (release 1.2: 164.6 and 21.5 mW) | top-signoff-16, lane-signoff-19 |
+| Idle standard-cell power | 15% of full load, typical corner; at most release 1.0's 6.89 mW; release 1.2's 4.48 mW plus an allowance of 0.48 mW | 3.2% (5.66 of 174.63 mW), **above the 4.96 mW of the allowance** | top-power-15, top-power-16 |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30, 19 of 20 (102 is caught by make bench); lane 30 of 30, 20 of 20 | top-mutants-1, lane-mutants-1 |
 | Coverage | 90% lines and branches | top 894/894 lines, 369/369 branches; lane 363/363, 147/147 | top-ci-1, lane-ci-1 |
-| Scan chains | every flop on a chain, flushed | 12 chains of the placed top with its lanes | make scan-flush-top, release-make-10 and CI |
-| Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.079 ns, hold +0.211 ns; fast hold +0.051 ns; lane boundary paths +4.243 ns or more (setup, slow) and +0.471 ns or more (hold, fast) | flat-sta-15 |
-| Control outputs after reset | no unknown value | none unknown in 7,526 cycles (Icarus, RTL) | the xcheck step of release-make-10 |
+| Scan chains | every flop on a chain but the spares, flushed | 12 chains of the placed top with its lanes; 274 spare registers off the chains at the top (its own and its lanes'), 21 in the lane | make scan-flush-top, release-make-11 and CI |
+| Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.020 ns, hold +0.245 ns; fast hold +0.032 ns; lane boundary paths +4.210 ns or more (setup, slow) and +0.466 ns or more (hold, fast) | flat-sta-17 (flat-sta-16 stopped, see above) |
+| Control outputs after reset | no unknown value | none unknown in 7,526 cycles (Icarus, RTL) | the xcheck step of release-make-11 |
+
+### Release 1.2 against release 1.3
+
+The clock network's power is read at the typical corner on the routed and
+extracted top with its lanes, in the windows of `make power`
+(runs/clock_power/release_1_2.rst and release_1_3.rst). Latency and slack
+are sign-off's.
+
+| Figure | Release 1.2 (commit 9827eb2, release-make-10) | Release 1.3 (commit 1df249c, release-make-11) |
+|---|---|---|
+| Spare cells, top | none | 95 groups, 1,900 cells (190 registers), 25,855 um2, 2.5% of the standard-cell area; largest distance from a cell 134.5 um at placement, 281.6 um on the final database |
+| Spare cells, each lane | none | 21 groups, 378 cells (21 registers), 4,229 um2; 133.4 um at placement and on the final database |
+| Lane utilization, placed | 59.1% | 59.7% with the spares, 59.1% without |
+| Clock network pins over 0.15 ns, top, slow / typical / fast | 23 / 4 / 1 (clock-slew-2 on release 1.2's views) | 10 / 3 / 1 |
+| Worst clock slew by kind at slow, top (ns) | buffer 0.407, trim 0.222, gate 0.198, register 0.124, lane pin 0.059, SRAM 0.048 | buffer 0.426, trim 0.157, gate 0.150, register 0.124, lane pin 0.115, SRAM 0.049, diode 0.157 |
+| Worst clock slew, lane (ns), slow | 0.122, no pin over | 0.122, no pin over |
+| Clock repeaters on long wires | none | 37 at the clock tree stage, 3 in the ECO stage |
+| Trim target at the clock tree stage (slow, placement) | 2.988 ns (top-cts-31) | 3.206 ns (top-cts-37) |
+| Group means of `clk` at slow (groups of 8 sinks or more, the flow's final arrivals) | 3.08 to 3.49 ns | 3.13 to 3.93 ns (arm 0 at 3.89 and 3.93) |
+| SRAM roots ahead of their channels, slow | 0.74 to 0.92 ns | 0.53 to 0.86 ns |
+| Sign-off's clock skew figure | 2.000 ns | 0.867 ns |
+| Sign-off's mean `clk` arrival, slow / typical / fast | 3.030 / 1.939 / 1.316 ns | 3.257 / 2.077 / 1.415 ns |
+| Port registers' mean `clk` arrival, slow / typical / fast | 2.912 / 1.873 / 1.287 ns (view-arcs-1) | 3.033 / 1.916 / 1.302 ns (view-arcs-2) |
+| Views' `clk` clock-tree arcs, top, slow / typical / fast | 1.30-3.30 / 0.87-2.10 / 0.62-0.87 ns, every register | 2.86-3.70 / 1.77-2.47 / 1.20-1.75 ns, the port registers |
+| Views' clock-tree arcs, lane, slow / fast | 1.08-1.33 / 0.46-0.56 ns | 1.27-1.32 / 0.53-0.56 ns |
+| `lite_clk` against `clk`, port registers, slow | +0.003 ns (sign-off's means) | +0.008 ns (port registers); sign-off's means over every register -0.163 ns |
+| Clock network at full load, all levels | 49.12 mW, 29.0% of standard-cell power | 52.52 mW, 30.1% (+6.9%) |
+| Top's own tree at full load / idle | 21.16 / 2.48 mW, trunk 14 cells | 24.50 / 3.50 mW, trunk 29 cells |
+| Each lane's tree at full load | 6.99 mW | 7.01 mW |
+| Clock network at idle | 2.61 mW | 3.63 mW |
+| Standard-cell power, full load and idle | 169.66 and 4.48 mW, 2.6% (top-power-14) | 174.63 and 5.66 mW, 3.2% (top-power-16) |
+| Worst setup / hold, slow | +0.079 / +0.212 ns | +0.020 / +0.254 ns |
+| Worst setup / hold, typical | +2.142 / +0.116 ns | +2.051 / +0.130 ns |
+| Worst setup / hold, fast | +2.805 / +0.051 ns | +2.712 / +0.051 ns |
+| Lane setup / hold | +0.911 / +0.051 ns | +0.973 / +0.047 ns |
+| Flat timing | PASS: setup +0.079, hold +0.051 ns (flat-sta-15) | PASS: setup +0.020, hold +0.032 ns (flat-sta-17) |
+| Lane boundary hold at fast, both modes | `rst_n` +0.471, `clk_en` +0.836 ns | `rst_n` +0.466, `clk_en` +0.746 ns |
+| Delay cells | 169 (hold-classes-4) | 291 (the final netlist; not classed) |
+| Cells of the top and of a lane (placed) | 65,533 and 26,213 | 67,877 and 26,595 |
+| Static IR drop, top and lane | 0.177% and 0.065% | 0.073% and 0.066% |
 
 ### Release 1.1 against release 1.2
 
@@ -262,9 +357,9 @@ tests, and `rumur` runs the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (22 minutes from a clean clone of c9b5d27 with an empty HOME, at low priority; ci-c9b5d27) |
-| `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, the stricter antenna reading, a step added after release 1.0, and the clock slew check, added in release 1.2), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
-| `make views`, `make budgets` | hand-off views of both levels in build/views, and the partition budget tables of the integration notes |
+| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (20 minutes from a clean clone of 1df249c with an empty HOME, on seven cores beside a release run; ci-1df249c) |
+| `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, the stricter antenna reading, a step added after release 1.0, the clock slew check, added in release 1.2, and the view arc check, added in release 1.3), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
+| `make views`, `make budgets` | hand-off views of both levels in build/views, with the lists of spare cells, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | builds and runs the eleven bench runs locally |
 | `make model` | the Murphi models of the bank pipeline and the window handover |
@@ -273,7 +368,9 @@ tests, and `rumur` runs the Murphi models.
 | `signoff run signoff/vsr_lane.toml`, then `signoff run signoff/sterna_vsr.toml` | the full sign-off of each level in both modes (the top's takes about 45 minutes) |
 | `make latency`, `make xcheck`, `make scan-flush-top`, `make power`, `make flat-sta FLAT_FROM=signoff` | the project's own checks of latency, unknown outputs, scan chains, idle power and flat timing; each fails on a miss |
 | `make antenna-strict`, `make antenna-strict-demo` | a stricter copy of the kit's antenna deck, written into the build folder, on the final GDS of both levels (Ant.b ratio at most the kit's 200 since release 1.1's work; release 1.0 was judged against 220; about 23 minutes), and the same check on a small layout that must fail (run record "clean-checkout sign-off, 1.0", section 6.2) |
-| `make clock-slew`, `make clock-slew-demo` | the clock slew of both levels from the hand-off views at every corner in both modes, failing on a register clock pin over the SDC's clock-path limit, and the same check on a view whose limit is set below its slews, which must fail |
+| `make clock-slew`, `make clock-slew-demo` | the clock slew of both levels from the hand-off views at every corner in both modes, failing on any clock network pin over the SDC's clock-path limit and reporting the worst by kind of pin, and the same check on a view whose limit is set below its slews and on one with a slow edge at the clock pin, which must fail |
+| `make view-arcs` | the hand-off views' clock-tree arcs against the port registers' clock arrivals measured on the final databases at every corner, a table in build/views/view_arcs.rst; fails where they differ |
+| `make image-lane-spares` | a picture of the final lane with its spare groups marked (doc/img/vsr_lane_spares.png) |
 | `make clock-power` | the clock network's power by level and part from the last `make power`, as a table (record: release 1.2, section 1) |
 | `make hold-classes` | every delay cell of the final top by launching clock group, capturing clock group and endpoint kind, with the worst slack that hold repair had to make up (run record "release 1.1", section 1) |
 | `make check-top-rtl-synth` | the stand-in for the top's open rtl check: the sign-off command's rtl check on a database of the synthesized netlist; fails on anything but its PASS line |
@@ -306,9 +403,20 @@ model`, outside CI); constraints by level and mode; the lane from synthesis
 to GDS with SIGNOFF PASS; the top from synthesis to GDS with the ECO stage
 in the flow, with SIGNOFF PASS since release 1.1; hand-off views of both
 levels (`make views`); the update latency, four-state, scan flush,
-idle-power, flat-timing, rtl stand-in, stricter antenna and clock slew
-checks, each failing on a bad input; `make signoff`; release 1.0; release
-1.1; release 1.2.
+idle-power, flat-timing, rtl stand-in, stricter antenna, clock slew and
+view arc checks, each failing on a bad input; spare cells at both levels;
+`make signoff`; release 1.0; release 1.1; release 1.2; release 1.3.
+
+Release 1.3 (commit 1df249c, release-make-11; run record "release 1.3",
+section 7): both levels are signed off (lane-signoff-19, lane-release-9,
+top-signoff-16, top-release-7), and the figures were recorded with `--record`
+in runs/signoff.csv. `make signoff` failed on three own checks: the clock
+slew check (10 top pins over 0.15 ns, listed in signoff/pending), and the
+idle power and flat timing checks on the spare tie cells' one-pin nets,
+which passed once the checks counted such drivers apart. Spare cells are
+in both levels' layouts and views, the views' arcs span the port
+registers, and the lone registers are on trimmed trees. The misses are
+listed below.
 
 Release 1.2 (commit 9827eb2, release-make-10; run record "release 1.2",
 section 4): both levels are signed off (lane-signoff-18, lane-release-8,
@@ -336,61 +444,71 @@ check alone (top-signoff-12), and its release run (top-release-3) ends
 SIGNOFF FAIL on rtl alone (30 checks pass), since a release run takes no
 pending row. `make signoff` exited 0.
 
-Pending (signoff/pending): no row. The three 'tool:' rows of release
-1.0's rtl check (`sterna_vsr:rtl:registers`, `:outputs` and `:macros`)
-were removed once the check passed on a final netlist of the release 1.1
-work (top-signoff-13), and it passed again on release 1.1's
-(top-signoff-14: 7 of 7 items). The check notes that two of its compare
-points, `u_dist.behind` and `u_dist.s1_culled`, rest on 20,000 random
-cycles rather than a proof. On release 1.0's layout it had reported 870
-of 7,384 registers as different, with registers of the same name on both
-sides left without a partner; that layout held the merged flip-flop named
-`lane_rst_n[0]` whose output net was `dist_rst_n`, and with the copies
-kept apart the pairing holds. The stand-in `make check-top-rtl-synth`
-stays a step of `make signoff`.
+Pending (signoff/pending): one row of the project's own, `clock-slew`,
+with its figure and the attempts behind it. No sign-off check of either
+level is pending. The three 'tool:' rows of release 1.0's rtl check were
+removed once the check passed on a final netlist of the release 1.1 work
+(top-signoff-13), and it has passed on every release since. The check
+notes that two of its compare points, `u_dist.behind` and
+`u_dist.s1_culled`, rest on 20,000 random cycles rather than a proof. The
+stand-in `make check-top-rtl-synth` stays a step of `make signoff`.
 
 Known weaknesses and open items:
 
-* Two figures of release 1.1 that release 1.2 was to keep read worse,
-  both well inside their limits: the lanes' `clk_en` boundary hold at the
-  fast corner is +0.836 ns (release 1.1: +0.937 ns), and the top's static
-  drop is 0.177% of VDD (0.148%, limit 2%).
-* Away from the register clock pins the clock network keeps slow edges
-  on a few long wires, which the clock slew check reports but does not
-  bar: 0.41 ns at the slow corner (0.34 ns at typical) at the input of
-  the ungated trunk's root, which the buffer at the clock pin drives
-  across the west arm, and 0.2 to 0.5 ns on the global route at the first
-  stage of some trim chains and at the arm gates' clock pins. Sizing
-  reaches only buffers already at sg13g2_buf_16, and repeaters on those
-  wires, tried at the clock tree stage, raised the latency target above
-  4 ns (run record "release 1.2", section 3).
-* The reset synchronizer's register on the ungated trunk (group `clk`,
-  one sink) is left out of the trim, as every group under eight sinks
-  but the lanes, copies and SRAM roots, and receives `clk` about 1.6 ns
-  before the groups; sign-off's clock skew figure is 2.0 ns (release
-  1.1: 0.75 ns, when the tree builder's padding delayed it with the
-  rest). Its paths pass, one with a delay cell.
-* The top's hand-off Liberty views give `clk` clock tree path arcs of
-  1.30 to 3.30 ns at the slow corner, 0.87 to 2.10 ns at typical and 0.62
-  to 0.87 ns at fast, against measured means of 3.030, 1.939 and 1.316 ns
-  at the port registers: at the fast corner the mean lies above the arcs.
-  The integration notes give both and time the ports from the mean.
-* The input ports into the west strip keep 129 delay cells, for the
-  derate on the whole capture latency.
-* The worst setup path at the slow corner is inside the distributor
-  (`cull_data[22]` to `s1_culled`, +0.079 ns); `pix_tready`, the tightest
-  port, has +0.327 ns.
+* Clock slew: 10 pins of the top's clock network are over the SDCs'
+  0.15 ns at the slow corner, 3 at typical and 1 at fast (release 1.2: 23,
+  4 and 1), worst 0.426 ns at the input of a repeater that the ECO stage
+  put on an H-tree branch, whose routed input wire runs longer than the
+  line it was placed on. The others are H-tree inputs (0.186 ns), the
+  repeaters on the arms' gate buffers, the first trim stage toward lane 2
+  with the diode beside it, and an arm gate's output into its buffer
+  (0.150 ns, the gate has one drive strength). Every register, SRAM and
+  lane clock pin passes, and so does the whole lane. Three attempts are
+  recorded (run record "release 1.3", sections 4 and 7).
+* The ECO stage's repeaters are not trimmed again: arm 0's channels came
+  0.4 ns after the other groups on the flow's final arrivals, and
+  `sram_root_0_0`'s lead fell to 0.53 ns (designed 0.8 ns, release 1.2
+  0.74 to 0.92 ns). Its paths pass.
+* Top setup at the slow corner is +0.020 ns (release 1.2: +0.079 ns,
+  target +0.10 ns). The ECO stage stopped on its no-gain test after three
+  rounds (+0.017 then +0.020 ns). The worst path runs in the streamer
+  through sg13g2_buf_1 fanout buffers and a sg13g2_a221oi_1 at 1.94 ns of
+  slew (runs/release13_paths.rst).
+* Clock power: the clock network at full load is 52.5 mW, 6.9% above
+  release 1.2's 49.1 mW against a bar of 5%, and idle standard-cell power
+  is 5.66 mW against the 4.96 mW of release 1.2's figure and the allowance
+  (still below release 1.0's 6.89 mW and 3.2% of full load). The trunk now
+  holds 29 cells against 14, most of them repeaters, and 30 spare
+  registers are on `clk`.
+* Spare distance: at placement every cell lies within 134.5 um of a group,
+  but on the final top a clock buffer of lane 1's copies' tree, placed by
+  the tree builder in the channel between bank 15 and lane 1, lies 281.6
+  um from the nearest group. The floorplan step measures at placement; the
+  spare list of the views reports the final figure.
+* The views' max `clk` arc at the top is set by the lanes' clock pins
+  (scan chains enter the lanes directly) and lies 0.67 ns above the port
+  registers' mean at the slow corner; the integration notes name the mean
+  as the figure to balance against.
+* Lane boundary hold at the fast corner: `rst_n` +0.466 ns (release 1.2:
+  +0.471 ns), `clk_en` +0.746 ns (+0.836 ns), both far inside.
+* Sign-off's own mean `clk` arrival over every register is 3.257 ns at
+  the slow corner, inside the 3.3 ns bar by 0.043 ns; `lite_clk`'s is
+  0.163 ns earlier by that measure (the port registers are within 0.008
+  ns).
+* No routed trial with the spares ran before the release for the
+  `constrained` and `electrical` checks; the release run's sign-off is
+  their first reading (both pass).
 * Top mutant 102 survives the sign-off draw and is caught by `make
   bench`. The four-state simulation runs on the RTL only.
 * The analysis targets (`make hold-classes`, `make image-top-route`,
   `make budgets`) read the final databases as they stand and are to be
   called with the thread count of the build (`THREADS=8` for `make
-  signoff`).
+  signoff`). The delay cells of release 1.3 were counted, not classed.
 
-The figures of the targets table and of release 1.2's column come from
-the runs named in them, on commit 9827eb2 (release 1.2); release 1.1's
-column from its runs on commit f665e5c, and release 1.0's from its runs
-on commit 367dcd0. CI (`bash .ci/run`) passed from a clean clone of commit
-9827eb2, which release 1.2 is, in 20 minutes (ci-9827eb2), and from clean
-clones of commits cca83f6 and c9b5d27 (release 1.1's flow), each with an
-empty HOME and at low priority beside other runs.
+The figures of the targets table and of release 1.3's column come from
+the runs named in them, on commit 1df249c (release 1.3), with the idle
+power and flat timing checks of commit 2171195; release 1.2's column from
+its runs on commit 9827eb2, release 1.1's on f665e5c and release 1.0's on
+367dcd0. CI (`bash .ci/run`) passed from a clean clone of commit 1df249c
+with an empty HOME in 20 minutes (ci-1df249c), and before it from clean
+clones of 9827eb2, cca83f6 and c9b5d27.
