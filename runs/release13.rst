@@ -292,7 +292,8 @@ recorded its figures: ``signoff run signoff/vsr_lane.toml --release``
 (top-release-6) was started before the top's sign-off run had recorded,
 and its record check compared with release 1.2's figures (cell area and
 power out of tolerance; 30 checks passed). It was run again after the
-record (top-release-7).
+record: ``signoff run signoff/sterna_vsr.toml --release`` (top-release-7,
+SIGNOFF PASS, 31 checks, the record check among them).
 
 8. Before and after
 ===================

@@ -24,9 +24,10 @@ record "release 1.3", section 7).
 * The lane is signed off: SIGNOFF PASS with 28 checks (lane-signoff-19),
   and its release run, SIGNOFF PASS with 29 checks (lane-release-9).
 * The top is signed off: SIGNOFF PASS with 30 checks (top-signoff-16),
-  and its release run, top-release-7, started once the sign-off run had
-  recorded its figures (top-release-6, started earlier, failed only its
-  record check against release 1.2's figures, with 30 checks passing).
+  and its release run, SIGNOFF PASS with 31 checks, the record check
+  among them (top-release-7). An earlier release run (top-release-6),
+  started before the sign-off run had recorded, failed only its record
+  check against release 1.2's figures, with 30 checks passing.
 * The own checks of latency, four-state simulation, scan flushes (the
   spare registers off the chains), the rtl stand-in, floorplan targets
   (the spares' distance and the lane's utilization among them), the
