@@ -41,39 +41,40 @@ set_case_analysis 0 [get_ports scan_en]
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-# Every lane output leaves a flip-flop and every input reaches flip-flops
-# through a few gates. The top's wiring gets 3.0 ns of each cycle at every
-# port and the lane keeps the rest.
+# The cycle is split at every port between the lane and the top, counted from
+# the lane's mean clock arrival. The top's wiring takes 4.2 ns of an input
+# and 7.083 ns of an output (6.583 ns of scan_out), so the lane has 3.883 ns
+# to reach its flip-flops and 1.0 ns (1.5 ns) to leave them.
 source /opt/signoff/sdc.tcl
 set lane_clock [at_mean_arrival clk]
 
 # Reset and clock enable
 set control_inputs [get_ports {rst_n clk_en}]
-set_input_delay  {*}$lane_clock -max 3.0 $control_inputs
+set_input_delay  {*}$lane_clock -max 4.2 $control_inputs
 set_input_delay  {*}$lane_clock -min 0.0 $control_inputs
 
 # Coefficient bus
 set coef_inputs [get_ports {coef_valid coef_index[*] coef_data[*]}]
-set_input_delay  {*}$lane_clock -max 3.0 $coef_inputs
+set_input_delay  {*}$lane_clock -max 4.2 $coef_inputs
 set_input_delay  {*}$lane_clock -min 0.0 $coef_inputs
 
 # Triangle port
 set tri_inputs [get_ports {tri_valid tri_data[*] tri_marker}]
-set_input_delay  {*}$lane_clock -max 3.0 $tri_inputs
+set_input_delay  {*}$lane_clock -max 4.2 $tri_inputs
 set_input_delay  {*}$lane_clock -min 0.0 $tri_inputs
-set_output_delay {*}$lane_clock -max 3.0 [get_ports tri_ready]
+set_output_delay {*}$lane_clock -max 7.083 [get_ports tri_ready]
 set_output_delay {*}$lane_clock -min 0.0 [get_ports tri_ready]
 
 # Update port
 set upd_outputs [get_ports {upd_valid upd_data[*] upd_marker}]
-set_input_delay  {*}$lane_clock -max 3.0 [get_ports upd_ready]
+set_input_delay  {*}$lane_clock -max 4.2 [get_ports upd_ready]
 set_input_delay  {*}$lane_clock -min 0.0 [get_ports upd_ready]
-set_output_delay {*}$lane_clock -max 3.0 $upd_outputs
+set_output_delay {*}$lane_clock -max 7.083 $upd_outputs
 set_output_delay {*}$lane_clock -min 0.0 $upd_outputs
 
 # Scan
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$lane_clock -max 3.0 $scan_inputs
+set_input_delay  {*}$lane_clock -max 4.2 $scan_inputs
 set_input_delay  {*}$lane_clock -min 0.0 $scan_inputs
-set_output_delay {*}$lane_clock -max 3.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$lane_clock -max 6.583 [get_ports {scan_out[*]}]
 set_output_delay {*}$lane_clock -min 0.0 [get_ports {scan_out[*]}]

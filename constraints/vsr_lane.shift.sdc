@@ -48,26 +48,26 @@ set lane_clock [at_mean_arrival clk]
 
 # Reset and clock enable
 set control_inputs [get_ports {rst_n clk_en}]
-set_input_delay  {*}$lane_clock -max 3.0 $control_inputs
+set_input_delay  {*}$lane_clock -max 4.2 $control_inputs
 set_input_delay  {*}$lane_clock -min 0.0 $control_inputs
 
 # Coefficient bus
 set coef_inputs [get_ports {coef_valid coef_index[*] coef_data[*]}]
-set_input_delay  {*}$lane_clock -max 3.0 $coef_inputs
+set_input_delay  {*}$lane_clock -max 4.2 $coef_inputs
 set_input_delay  {*}$lane_clock -min 0.0 $coef_inputs
 
 # Triangle port
 set tri_inputs [get_ports {tri_valid tri_data[*] tri_marker}]
-set_input_delay  {*}$lane_clock -max 3.0 $tri_inputs
+set_input_delay  {*}$lane_clock -max 4.2 $tri_inputs
 set_input_delay  {*}$lane_clock -min 0.0 $tri_inputs
-set_output_delay {*}$lane_clock -max 3.0 [get_ports tri_ready]
+set_output_delay {*}$lane_clock -max 7.083 [get_ports tri_ready]
 set_output_delay {*}$lane_clock -min 0.0 [get_ports tri_ready]
 
 # Update port
 set upd_outputs [get_ports {upd_valid upd_data[*] upd_marker}]
-set_input_delay  {*}$lane_clock -max 3.0 [get_ports upd_ready]
+set_input_delay  {*}$lane_clock -max 4.2 [get_ports upd_ready]
 set_input_delay  {*}$lane_clock -min 0.0 [get_ports upd_ready]
-set_output_delay {*}$lane_clock -max 3.0 $upd_outputs
+set_output_delay {*}$lane_clock -max 7.083 $upd_outputs
 set_output_delay {*}$lane_clock -min 0.0 $upd_outputs
 
 # Scan

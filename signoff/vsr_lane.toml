@@ -50,7 +50,21 @@ load_ff   = 20
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 6.583]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "upd_*"
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 7.083]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "tri_*"
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 7.083]
 driver    = "sg13g2_buf_4"
 load_ff   = 20

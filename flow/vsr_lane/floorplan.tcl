@@ -90,13 +90,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane_grid -voltage_domains CORE -pins TopMetal1
 
-# Metal1 rails under every row boundary, joined by via stacks to the
-# TopMetal1 straps that carry the lane's supply pins. Metal5 runs parallel to
-# the rails on this kit, and pdngen rejects straps there (PDN-0179), so it
-# stays empty.
-add_pdn_stripe -grid lane_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid lane_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+# Metal1 rails under every row boundary and TopMetal1 straps carrying the
+# lane's supply pins, joined by via stacks. Metal5 runs parallel to the
+# rails, so its straps cross TopMetal1 only and the rails reach them through
+# TopMetal1.
+#
+# The Metal5 straps lie in the middle of a row, clear of the stacks' Metal5
+# pads. pdngen counts a Metal5 strap over a rail as an obstruction to that
+# rail's stacks, even on the same net, and stops when it cannot repair the
+# rail (PDN-0179). A Metal1 to Metal5 connect is not used because it lays one
+# via array along the whole rail, which Metal2 to Metal4 cannot cross.
+add_pdn_stripe -grid lane_grid -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid lane_grid -layer Metal5    -width 2.2  -pitch 37.8 -offset 9.45
+add_pdn_stripe -grid lane_grid -layer TopMetal1 -width 2.2  -pitch 75.6 -offset 13.6
 add_pdn_connect -grid lane_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid lane_grid -layers {Metal5 TopMetal1}
 pdngen
 
 # ---------------------------------------------------------------------------
