@@ -40,6 +40,8 @@
       "+test=windows",
       "+test=culled_tail",
       "+test=sweep",
+      "+test=filter_edge",
+      "+test=random55",
       "+test=axil",
       "+test=reset_core",
       "+test=reset_lite",

@@ -446,8 +446,75 @@ def sweep_case():
     return case
 
 
+def lockstep_case():
+    # The supported load as one triangle dealt over and over, so that the
+    # four lanes walk the same words in step
+    s0 = 448
+    triangle = model.Triangle(((1216, -1290, -225), (1216, -1151, 5), (1343, -1187, -219)), 244)
+    case = Case("lockstep", 0x40)
+    case.add(s0, [triangle] * 4096)
+    return case
+
+
+def lockstep_rows_case():
+    # Four copies 16 rows apart in turn: every lane walks its own words in
+    # the same order of banks
+    s0 = 448
+    vertices = ((1216, -1290, -225), (1216, -1151, 5), (1343, -1187, -219))
+    copies = [model.Triangle(tuple((x, y, z + 256 * k) for x, y, z in vertices), 244)
+              for k in range(4)]
+    case = Case("lockstep_rows", 0x40)
+    case.add(s0, copies * 1024)
+    return case
+
+
+def filter_edge_case():
+    # 24 small triangles, each across all six planes within one pixel, so
+    # that every pixel touched shows the filter taps of one triangle
+    s0 = 300
+    low = slice_angle(s0 - 1) - FRACTION // 2
+    high = slice_angle(s0 + 4) + FRACTION // 2
+    triangles = []
+    for index in range(24):
+        radius = (5 + (index % 6)) * UNIT + UNIT // 2
+        z = row_z(20 + 4 * (index // 6) + 16 * (index % 3)) + UNIT // 2
+        triangles.append(model.Triangle((
+            point(radius, low, z - 2),
+            point(radius, high, z - 2),
+            point(radius, (low + high) // 2, z + 2)), 128))
+    case = Case("filter_edge", 0x00)
+    case.add(s0, triangles)
+    return case
+
+
+def random55_case():
+    # 4,096 different triangles of exactly 55 pixel steps, each across all
+    # six planes, at random places: the supported load without a pattern
+    s0 = 200
+    planes = model.window_planes(s0)
+    rng = random.Random(5555)
+    low = slice_angle(s0 - 1) - FRACTION // 2
+    high = slice_angle(s0 + 4) + FRACTION // 2
+    triangles = []
+    while len(triangles) < 4096:
+        radius = rng.randrange(8 * UNIT, 120 * UNIT + 1)
+        z = row_z(rng.randrange(10, 118)) + rng.randrange(UNIT)
+        vertices = []
+        for angle in (low, high, rng.randrange(low, high + 1)):
+            vertices.append(point(clamp(radius + rng.randrange(-224, 225), 1, 2040), angle,
+                                  clamp(z + rng.randrange(-224, 225), -2048, 2047)))
+        triangle = model.Triangle(tuple(vertices), rng.randrange(0x08, 0x60))
+        if model.culled(triangle, planes) or triangle_steps(triangle, planes) != 55:
+            continue
+        triangles.append(triangle)
+    case = Case("random55", 0x40)
+    case.add(s0, triangles)
+    return case
+
+
 CASES = (workload_case, small_case, hotword_case, spread_case, windows_case,
-         culled_tail_case, sweep_case)
+         culled_tail_case, sweep_case, lockstep_case, lockstep_rows_case,
+         filter_edge_case, random55_case)
 
 # ---------------------------------------------------------------------------
 # Output

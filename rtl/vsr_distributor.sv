@@ -52,9 +52,14 @@ module vsr_distributor (
     end
   end
 
+  // FILTER is taken at the handshake edge itself, on the free clk, since
+  // dist_clk only runs once the window has started
+  logic [7:0] win_taken_weight;
+
   always_ff @(posedge clk) begin
     if (win_handshake) begin
-      win_taken_slice <= win_slice;
+      win_taken_slice  <= win_slice;
+      win_taken_weight <= filter_weight;
     end
   end
 
@@ -96,7 +101,7 @@ module vsr_distributor (
 
   always_ff @(posedge dist_clk) begin
     if (win_start) begin
-      weight <= filter_weight;
+      weight <= win_taken_weight;
     end
   end
 

@@ -15,6 +15,10 @@ TB_FILES    ?= tb/vsr_tb.sv tb/vsr_lane_enable_check.sv
 PLUSARGS    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 RUNS        ?= $(patsubst +test=%,%,$(PLUSARGS))
 
+# Runs that fail on the present RTL and stay listed until the design meets
+# them. A listed run that passes fails the target, so the list stays true.
+MISSES      ?= lockstep lockstep_rows
+
 KIT_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_MODELS  := $(KIT_CELLS)/sg13g2_udp.v \
@@ -66,5 +70,17 @@ bench: bench-build
 	    failed=1; \
 	  fi; \
 	  { grep -h '^FIGURE\|^spread window\|^stream window\|^triangle stream\|^empty window on' $$log || true; } | sed 's/^/    /'; \
+	done; \
+	for run in $(MISSES); do \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  $(SIM) +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  reason=$$(grep -m1 'BENCH FAIL' $$log || true); \
+	  if [ -n "$$reason" ]; then \
+	    printf '%-14s MISS  listed, %s\n' $$run "$$reason"; \
+	  else \
+	    printf '%-14s FAIL  listed as a miss but did not fail: %s\n' $$run "$$(tail -n 1 $$log)"; \
+	    failed=1; \
+	  fi; \
+	  { grep -h '^FIGURE' $$log || true; } | sed 's/^/    /'; \
 	done; \
 	exit $$failed

@@ -1037,20 +1037,24 @@ module vsr_tb;
   // ==========================================================================
   // Runs
   // ==========================================================================
-  task automatic run_workload();
+  task automatic run_workload(input string name = "workload");
     int entry;
     int window_cycles;
     int accept_cycles;
     watchdog_limit = 120000;
-    load_case("workload");
+    load_case(name);
     setup_filter();
-    stage = "workload window";
+    stage = $sformatf("%s window", name);
     tri_taken      = 0;
     tri_take_first = -1;
     render_one(0, 100000, entry);
     window_cycles = plan_first[entry] - plan_start[entry];
-    note($sformatf("FIGURE window_cycles %0d", window_cycles));
-    note($sformatf("FIGURE pixel_steps %0d", meta[3]));
+    if (name == "workload") begin
+      note($sformatf("FIGURE window_cycles %0d", window_cycles));
+      note($sformatf("FIGURE pixel_steps %0d", meta[3]));
+    end else begin
+      note($sformatf("FIGURE %s_window_cycles %0d", name, window_cycles));
+    end
 
     // triangle acceptance over the sustained scene
     accept_cycles = tri_take_last - tri_take_first + 1;
@@ -1060,6 +1064,50 @@ module vsr_tb;
     if (window_cycles > 60000)
       fail($sformatf("window_cycles %0d above the limit of 60000", window_cycles));
     final_counts(1, 0);
+  endtask
+
+  // FILTER written at the lite_clk edge after the window-start handshake.
+  // The request is presented ahead of lite_clk edge E, so that it is taken
+  // at E+4, and the start is offered for edge E+3, which is a clk edge alone.
+  task automatic run_filter_edge();
+    int          entry;
+    int          start_edge;
+    logic [31:0] data;
+    watchdog_limit = 20000;
+    load_case("filter_edge");
+    setup_filter();
+    stage = "FILTER write after the window start";
+    steps(4);
+    lite_align();
+    start_edge   = int'(cycle) + 3;
+    axil_awaddr  = REG_FILTER;
+    axil_wdata   = 32'h0000_00FF;
+    axil_wstrb   = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid  = 1'b1;
+    axil_bready  = 1'b1;
+    steps(2);
+    entry = plan_count;
+    offer(0);
+    step();
+    if (plan_count != entry + 1 || plan_start[entry] != start_edge || lite_clk)
+      fail($sformatf("window start not taken at clk edge %0d alone", start_edge));
+    step();
+    if (!(lite_clk && s_awvalid && s_awready && s_wvalid && s_wready))
+      fail($sformatf("FILTER write not taken at the lite_clk edge %0d after the window start", start_edge + 1));
+    note($sformatf("window start at clk edge %0d, FILTER write of 0xFF taken at edge %0d", start_edge, cycle));
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    while (!(lite_clk && s_bvalid)) begin
+      step();
+      if (int'(cycle) > start_edge + 64)
+        fail("no write response");
+    end
+    if (s_bresp != OKAY)
+      fail($sformatf("FILTER write answered bresp %b", s_bresp));
+    axil_bready = 1'b0;
+    wait_streamed(entry, 20000);
+    reg_expect(REG_FILTER, BYTE_FIELD, 32'h0000_00FF, "FILTER");
   endtask
 
   task automatic run_render(input string name, input int gap_pct, input int ready_pct, input int limit,
@@ -1508,6 +1556,14 @@ module vsr_tb;
 
     if (test_name == "workload")
       run_workload();
+    else if (test_name == "lockstep")
+      run_workload("lockstep");
+    else if (test_name == "lockstep_rows")
+      run_workload("lockstep_rows");
+    else if (test_name == "random55")
+      run_workload("random55");
+    else if (test_name == "filter_edge")
+      run_filter_edge();
     else if (test_name == "backpressure")
       run_render((case_override != "") ? case_override : "small", 35, 55, 60000);
     else if (test_name == "hotword")
