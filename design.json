@@ -42,6 +42,8 @@
       "+test=sweep",
       "+test=filter_edge",
       "+test=random55",
+      "+test=lockstep",
+      "+test=lockstep_rows",
       "+test=axil",
       "+test=reset_core",
       "+test=reset_lite",

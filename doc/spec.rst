@@ -313,7 +313,7 @@ in clock edges from the lane's port register.
 Edge  Register                                       Place
 ===== ============================================== ===================
 0     lane port register launches the update         lane, inner corner
-1     crossbar input skid, 4 entries a lane          centre, beside the lane
+1     crossbar input skid, 12 entries a lane         centre, beside the lane
 2     arbitration grant                              centre
 3     arm transport                                  mouth of the bank's channel
 4     bank request, drives A_ADDR, A_MEN, A_REN      channel, at the address pins
@@ -333,6 +333,16 @@ writes at t+3. A bank is therefore never granted in two cycles that lie two
 apart, while grants in consecutive cycles are allowed. A bank sustains 0.5
 updates a cycle, and 16 banks give 8 against at most 4 from the lanes.
 
+The six planes of a triangle cut it along nearly the same line, so a lane
+updates many words once for each plane, and one bank can take a fifth of
+its updates. When the four lanes walk such triangles in the same order of
+banks, that bank is asked for more than it sustains. The triangle of the
+``lockstep`` case puts 10 of its 55 updates on one bank, so four lanes ask
+it for 0.73 updates a cycle and, without merging, run at 2.75 updates a
+cycle between them (81,986 cycles for the window, run bench-lockstep-1).
+Updates for one word are therefore merged in the skid before they reach
+the bank.
+
 Each lane receives at most one grant a cycle. A lane's first choice is the
 oldest entry of its skid that the ordering rules allow and whose bank is
 free under the slot rule. Each bank then grants one of the lanes that chose
@@ -342,6 +352,16 @@ choice asked for. Any entry of a lane's skid can be granted, so an update
 refused by a busy bank does not hold back that lane's updates to other
 banks. Entries of one lane to one bank are granted in their order, and no
 entry passes an end-of-window marker in either direction.
+
+In the cycle after an update enters the skid, it merges into an older
+entry of the same lane for the same word and mask when it is neither the
+lane's first nor second choice and no marker waits in the skid. Its
+increments are added into the older entry with saturation and it leaves
+the skid at the next edge. If the older entry is granted in that cycle,
+the new entry stays. With 12 entries a lane, a walk keeps going while the
+busy bank's entries wait, and the later planes' updates of a word merge
+into them. The ``lockstep`` and ``lockstep_rows`` windows then close in
+58,345 and 58,240 cycles (run bench-merge-1).
 
 The streamer's request is granted on its bank only when no lane's first
 choice asks for that bank, and before a lane's second choice. Once it has
@@ -402,7 +422,8 @@ pixel step a cycle and receives a quarter of the triangles.
 The supported load is 4,096 triangles a window with at most 55 pixel steps a
 triangle over the six planes, about 225,000 pixel steps a window. A window
 at that load closes within 60,000 cycles, counted from the window-start
-handshake to the first pixel beat of the window. Streaming a window takes at
+handshake to the first pixel beat of the window, also when the four lanes
+walk the same order of banks (section 5.3). Streaming a window takes at
 least 4,096 cycles and overlaps the next window.
 
 7. Timing budgets

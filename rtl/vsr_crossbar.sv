@@ -23,28 +23,37 @@ module vsr_crossbar (
   output logic [3:0]        marker_done
 );
 
-  // Skid entry e belongs to lane e / 4
-  logic [15:0]       entry_valid;
-  logic [15:0]       entry_marker;
-  logic [15:0][15:0] entry_bank;
-  logic [15:0][8:0]  entry_addr;
-  logic [15:0][3:0]  entry_mask;
-  logic [15:0][15:0] entry_inc;
-  logic [15:0]       entry_slot_blocked;
+  // Twelve entries a lane let a lane run ahead of a bank that its walk
+  // revisits, long enough for the six planes' updates of one word to meet
+  // in the skid and merge
+  localparam int DEPTH   = 12;
+  localparam int ENTRIES = 4 * DEPTH;
+
+  // Skid entry e belongs to lane e / DEPTH
+  logic [ENTRIES-1:0]        entry_valid;
+  logic [ENTRIES-1:0]        entry_marker;
+  logic [ENTRIES-1:0][15:0]  entry_bank;
+  logic [ENTRIES-1:0][8:0]   entry_addr;
+  logic [ENTRIES-1:0][3:0]   entry_mask;
+  logic [ENTRIES-1:0][15:0]  entry_inc;
+  logic [ENTRIES-1:0]        entry_slot_blocked;
+  logic [ENTRIES-1:0]        entry_fresh;
 
   // Bit j of entry_older[e] is set when entry j of the same lane arrived
   // earlier. Bit j of entry_blocker[e] is set when that older entry must also
   // leave first: an update to the same bank, or either of the two a marker.
-  logic [15:0][3:0]  entry_older;
-  logic [15:0][3:0]  entry_blocker;
+  logic [ENTRIES-1:0][DEPTH-1:0] entry_older;
+  logic [ENTRIES-1:0][DEPTH-1:0] entry_blocker;
 
-  logic [15:0]       entry_ready;
-  logic [15:0]       entry_first;
-  logic [15:0]       entry_second;
-  logic [15:0]       entry_grant;
-  logic [15:0]       entry_alloc;
-  logic [15:0]       entry_valid_next;
-  logic [3:0]        marker_take;
+  logic [ENTRIES-1:0]        entry_ready;
+  logic [ENTRIES-1:0]        entry_first;
+  logic [ENTRIES-1:0]        entry_second;
+  logic [ENTRIES-1:0]        entry_grant;
+  logic [ENTRIES-1:0]        entry_alloc;
+  logic [ENTRIES-1:0]        entry_merge;
+  logic [ENTRIES-1:0]        entry_valid_next;
+  logic [3:0]                marker_take;
+  logic [3:0]                merge_take;
 
   logic [15:0]       bank_taken;
   logic [3:0][15:0]  lane_target;
@@ -66,16 +75,26 @@ module vsr_crossbar (
     logic [3:0]  in_index;
     logic [15:0] in_bank;
     logic [8:0]  in_addr;
-    logic [3:0]  valid;
-    logic [3:0]  free_first;
-    logic [3:0]  same_bank;
-    logic [3:0]  blocker_row;
-    logic [3:0]  eligible;
-    logic [3:0]  payload_select;
+    logic [DEPTH-1:0] valid;
+    logic [DEPTH-1:0] free_first;
+    logic [DEPTH-1:0] same_bank;
+    logic [DEPTH-1:0] blocker_row;
+    logic [DEPTH-1:0] eligible;
+    logic [DEPTH-1:0] payload_select;
     logic [8:0]  payload_addr;
     logic [3:0]  payload_mask;
     logic [15:0] payload_inc;
-    logic [3:0]  marker_leave;
+    logic [DEPTH-1:0] marker_leave;
+    logic [DEPTH-1:0] fresh;
+    logic [DEPTH-1:0] match;
+    logic [DEPTH-1:0] merge_target;
+    logic        fresh_busy;
+    logic [15:0] fresh_bank;
+    logic [8:0]  fresh_addr;
+    logic [3:0]  fresh_mask;
+    logic [15:0] fresh_inc;
+    logic [15:0] merged_inc;
+    logic [15:0] merged_inc_sat;
     logic [15:0] first_target;
     logic [15:0] second_target;
     logic [15:0] first_banks;
@@ -91,41 +110,41 @@ module vsr_crossbar (
     assign in_addr  = {half, in_z[6:2], in_c[4:2]};
 
     // Lowest free entry takes the beat
-    assign valid      = entry_valid[4*lane +: 4];
-    assign free_first = ~valid & (valid + 4'd1);
+    assign valid      = entry_valid[DEPTH*lane +: DEPTH];
+    assign free_first = ~valid & (valid + DEPTH'(1));
 
-    assign entry_alloc[4*lane +: 4] = free_first & {4{lane_valid[lane] & lane_ready[lane]}};
+    assign entry_alloc[DEPTH*lane +: DEPTH] = free_first & {DEPTH{lane_valid[lane] & lane_ready[lane]}};
 
-    for (genvar j = 0; j < 4; j++) begin : g_older
-      assign same_bank[j] = |(entry_bank[4*lane+j] & in_bank);
+    for (genvar j = 0; j < DEPTH; j++) begin : g_older
+      assign same_bank[j] = |(entry_bank[DEPTH*lane+j] & in_bank);
     end
 
-    assign blocker_row = valid & (entry_marker[4*lane +: 4] | same_bank | {4{lane_marker[lane]}});
+    assign blocker_row = valid & (entry_marker[DEPTH*lane +: DEPTH] | same_bank | {DEPTH{lane_marker[lane]}});
 
     // Candidates: the oldest and second oldest updates that may leave and
     // whose bank is not slot-blocked
-    for (genvar i = 0; i < 4; i++) begin : g_eligible
-      localparam int E = 4 * lane + i;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_eligible
+      localparam int E = DEPTH * lane + i;
 
       assign entry_ready[E] = entry_valid[E] & ~|(entry_blocker[E] & valid);
       assign eligible[i]    = entry_ready[E] & ~entry_marker[E] & ~entry_slot_blocked[E];
     end
 
-    for (genvar i = 0; i < 4; i++) begin : g_rank
-      localparam int E = 4 * lane + i;
-      logic [3:0] ahead;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_rank
+      localparam int E = DEPTH * lane + i;
+      logic [DEPTH-1:0] ahead;
 
       assign ahead           = entry_older[E] & eligible;
-      assign entry_first[E]  = eligible[i] & (ahead == 4'd0);
-      assign entry_second[E] = eligible[i] & (ahead != 4'd0) & ((ahead & (ahead - 4'd1)) == 4'd0);
+      assign entry_first[E]  = eligible[i] & (ahead == '0);
+      assign entry_second[E] = eligible[i] & (ahead != '0) & ((ahead & (ahead - DEPTH'(1))) == '0);
     end
 
     always_comb begin
       first_target  = 16'd0;
       second_target = 16'd0;
-      for (int i = 0; i < 4; i++) begin
-        first_target  = first_target | (entry_bank[4*lane+i] & {16{entry_first[4*lane+i]}});
-        second_target = second_target | (entry_bank[4*lane+i] & {16{entry_second[4*lane+i]}});
+      for (int i = 0; i < DEPTH; i++) begin
+        first_target  = first_target | (entry_bank[DEPTH*lane+i] & {16{entry_first[DEPTH*lane+i]}});
+        second_target = second_target | (entry_bank[DEPTH*lane+i] & {16{entry_second[DEPTH*lane+i]}});
       end
     end
 
@@ -144,32 +163,83 @@ module vsr_crossbar (
     // Leaving the streamer's bank out keeps the retries off str_grant.
     assign lane_retry[lane] = second_target & ~bank_taken & {16{~first_won}};
 
-    for (genvar i = 0; i < 4; i++) begin : g_grant
-      assign entry_grant[4*lane+i] = (entry_first[4*lane+i] | entry_second[4*lane+i]) & |(entry_bank[4*lane+i] & granted_banks);
+    for (genvar i = 0; i < DEPTH; i++) begin : g_grant
+      assign entry_grant[DEPTH*lane+i] = (entry_first[DEPTH*lane+i] | entry_second[DEPTH*lane+i]) &
+                                         |(entry_bank[DEPTH*lane+i] & granted_banks);
     end
 
     assign lane_granted = |granted_banks;
 
     // A retry that wins no bank leaves a payload that no bank selects
-    assign payload_select = first_won ? entry_first[4*lane +: 4] : entry_second[4*lane +: 4];
+    assign payload_select = first_won ? entry_first[DEPTH*lane +: DEPTH] : entry_second[DEPTH*lane +: DEPTH];
 
     always_comb begin
       payload_addr = 9'd0;
       payload_mask = 4'd0;
       payload_inc  = 16'd0;
-      for (int i = 0; i < 4; i++) begin
-        payload_addr = payload_addr | (entry_addr[4*lane+i] & {9{payload_select[i]}});
-        payload_mask = payload_mask | (entry_mask[4*lane+i] & {4{payload_select[i]}});
-        payload_inc  = payload_inc | (entry_inc[4*lane+i] & {16{payload_select[i]}});
+      for (int i = 0; i < DEPTH; i++) begin
+        payload_addr = payload_addr | (entry_addr[DEPTH*lane+i] & {9{payload_select[i]}});
+        payload_mask = payload_mask | (entry_mask[DEPTH*lane+i] & {4{payload_select[i]}});
+        payload_inc  = payload_inc | (entry_inc[DEPTH*lane+i] & {16{payload_select[i]}});
       end
+    end
+
+    // Merging. The entry taken at the last edge is the youngest of its lane.
+    // When it is not a candidate and an older update waits for the same
+    // word with the same mask, its increments are added into that entry,
+    // saturated, and it leaves. Saturating additions of non-negative
+    // increments commute, so the word ends the same. If the older entry is
+    // granted in this cycle the youngest stays instead.
+    assign fresh = entry_fresh[DEPTH*lane +: DEPTH] & valid;
+
+    always_comb begin
+      fresh_bank = 16'd0;
+      fresh_addr = 9'd0;
+      fresh_mask = 4'd0;
+      fresh_inc  = 16'd0;
+      for (int i = 0; i < DEPTH; i++) begin
+        fresh_bank = fresh_bank | (entry_bank[DEPTH*lane+i] & {16{fresh[i]}});
+        fresh_addr = fresh_addr | (entry_addr[DEPTH*lane+i] & {9{fresh[i]}});
+        fresh_mask = fresh_mask | (entry_mask[DEPTH*lane+i] & {4{fresh[i]}});
+        fresh_inc  = fresh_inc | (entry_inc[DEPTH*lane+i] & {16{fresh[i]}});
+      end
+    end
+
+    // No merge while a marker waits, so that nothing crosses a window end
+    assign fresh_busy = |(fresh & (entry_first[DEPTH*lane +: DEPTH] | entry_second[DEPTH*lane +: DEPTH])) |
+                        |(valid & entry_marker[DEPTH*lane +: DEPTH]);
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_match
+      localparam int E = DEPTH * lane + i;
+
+      assign match[i] = valid[i] & ~fresh[i] & ~entry_marker[E] & (entry_bank[E] == fresh_bank) &
+                        (entry_addr[E] == fresh_addr) & (entry_mask[E] == fresh_mask);
+    end
+
+    assign merge_target = (|fresh & ~fresh_busy) ? (match & ~(match - DEPTH'(1))) : '0;
+    assign merge_take[lane] = |(merge_target & ~entry_grant[DEPTH*lane +: DEPTH]);
+    assign entry_merge[DEPTH*lane +: DEPTH] = fresh & {DEPTH{merge_take[lane]}};
+
+    always_comb begin
+      merged_inc = 16'd0;
+      for (int i = 0; i < DEPTH; i++) begin
+        merged_inc = merged_inc | (entry_inc[DEPTH*lane+i] & {16{merge_target[i]}});
+      end
+    end
+
+    for (genvar slice = 0; slice < 4; slice++) begin : g_sum
+      logic [4:0] sum;
+
+      assign sum = {1'b0, merged_inc[4*slice +: 4]} + {1'b0, fresh_inc[4*slice +: 4]};
+      assign merged_inc_sat[4*slice +: 4] = sum[4] ? 4'hf : sum[3:0];
     end
 
     assign lane_addr[lane] = payload_addr;
     assign lane_mask[lane] = payload_mask;
     assign lane_inc[lane]  = payload_inc;
 
-    for (genvar i = 0; i < 4; i++) begin : g_entry
-      localparam int E = 4 * lane + i;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      localparam int E = DEPTH * lane + i;
 
       always_ff @(posedge clk) begin
         if (entry_alloc[E]) begin
@@ -177,8 +247,20 @@ module vsr_crossbar (
           entry_bank[E]   <= in_bank;
           entry_addr[E]   <= in_addr;
           entry_mask[E]   <= lane_data[lane][15:12];
-          entry_inc[E]    <= lane_data[lane][31:16];
         end
+      end
+
+      // A granted target leaves at this edge, so its sum is never read
+      always_ff @(posedge clk) begin
+        if (entry_alloc[E]) begin
+          entry_inc[E] <= lane_data[lane][31:16];
+        end else if (merge_target[i]) begin
+          entry_inc[E] <= merged_inc_sat;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        entry_fresh[E] <= entry_alloc[E];
       end
 
       // The banks granted now sit in the transport register at the next edge
@@ -194,7 +276,7 @@ module vsr_crossbar (
 
       // The new entry is younger than every valid entry, and no entry
       // allocated later is older than it, so its column is cleared then.
-      for (genvar j = 0; j < 4; j++) begin : g_age
+      for (genvar j = 0; j < DEPTH; j++) begin : g_age
         if (j == i) begin : g_self
           assign entry_older[E][j]   = 1'b0;
           assign entry_blocker[E][j] = 1'b0;
@@ -203,7 +285,7 @@ module vsr_crossbar (
             if (entry_alloc[E]) begin
               entry_older[E][j]   <= valid[j];
               entry_blocker[E][j] <= blocker_row[j];
-            end else if (entry_alloc[4*lane+j]) begin
+            end else if (entry_alloc[DEPTH*lane+j]) begin
               entry_older[E][j]   <= 1'b0;
               entry_blocker[E][j] <= 1'b0;
             end
@@ -213,17 +295,20 @@ module vsr_crossbar (
     end
 
     // A marker leaves as soon as nothing older remains
-    assign marker_leave      = entry_ready[4*lane +: 4] & entry_marker[4*lane +: 4];
+    assign marker_leave      = entry_ready[DEPTH*lane +: DEPTH] & entry_marker[DEPTH*lane +: DEPTH];
     assign marker_take[lane] = |marker_leave;
 
-    assign entry_valid_next[4*lane +: 4] = (valid & ~entry_grant[4*lane +: 4] & ~marker_leave) | entry_alloc[4*lane +: 4];
+    assign entry_valid_next[DEPTH*lane +: DEPTH] = (valid & ~entry_grant[DEPTH*lane +: DEPTH] & ~marker_leave &
+                                                    ~entry_merge[DEPTH*lane +: DEPTH]) |
+                                                   entry_alloc[DEPTH*lane +: DEPTH];
 
     // Same as not all of entry_valid_next, without waiting for entry_grant
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lane_ready[lane] <= 1'b0;
       end else begin
-        lane_ready[lane] <= lane_granted | marker_take[lane] | ~&(valid | entry_alloc[4*lane +: 4]);
+        lane_ready[lane] <= lane_granted | marker_take[lane] | merge_take[lane] |
+                            ~&(valid | entry_alloc[DEPTH*lane +: DEPTH]);
       end
     end
   end
