@@ -144,15 +144,16 @@ Either reset can be asserted alone, and both can be asserted together.
 ``pix_tvalid`` falls, and ``tri_tready`` and ``win_ready`` stay low while
 the core is in reset. After release the window controller clears both
 halves of the slice buffer in 512 cycles, and ``win_ready`` stays low until
-the clear has finished. The AXI4-Lite registers keep their values, and no
-event is recorded in them.
+the clear has finished. The AXI4-Lite registers other than TRIANGLES keep
+their values, and no event is recorded in them.
 
-``lite_rst_n`` alone returns the AXI4-Lite registers to their reset values.
+``lite_rst_n`` alone returns the AXI4-Lite registers other than TRIANGLES to
+their reset values.
 ``awready``, ``wready`` and ``arready`` stay low and no response is given
 during the reset. The core keeps running, and a window in progress
 completes with the filter weight that it took at its start. An event that
-falls inside the register reset is lost, and the counts restart from 0
-(Sterna-VSR interface specification, section 4).
+falls inside the register reset is lost, and WINDOWS and STREAMS restart
+from 0 (Sterna-VSR interface specification, section 4).
 
 While ``scan_en`` is 1 the synchronized resets are held inactive, so that
 shifting never clears the chains.

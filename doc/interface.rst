@@ -56,8 +56,9 @@ tri_tlast    in    1      last beat of the window's scene
 
 ``tri_tready`` is 1 only while a window is open for triangles, which is from
 the end of the window's coefficient load until the ``tri_tlast`` beat has been
-taken. Beats offered at other times wait. The block accepts at most one beat
-a cycle.
+taken. The first ``clk`` edge that samples ``tri_tready`` at 1 is the 18th
+edge after the window-start handshake. Beats offered at other times wait.
+The block accepts at most one beat a cycle.
 
 2.3 Window start
 ----------------
@@ -120,44 +121,78 @@ axil_rdata     out   32     read data
 axil_rresp     out   2      OKAY (0) or SLVERR (2)
 ============== ===== ====== ==========================================================
 
-The slave serves one transaction at a time. ``axil_awready`` and
-``axil_wready`` rise together one ``lite_clk`` cycle after ``axil_awvalid``
-and ``axil_wvalid`` are both 1 with no response pending, and the write is
-accepted at that edge. ``axil_arready`` rises one cycle after
-``axil_arvalid`` is 1 with no response pending and no write waiting, and
-the read is accepted at that edge. The response follows one ``lite_clk``
-cycle after acceptance and is held until taken. Address bits 1 and 0 are
-ignored.
+The slave serves one transaction at a time. A write is waiting only when
+``axil_awvalid`` and ``axil_wvalid`` are both 1. When a ``lite_clk`` edge
+samples a waiting write and no response is pending, ``axil_awready`` and
+``axil_wready`` are 1 together in the cycle after that edge, and the write is
+accepted at the next edge. When an edge samples ``axil_arvalid`` at 1 with no
+write waiting and no response pending, ``axil_arready`` is 1 in the cycle
+after that edge, and the read is accepted at the next edge. A read presented
+beside a write that shows only one of its two valid signals is therefore
+accepted first. An edge at which a response is taken counts as one with no
+response pending. The response is valid in the cycle after the accepting
+edge and is held until taken. Address bits 1 and 0 are ignored.
 
 3. Registers
 ============
 
 The registers are listed in the following table. Addresses are byte
-addresses, and ``axil_wstrb`` selects the bytes that a write changes.
+addresses, and ``axil_wstrb`` selects the bytes that a write changes. A reset
+value is the one that ``lite_rst_n`` sets, or ``rst_n`` where it is named.
 
-======= ============ ====== =========== ================================================
-Address Name         Access Reset       Fields
-======= ============ ====== =========== ================================================
-0x000   ID           RO     0x56535201  block identifier
-0x004   FILTER       RW     0x00000040  [7:0] neighbour weight F
-0x008   STREAM_AGE   RW     0x00000020  [7:0] cycles a waiting stream read stays below the lanes
-0x00C   STATUS       RO     see below   [0] clearing, [1] rendering, [2] streaming, [3] render half, [4] window ready
-0x010   WINDOWS      RO     0x00000000  [15:0] windows completed, wrapping
-0x014   STREAMS      RO     0x00000000  [15:0] windows streamed, wrapping
-0x018   EVENTS       RW1C   0x00000000  [0] window done, [1] stream done
-0x01C   TRIANGLES    RO     0x00000000  [15:0] triangles dealt to the lanes in the current or last window
-======= ============ ====== =========== ================================================
+======= ============ ====== ================== ================================================
+Address Name         Access Reset              Fields
+======= ============ ====== ================== ================================================
+0x000   ID           RO     0x56535201         block identifier
+0x004   FILTER       RW     0x00000040         [7:0] neighbour weight F
+0x008   STREAM_AGE   RW     0x00000020         [7:0] cycles a waiting stream read stays below the lanes
+0x00C   STATUS       RO     0x00000001 (rst_n) [0] clearing, [1] rendering, [2] streaming, [3] render half, [4] window ready
+0x010   WINDOWS      RO     0x00000000         [15:0] windows completed, wrapping
+0x014   STREAMS      RO     0x00000000         [15:0] windows streamed, wrapping
+0x018   EVENTS       RW1C   0x00000000         [0] window done, [1] stream done
+0x01C   TRIANGLES    RO     0x00000000 (rst_n) [15:0] triangles dealt to the lanes in the current or last window, wrapping
+======= ============ ====== ================== ================================================
 
 Bits that the table does not name read as 0 and ignore writes. A write to
 a read-only register changes nothing and returns OKAY. An address above
-0x01C reads as 0 with SLVERR, and a write to it changes nothing and returns
-SLVERR. FILTER is taken by the distributor at each window start,
-so a write during a window applies to the next one. STREAM_AGE applies from
-the next cycle.
+0x01F reads as 0 with SLVERR, and a write to it changes nothing and returns
+SLVERR. A read returns the register as it stood before the accepting edge,
+so an event or a change of the core state at that edge shows in the next
+read.
 
-A bit of EVENTS is set by its event and cleared by writing 1 to it. STATUS
-reflects the core state of the previous ``clk`` cycle at the sampling
-``lite_clk`` edge.
+FILTER is taken at the window-start handshake. A write accepted at an
+earlier ``lite_clk`` edge applies to that window, and a write accepted at
+that edge or later applies to the next. STREAM_AGE applies from the next
+cycle. A bit of EVENTS is set by its event and cleared by writing 1 to it.
+
+TRIANGLES is kept in the core, where ``rst_n`` clears it and ``lite_rst_n``
+leaves it unchanged. It restarts from 0 at the second ``clk`` edge after the
+window-start handshake and wraps as WINDOWS and STREAMS do. During a window
+it counts the triangles dealt so far. The count lags the accepted beats that
+carry a triangle and survive the cull by at most five, which is the number of
+beats that the distributor holds (two in the input skid, two in the cull skid
+and one in the output register).
+
+STATUS is sampled at the accepting ``lite_clk`` edge and shows the core state
+after the previous ``clk`` edge. It reads 0x00000001 during the core reset
+and the buffer clear that follows, with render half 0. Bit 0 shows that
+clear alone and not the streamer's clearing of the words that it reads. The
+bits lead or lag the port events as given in the following table, where each
+entry is the first accepting edge whose read shows the change. The handover
+edge is defined in the Sterna-VSR specification, section 5.5.
+
+=================== ======================================================= =======================================================
+Bit                 Set from                                                Cleared from
+=================== ======================================================= =======================================================
+[0] clearing        3rd edge after the first that samples ``rst_n`` low     515th edge after the first that samples ``rst_n`` high, one before ``win_ready`` is first sampled at 1
+[1] rendering       2nd edge after the window-start handshake               2 or 3 edges before WINDOWS and EVENTS bit 0 show the window
+[2] streaming       edge before the handover, 9 edges before the first beat 2nd edge after the edge that takes the last beat
+[3] render half     toggles with the rise of bit 2
+[4] window ready    first edge that samples ``win_ready`` at 1               2nd edge after the window-start handshake
+=================== ======================================================= =======================================================
+
+Bit 4 therefore still reads 1 at the edge after a window-start handshake,
+although ``win_ready`` was already 0 in the cycle before it.
 
 4. Requests that meet
 =====================
@@ -177,6 +212,6 @@ an AXI4-Lite write and read of one register together      the write is accepted 
 a write of 1 to an EVENTS bit at the cycle of its event   the bit stays set (the event wins)
 window start while the previous window drains             ``win_ready`` is 0 until the previous window is complete and its half has been handed to the streamer. The start waits
 window start while the streamer has not finished          ``win_ready`` stays 0 until the streamer has finished and cleared the render half
-rst_n asserted during a transfer between the clocks       the core returns to reset and records no event in the ``lite_clk`` registers. A value read at that time may show either the old or the reset state of STATUS
-lite_rst_n asserted during a transfer between the clocks  the core keeps running. An event that falls inside the register reset is lost, and the counts restart from 0
+rst_n asserted during a transfer between the clocks       the core returns to reset and records no event in the ``lite_clk`` registers. A value read at that time may show either the old or the reset state of STATUS or TRIANGLES
+lite_rst_n asserted during a transfer between the clocks  the core keeps running. An event that falls inside the register reset is lost, and WINDOWS and STREAMS restart from 0
 ========================================================= ==========================================================

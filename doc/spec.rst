@@ -87,12 +87,14 @@ Asserting ``rst_n`` alone abandons any window that is being rendered or
 streamed. ``pix_tvalid`` falls, and ``tri_tready`` and ``win_ready`` stay low
 while the core is in reset. After release the window controller clears both
 halves of the slice buffer, which takes 512 cycles, and ``win_ready`` stays
-low until the clear has finished. The ``lite_clk`` registers keep their
-values, and the core reset records no event in them.
+low until the clear has finished. The first ``clk`` edge that samples
+``win_ready`` at 1 is the 516th after the first edge that samples ``rst_n``
+high. The AXI4-Lite registers other than TRIANGLES keep their values, and the
+core reset records no event in them.
 
-Asserting ``lite_rst_n`` alone returns the AXI4-Lite registers to their reset
-values. The core keeps running, and a window in progress completes with the
-filter weight that it sampled at its start.
+Asserting ``lite_rst_n`` alone returns the AXI4-Lite registers other than
+TRIANGLES to their reset values. The core keeps running, and a window in
+progress completes with the filter weight that it sampled at its start.
 
 No port accepts a transfer while the logic behind it is in reset. The
 AXI4-Lite channels hold ``awready``, ``wready`` and ``arready`` low and give
@@ -390,8 +392,13 @@ channel mouth (8 in all) and a gather register. A read is
 written into the output buffer 7 cycles after its grant. The output buffer
 holds 10 words, which covers the credit round trip of 10 cycles at one beat
 a cycle. The streamer reserves a place in it before each read. A window
-streams in 4,104 cycles when ``pix_tready`` stays 1. The lanes and the streamer never address the same word,
-because they work in different halves.
+streams in 4,104 cycles, counted with its handover edge (section 5.5), when
+``pix_tready`` stays 1 and no other window renders meanwhile. Its first beat
+is then taken at the 8th edge after the handover and its last beat at the
+4,103rd. EVENTS bit 1 is set and STREAMS counts the window at the
+``lite_clk`` edge that is the second or third ``clk`` edge after the edge
+that takes the last beat. The lanes and the streamer never address the same
+word, because they work in different halves.
 
 After ``rst_n`` is released, the window controller clears both halves with
 write-only requests, one a cycle in every bank, which takes 512 cycles.
@@ -403,10 +410,14 @@ The ``tri_tlast`` beat sends an end-of-window marker through the distributor
 to every lane. Each lane passes the marker behind its last update, and the
 crossbar passes it behind the last grant of that lane. A window is complete
 when all four markers have left the bank pipelines. No update passes a
-marker. The finished half is streamed as soon as the streamer has finished
+marker. The streamer has finished a half when the half's last beat has been
+taken. The finished half is streamed as soon as the streamer has finished
 the other half, and the other half then becomes the render half.
 ``win_ready`` is 1 only while the render half is clear and no window is
-rendering.
+rendering. A window's handover to the streamer is the first edge after its
+``tri_tlast`` beat that samples ``win_ready`` at 1. A window that has waited
+for the streamer is handed over at the fourth edge after the edge that takes
+the previous window's last beat.
 
 6. Throughput and latency
 =========================
