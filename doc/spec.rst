@@ -467,27 +467,38 @@ top read -0.11 ns of setup in its own stage where sign-off read -0.669 ns
 ---------------------
 
 Every lane output is driven straight from a flip-flop, and every lane input
-goes into flip-flops through a few gates. The budgets of the lane's ports
-are given in the following table, counted from the mean clock arrival at the
-lane's registers. Both levels use them. Inside the lane, each input reaches
-its flip-flops and each output leaves its flip-flop within
-8.333 - 3.0 - 0.25 = 5.08 ns, and the top has the other 3.0 ns for its
-launching or capturing flip-flop and the wire. Every port is driven by an
-``sg13g2_buf_4`` and every output carries 20 fF.
+goes into flip-flops through a few gates. The cycle is split at every lane
+port between the lane and the top, counted from the mean clock arrival at
+the lane's registers, and both levels are held to the split. The lane is
+constrained with the top's share as its external delay. The top's share is
+checked on the top's sign-off timing by ``make lane-budgets``, which takes
+each lane pin's slack from the top's run and subtracts the lane's own
+slack at that port, that is, it times the top as if every lane port used
+its whole share. The split is given in the following table (ns, 0.25 ns of
+uncertainty in every cycle). Every port is driven by an ``sg13g2_buf_4``
+and every output carries 20 fF.
 
-================== ====================================== ======================== ===== ======== =========
-Group              Inputs                                 Outputs                  Min   Max func Max shift
-================== ====================================== ======================== ===== ======== =========
-Reset and enable   rst_n, clk_en                                                   0.0   3.0      3.0
-Coefficient bus    coef_valid, coef_index, coef_data                               0.0   3.0      3.0
-Triangle port      tri_valid, tri_data, tri_marker        tri_ready                0.0   3.0      3.0
-Update port        upd_ready                              upd_valid, upd_data,     0.0   3.0      3.0
-                                                          upd_marker
-Scan               scan_en, scan_in                       scan_out                 0.0   3.0      10.0
-================== ====================================== ======================== ===== ======== =========
+================== ================================= ================================== ===== ===== ===== =========
+Group              Inputs                            Outputs                            Top   Lane  Min   Max shift
+================== ================================= ================================== ===== ===== ===== =========
+Reset and enable   rst_n, clk_en                                                        4.2   3.883 0.0   4.2
+Coefficient bus    coef_valid, coef_index, coef_data                                    4.2   3.883 0.0   4.2
+Triangle port      tri_valid, tri_data, tri_marker                                      4.2   3.883 0.0   4.2
+Triangle port                                        tri_ready                          7.083 1.0   0.0   7.083
+Update port        upd_ready                                                            4.2   3.883 0.0   4.2
+Update port                                          upd_valid, upd_data, upd_marker    7.083 1.0   0.0   7.083
+Scan               scan_en, scan_in                                                     4.2   3.883 0.0   10.0
+Scan                                                 scan_out                           6.583 1.5   0.0   10.0
+================== ================================= ================================== ===== ===== ===== =========
 
-The budgets are in ns. ``upd_ready`` passes three levels of fanout buffers
-inside the lane, about 4.5 ns of its 5.08 ns, so it is the tightest input.
+The split follows the wiring. An update output crosses from the lane's
+inner corner into the crossbar's skid in the centre, where it is decoded
+and compared with the waiting entries, and release 1.3 took about 7.06 ns
+for that side (flat-sta-17 and lane-signoff-19). The lane's inputs took
+3.65 to 3.9 ns at the top and at most 3.56 ns inside the lane
+(``upd_ready``, which passes three levels of fanout buffers). The hold
+side stays at 0.0 ns in the lane and is timed at the top against the
+lane's own early arcs.
 
 8. Floorplan
 ============
@@ -558,7 +569,12 @@ sterna_vsr  Metal1 to Metal5, Metal5 only     Metal1 rails, TopMetal1 and TopMet
 =========== ================================= ===============================================
 
 The lane's supply pins are on TopMetal1, and the top joins them from
-TopMetal2. The SRAM supply pins run along Metal4 across each macro. The top's
+TopMetal2. Inside the lane, TopMetal1 straps 2.2 um wide at a pitch of
+75.6 um reach the Metal1 rails through via stacks, and Metal5 straps 2.2 um
+wide at a pitch of 37.8 um, VDD and VSS alternating, lie in the middle of
+rows and are joined to the TopMetal1 straps. Metal1 and Metal5 both run
+horizontally, so the rails reach the Metal5 straps through TopMetal1, and a
+Metal5 strap is kept off the rails, where it would block their via stacks. The SRAM supply pins run along Metal4 across each macro. The top's
 grid reaches them only from TopMetal1 and TopMetal2, through stacked vias
 whose Metal5 pads are the only supply shapes on Metal5 over a macro. Over the
 west and east arms TopMetal2 stripes cross the pins, and over the rotated

@@ -32,6 +32,7 @@ SO_CMD_flat-sta            = $(SIGNOFF_MAKE) flat-sta FLAT_FROM=signoff
 SO_CMD_antenna             = $(SIGNOFF_MAKE) antenna-strict ANTENNA_THREADS=4
 SO_CMD_clock-slew          = $(SIGNOFF_MAKE) clock-slew clock-slew-demo CLOCK_SLEW_JOBS=4
 SO_CMD_view-arcs           = $(SIGNOFF_MAKE) view-arcs
+SO_CMD_lane-budgets        = $(SIGNOFF_MAKE) lane-budgets lane-budgets-demo
 
 # The lane's sign-off run and the checks that read only the RTL or the
 # lane run beside the top's layout. The top's sign-off run reads the lane's
@@ -39,7 +40,7 @@ SO_CMD_view-arcs           = $(SIGNOFF_MAKE) view-arcs
 # netlists and extraction of both sign-off runs.
 SO_STEPS_LANE := lane latency xcheck scan-flush
 SO_STEPS_TOP  := top rtl-synth scan-flush-top check-top-floorplan power antenna clock-slew view-arcs
-SO_STEPS_LAST := flat-sta
+SO_STEPS_LAST := flat-sta lane-budgets
 SO_STEPS      := $(SO_STEPS_LANE) $(SO_STEPS_TOP) $(SO_STEPS_LAST)
 
 .PHONY: signoff signoff-layout-lane signoff-layout-top signoff-summary \

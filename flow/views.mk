@@ -231,3 +231,30 @@ budgets:
 	  --flat $(BUDGETS_FLAT) --lane-views $(LANE_BUILD) --work $(VIEWS_DIR)/budgets --jobs $(THREADS) \
 	  --top-run "$(BUDGETS_TOP_RUN)" --lane-run "$(BUDGETS_LANE_RUN)" --flat-run "$(BUDGETS_FLAT_RUN)" \
 	  | tee $(VIEWS_DIR)/budgets.txt
+
+# ---------------------------------------------------------------------------
+# Lane port split
+# ---------------------------------------------------------------------------
+# The top's setup slack at each lane pin less the lane's own slack at that
+# port, from the two sign-off runs: the top's side with the lane at its full
+# share. The demo gives the top 1.0 ns of every port and must fail.
+LANE_BUDGETS_DIR ?= build/lane_budgets
+
+.PHONY: lane-budgets lane-budgets-demo
+
+lane-budgets:
+	mkdir -p $(LANE_BUDGETS_DIR)
+	python3 $(VIEWS_SCRIPTS)/lane_budgets.py --top $(BUDGETS_TOP_OUT) --lane $(BUDGETS_LANE_OUT) \
+	  --lane-views $(LANE_BUILD) --work $(LANE_BUDGETS_DIR)/run --jobs $(THREADS) \
+	  | tee $(LANE_BUDGETS_DIR)/lane_budgets.txt
+
+lane-budgets-demo:
+	mkdir -p $(LANE_BUDGETS_DIR)
+	if python3 $(VIEWS_SCRIPTS)/lane_budgets.py --top $(BUDGETS_TOP_OUT) --lane $(BUDGETS_LANE_OUT) \
+	     --lane-views $(LANE_BUILD) --lane-sdc tests/cases/lane_budgets/vsr_lane.func.sdc \
+	     --work $(LANE_BUDGETS_DIR)/demo --jobs $(THREADS) > $(LANE_BUDGETS_DIR)/demo.txt 2>&1; then \
+	  echo "lane-budgets-demo: the check passed a split that leaves the top 1.0 ns"; exit 1; \
+	fi
+	grep -q "lane-budgets: FAIL" $(LANE_BUDGETS_DIR)/demo.txt || \
+	  { echo "lane-budgets-demo: the check stopped without a verdict"; tail -n 5 $(LANE_BUDGETS_DIR)/demo.txt; exit 1; }
+	echo "lane-budgets-demo: the check fails as it must"
