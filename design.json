@@ -40,10 +40,7 @@
       "+test=windows",
       "+test=culled_tail",
       "+test=sweep",
-      "+test=filter_edge",
-      "+test=random55",
       "+test=lockstep",
-      "+test=lockstep_rows",
       "+test=axil",
       "+test=reset_core",
       "+test=reset_lite",

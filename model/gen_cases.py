@@ -447,23 +447,16 @@ def sweep_case():
 
 
 def lockstep_case():
-    # The supported load as one triangle dealt over and over, so that the
-    # four lanes walk the same words in step
-    s0 = 448
-    triangle = model.Triangle(((1216, -1290, -225), (1216, -1151, 5), (1343, -1187, -219)), 244)
-    case = Case("lockstep", 0x40)
-    case.add(s0, [triangle] * 4096)
-    return case
-
-
-def lockstep_rows_case():
-    # Four copies 16 rows apart in turn: every lane walks its own words in
-    # the same order of banks
+    # The supported load with the lanes in step. Window 0 deals one triangle
+    # 4,096 times, so the four lanes walk the same words; window 1 deals
+    # four copies 16 rows apart in turn, so each lane walks its own words in
+    # the same order of banks.
     s0 = 448
     vertices = ((1216, -1290, -225), (1216, -1151, 5), (1343, -1187, -219))
     copies = [model.Triangle(tuple((x, y, z + 256 * k) for x, y, z in vertices), 244)
               for k in range(4)]
-    case = Case("lockstep_rows", 0x40)
+    case = Case("lockstep", 0x40)
+    case.add(s0, [copies[0]] * 4096)
     case.add(s0, copies * 1024)
     return case
 
@@ -513,8 +506,8 @@ def random55_case():
 
 
 CASES = (workload_case, small_case, hotword_case, spread_case, windows_case,
-         culled_tail_case, sweep_case, lockstep_case, lockstep_rows_case,
-         filter_edge_case, random55_case)
+         culled_tail_case, sweep_case, lockstep_case, filter_edge_case,
+         random55_case)
 
 # ---------------------------------------------------------------------------
 # Output

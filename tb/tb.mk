@@ -15,6 +15,9 @@ TB_FILES    ?= tb/vsr_tb.sv tb/vsr_lane_enable_check.sv
 PLUSARGS    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 RUNS        ?= $(patsubst +test=%,%,$(PLUSARGS))
 
+# Runs of make bench beyond the sign-off list, which holds twelve at most
+EXTRA_RUNS  ?= random55
+
 # Runs that fail on the present RTL and stay listed until the design meets
 # them. A listed run that passes fails the target, so the list stays true.
 MISSES      ?=
@@ -50,7 +53,7 @@ bench-build:
 bench: bench-build
 	@test -n "$(RUNS)" || { echo "no runs listed"; exit 1; }
 	@failed=0; \
-	for run in $(RUNS); do \
+	for run in $(RUNS) $(EXTRA_RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; \
 	  start=$$(date +%s.%N); \
 	  $(SIM) +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \

@@ -11,7 +11,7 @@ module vsr_tb;
   // ==========================================================================
   localparam int          WORDS          = 4096;
   localparam int          MAX_WINDOWS    = 8;
-  localparam int          MAX_BEATS      = 8192;
+  localparam int          MAX_BEATS      = 16384;
   localparam int          EMPTY_BEAT     = MAX_BEATS - 1;
   localparam int          EMPTY_SCENE    = -1;
   localparam int          MAX_PLAN       = 128;
@@ -1073,7 +1073,7 @@ module vsr_tb;
     int          entry;
     int          start_edge;
     logic [31:0] data;
-    watchdog_limit = 20000;
+    watchdog_limit = int'(cycle) + 20000;
     load_case("filter_edge");
     setup_filter();
     stage = "FILTER write after the window start";
@@ -1108,6 +1108,27 @@ module vsr_tb;
     axil_bready = 1'b0;
     wait_streamed(entry, 20000);
     reg_expect(REG_FILTER, BYTE_FIELD, 32'h0000_00FF, "FILTER");
+  endtask
+
+  // The supported load with the four lanes in step: window 0 deals one
+  // triangle 4,096 times, window 1 four copies 16 rows apart in turn. The
+  // windows run one after another, so each closes on its own render.
+  task automatic run_lockstep();
+    int    entry;
+    int    window_cycles;
+    string names[2] = '{"lockstep", "lockstep_rows"};
+    watchdog_limit = 250000;
+    load_case("lockstep");
+    setup_filter();
+    for (int w = 0; w < 2; w++) begin
+      stage = $sformatf("%s window", names[w]);
+      render_one(w, 100000, entry);
+      window_cycles = plan_first[entry] - plan_start[entry];
+      note($sformatf("FIGURE %s_window_cycles %0d", names[w], window_cycles));
+      if (window_cycles > 60000)
+        fail($sformatf("%s window_cycles %0d above the limit of 60000", names[w], window_cycles));
+    end
+    final_counts(2, 1);
   endtask
 
   task automatic run_render(input string name, input int gap_pct, input int ready_pct, input int limit,
@@ -1304,6 +1325,7 @@ module vsr_tb;
     if (first_phase[0] == first_phase[1])
       fail("both empty windows began streaming on the same lite_clk phase");
     note("window start, first pixel beat and last pixel beat fell on both lite_clk phases");
+    run_filter_edge();
   endtask
 
   // lite_clk rises on odd clk edges
@@ -1557,13 +1579,9 @@ module vsr_tb;
     if (test_name == "workload")
       run_workload();
     else if (test_name == "lockstep")
-      run_workload("lockstep");
-    else if (test_name == "lockstep_rows")
-      run_workload("lockstep_rows");
+      run_lockstep();
     else if (test_name == "random55")
       run_workload("random55");
-    else if (test_name == "filter_edge")
-      run_filter_edge();
     else if (test_name == "backpressure")
       run_render((case_override != "") ? case_override : "small", 35, 55, 60000);
     else if (test_name == "hotword")
