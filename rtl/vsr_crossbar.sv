@@ -23,20 +23,6 @@ module vsr_crossbar (
   output logic [3:0]        marker_done
 );
 
-  // Each lane's queue holds updates that wait behind a full skid, so that a
-  // walk keeps going while one bank is busy and the later planes' updates
-  // of a word can merge into the waiting one
-  localparam int QUEUE      = 10;
-  localparam int QUEUE_BITS = $clog2(QUEUE);
-
-  function automatic logic [QUEUE_BITS-1:0] slot_after(input logic [QUEUE_BITS-1:0] slot);
-    return (slot == QUEUE_BITS'(QUEUE - 1)) ? '0 : slot + 1'b1;
-  endfunction
-
-  function automatic logic [QUEUE_BITS-1:0] slot_before(input logic [QUEUE_BITS-1:0] slot);
-    return (slot == '0) ? QUEUE_BITS'(QUEUE - 1) : slot - 1'b1;
-  endfunction
-
   // Skid entry e belongs to lane e / 4
   logic [15:0]       entry_valid;
   logic [15:0]       entry_marker;
@@ -45,7 +31,6 @@ module vsr_crossbar (
   logic [15:0][3:0]  entry_mask;
   logic [15:0][15:0] entry_inc;
   logic [15:0]       entry_slot_blocked;
-  logic [15:0]       entry_fresh;
 
   // Bit j of entry_older[e] is set when entry j of the same lane arrived
   // earlier. Bit j of entry_blocker[e] is set when that older entry must also
@@ -59,7 +44,6 @@ module vsr_crossbar (
   logic [15:0]       entry_grant;
   logic [15:0]       entry_alloc;
   logic [15:0]       entry_valid_next;
-  logic [15:0]       entry_merged;
   logic [3:0]        marker_take;
 
   logic [15:0]       bank_taken;
@@ -80,6 +64,7 @@ module vsr_crossbar (
     logic [6:0]  in_z;
     logic [4:0]  in_c;
     logic [3:0]  in_index;
+    logic [15:0] in_bank;
     logic [8:0]  in_addr;
     logic [3:0]  valid;
     logic [3:0]  free_first;
@@ -96,148 +81,26 @@ module vsr_crossbar (
     logic [15:0] first_banks;
     logic [15:0] granted_banks;
     logic        first_won;
-
-    logic [3:0]  queue_index  [QUEUE];
-    logic [8:0]  queue_addr   [QUEUE];
-    logic [3:0]  queue_mask   [QUEUE];
-    logic [15:0] queue_inc    [QUEUE];
-    logic [QUEUE-1:0] queue_marker;
-    logic [QUEUE-1:0] queue_valid;
-    logic [QUEUE_BITS-1:0] queue_head;
-    logic [QUEUE_BITS-1:0] queue_tail;
-    logic [QUEUE_BITS:0]   queue_count;
-    logic [QUEUE_BITS-1:0] queue_fresh_slot;
-    logic        queue_fresh;
-    logic        push;
-    logic        skid_free;
-    logic        head_fresh;
-    logic        head_step;
-    logic        move;
-    logic        bypass;
-    logic        to_queue;
-    logic [3:0]  src_index;
-    logic        src_marker;
-    logic [15:0] src_bank;
-    logic [8:0]  src_addr;
-    logic [3:0]  src_mask;
-    logic [15:0] src_inc;
-    logic [3:0]  fresh_skid;
-    logic        fresh_any;
-    logic [15:0] fresh_bank;
-    logic [3:0]  fresh_index;
-    logic [8:0]  fresh_addr;
-    logic [3:0]  fresh_mask;
-    logic [15:0] fresh_inc;
-    logic        fresh_busy;
-    logic        marker_waiting;
-    logic [3:0]  match_skid;
-    logic [QUEUE-1:0] match_queue;
-    logic [3:0]  target_skid;
-    logic [QUEUE-1:0] target_queue;
-    logic        merge_try;
-    logic        merge_take;
-    logic        merge_free;
-    logic [QUEUE_BITS-1:0] write_slot;
-    logic [15:0] target_inc;
-    logic [15:0] merged_inc;
+    logic        lane_granted;
 
     // Bank and address of the incoming update
     assign in_z     = lane_data[lane][6:0];
     assign in_c     = lane_data[lane][11:7];
     assign in_index = {in_z[1:0], in_c[1:0] ^ {in_z[3] ^ in_z[2], in_z[3]}};
+    assign in_bank  = lane_marker[lane] ? 16'd0 : (16'd1 << in_index);
     assign in_addr  = {half, in_z[6:2], in_c[4:2]};
 
     // Lowest free entry takes the beat
     assign valid      = entry_valid[4*lane +: 4];
     assign free_first = ~valid & (valid + 4'd1);
 
-    // ------------------------------------------------------------------------
-    // Queue behind the skid
-    // ------------------------------------------------------------------------
-    // An update goes straight into the skid when the queue is empty and the
-    // skid has room, so an uncontended update keeps its latency. Otherwise
-    // it waits in the queue, in order, and the head moves into the skid as
-    // entries leave. A merged update is always the queue's tail, and the
-    // next update takes its slot.
-    assign push       = lane_valid[lane] & lane_ready[lane];
-    assign skid_free  = ~&valid;
-    assign head_fresh = queue_fresh & (queue_fresh_slot == queue_head);
-    assign head_step  = (queue_count != '0) & skid_free;
-    assign move       = head_step;
-    assign bypass     = push & (queue_count == '0) & skid_free;
-    assign to_queue   = push & ~bypass;
-    assign merge_free = merge_take & queue_fresh & (fresh_skid == '0);
-    assign write_slot = merge_free ? slot_before(queue_tail) : queue_tail;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        queue_head  <= '0;
-        queue_tail  <= '0;
-        queue_count <= '0;
-        queue_valid <= '0;
-        queue_fresh <= 1'b0;
-      end else begin
-        if (head_step) begin
-          queue_head <= slot_after(queue_head);
-        end
-        if (to_queue && !merge_free) begin
-          queue_tail <= slot_after(queue_tail);
-        end else if (merge_free && !to_queue) begin
-          queue_tail <= slot_before(queue_tail);
-        end
-        queue_count <= queue_count + QUEUE_BITS'(to_queue) - QUEUE_BITS'(head_step) - QUEUE_BITS'(merge_free);
-        for (int slot = 0; slot < QUEUE; slot++) begin
-          if (to_queue && write_slot == QUEUE_BITS'(slot)) begin
-            queue_valid[slot] <= 1'b1;
-          end else if ((head_step && queue_head == QUEUE_BITS'(slot)) ||
-                       (merge_free && queue_fresh_slot == QUEUE_BITS'(slot))) begin
-            queue_valid[slot] <= 1'b0;
-          end
-        end
-        queue_fresh <= to_queue;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (to_queue) begin
-        queue_fresh_slot <= write_slot;
-      end
-    end
-
-    for (genvar slot = 0; slot < QUEUE; slot++) begin : g_queue
-      always_ff @(posedge clk) begin
-        if (to_queue && write_slot == QUEUE_BITS'(slot)) begin
-          queue_index[slot]  <= in_index;
-          queue_marker[slot] <= lane_marker[lane];
-          queue_addr[slot]   <= in_addr;
-          queue_mask[slot]   <= lane_data[lane][15:12];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (to_queue && write_slot == QUEUE_BITS'(slot)) begin
-          queue_inc[slot] <= lane_data[lane][31:16];
-        end else if (target_queue[slot]) begin
-          queue_inc[slot] <= merged_inc;
-        end
-      end
-    end
-
-    // The skid's new entry
-    assign src_index  = move ? queue_index[queue_head] : in_index;
-    assign src_marker = move ? queue_marker[queue_head] : lane_marker[lane];
-    assign src_bank   = src_marker ? 16'd0 : (16'd1 << src_index);
-    assign src_addr   = move ? queue_addr[queue_head] : in_addr;
-    assign src_mask   = move ? queue_mask[queue_head] : lane_data[lane][15:12];
-    assign src_inc    = move ? (target_queue[queue_head] ? merged_inc : queue_inc[queue_head]) : lane_data[lane][31:16];
-
-    assign entry_alloc[4*lane +: 4] = free_first & {4{move | bypass}};
+    assign entry_alloc[4*lane +: 4] = free_first & {4{lane_valid[lane] & lane_ready[lane]}};
 
     for (genvar j = 0; j < 4; j++) begin : g_older
-      assign same_bank[j] = |(entry_bank[4*lane+j] & src_bank);
+      assign same_bank[j] = |(entry_bank[4*lane+j] & in_bank);
     end
 
-    assign blocker_row = valid & (entry_marker[4*lane +: 4] | same_bank | {4{src_marker}});
+    assign blocker_row = valid & (entry_marker[4*lane +: 4] | same_bank | {4{lane_marker[lane]}});
 
     // Candidates: the oldest and second oldest updates that may leave and
     // whose bank is not slot-blocked
@@ -285,6 +148,8 @@ module vsr_crossbar (
       assign entry_grant[4*lane+i] = (entry_first[4*lane+i] | entry_second[4*lane+i]) & |(entry_bank[4*lane+i] & granted_banks);
     end
 
+    assign lane_granted = |granted_banks;
+
     // A retry that wins no bank leaves a payload that no bank selects
     assign payload_select = first_won ? entry_first[4*lane +: 4] : entry_second[4*lane +: 4];
 
@@ -295,7 +160,7 @@ module vsr_crossbar (
       for (int i = 0; i < 4; i++) begin
         payload_addr = payload_addr | (entry_addr[4*lane+i] & {9{payload_select[i]}});
         payload_mask = payload_mask | (entry_mask[4*lane+i] & {4{payload_select[i]}});
-        payload_inc  = payload_inc | ((target_skid[i] ? merged_inc : entry_inc[4*lane+i]) & {16{payload_select[i]}});
+        payload_inc  = payload_inc | (entry_inc[4*lane+i] & {16{payload_select[i]}});
       end
     end
 
@@ -303,106 +168,17 @@ module vsr_crossbar (
     assign lane_mask[lane] = payload_mask;
     assign lane_inc[lane]  = payload_inc;
 
-    // ------------------------------------------------------------------------
-    // Merging
-    // ------------------------------------------------------------------------
-    // In the cycle after a lane's update arrives, it is added into an older
-    // waiting update of that lane for the same word and mask, saturating
-    // each slice, and leaves. It is not merged while it is a candidate for
-    // a grant or while a marker waits. A target that leaves in the same
-    // cycle, granted from the skid or moved from the queue's head, carries
-    // the sum with it.
-    assign fresh_skid = entry_fresh[4*lane +: 4] & valid;
-    assign fresh_any  = (|fresh_skid) | queue_fresh;
-
-    always_comb begin
-      fresh_bank = 16'd0;
-      fresh_addr = 9'd0;
-      fresh_mask = 4'd0;
-      fresh_inc  = 16'd0;
-      for (int i = 0; i < 4; i++) begin
-        fresh_bank = fresh_bank | (entry_bank[4*lane+i] & {16{fresh_skid[i]}});
-        fresh_addr = fresh_addr | (entry_addr[4*lane+i] & {9{fresh_skid[i]}});
-        fresh_mask = fresh_mask | (entry_mask[4*lane+i] & {4{fresh_skid[i]}});
-        fresh_inc  = fresh_inc | (entry_inc[4*lane+i] & {16{fresh_skid[i]}});
-      end
-      fresh_index = 4'd0;
-      for (int b = 0; b < 16; b++) begin
-        fresh_index = fresh_index | (4'(b) & {4{fresh_bank[b]}});
-      end
-      if (fresh_skid == '0) begin
-        fresh_index = queue_index[queue_fresh_slot];
-        fresh_bank  = 16'd1 << fresh_index;
-        fresh_addr  = queue_addr[queue_fresh_slot];
-        fresh_mask  = queue_mask[queue_fresh_slot];
-        fresh_inc   = queue_inc[queue_fresh_slot];
-      end
-    end
-
-    assign marker_waiting = |(valid & entry_marker[4*lane +: 4]) | |(queue_valid & queue_marker);
-    assign fresh_busy     = |(fresh_skid & (entry_first[4*lane +: 4] | entry_second[4*lane +: 4])) |
-                            (head_fresh & move) | marker_waiting;
-
-    for (genvar i = 0; i < 4; i++) begin : g_match_skid
-      localparam int E = 4 * lane + i;
-
-      assign match_skid[i] = valid[i] & ~fresh_skid[i] & (entry_bank[E] == fresh_bank) &
-                             (entry_addr[E] == fresh_addr) & (entry_mask[E] == fresh_mask);
-    end
-
-    for (genvar slot = 0; slot < QUEUE; slot++) begin : g_match_queue
-      assign match_queue[slot] = queue_valid[slot] &
-                                 ~(queue_fresh & (fresh_skid == '0) & (queue_fresh_slot == QUEUE_BITS'(slot))) &
-                                 (queue_index[slot] == fresh_index) & (queue_addr[slot] == fresh_addr) &
-                                 (queue_mask[slot] == fresh_mask);
-    end
-
-    assign merge_try    = fresh_any & ~fresh_busy;
-    assign target_skid  = merge_try ? (match_skid & ~(match_skid - 4'd1)) : 4'd0;
-    assign target_queue = (merge_try && match_skid == '0) ? (match_queue & ~(match_queue - QUEUE'(1))) : '0;
-    assign merge_take   = (|target_queue) | (|target_skid);
-
-    assign entry_merged[4*lane +: 4] = fresh_skid & {4{merge_take}};
-
-    always_comb begin
-      target_inc = 16'd0;
-      for (int i = 0; i < 4; i++) begin
-        target_inc = target_inc | (entry_inc[4*lane+i] & {16{target_skid[i]}});
-      end
-      for (int slot = 0; slot < QUEUE; slot++) begin
-        target_inc = target_inc | (queue_inc[slot] & {16{target_queue[slot]}});
-      end
-    end
-
-    for (genvar slice = 0; slice < 4; slice++) begin : g_sum
-      logic [4:0] sum;
-
-      assign sum = {1'b0, target_inc[4*slice +: 4]} + {1'b0, fresh_inc[4*slice +: 4]};
-      assign merged_inc[4*slice +: 4] = sum[4] ? 4'hf : sum[3:0];
-    end
-
     for (genvar i = 0; i < 4; i++) begin : g_entry
       localparam int E = 4 * lane + i;
 
       always_ff @(posedge clk) begin
         if (entry_alloc[E]) begin
-          entry_marker[E] <= src_marker;
-          entry_bank[E]   <= src_bank;
-          entry_addr[E]   <= src_addr;
-          entry_mask[E]   <= src_mask;
+          entry_marker[E] <= lane_marker[lane];
+          entry_bank[E]   <= in_bank;
+          entry_addr[E]   <= in_addr;
+          entry_mask[E]   <= lane_data[lane][15:12];
+          entry_inc[E]    <= lane_data[lane][31:16];
         end
-      end
-
-      always_ff @(posedge clk) begin
-        if (entry_alloc[E]) begin
-          entry_inc[E] <= src_inc;
-        end else if (target_skid[i]) begin
-          entry_inc[E] <= merged_inc;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        entry_fresh[E] <= entry_alloc[E] & bypass;
       end
 
       // The banks granted now sit in the transport register at the next edge
@@ -410,7 +186,7 @@ module vsr_crossbar (
       // computed a cycle early to keep it off the arbitration path.
       always_ff @(posedge clk) begin
         if (entry_alloc[E]) begin
-          entry_slot_blocked[E] <= |(src_bank & grant_valid);
+          entry_slot_blocked[E] <= |(in_bank & grant_valid);
         end else begin
           entry_slot_blocked[E] <= |(entry_bank[E] & grant_valid);
         end
@@ -440,16 +216,14 @@ module vsr_crossbar (
     assign marker_leave      = entry_ready[4*lane +: 4] & entry_marker[4*lane +: 4];
     assign marker_take[lane] = |marker_leave;
 
-    assign entry_valid_next[4*lane +: 4] = (valid & ~entry_grant[4*lane +: 4] & ~marker_leave &
-                                            ~entry_merged[4*lane +: 4]) | entry_alloc[4*lane +: 4];
+    assign entry_valid_next[4*lane +: 4] = (valid & ~entry_grant[4*lane +: 4] & ~marker_leave) | entry_alloc[4*lane +: 4];
 
-    // The queue has room at the next edge
+    // Same as not all of entry_valid_next, without waiting for entry_grant
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lane_ready[lane] <= 1'b0;
       end else begin
-        lane_ready[lane] <= (queue_count + QUEUE_BITS'(to_queue) - QUEUE_BITS'(head_step) - QUEUE_BITS'(merge_free)) <
-                            (QUEUE_BITS+1)'(QUEUE);
+        lane_ready[lane] <= lane_granted | marker_take[lane] | ~&(valid | entry_alloc[4*lane +: 4]);
       end
     end
   end
