@@ -342,8 +342,8 @@ banks, that bank is asked for more than it sustains. The triangle of the
 ``lockstep`` case puts 10 of its 55 updates on one bank, so four lanes ask
 it for 0.73 updates a cycle and, without merging, run at 2.75 updates a
 cycle between them (81,986 cycles for the window, run bench-lockstep-1).
-Updates for one word are therefore merged in the crossbar before they
-reach the bank.
+Updates for one word are therefore merged in the lane before they reach
+the crossbar.
 
 Each lane receives at most one grant a cycle. A lane's first choice is the
 oldest entry of its skid that the ordering rules allow and whose bank is
@@ -355,20 +355,18 @@ refused by a busy bank does not hold back that lane's updates to other
 banks. Entries of one lane to one bank are granted in their order, and no
 entry passes an end-of-window marker in either direction.
 
-Behind each lane's skid is a queue of 10 updates. An update enters the
-skid directly when the queue is empty and the skid has room, so an
-update that meets no contention keeps the latency above. Otherwise it
-waits in the queue in order, and the queue's head moves into the skid as
-entries leave, so a walk keeps going while a busy bank's entries wait. In
-the cycle after an update arrives, it merges into an older update of the
-same lane for the same word and mask, in the skid or in the queue: its
-increments are added into the older one with saturation, and it leaves.
-It does not merge while it is a candidate for a grant, or while a marker
-waits in the lane's skid or queue. An older update that leaves in that
-cycle, granted from the skid or moved from the queue's head, carries the
-sum with it. The ``lockstep`` and ``lockstep_rows`` windows then close in
-57,022 and 57,031 cycles (run bench-queue-1). ``upd_ready`` is 1 while the
-queue has room.
+The lane's port register is fed from a queue of 16 updates. An update
+goes straight into the port register when the queue is empty and the
+register is free, so an update that meets no contention leaves the lane
+as before. Otherwise it waits in the queue in order while the walk goes
+on, which covers a plane's segment. In the cycle after an update is
+queued, it merges into an older queued update for the same word and mask:
+its increments are added into the older one with saturation, and it
+leaves the queue. It does not merge while it is the queue's head or while
+a marker is queued. An older update that moves into the port register in
+that cycle carries the sum with it. The ``lockstep`` and
+``lockstep_rows`` windows then close in 56,713 and 56,698 cycles (run
+bench-lanemerge-1).
 
 The streamer's request is granted on its bank only when no lane's first
 choice asks for that bank, and before a lane's second choice. Once it has
