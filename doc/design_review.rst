@@ -515,7 +515,66 @@ following table.
        levels) and the release run's sign-off (lane-signoff-19,
        top-signoff-16)
 
-8. Open items
+8. Faults after release 1.3
+===========================
+
+Four faults were found in release 1.3 by new bench runs and by reading its
+records against the requirements. They are listed in the following table,
+with the fixes of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - Four lanes that walk one order of banks, with one triangle dealt
+       4,096 times or four copies 16 rows apart, close the window in
+       81,986 cycles. The six planes update each word of the triangle
+       once a plane, and one bank takes 10 of its 55 updates, so four
+       lanes ask it for 0.73 updates a cycle against the 0.5 that a
+       read-modify-write bank sustains.
+     - serious
+     - A queue of 16 updates in front of each lane's port register, in
+       which an update merges into an older one for the same word and
+       mask (specification, section 5.3). The crossbar stays as it was.
+     - the bench run ``lockstep``, which fails on release 1.3's RTL
+       (bench-lockstep-1) and prints both windows' cycles
+   * - Y2
+     - A FILTER write accepted at the ``lite_clk`` edge after the
+       window-start handshake changes the window, because the distributor
+       took FILTER at ``win_start``, two edges after the handshake.
+     - moderate
+     - FILTER is registered at the handshake edge, beside the window's
+       slice.
+     - the end of the bench run ``axil``, which fails on release 1.3's
+       RTL (bench-old13-1)
+   * - Y3
+     - The lane was held to 3.0 ns of each port's cycle for the top, while
+       the top used about 7.06 ns of an update output, and nothing held
+       the top's side. A lane change inside its constraints could fail
+       flat timing by up to 3.5 ns.
+     - serious
+     - One split at every port: the lane is constrained to the top's
+       share (specification, section 7.1), and ``make lane-budgets``
+       holds the top to it on both sign-off runs, with a demonstration
+       that must fail.
+     - ``make lane-budgets`` and ``make lane-budgets-demo``, steps of
+       ``make signoff``
+   * - Y4
+     - The lane had no Metal5 supply straps, although the requirements
+       power it from Metal5 and TopMetal1.
+     - moderate
+     - Metal5 straps mid-row, joined to the TopMetal1 straps; pdngen's
+       PDN-0179 came from a strap over a rail.
+     - the lane's IR drop in its sign-off run and ``check_power_grid`` at
+       the floorplan
+
+9. Open items
 =============
 
 The lane's share of the static drop has not been estimated, and the

@@ -366,7 +366,7 @@ leaves the queue. It does not merge while it is the queue's head or while
 a marker is queued. An older update that moves into the port register in
 that cycle carries the sum with it. The ``lockstep`` and
 ``lockstep_rows`` windows then close in 56,713 and 56,698 cycles (run
-bench-lanemerge-1).
+bench-lmerge-1).
 
 The streamer's request is granted on its bank only when no lane's first
 choice asks for that bank, and before a lane's second choice. Once it has
@@ -645,14 +645,17 @@ stripe ends at the south arm's mouth stood 1.23 um apart, against the
 
 The lane's outline is sized for 57% utilization of its cells after scan
 replacement and tie insertion, with a core 0.9 times as high as it is wide.
-Repair buffers at placement bring the placed lane to 59%, inside the target
-of 58% +/- 2, and the clock tree raises it to 64%. The outlines are given in
-the following table.
+Repair buffers at placement bring the placed lane to 59.7% with its
+spare cells, inside the target of 58% +/- 2, and the clock tree raises it
+to 64%. The port's merge queue (section 5.3) came after the outline was
+fixed and adds about 74,000 um2, which puts the placed lane at 70.9%, above
+the target (lane-layout-16). The outlines are given in the following
+table.
 
 =============== ======================= ======== ==========================
 Level           Die (um)                Aspect   Utilization
 =============== ======================= ======== ==========================
-vsr_lane        869.76 x 782.46         1.11     59% placed, 64% with tree
+vsr_lane        869.76 x 782.46         1.11     59.7% placed, 70.9% with the queue
 sterna_vsr      2,854.60 x 2,649.32     1.08     see the run records
 =============== ======================= ======== ==========================
 

@@ -167,7 +167,7 @@ def port_table(groups, results, mode):
         key = f"{name} {direction}"
         slow, slow_budgets, _ = results[mode, "slow"]
         fast, _, _ = results[mode, "fast"]
-        rows.append([name, direction, clock, slow[key][0], f"{budget_of(group, slow_budgets, mode):.1f}",
+        rows.append([name, direction, clock, slow[key][0], f"{budget_of(group, slow_budgets, mode):.3f}",
                      slack(slow[key][1]), slack(slow[key][3]), slack(fast[key][1]), slack(fast[key][3])])
     return rst_table(header, rows)
 

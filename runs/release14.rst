@@ -1,0 +1,129 @@
+..
+   ===========================================================================
+   release14.rst : release 1.4, window time, FILTER edge, lane split
+   ===========================================================================
+
+==========================
+Run record: release 1.4
+==========================
+
+This record follows the work from release 1.3 (commit 1df249c) to release
+1.4. Two faults of the design were worked on: the window time when the
+four lanes walk one order of banks, and the edge at which FILTER is taken.
+The FILTER mend is in release 1.4; the window-time mend is in the RTL after
+it and not laid out at the top (section 1). The lane's constraints now
+hold one split of the cycle at every lane port, which a new check holds at
+the top, and the lane's supply grid has Metal5 straps. Both levels were
+laid out again from synthesis. No ECO script or metal patch was made on
+release 1.3's databases. Each run named here has a row in the run table
+(record: Sterna-VSR runs).
+
+1. Window time with the lanes in step
+=====================================
+
+The new bench run ``lockstep`` renders two windows at the supported load.
+The first deals one triangle of 55 pixel steps 4,096 times, so that the
+four lanes walk the same words. The second deals four copies of it 16 rows
+apart in turn, so that each lane walks its own words in the same order of
+banks. On release 1.3's RTL both windows took 81,986 cycles against the
+limit of 60,000 (bench-lockstep-1).
+
+The cause is the banks' capacity, not the arbitration. The six planes cut
+the triangle along nearly the same line, so a lane updates each word once
+a plane. Rows 53 (column 27) and 57 (column 26) share bank 5, which takes
+10 of the triangle's 55 updates. Four lanes then ask that bank for 0.73
+updates a cycle, while a read-modify-write bank sustains 0.5. The crossbar
+ran at 2.75 grants a cycle, exactly 0.5 / (10 / 55), and so did a cycle
+model of the crossbar written for this work (not committed), which gave
+81,920 cycles. A trial with fixed priority instead of round robin gave
+82,075 cycles (bench-prio-1).
+
+Only fewer accesses can help, so updates of one lane to one word are now
+merged before they reach the bank. Three places for the merge store were
+tried, in that order:
+
+* Each lane's skid 12 entries deep, any of them grantable, a new update
+  merging into a waiting one. It met the limit (58,345 and 58,240 cycles,
+  bench-merge-1), but the crossbar came to 636,296 um2 after synthesis
+  and the top's centre fence to 90.5% at placement, so release-make-12
+  was stopped there.
+* The four-entry skid with an in-order queue of 10 behind it, at the top
+  (57,022 and 57,031 cycles, bench-queue-1). The crossbar came to 521,746
+  um2, the centre fence to 77.4%, and placement repair left setup at
+  -1.558 ns, worst into a skid entry's merged increments
+  (release-make-13, stopped in placement).
+* A queue of 16 in front of each lane's port register, with release 1.3's
+  crossbar (specification, section 5.3). The top's centre keeps its area,
+  and the lane, whose outline is locked, takes the queue. Its first layout
+  missed the lane's sign-off setup by 0.252 ns on 191 endpoints, through
+  the select of the queued update's key (release-make-15, lane-signoff-22,
+  stopped then). With a copy of the queued update the lane routed clean
+  and missed by 0.176 ns on one endpoint, the merge into the port register
+  (lane-layout-16), and the placed lane came to 70.9% against the band of
+  58% +/- 2. The top was not laid out with it.
+
+The cycle model showed that the merge needs a store that covers a plane's
+segment (up to 14 updates of the lane), since a word's next update comes
+one segment later, and that an in-order store suffices when it is that
+long. The depths tried on the bench are given in the following table
+(window cycles; a run stops at its first miss).
+
+==================== ============== =================== ============ ================
+Merge store          ``lockstep``   ``lockstep_rows``   ``random55`` Run
+==================== ============== =================== ============ ================
+none (release 1.3)   81,986         81,986              57,041       bench-base-2
+skid of 12           58,345         58,240                           bench-merge-1
+top queue of 8       60,735                                          bench-queue-8
+top queue of 10      57,022         57,031              56,402       bench-queue-1
+top queue of 12      56,501         56,487              56,397       bench-queue-12
+top queue of 16      56,401         56,401              56,395       bench-queue-16
+lane queue of 16     56,713         56,698              56,395       bench-lmerge-1, -2
+==================== ============== =================== ============ ================
+
+Generic synthesis with the typical Liberty gave 148,038 um2 for release
+1.3's crossbar, 464,935 um2 with 12-entry skids and 355,506 um2 with top
+queues of 10, and 7,949 um2 for release 1.3's lane port against 64,821
+um2 with the queue of 16. ``random55`` is a window of 4,096 different
+triangles of exactly 55 steps, a run of ``make bench``. Its cycles show
+that the queue costs nothing without contention, and ``make latency``
+still finds every update written exactly 7 cycles after its port register
+(64 of 64 on commit 3aa78a0).
+
+Release 1.4 is therefore laid out without the merge (commit 6627f8b, the
+crossbar and lane port of release 1.3). Its ``lockstep`` windows take
+81,986 cycles each, and ``make bench`` lists the run as a miss. The
+commits after it carry the lane's merge queue for the next layout.
+
+2. FILTER taken at the handshake
+================================
+
+The distributor loaded its weight at ``win_start``, two ``clk`` edges
+after the window-start handshake, so a FILTER write accepted at the
+``lite_clk`` edge after the handshake changed the window. FILTER is now
+registered beside the window's slice at the handshake edge. The bench run
+``axil`` ends with that write on a scene of 24 one-pixel triangles across
+all six planes. On release 1.3's RTL 24 words read 15 instead of 8 in
+every slice (bench-old13-1); on this RTL the run passes.
+
+3. Lane port split
+==================
+
+Release 1.3 constrained the lane to 3.0 ns of every cycle for the top,
+while the top, timed against the lane's Liberty view, used about 7.06 ns of
+an update output and 3.65 to 3.9 ns ahead of a lane input. The lane is now
+constrained to the split that the top leaves: 4.2 ns of an input and 7.083
+ns of an output are the top's (6.583 ns of ``scan_out``). ``make
+lane-budgets`` holds the top to its share on the two sign-off runs, by the
+top's setup slack at every lane pin less the lane's own slack at that port.
+Its demonstration gives the top 1.0 ns of every port and must fail.
+
+4. Metal5 straps in the lane
+============================
+
+pdngen's PDN-0179 came from a Metal5 strap laid over a Metal1 rail, which
+it counts as an obstruction to the rail's via stack even on the same net.
+The straps, 2.2 um at a pitch of 37.8 um, now lie mid-row and are joined to
+the TopMetal1 straps. Metal1 and Metal5 run in one direction, so the rails
+reach them through TopMetal1. A floorplan trial had 20 VDD and 21 VSS
+straps, 472 TopVia1 arrays and a clean ``check_power_grid`` on both nets,
+and placement was unchanged (59.7%).

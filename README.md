@@ -5,7 +5,8 @@ in IHP SG13G2 for 120 MHz. It takes a triangle scene on a 128-bit
 AXI4-Stream, renders it into windows of four slices of 128 x 128 pixels at
 4 bits, and sends each finished window on a 64-bit AXI4-Stream. Four
 hardened lanes (`vsr_lane`) test triangles against the window's planes and
-walk the crossing segments. They write through a crossbar into a slice
+walk the crossing segments, and each lane's port merges its updates of
+one word while they wait. They write through a crossbar into a slice
 buffer of 16 banks, each one `RM_IHPSG13_1P_512x64_c2_bm_bist` macro,
 which holds two windows so that one renders while the other streams. The
 top level (`sterna_vsr`) holds the buffer, the crossbar, the distributor, the
@@ -14,6 +15,27 @@ streamer, the window controller and the AXI4-Lite registers.
 ![Routed top level (release 1.3, release-make-11: top-route-12 after top-eco-27, top-signoff-16)](doc/img/sterna_vsr_route.png)
 
 ![A lane with its 21 spare groups marked (release 1.3, release-make-11, lane-signoff-19)](doc/img/vsr_lane_spares.png)
+
+The commits after release 1.3 prepare release 1.4 (run record "release
+1.4"). Its layout is commit 6627f8b: FILTER taken at the window-start
+handshake, the lane constrained to the share of each port's cycle that the
+top leaves and held there at the top by `make lane-budgets`, Metal5 straps
+in the lane's grid, and the interface specification's figures of the
+ports. Its `make signoff` (release-make-14) is running; until it ends, the
+figures below are release 1.3's. The lane of that layout is signed off
+(lane-signoff-23: SIGNOFF PASS, setup +0.092 ns at slow, IR drop 0.065%).
+
+**The window time when the four lanes walk one order of banks is missed
+in release 1.4's layout.** The bench run `lockstep` takes 81,986 cycles
+for each of its windows against the limit of 60,000: one bank takes 10 of
+the triangle's 55 updates, so four lanes ask it for 0.73 updates a cycle
+against the 0.5 that it sustains. `make bench` lists the run as a miss on
+6627f8b. The commits after it carry the mend, a queue of 16 updates in
+each lane's port in which updates of one word merge (commit 3aa78a0). It
+meets the limit on the bench (56,713 and 56,698 cycles, bench-lmerge-2),
+but its lane misses sign-off setup by 0.176 ns on one endpoint and is
+placed at 70.9% against the specification's 58% +/- 2 (lane-layout-16),
+and the top has not been laid out with it.
 
 Release 1.3 is commit 1df249c, from one `make signoff SIGNOFF_RECORD=1`
 of a clean clone of that commit (release-make-11, 00:02 to 03:29 UTC on
@@ -359,10 +381,10 @@ tests, and `rumur` runs the Murphi models.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (20 minutes from a clean clone of 1df249c with an empty HOME, on seven cores beside a release run; ci-1df249c) |
-| `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, the stricter antenna reading, a step added after release 1.0, the clock slew check, added in release 1.2, and the view arc check, added in release 1.3), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
+| `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, the stricter antenna reading, a step added after release 1.0, the clock slew check, added in release 1.2, the view arc check, added in release 1.3, and the lane port split check, added in release 1.4), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make views`, `make budgets` | hand-off views of both levels in build/views, with the lists of spare cells, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make bench` | builds and runs the eleven bench runs locally |
+| `make bench` | builds and runs the bench runs of design.json, the extra run `random55` (4,096 different triangles of 55 steps) and the runs listed as misses in tb/tb.mk, which must fail |
 | `make model` | the Murphi models of the bank pipeline and the window handover |
 | `make final-lane views-lane` | the lane from synthesis to GDS, netlist, SPEF, SDC, LEF and Liberty |
 | `make place-top`, `make cts-top`, `make groute-top`, `make route-top`, `make final-top THREADS=8` | the top's stages, each rebuilt when the content of its inputs changes (the thread count is part of the route's and the ECO's inputs); `final-top` runs the ECO stage and writes GDS, DEF, netlist, SPEF and SDC |
@@ -370,6 +392,7 @@ tests, and `rumur` runs the Murphi models.
 | `make latency`, `make xcheck`, `make scan-flush-top`, `make power`, `make flat-sta FLAT_FROM=signoff` | the project's own checks of latency, unknown outputs, scan chains, idle power and flat timing; each fails on a miss |
 | `make antenna-strict`, `make antenna-strict-demo` | a stricter copy of the kit's antenna deck, written into the build folder, on the final GDS of both levels (Ant.b ratio at most the kit's 200 since release 1.1's work; release 1.0 was judged against 220; about 23 minutes), and the same check on a small layout that must fail (run record "clean-checkout sign-off, 1.0", section 6.2) |
 | `make clock-slew`, `make clock-slew-demo` | the clock slew of both levels from the hand-off views at every corner in both modes, failing on any clock network pin over the SDC's clock-path limit and reporting the worst by kind of pin, and the same check on a view whose limit is set below its slews and on one with a slow edge at the clock pin, which must fail |
+| `make lane-budgets`, `make lane-budgets-demo` | the top's setup slack at every lane pin less the lane's own slack at that port, from both sign-off runs, at the slow and fast corners: the top's side with each lane port at its whole share, failing on a negative figure; the demonstration gives the top 1.0 ns of every port and must fail |
 | `make view-arcs` | the hand-off views' clock-tree arcs against the port registers' clock arrivals measured on the final databases at every corner, a table in build/views/view_arcs.rst; fails where they differ |
 | `make image-lane-spares` | a picture of the final lane with its spare groups marked (doc/img/vsr_lane_spares.png) |
 | `make clock-power` | the clock network's power by level and part from the last `make power`, as a table (record: release 1.2, section 1) |
