@@ -27,7 +27,6 @@ module vsr_lane_port (
   logic [3:0]  tail;
   logic [4:0]  count;
   logic [3:0]  fresh_slot;
-  logic [31:0] fresh_data;
   logic        fresh;
   logic [DEPTH-1:0] used;
   logic [DEPTH-1:0] match;
@@ -57,7 +56,7 @@ module vsr_lane_port (
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_match
     assign used[slot]  = 5'(4'(slot - head)) < count;
     assign match[slot] = used[slot] && !queue_marker[slot] && 4'(slot) != fresh_slot &&
-                         queue_data[slot][15:0] == fresh_data[15:0];
+                         queue_data[slot][15:0] == queue_data[fresh_slot][15:0];
   end
 
   assign marker_waiting = |(used & queue_marker);
@@ -74,7 +73,7 @@ module vsr_lane_port (
   for (genvar slice = 0; slice < 4; slice++) begin : g_sum
     logic [4:0] sum;
 
-    assign sum = {1'b0, target_inc[4*slice +: 4]} + {1'b0, fresh_data[16+4*slice +: 4]};
+    assign sum = {1'b0, target_inc[4*slice +: 4]} + {1'b0, queue_data[fresh_slot][16+4*slice +: 4]};
     assign merged_inc[4*slice +: 4] = sum[4] ? 4'hf : sum[3:0];
   end
 
@@ -111,11 +110,9 @@ module vsr_lane_port (
     end
   end
 
-  // A copy of the queued update keeps the compare off the slot select
   always_ff @(posedge clk) begin
     if (push) begin
       fresh_slot <= write_slot;
-      fresh_data <= in_data;
     end
   end
 
