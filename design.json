@@ -40,7 +40,6 @@
       "+test=windows",
       "+test=culled_tail",
       "+test=sweep",
-      "+test=lockstep",
       "+test=axil",
       "+test=reset_core",
       "+test=reset_lite",

@@ -342,8 +342,12 @@ banks, that bank is asked for more than it sustains. The triangle of the
 ``lockstep`` case puts 10 of its 55 updates on one bank, so four lanes ask
 it for 0.73 updates a cycle and, without merging, run at 2.75 updates a
 cycle between them (81,986 cycles for the window, run bench-lockstep-1).
-Updates for one word are therefore merged in the lane before they reach
-the crossbar.
+Only merging updates for one word before they reach the bank can close
+such a window within the limit of section 6, and the design does not merge
+them, so the ``lockstep`` windows miss it. A merge store must cover a
+plane's segment of a lane's updates (up to 14), and the ones that met the
+limit on the bench did not fit the locked outlines (run record "release
+1.4", section 1).
 
 Each lane receives at most one grant a cycle. A lane's first choice is the
 oldest entry of its skid that the ordering rules allow and whose bank is
@@ -354,19 +358,6 @@ choice asked for. Any entry of a lane's skid can be granted, so an update
 refused by a busy bank does not hold back that lane's updates to other
 banks. Entries of one lane to one bank are granted in their order, and no
 entry passes an end-of-window marker in either direction.
-
-The lane's port register is fed from a queue of 16 updates. An update
-goes straight into the port register when the queue is empty and the
-register is free, so an update that meets no contention leaves the lane
-as before. Otherwise it waits in the queue in order while the walk goes
-on, which covers a plane's segment. In the cycle after an update is
-queued, it merges into an older queued update for the same word and mask:
-its increments are added into the older one with saturation, and it
-leaves the queue. It does not merge while it is the queue's head or while
-a marker is queued. An older update that moves into the port register in
-that cycle carries the sum with it. The ``lockstep`` and
-``lockstep_rows`` windows then close in 56,713 and 56,698 cycles (run
-bench-lmerge-1).
 
 The streamer's request is granted on its bank only when no lane's first
 choice asks for that bank, and before a lane's second choice. Once it has
@@ -436,8 +427,8 @@ pixel step a cycle and receives a quarter of the triangles.
 The supported load is 4,096 triangles a window with at most 55 pixel steps a
 triangle over the six planes, about 225,000 pixel steps a window. A window
 at that load closes within 60,000 cycles, counted from the window-start
-handshake to the first pixel beat of the window, also when the four lanes
-walk the same order of banks (section 5.3). Streaming a window takes at
+handshake to the first pixel beat of the window. The design misses this
+when the four lanes walk the same order of banks (section 5.3). Streaming a window takes at
 least 4,096 cycles and overlaps the next window.
 
 7. Timing budgets
@@ -647,15 +638,12 @@ The lane's outline is sized for 57% utilization of its cells after scan
 replacement and tie insertion, with a core 0.9 times as high as it is wide.
 Repair buffers at placement bring the placed lane to 59.7% with its
 spare cells, inside the target of 58% +/- 2, and the clock tree raises it
-to 64%. The port's merge queue (section 5.3) came after the outline was
-fixed and adds about 74,000 um2, which puts the placed lane at 70.9%, above
-the target (lane-layout-16). The outlines are given in the following
-table.
+to 64%. The outlines are given in the following table.
 
 =============== ======================= ======== ==========================
 Level           Die (um)                Aspect   Utilization
 =============== ======================= ======== ==========================
-vsr_lane        869.76 x 782.46         1.11     59.7% placed, 70.9% with the queue
+vsr_lane        869.76 x 782.46         1.11     59.7% placed, 64% with tree
 sterna_vsr      2,854.60 x 2,649.32     1.08     see the run records
 =============== ======================= ======== ==========================
 
