@@ -539,11 +539,11 @@ with the fixes of release 1.4.
        lanes ask it for 0.73 updates a cycle against the 0.5 that a
        read-modify-write bank sustains.
      - serious
-     - A queue of 16 updates in front of each lane's port register, in
-       which an update merges into an older one for the same word and
-       mask (specification, section 5.3). The crossbar stays as it was.
-     - the bench run ``lockstep``, which fails on release 1.3's RTL
-       (bench-lockstep-1) and prints both windows' cycles
+     - Open. Merging a lane's updates of one word closes the windows on
+       the bench, but the merge stores tried filled the top's centre or
+       grew the lane's outline (run record "release 1.4", section 1).
+     - the bench run ``lockstep``, a listed miss of ``make bench``, which
+       prints both windows' cycles (bench-lockstep-1)
    * - Y2
      - A FILTER write accepted at the ``lite_clk`` edge after the
        window-start handshake changes the window, because the distributor

@@ -54,13 +54,18 @@ tried, in that order:
   (release-make-13, stopped in placement).
 * A queue of 16 in front of each lane's port register, with release 1.3's
   crossbar (specification, section 5.3). The top's centre keeps its area,
-  and the lane, whose outline is locked, takes the queue. Its first layout
-  missed the lane's sign-off setup by 0.252 ns on 191 endpoints, through
-  the select of the queued update's key (release-make-15, lane-signoff-22,
-  stopped then). With a copy of the queued update the lane routed clean
-  and missed by 0.176 ns on one endpoint, the merge into the port register
-  (lane-layout-16), and the placed lane came to 70.9% against the band of
-  58% +/- 2. The top was not laid out with it.
+  and the lane takes the queue. Its first layout missed the lane's
+  sign-off setup by 0.252 ns on 191 endpoints, through the select of the
+  queued update's key (release-make-15, lane-signoff-22, stopped then).
+  With a copy of the queued update the lane routed clean and missed by
+  0.176 ns on one endpoint, the merge into the port register
+  (lane-layout-16). Both layouts were drawn in an outline that the lane
+  floorplan sized from the lane's cells (444,109 um2): a die of 940.32 x
+  846.72 um against the locked 869.76 x 782.46 um. In the locked core the
+  placed lane would be at about 71% (472,374 um2 of 666,538 um2) against
+  the band of 58% +/- 2. CI on that commit built the top on the larger
+  lane, 2,961.0 x 2,773.8 um, and stopped in its power grid on PDN-0179
+  (ci-67fa9f2).
 
 The cycle model showed that the merge needs a store that covers a plane's
 segment (up to 14 updates of the lane), since a word's next update comes
@@ -90,9 +95,11 @@ still finds every update written exactly 7 cycles after its port register
 (64 of 64 on commit 3aa78a0).
 
 Release 1.4 is therefore laid out without the merge (commit 6627f8b, the
-crossbar and lane port of release 1.3). Its ``lockstep`` windows take
-81,986 cycles each, and ``make bench`` lists the run as a miss. The
-commits after it carry the lane's merge queue for the next layout.
+crossbar and lane port of release 1.3), and the lane's queue was reverted
+(commit 717729a). The ``lockstep`` windows take 81,986 cycles each, and
+``make bench`` lists the run as a miss. The window time at that load
+stays open until the outlines or the lane's utilization band leave room
+for a merge store of about 16 updates a lane.
 
 2. FILTER taken at the handshake
 ================================

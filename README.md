@@ -29,13 +29,17 @@ figures below are release 1.3's. The lane of that layout is signed off
 in release 1.4's layout.** The bench run `lockstep` takes 81,986 cycles
 for each of its windows against the limit of 60,000: one bank takes 10 of
 the triangle's 55 updates, so four lanes ask it for 0.73 updates a cycle
-against the 0.5 that it sustains. `make bench` lists the run as a miss on
-6627f8b. The commits after it carry the mend, a queue of 16 updates in
-each lane's port in which updates of one word merge (commit 3aa78a0). It
-meets the limit on the bench (56,713 and 56,698 cycles, bench-lmerge-2),
-but its lane misses sign-off setup by 0.176 ns on one endpoint and is
-placed at 70.9% against the specification's 58% +/- 2 (lane-layout-16),
-and the top has not been laid out with it.
+against the 0.5 that it sustains. `make bench` lists the run as a miss.
+Merging a lane's updates of one word closes the windows on the bench: a
+queue of 16 updates in each lane's port (commits fbf1df4 and 3aa78a0)
+gave 56,713 and 56,698 cycles (bench-lmerge-2). But that queue made the
+lane floorplan, which sizes the outline from the lane's cells, draw a die
+of 940.32 x 846.72 um against the locked 869.76 x 782.46 um, and in the
+locked core the lane would be at about 71% against the specification's
+58% +/- 2 (lane-layout-16). The merge stores tried in the crossbar filled
+the top's centre fence to 90.5% and 77.4% (release-make-12 and -13). The
+queue was therefore reverted (commit 717729a), and the window time stays
+open until the outlines or the utilization band allow a merge store.
 
 Release 1.3 is commit 1df249c, from one `make signoff SIGNOFF_RECORD=1`
 of a clean clone of that commit (release-make-11, 00:02 to 03:29 UTC on
