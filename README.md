@@ -23,7 +23,10 @@ top leaves and held there at the top by `make lane-budgets`, Metal5 straps
 in the lane's grid, and the interface specification's figures of the
 ports. Its `make signoff` (release-make-14) is running; until it ends, the
 figures below are release 1.3's. The lane of that layout is signed off
-(lane-signoff-23: SIGNOFF PASS, setup +0.092 ns at slow, IR drop 0.065%).
+(lane-signoff-23: SIGNOFF PASS, setup +0.092 ns at slow, IR drop 0.065%;
+its release run lane-release-10: SIGNOFF PASS, 29 checks). CI passed on
+commit 8f5ec27 from a clean clone with an empty HOME in 37 minutes beside
+that run (ci-8f5ec27).
 
 **The window time when the four lanes walk one order of banks is missed
 in release 1.4's layout.** The bench run `lockstep` takes 81,986 cycles
