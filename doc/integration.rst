@@ -29,7 +29,10 @@ budgets-5 in that run's build; the supply figures of section 6 and the
 view checks of section 7.3 are release 1.2's (top-signoff-15,
 release-make-10) where a run of release 1.2 is named. Section 9 lists
 what is estimated or still open, and section 7.4 gives the command that
-prints the budget tables again from a later run.
+prints the budget tables again from a later run. Section 4.2 gives the
+lane port split of the release 1.4 work, measured on its lane (lane
+sign-off run lane-signoff-23); the top's figures stay release 1.3's until
+release 1.4's top is signed off.
 
 2. Clocks
 =========
@@ -219,27 +222,39 @@ slack and 0.093 ns of hold slack.
 4.2 Lane
 --------
 
-The lane's ports have budgets of 3.0 ns at every port in the functional
-mode, and 10.0 ns at the scan ports in shift mode, counted from the mean
-clock arrival at the lane's registers (Sterna-VSR specification, section
-7.1). The measured slack in the functional mode is given in the following
-table (ns, run lane-signoff-19).
+The cycle is split at every lane port between the lane and the top,
+counted from the mean clock arrival at the lane's registers (Sterna-VSR
+specification, section 7.1). The top has 4.2 ns ahead of a lane input and
+7.083 ns after a lane output (6.583 ns after ``scan_out``), and the lane
+has the rest of the 8.083 ns that the uncertainty leaves. The lane is
+constrained with the top's share as its external delay, and ``make
+lane-budgets`` holds the top to it on the two sign-off runs. In shift mode
+the scan ports have 10.0 ns. The lane's measured slack in the functional
+mode is given in the following table (ns, run budgets-6 on the outputs of lane-signoff-23).
 
-====================== === ===== ===== ====== ========== ========= ========== =========
-Interface              Dir Clock Ports Budget Setup slow Hold slow Setup fast Hold fast
-====================== === ===== ===== ====== ========== ========= ========== =========
-Reset and clock enable in  clk   2     3.0    2.271      0.856     4.052      0.273
-Coefficient bus        in  clk   21    3.0    1.875      0.379     3.867      0.123
-Triangle port          in  clk   118   3.0    1.770      0.267     3.850      0.084
-Triangle port          out clk   1     3.0    4.254      0.666     4.769      0.221
-Update port            in  clk   1     3.0    1.520      0.568     3.731      0.186
-Update port            out clk   34    3.0    4.153      0.546     4.735      0.184
-Scan                   in  clk   3     3.0    3.812      0.207     4.570      0.047
-Scan                   out clk   2     3.0    3.634      0.615     4.559      0.204
-====================== === ===== ===== ====== ========== ========= ========== =========
+====================== === ===== ===== ===== ========== ========= ========== =========
+Interface              Dir Clock Ports Top   Setup slow Hold slow Setup fast Hold fast
+====================== === ===== ===== ===== ========== ========= ========== =========
+Reset and clock enable in  clk   2     4.2   1.308      0.734     2.974      0.232
+Coefficient bus        in  clk   21    4.2   0.722      0.385     2.719      0.120
+Triangle port          in  clk   118   4.2   1.093      0.280     2.833      0.083
+Triangle port          out clk   1     7.083 0.357      0.527     0.745      0.179
+Update port            in  clk   1     4.2   1.137      0.576     2.819      0.199
+Update port            out clk   34    7.083 0.092      0.459     0.665      0.155
+Scan                   in  clk   3     4.2   2.622      0.218     3.378      0.044
+Scan                   out clk   2     6.583 0.720      0.534     1.162      0.183
+====================== === ===== ===== ===== ========== ========= ========== =========
 
-Every lane port meets its budget. In shift mode the lane's scan ports have
-28.30 ns of setup slack and 0.047 ns of hold slack.
+Every lane port meets its share. The update outputs are the tightest, with
+0.092 ns of their 1.0 ns at the slow corner. In shift mode the lane's scan
+ports have 28.489 ns of setup slack and 0.044 ns of hold slack.
+
+``make lane-budgets`` times the top's side as if every lane port used its
+whole share: it takes the top's setup slack at each lane pin from the
+top's sign-off run and subtracts the lane's own slack at that port, at the
+slow and fast corners, and fails on a negative figure. Hold at the
+boundary is timed against the lane's own early arcs, in the top's sign-off
+run and in flat timing.
 
 4.3 Lane boundary in flat timing
 --------------------------------
