@@ -134,3 +134,67 @@ the TopMetal1 straps. Metal1 and Metal5 run in one direction, so the rails
 reach them through TopMetal1. A floorplan trial had 20 VDD and 21 VSS
 straps, 472 TopVia1 arrays and a clean ``check_power_grid`` on both nets,
 and placement was unchanged (59.7%).
+
+5. Release run
+==============
+
+release-make-14 is ``make signoff SIGNOFF_RECORD=1`` in a clean clone of
+commit 6627f8b at 8 threads, with the lock beside the clone. The lane's
+build of lane-layout-12 was copied into it; its content stamps were
+current, so only the lane's views were written again. The lane's sign-off
+step passed (lane-signoff-23, SIGNOFF PASS with 28 checks), and so did its
+release run (lane-release-10, 29 checks, the record check among them)::
+
+   SIGNOFF PASS vsr_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The top's stages read as follows (lines from the run's log)::
+
+   RSZ repair_timing after placement: WNS -2.703 ns, 639 endpoints, final +0.054 ns
+   [INFO FLW-0154] clock slew over 0.150 ns: slow 0 over, worst 0.141 ns (clock tree stage)
+   [INFO FLW-0082] global route overflow: 0 edges, allowed 0
+   [INFO FLW-0154] clock slew over 0.150 ns: slow 9 over, worst 0.369 ns at clkbuf_2_1_1_clk/A (global route)
+   [INFO DRT-0199]   Number of violations = 0.   (route, after two antenna rounds)
+   [INFO FLW-0091] round 1: setup 0.102 ns, hold 0.021 ns, shift hold 0.021 ns, lite_clk lag -0.176 ns
+   [INFO FLW-0091] round 2: setup -0.034 ns, hold -0.204 ns, shift hold -0.204 ns, lite_clk lag 0.066 ns
+
+The ECO stage was still repairing when the session ended, so the top's
+final database, its views, its sign-off run and the checks that read them
+(idle power, stricter antenna, clock slew, view arcs, floorplan targets,
+the rtl stand-in, the top's scan flush, flat timing and ``make
+lane-budgets``) have no result in this record. Release 1.4 is therefore
+not marked: the lane is signed off, the top is not.
+
+6. Lane before and after
+========================
+
+The lane of release 1.3 and that of release 1.4 are compared in the
+following table, from their sign-off runs at the slow corner unless
+another corner is named.
+
+============================== ======================= =======================
+Figure                         Release 1.3             Release 1.4
+                               (lane-signoff-19)       (lane-signoff-23)
+============================== ======================= =======================
+Top's share of an input        3.0 ns                  4.2 ns
+Top's share of an output       3.0 ns                  7.083 ns (scan 6.583)
+Setup, worst                   +0.973 ns               +0.092 ns (upd_data)
+Hold, worst (fast)             +0.047 ns               +0.044 ns
+Metal5 straps                  none                    41, 2.2 um at 37.8 um
+Static IR drop                 0.066%                  0.065%
+Power, full load               21.7 mW                 21.72 mW
+Cells placed                   26,595                  26,629
+============================== ======================= =======================
+
+7. Not met and not checked
+==========================
+
+* The window time with the four lanes in step: the ``lockstep`` windows
+  take 81,986 cycles against 60,000 (section 1). The run is a listed miss
+  of ``make bench`` and not in the sign-off bench list.
+* The merge designs were judged on the bench and at placement or the
+  lane's layout only; none was signed off.
+* The probe simulation of the interface figures did not assert a reset
+  during a transfer between the clocks.
+* Mutant 25 of the sign-off draw on the lane-port merge
+  (``fresh_slot != head`` stuck at 1) survived because the condition is
+  implied by the others; that code is reverted with the queue.
