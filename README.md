@@ -21,7 +21,9 @@ The commits after release 1.3 prepare release 1.4 (run record "release
 handshake, the lane constrained to the share of each port's cycle that the
 top leaves and held there at the top by `make lane-budgets`, Metal5 straps
 in the lane's grid, and the interface specification's figures of the
-ports. Its `make signoff` (release-make-14) is running; until it ends, the
+ports. Its `make signoff` (release-make-14, from 12:24 UTC) had placed,
+routed (0 violations) and begun the ECO stage of the top when the session
+ended, so release 1.4 is not marked: the top is not signed off, and the
 figures below are release 1.3's. The lane of that layout is signed off
 (lane-signoff-23: SIGNOFF PASS, setup +0.092 ns at slow, IR drop 0.065%;
 its release run lane-release-10: SIGNOFF PASS, 29 checks). CI passed on
@@ -436,7 +438,11 @@ in the flow, with SIGNOFF PASS since release 1.1; hand-off views of both
 levels (`make views`); the update latency, four-state, scan flush,
 idle-power, flat-timing, rtl stand-in, stricter antenna, clock slew and
 view arc checks, each failing on a bad input; spare cells at both levels;
-`make signoff`; release 1.0; release 1.1; release 1.2; release 1.3.
+`make signoff`; release 1.0; release 1.1; release 1.2; release 1.3. For
+release 1.4's work: the FILTER edge mend with its test, the lane port
+split in both levels' constraints with `make lane-budgets` and its failing
+demonstration, the lane's Metal5 straps, and the interface
+specification's port figures.
 
 Release 1.3 (commit 1df249c, release-make-11; run record "release 1.3",
 section 7): both levels are signed off (lane-signoff-19, lane-release-9,
@@ -485,6 +491,23 @@ notes that two of its compare points, `u_dist.behind` and
 stand-in `make check-top-rtl-synth` stays a step of `make signoff`.
 
 Known weaknesses and open items:
+
+* Release 1.4 is not marked. Its layout (commit 6627f8b) has a signed-off
+  lane (lane-signoff-23, lane-release-10), but its `make signoff`
+  (release-make-14) ended in the top's ECO stage with the session, so the
+  top's sign-off run, the checks that read the final top, flat timing and
+  `make lane-budgets` have not run on it (run record "release 1.4",
+  section 5). `make lane-budgets` has run only in parts: its lane
+  sessions on lane-signoff-21's outputs; its top session has not met a
+  routed top.
+* The window time with the four lanes walking one order of banks is
+  missed: 81,986 cycles for each `lockstep` window against 60,000. A
+  merge store of about 16 updates a lane meets it on the bench but fits
+  neither the top's centre nor the locked lane outline (run record
+  "release 1.4", section 1). The run is a listed miss of `make bench`.
+* The lane's update outputs keep 0.092 ns of their 1.0 ns share at the
+  slow corner (lane-signoff-23); the lane's setup margin was +0.973 ns
+  against release 1.3's 3.0 ns budgets.
 
 * Clock slew: 10 pins of the top's clock network are over the SDCs'
   0.15 ns at the slow corner, 3 at typical and 1 at fast (release 1.2: 23,
@@ -540,6 +563,7 @@ The figures of the targets table and of release 1.3's column come from
 the runs named in them, on commit 1df249c (release 1.3), with the idle
 power and flat timing checks of commit 2171195; release 1.2's column from
 its runs on commit 9827eb2, release 1.1's on f665e5c and release 1.0's on
-367dcd0. CI (`bash .ci/run`) passed from a clean clone of commit 1df249c
-with an empty HOME in 20 minutes (ci-1df249c), and before it from clean
-clones of 9827eb2, cca83f6 and c9b5d27.
+367dcd0. The lane figures of release 1.4's work come from lane-signoff-23
+on commit 6627f8b. CI (`bash .ci/run`) passed from a clean clone of commit
+8f5ec27 with an empty HOME in 37 minutes (ci-8f5ec27), and before it from
+clean clones of 1df249c, 9827eb2, cca83f6 and c9b5d27.
