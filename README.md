@@ -5,8 +5,7 @@ in IHP SG13G2 for 120 MHz. It takes a triangle scene on a 128-bit
 AXI4-Stream, renders it into windows of four slices of 128 x 128 pixels at
 4 bits, and sends each finished window on a 64-bit AXI4-Stream. Four
 hardened lanes (`vsr_lane`) test triangles against the window's planes and
-walk the crossing segments, and each lane's port merges its updates of
-one word while they wait. They write through a crossbar into a slice
+walk the crossing segments. They write through a crossbar into a slice
 buffer of 16 banks, each one `RM_IHPSG13_1P_512x64_c2_bm_bist` macro,
 which holds two windows so that one renders while the other streams. The
 top level (`sterna_vsr`) holds the buffer, the crossbar, the distributor, the
@@ -389,7 +388,7 @@ tests, and `rumur` runs the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (20 minutes from a clean clone of 1df249c with an empty HOME, on seven cores beside a release run; ci-1df249c) |
+| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (37 minutes from a clean clone of 8f5ec27 with an empty HOME, beside a release run; ci-8f5ec27) |
 | `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, the stricter antenna reading, a step added after release 1.0, the clock slew check, added in release 1.2, the view arc check, added in release 1.3, and the lane port split check, added in release 1.4), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make views`, `make budgets` | hand-off views of both levels in build/views, with the lists of spare cells, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
