@@ -156,12 +156,14 @@ The top's stages read as follows (lines from the run's log)::
    [INFO DRT-0199]   Number of violations = 0.   (route, after two antenna rounds)
    [INFO FLW-0091] round 1: setup 0.102 ns, hold 0.021 ns, shift hold 0.021 ns, lite_clk lag -0.176 ns
    [INFO FLW-0091] round 2: setup -0.034 ns, hold -0.204 ns, shift hold -0.204 ns, lite_clk lag 0.066 ns
+   [INFO FLW-0091] round 3: setup 0.141 ns, hold 0.026 ns, shift hold 0.026 ns, lite_clk lag 0.065 ns
 
-The ECO stage was still repairing when the session ended, so the top's
-final database, its views, its sign-off run and the checks that read them
-(idle power, stricter antenna, clock slew, view arcs, floorplan targets,
-the rtl stand-in, the top's scan flush, flat timing and ``make
-lane-budgets``) have no result in this record. Release 1.4 is therefore
+The ECO stage's third round read +0.141 ns of setup and +0.026 ns of hold
+on its own extraction. The final stages and the sign-off steps after it
+had not ended when the session did, so the top's sign-off run and the
+checks that read the final top (idle power, stricter antenna, clock slew,
+view arcs, floorplan targets, the rtl stand-in, the top's scan flush,
+flat timing and ``make lane-budgets``) have no result in this record. Release 1.4 is therefore
 not marked: the lane is signed off, the top is not.
 
 6. Lane before and after
