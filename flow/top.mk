@@ -74,7 +74,7 @@ TOP_ENV = TOP_SRAM_LIB=$(TOP_SRAM_LIB) TOP_SRAM_LIB_FAST=$(TOP_SRAM_LIB_FAST) \
 
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: floorplan-top place-top cts-top groute-top route-top eco-top final-top images-top image-top-route check-top \
+.PHONY: floorplan-top place-top cts-top groute-top route-top eco-top antenna-top final-top images-top image-top-route check-top \
         check-top-grid check-top-floorplan check-top-rtl-synth check-top-demo clean-top
 
 TOP_FINAL = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
@@ -87,6 +87,7 @@ cts-top:       $(TOP_BUILD)/4_cts.odb
 groute-top:    $(TOP_BUILD)/5_1_groute.odb
 route-top:     $(TOP_BUILD)/5_route.odb
 eco-top:       $(TOP_BUILD)/5_eco.odb
+antenna-top:   $(TOP_BUILD)/5_antenna.odb
 final-top:     $(TOP_FINAL) $(TOP_BUILD)/6_final.gds
 
 # ---------------------------------------------------------------------------
@@ -126,7 +127,10 @@ $(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_groute.odb FORCE
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/5_route.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/antenna.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_SCRIPTS)/clock_groups.tcl flow/reports/clock_pin_slew.tcl $(LANE_LIB),THREADS=$(THREADS) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR))
 
-$(TOP_STAMPS)/final: $(TOP_BUILD)/5_eco.odb FORCE
+$(TOP_STAMPS)/antenna: $(TOP_BUILD)/5_eco.odb FORCE
+	$(call stamp,$< $(TOP_SCRIPTS)/antenna_eco.tcl $(TOP_SCRIPTS)/antenna.tcl,THREADS=$(THREADS))
+
+$(TOP_STAMPS)/final: $(TOP_BUILD)/5_antenna.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/clock_groups.tcl $(TOP_SCRIPTS)/timing.tcl)
 
 $(TOP_STAMPS)/gds: $(TOP_BUILD)/6_final.def $(LANE_GDS) FORCE
@@ -165,6 +169,10 @@ $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route
 # Timing repair on the routed database, from its own extraction
 $(TOP_BUILD)/5_eco.odb: $(TOP_STAMPS)/eco
 	$(TOP_OPENROAD_2) -log $(TOP_LOGS)/5_eco.log $(TOP_SCRIPTS)/eco.tcl
+
+# Diodes for the antenna violations that the ECO stage's reroutes leave
+$(TOP_BUILD)/5_antenna.odb: $(TOP_STAMPS)/antenna
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/5_antenna.log $(TOP_SCRIPTS)/antenna_eco.tcl
 
 $(TOP_FINAL) &: $(TOP_STAMPS)/final
 	$(TOP_OPENROAD_2) -log $(TOP_LOGS)/6_final.log $(TOP_SCRIPTS)/finish.tcl

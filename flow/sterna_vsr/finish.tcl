@@ -2,7 +2,7 @@
 # finish.tcl : top-level final database, netlist, parasitics and SDC
 # ===========================================================================
 
-read_db $::env(TOP_BUILD)/5_eco.odb
+read_db $::env(TOP_BUILD)/5_antenna.odb
 source [file join [file dirname [info script]] timing.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
