@@ -43,8 +43,10 @@ set_case_analysis 0 [get_ports scan_en]
 # ---------------------------------------------------------------------------
 # The cycle is split at every port between the lane and the top, counted from
 # the lane's mean clock arrival. The top's wiring takes 4.2 ns of an input
-# and 7.083 ns of an output (6.583 ns of scan_out), so the lane has 3.883 ns
-# to reach its flip-flops and 1.0 ns (1.5 ns) to leave them.
+# and 7.083 ns of an output, so the lane has 3.883 ns to reach its
+# flip-flops and 1.0 ns to leave them. The scan ports keep 1.5 ns in the
+# lane, because the chains enter and leave the top through its own scan
+# ports, whose 3.0 ns of external delay the top's side also carries.
 source /opt/signoff/sdc.tcl
 set lane_clock [at_mean_arrival clk]
 
@@ -73,8 +75,9 @@ set_output_delay {*}$lane_clock -max 7.083 $upd_outputs
 set_output_delay {*}$lane_clock -min 0.0 $upd_outputs
 
 # Scan
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$lane_clock -max 4.2 $scan_inputs
-set_input_delay  {*}$lane_clock -min 0.0 $scan_inputs
+set_input_delay  {*}$lane_clock -max 4.2 [get_ports scan_en]
+set_input_delay  {*}$lane_clock -min 0.0 [get_ports scan_en]
+set_input_delay  {*}$lane_clock -max 6.583 [get_ports {scan_in[*]}]
+set_input_delay  {*}$lane_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$lane_clock -max 6.583 [get_ports {scan_out[*]}]
 set_output_delay {*}$lane_clock -min 0.0 [get_ports {scan_out[*]}]

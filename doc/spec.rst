@@ -481,7 +481,8 @@ Triangle port      tri_valid, tri_data, tri_marker                              
 Triangle port                                        tri_ready                          7.083 1.0   0.0   7.083
 Update port        upd_ready                                                            4.2   3.883 0.0   4.2
 Update port                                          upd_valid, upd_data, upd_marker    7.083 1.0   0.0   7.083
-Scan               scan_en, scan_in                                                     4.2   3.883 0.0   10.0
+Scan enable        scan_en                                                              4.2   3.883 0.0   10.0
+Scan               scan_in                                                              6.583 1.5   0.0   10.0
 Scan                                                 scan_out                           6.583 1.5   0.0   10.0
 ================== ================================= ================================== ===== ===== ===== =========
 
@@ -490,7 +491,12 @@ inner corner into the crossbar's skid in the centre, where it is decoded
 and compared with the waiting entries, and release 1.3 took about 7.06 ns
 for that side (flat-sta-17 and lane-signoff-19). The lane's inputs took
 3.65 to 3.9 ns at the top and at most 3.56 ns inside the lane
-(``upd_ready``, which passes three levels of fanout buffers). The hold
+(``upd_ready``, which passes three levels of fanout buffers). Each scan
+chain enters a lane from one of the top's scan inputs, so the top's side
+of ``scan_in`` holds that port's 3.0 ns of external delay and a wire across
+the die, 5.124 ns into lane 3 on release 1.4's top before its ECO stage
+(run lane-budgets-1), while the lane's side is the wire to the chain's first
+flip-flop. ``scan_in`` therefore has the split of ``scan_out``. The hold
 side stays at 0.0 ns in the lane and is timed at the top against the
 lane's own early arcs.
 

@@ -56,6 +56,14 @@ driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 [[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 6.583]
+output_ns = [0.0, 6.583]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
 name      = "upd_*"
 input_ns  = [0.0, 4.2]
 output_ns = [0.0, 7.083]
