@@ -225,12 +225,15 @@ slack and 0.093 ns of hold slack.
 The cycle is split at every lane port between the lane and the top,
 counted from the mean clock arrival at the lane's registers (Sterna-VSR
 specification, section 7.1). The top has 4.2 ns ahead of a lane input and
-7.083 ns after a lane output (6.583 ns after ``scan_out``), and the lane
-has the rest of the 8.083 ns that the uncertainty leaves. The lane is
+7.083 ns after a lane output (6.583 ns ahead of ``scan_in`` and after
+``scan_out``), and the lane has the rest of the 8.083 ns that the
+uncertainty leaves. The lane is
 constrained with the top's share as its external delay, and ``make
 lane-budgets`` holds the top to it on the two sign-off runs. In shift mode
 the scan ports have 10.0 ns. The lane's measured slack in the functional
-mode is given in the following table (ns, run budgets-6 on the outputs of lane-signoff-23).
+mode is given in the following table (ns, run budgets-6 on the outputs of
+lane-signoff-23, and for ``scan_in`` run lane-split-1 on the same lane with
+its 6.583 ns share).
 
 ====================== === ===== ===== ===== ========== ========= ========== =========
 Interface              Dir Clock Ports Top   Setup slow Hold slow Setup fast Hold fast
@@ -241,12 +244,14 @@ Triangle port          in  clk   118   4.2   1.093      0.280     2.833      0.0
 Triangle port          out clk   1     7.083 0.357      0.527     0.745      0.179
 Update port            in  clk   1     4.2   1.137      0.576     2.819      0.199
 Update port            out clk   34    7.083 0.092      0.459     0.665      0.155
-Scan                   in  clk   3     4.2   2.622      0.218     3.378      0.044
+Scan enable            in  clk   1     4.2   none       none      none       none
+Scan                   in  clk   2     6.583 0.239      0.218     0.995      0.044
 Scan                   out clk   2     6.583 0.720      0.534     1.162      0.183
 ====================== === ===== ===== ===== ========== ========= ========== =========
 
 Every lane port meets its share. The update outputs are the tightest, with
-0.092 ns of their 1.0 ns at the slow corner. In shift mode the lane's scan
+0.092 ns of their 1.0 ns at the slow corner. ``scan_en`` is held by case
+analysis, so no path is timed from it. In shift mode the lane's scan
 ports have 28.489 ns of setup slack and 0.044 ns of hold slack.
 
 ``make lane-budgets`` times the top's side as if every lane port used its
@@ -254,30 +259,50 @@ whole share: it takes the top's setup slack at each lane pin from the
 top's sign-off run and subtracts the lane's own slack at that port, at the
 slow and fast corners, and fails on a negative figure. Hold at the
 boundary is timed against the lane's own early arcs, in the top's sign-off
-run and in flat timing.
+run and in flat timing. The top's margin in each group at the slow corner
+is given in the following table (ns, run lane-budgets-3 on the sign-off
+runs of release 1.4 with the shares above).
+
+====================== === ===== ========== ========== ============= ====================
+Interface              Dir Top   Top slack  Lane slack Top at budget Worst pin
+====================== === ===== ========== ========== ============= ====================
+Reset and clock enable in  4.2   5.205      1.813      3.393         ``u_lane0/clk_en``
+Coefficient bus        in  4.2   4.153      2.406      1.747         ``u_lane3/coef_data[8]``
+Triangle port          in  4.2   3.543      2.272      1.271         ``u_lane1/tri_data[25]``
+Triangle port          out 7.083 0.922      0.357      0.565         ``u_lane2/tri_ready``
+Update port            in  4.2   4.071      1.137      2.934         ``u_lane3/upd_ready``
+Update port            out 7.083 0.924      0.435      0.489         ``u_lane2/upd_data[3]``
+Scan                   in  6.583 1.925      0.819      1.106         ``u_lane3/scan_in[0]``
+Scan                   out 6.583 2.548      0.854      1.694         ``u_lane2/scan_out[0]``
+====================== === ===== ========== ========== ============= ====================
+
+Every group keeps its split at the slow corner and at the fast corner,
+where the least margin is 2.436 ns. Release 1.4's layout was built with
+4.2 ns for the top ahead of ``scan_in``, against which the top misses by
+1.277 ns (lane-budgets-2).
 
 4.3 Lane boundary in flat timing
 --------------------------------
 
 Flat timing joins the netlists and extraction of both levels and times the
 paths across the lane boundary directly, without the lane's Liberty view.
-The worst boundary paths of run flat-sta-17 are given in the following
-table (ns).
+The worst boundary paths of run flat-sta-18 (release 1.4) are given in the
+following table (ns).
 
 ===== ====== ================= ================ =================== ==================
 Mode  Corner Into lanes, setup Into lanes, hold Out of lanes, setup Out of lanes, hold
 ===== ====== ================= ================ =================== ==================
-func  slow   0.867             0.446            0.096               0.971
-func  fast   3.290             0.045            3.564               0.254
-shift slow   25.534            0.446            26.234              0.971
-shift fast   27.957            0.045            28.231              0.254
+func  slow   1.187             0.506            0.877               0.533
+func  fast   3.462             0.041            3.677               0.125
+shift slow   25.854            0.506            27.106              0.533
+shift fast   28.129            0.041            28.344              0.125
 ===== ====== ================= ================ =================== ==================
 
 Every boundary path passes. The tightest are the lanes' outputs into the
-top at the slow corner (0.096 ns of setup) and the lane inputs at the fast
-corner (0.045 ns of hold). Each lane's ``rst_n`` and ``clk_en`` come from
-its own copy beside the pins, with at least 0.466 and 0.746 ns of hold at
-the fast corner in both modes (flat-sta-17, build/flat/boundary.txt of the
+top at the slow corner (0.877 ns of setup) and the lane inputs at the fast
+corner (0.041 ns of hold). Each lane's ``rst_n`` and ``clk_en`` come from
+its own copy beside the pins, with at least 0.429 and 0.811 ns of hold at
+the fast corner in both modes (flat-sta-18, build/flat/boundary.txt of the
 run).
 
 5. Pins and layers

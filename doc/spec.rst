@@ -494,8 +494,8 @@ for that side (flat-sta-17 and lane-signoff-19). The lane's inputs took
 (``upd_ready``, which passes three levels of fanout buffers). Each scan
 chain enters a lane from one of the top's scan inputs, so the top's side
 of ``scan_in`` holds that port's 3.0 ns of external delay and a wire across
-the die, 5.124 ns into lane 3 on release 1.4's top before its ECO stage
-(run lane-budgets-1), while the lane's side is the wire to the chain's first
+the die, 5.477 ns into lane 3 on release 1.4's layout (run
+lane-budgets-2), while the lane's side is the wire to the chain's first
 flip-flop. ``scan_in`` therefore has the split of ``scan_out``. The hold
 side stays at 0.0 ns in the lane and is timed at the top against the
 lane's own early arcs.

@@ -10,11 +10,12 @@ Run record: release 1.4
 This record follows the work from release 1.3 (commit 1df249c) to release
 1.4. Two faults of the design were worked on: the window time when the
 four lanes walk one order of banks, and the edge at which FILTER is taken.
-The FILTER mend is in release 1.4; the window-time mend is in the RTL after
-it and not laid out at the top (section 1). The lane's constraints now
-hold one split of the cycle at every lane port, which a new check holds at
-the top, and the lane's supply grid has Metal5 straps. Both levels were
-laid out again from synthesis. No ECO script or metal patch was made on
+The FILTER mend is in release 1.4 (commit 4eee950); the window time is
+not mended, since no merge store that met it fitted the outlines (section
+1). The lane's constraints now hold one split of the cycle at every lane
+port, which a new check holds at the top, and the lane's supply grid has
+Metal5 straps. Both levels were laid out again from synthesis, and an
+antenna stage now follows the top's ECO stage (section 5). No ECO script or metal patch was made on
 release 1.3's databases. Each run named here has a row in the run table
 (record: Sterna-VSR runs).
 
@@ -138,33 +139,130 @@ and placement was unchanged (59.7%).
 5. Release run
 ==============
 
-release-make-14 is ``make signoff SIGNOFF_RECORD=1`` in a clean clone of
-commit 6627f8b at 8 threads, with the lock beside the clone. The lane's
-build of lane-layout-12 was copied into it; its content stamps were
-current, so only the lane's views were written again. The lane's sign-off
-step passed (lane-signoff-23, SIGNOFF PASS with 28 checks), and so did its
-release run (lane-release-10, 29 checks, the record check among them)::
+Release 1.4 was built in one clean clone with the lock beside it, at 8
+threads, by three runs of ``make signoff SIGNOFF_RECORD=1`` in the same
+build folder. Each stage follows content stamps of its inputs, so a run
+repeats only the stages whose inputs changed.
 
-   SIGNOFF PASS vsr_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-
-The top's stages read as follows (lines from the run's log)::
+release-make-14 ran on commit 6627f8b. The lane's build of lane-layout-12
+was copied in; its stamps were current, so only the lane's views were
+written again. The lane's sign-off step passed (lane-signoff-23), and so
+did its release run (lane-release-10). The top's stages read as follows
+(lines from the run's log)::
 
    RSZ repair_timing after placement: WNS -2.703 ns, 639 endpoints, final +0.054 ns
    [INFO FLW-0154] clock slew over 0.150 ns: slow 0 over, worst 0.141 ns (clock tree stage)
    [INFO FLW-0082] global route overflow: 0 edges, allowed 0
    [INFO FLW-0154] clock slew over 0.150 ns: slow 9 over, worst 0.369 ns at clkbuf_2_1_1_clk/A (global route)
    [INFO DRT-0199]   Number of violations = 0.   (route, after two antenna rounds)
+
+The session ended while the ECO stage was in its third round.
+release-make-16 ran the whole ECO stage again on that routed database
+(top-eco-28). Its first three rounds repeated release-make-14's figures,
+and the fourth found nothing to repair::
+
    [INFO FLW-0091] round 1: setup 0.102 ns, hold 0.021 ns, shift hold 0.021 ns, lite_clk lag -0.176 ns
    [INFO FLW-0091] round 2: setup -0.034 ns, hold -0.204 ns, shift hold -0.204 ns, lite_clk lag 0.066 ns
    [INFO FLW-0091] round 3: setup 0.141 ns, hold 0.026 ns, shift hold 0.026 ns, lite_clk lag 0.065 ns
+   [INFO FLW-0091] round 4: setup 0.141 ns, hold 0.051 ns, shift hold 0.051 ns, lite_clk lag 0.064 ns
+   [INFO FLW-0092] round 4: setup 0.141 ns at its margin, no repair needed
 
-The ECO stage's third round read +0.141 ns of setup and +0.026 ns of hold
-on its own extraction. The final stages and the sign-off steps after it
-had not ended when the session did, so the top's sign-off run and the
-checks that read the final top (idle power, stricter antenna, clock slew,
-view arcs, floorplan targets, the rtl stand-in, the top's scan flush,
-flat timing and ``make lane-budgets``) have no result in this record. Release 1.4 is therefore
-not marked: the lane is signed off, the top is not.
+The top's sign-off run (top-signoff-17) then failed its antenna check on
+one net::
+
+   FAIL  antenna      0 of 1 items passed, 166 s
+           fail nets: 1 nets break an antenna rule: u_bank[2].bank/net15944 on Metal3 at
+           u_bank[2].bank/request_inc[2]$_DFF_P_/D (ratio 305.85, at most 200.00)
+
+Round 3's hold repair had put a delay cell in front of that D pin, 586 um
+from it, so the long wire moved onto a new net. The diode that an earlier
+round had put beside the pin stayed on the old net, and the ECO stage
+gives each pin one diode only: its antenna rounds ended with "0 diodes on
+1 nets" twice and left the violation. The run was stopped. Commit 4eee950
+adds an antenna stage after the ECO stage (``5_antenna.odb``), which puts
+a diode beside each gate input of a reported net unless that net already
+has one from the stage beside the pin, routes, and fails on any antenna or
+routing violation left. The ECO stage and its stamp are unchanged.
+
+release-make-17 ran on commit 4eee950 from 20:39 UTC. Only the new stage
+and the stages after it ran again::
+
+   [INFO FLW-0209] 1 diodes on 1 nets with antenna violations
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0214] 1 diodes in 1 rounds, no antenna violation left
+
+The lane's sign-off step passed again (lane-signoff-25), with the figures
+of lane-signoff-23. The top's sign-off run passed (top-signoff-18)::
+
+   SIGNOFF PASS sterna_vsr: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The steps of the run ended as follows (build/make_signoff.txt)::
+
+   pass   signoff run signoff/vsr_lane.toml -j 8 --record     SIGNOFF PASS vsr_lane: 28 passed
+   pass   latency, xcheck, scan-flush
+   pass   signoff run signoff/sterna_vsr.toml -j 8 --record   SIGNOFF PASS sterna_vsr: 30 passed
+   pass   check-top-rtl-synth, scan-flush-top, check-top-floorplan, power, antenna-strict
+   FAIL   clock-slew clock-slew-demo
+   pass   view-arcs, flat-sta
+   FAIL   lane-budgets lane-budgets-demo
+
+The top's figures against release 1.3's are given in the following table,
+from the sign-off runs at the slow corner unless another corner is named.
+
+============================== ======================= =======================
+Figure                         Release 1.3             Release 1.4
+                               (top-signoff-16)        (top-signoff-18)
+============================== ======================= =======================
+Setup, worst                   +0.020 ns               +0.150 ns
+Hold, worst (fast)             +0.051 ns               +0.051 ns
+Flat timing, setup / hold      +0.020 / +0.032 ns      +0.095 / +0.041 ns
+Mean clk arrival               3.257 ns                3.221 ns
+Clock pins over 0.15 ns        10 / 3 / 1              9 / 7 / 4
+(slow / typical / fast)
+Static IR drop                 0.073%                  0.105%
+Idle / full-load power         5.66 / 174.63 mW        5.20 / 173.96 mW
+Delay cells, final netlist     291                     282
+Cells placed                   67,877                  66,619
+============================== ======================= =======================
+
+The clock slew check failed as in release 1.3, on buffer inputs only, the
+worst the ECO stage's repeater on an H-tree branch (0.523 ns). It stays
+in the pending list.
+
+The release runs of both levels ran on the same build. lane-release-11,
+started after the lane's sign-off run had recorded its figures, passed
+with 29 checks, the record check among them. top-release-8 started at
+22:11 UTC, while the top's sign-off run was in its DRC check, eight
+minutes before that run recorded its figures, and was still running when
+this record was written.
+
+The top side of ``make lane-budgets`` ran for the first time in
+lane-budgets-1, on the routed top before its ECO stage, and found the
+scan inputs over their share::
+
+   func, slow: setup slack of the top's side with each lane port at its budget (ns)
+   Group               Top slack Lane slack Top at budget Pin
+   Scan in             2.278     3.202      -0.924        u_lane3/scan_in[0]
+
+On the sign-off runs of release-make-17 the same group failed by more,
+and every other group kept its split at both corners, the update outputs
+with the least margin (lane-budgets-2)::
+
+   Scan in             1.925     3.202      -1.277        u_lane3/scan_in[0]
+   Update port out     0.924     0.435      0.489         u_lane2/upd_data[3]
+
+Each chain enters its lane from one of the top's scan inputs, whose 3.0 ns
+of external delay the top's side carries, and the wire to lane 3 crosses
+the die. The lane's side is only the wire to the chain's first flip-flop.
+The split of ``scan_in`` is therefore moved to that of ``scan_out``, 6.583
+ns at the top and 1.5 ns in the lane (commit 2d5b666). The lane of release
+1.4 meets it as laid out: the sign-off command's timing group passes with
+the new constraints, with ``scan_in[1]`` at +0.239 ns of setup at the slow
+corner (lane-split-1). The lane's SDC is an input of its synthesis stamp,
+so the new split is laid out with the next layout, not in release 1.4.
+With the new lane constraints the check passes on release-make-17's
+sign-off runs, the scan inputs by 1.106 ns (lane-budgets-3), and its
+demonstration still fails.
 
 6. Lane before and after
 ========================
@@ -175,7 +273,7 @@ another corner is named.
 
 ============================== ======================= =======================
 Figure                         Release 1.3             Release 1.4
-                               (lane-signoff-19)       (lane-signoff-23)
+                               (lane-signoff-19)       (lane-signoff-25)
 ============================== ======================= =======================
 Top's share of an input        3.0 ns                  4.2 ns
 Top's share of an output       3.0 ns                  7.083 ns (scan 6.583)
@@ -193,6 +291,11 @@ Cells placed                   26,595                  26,629
 * The window time with the four lanes in step: the ``lockstep`` windows
   take 81,986 cycles against 60,000 (section 1). The run is a listed miss
   of ``make bench`` and not in the sign-off bench list.
+* The lane port split of this layout is not kept at the scan inputs
+  (section 5); the corrected split is not laid out.
+* ``make signoff`` exited 1 on the clock slew and lane port split checks.
+* The clock network's power by part and the group means of the clock
+  trees were not read on release 1.4.
 * The merge designs were judged on the bench and at placement or the
   lane's layout only; none was signed off.
 * The probe simulation of the interface figures did not assert a reset

@@ -11,23 +11,45 @@ which holds two windows so that one renders while the other streams. The
 top level (`sterna_vsr`) holds the buffer, the crossbar, the distributor, the
 streamer, the window controller and the AXI4-Lite registers.
 
-![Routed top level (release 1.3, release-make-11: top-route-12 after top-eco-27, top-signoff-16)](doc/img/sterna_vsr_route.png)
+![Routed top level (release 1.4, release-make-17: top-route-13 after top-eco-28 and top-antenna-1, top-signoff-18)](doc/img/sterna_vsr_route.png)
 
-![A lane with its 21 spare groups marked (release 1.3, release-make-11, lane-signoff-19)](doc/img/vsr_lane_spares.png)
+![A lane with its 21 spare groups marked (release 1.4, release-make-17, lane-signoff-25)](doc/img/vsr_lane_spares.png)
 
-The commits after release 1.3 prepare release 1.4 (run record "release
-1.4"). Its layout is commit 6627f8b: FILTER taken at the window-start
-handshake, the lane constrained to the share of each port's cycle that the
-top leaves and held there at the top by `make lane-budgets`, Metal5 straps
-in the lane's grid, and the interface specification's figures of the
-ports. Its `make signoff` (release-make-14, from 12:24 UTC) had placed,
-routed (0 violations) and begun the ECO stage of the top when the session
-ended, so release 1.4 is not marked: the top is not signed off, and the
-figures below are release 1.3's. The lane of that layout is signed off
-(lane-signoff-23: SIGNOFF PASS, setup +0.092 ns at slow, IR drop 0.065%;
-its release run lane-release-10: SIGNOFF PASS, 29 checks). CI passed on
-commit 8f5ec27 from a clean clone with an empty HOME in 37 minutes beside
-that run (ci-8f5ec27).
+Release 1.4 is commit 4eee950 (run record "release 1.4", section 5). It
+takes FILTER at the window-start handshake, constrains the lane to the
+share of each port's cycle that the top leaves, with `make lane-budgets`
+holding the top's side, and adds Metal5 straps to the lane's supply grid.
+The interface specification gives the ports' figures. Its layout comes
+from `make signoff SIGNOFF_RECORD=1` at 8 threads in one clean clone with
+one build folder, run three times, since the stages follow content stamps:
+release-make-14 (commit 6627f8b) ended with the session in the top's ECO
+stage, release-make-16 ran the ECO stage and stopped when the top's
+sign-off run failed one antenna violation, and release-make-17 (commit
+4eee950, 20:39 to 22:23 UTC) ran the new antenna stage after the ECO
+stage and everything after it. The RTL, the constraints and the stages up
+to the ECO stage are those of commit 6627f8b.
+
+* The lane is signed off: SIGNOFF PASS with 28 checks (lane-signoff-25),
+  and its release run, SIGNOFF PASS with 29 checks, the record check
+  among them (lane-release-11).
+* The top is signed off: SIGNOFF PASS with 30 checks (top-signoff-18),
+  and its release run (top-release-8) was running when this was written.
+* The own checks of latency, four-state simulation, scan flushes, the rtl
+  stand-in, floorplan targets, idle power (top-power-17, 3.0%), the
+  stricter antenna reading (antenna-strict-9), the views' clock-tree arcs
+  (view-arcs-3) and flat timing in both modes (flat-sta-18) passed.
+* `make signoff` exited 1 on two of its own checks. The clock slew check
+  failed on 9 pins of the top's clock network at the slow corner
+  (clock-slew-4, in signoff/pending). `make lane-budgets` failed on the
+  scan inputs: the top reaches lane 3's `scan_in[0]` from its own port
+  `scan_in[6]` 1.277 ns after the 4.2 ns that the lane's constraints of
+  this layout leave it, since the port's 3.0 ns of external delay counts
+  on the top's side (lane-budgets-2). Every other lane port group is inside
+  its split at both corners. Commit 2d5b666 gives `scan_in` the split of
+  `scan_out` (6.583 ns at the top), which the lane of this layout meets
+  (lane-split-1) and with which the check passes on the same sign-off
+  runs (lane-budgets-3); it is laid out with the next layout, since the
+  lane's constraints are an input of its synthesis stamp.
 
 **The window time when the four lanes walk one order of banks is missed
 in release 1.4's layout.** The bench run `lockstep` takes 81,986 cycles
@@ -243,50 +265,79 @@ extraction as sign-off.
 
 The RTL is frozen from commit 4b1f042 on, but for one change for release
 1.1 that keeps the reset and enable copies apart (commit 9b0d100;
-specification, section 13), and so are both outlines: the lane's 869.76 x
+specification, section 13) and one for release 1.4 that takes FILTER at
+the window-start handshake (commit 12c4ea5), and so are both outlines: the lane's 869.76 x
 782.46 um and the top's 2,854.60 x 2,649.32 um, which the locked limits
 now hold as goals.
 
 ## Targets and results
 
 The measured figures below name the run that made them (runs/runs.rst).
-Unless another run is named, they come from release-make-11, the clean
-`make signoff` of commit 1df249c (release 1.3), and its release runs.
+Unless another run is named, they come from release-make-17, the `make
+signoff` of commit 4eee950 (release 1.4), and its release runs. The top's
+stages up to global route are release-make-14's and its ECO stage
+release-make-16's, in the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.333 ns, slack >= 0; at least release 1.2's; top at least +0.10 ns | lane +0.973 ns (1.2: +0.911); top +0.020 ns (1.2: +0.079), **below release 1.2's and the 0.10 ns target** | lane-signoff-19, top-signoff-16 |
-| Hold at every corner | slack >= 0 | lane +0.047 ns; top +0.051 ns (fast), +0.130 ns (typical), +0.254 ns (slow), both modes | lane-signoff-19, top-signoff-16 |
-| Placed slack before routing | within 5% of the period (-0.42 ns) | lane +0.83 ns; top +0.01 ns (slow corner with 1.12 times the wire capacitance) | the placement stages of release-make-11 |
-| Spare cells | groups within 150 um of every standard cell; about 1% of the top's cell area; lane at most 59.8% | top 95 groups, 1,900 cells, 2.5%, largest distance 134.5 um at placement; lane 21 groups, 378 cells, 59.7%, 133.4 um; on the final top 281.6 um (a clock buffer of a lane-copy tree, see the weaknesses) | the floorplan step of release-make-11, the spare lists of the views |
-| Clock slew at every clock network pin | the SDCs' 150 ps at every corner, both modes | lane: every pin, worst 121.7 ps; top: 10 pins over at slow, 3 at typical, 1 at fast, worst 426 ps at an ECO repeater's input (release 1.2: 23 at slow, 407 ps); register clock pins 123.6, 77.0, 49.4 ps; sign-off's figure 77.0 ps | clock-slew-3, top-signoff-16 |
-| Mean arrival of `clk` | at most 3.3 ns at slow | sign-off's mean over every register 3.257 ns (typical 2.077, fast 1.415; release 1.2: 3.030); the port registers 3.033 ns | top-signoff-16, view-arcs-2 |
-| Port-register clock arrivals | within 0.5 ns of the mean (with macros) | top 0.341 ns at the worst corner (slow) | top-signoff-16 |
-| Clock skew, sign-off's figure | none set; the lone registers on trimmed trees | 0.867 ns (release 1.2: 2.000, release 1.1: 0.75) | top-signoff-16 |
-| Views' clock-tree arcs | span the port registers at every corner | both levels, every clock and corner match within 1 ps | view-arcs-2 |
-| AXI4-Lite clock | 60 MHz, related to clk; port registers within 0.1 ns of `clk`'s at slow | port registers 3.041 against 3.033 ns (+0.008 ns); sign-off's means over every register 3.094 against 3.257 ns | view-arcs-2, top-signoff-16 |
-| Window render time | 60,000 cycles | 56,770 cycles | bench-figures-1, top-signoff-16 |
-| Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | the latency step of release-make-11 |
-| Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-16 |
-| Lane outline | aspect <= 1.5, 58% utilization | 869.76 x 782.46 um (1.11), 59.7% placed with the spares, 59.1% without | the floorplan step of release-make-11 |
-| Channels between partitions | at most 50 um | 18 channels of 50 um or less, 16 wider ones holding logic | the floorplan step of release-make-11 |
-| Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-19 |
-| Cells, top | 30,000 (x1.5 synthesized) | 46,869 (43,477 without buffers and ties) | top-signoff-16 |
-| Delay cells, final top | at most 1,900 | 291 (release 1.2: 169) | the final netlist of release-make-11 |
-| Global route overflow, top | none | none | top-groute-40 |
-| Detailed route, top | no violations | none | top-route-12, top-eco-27 |
-| DRC and LVS, top | clean | DRC PASS, 0 violations; LVS PASS | top-signoff-16 |
-| Antenna, stricter reading | no gate over the kit's Ant.b limit of 200 | no item at either level | antenna-strict-8 |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | none over at either level | lane-signoff-19, top-signoff-16 |
-| Final netlist against RTL | proved | lane: rtl and equiv pass. Top: rtl and equiv pass | lane-signoff-19, top-signoff-16 |
-| Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.066%; top 0.073% (release 1.2: 0.065% and 0.177%) | lane-signoff-19, top-signoff-16 |
-| Power, full load | none set | top 169.1 mW with its lanes' 21.7 mW each counted apart (release 1.2: 164.6 and 21.5 mW) | top-signoff-16, lane-signoff-19 |
-| Idle standard-cell power | 15% of full load, typical corner; at most release 1.0's 6.89 mW; release 1.2's 4.48 mW plus an allowance of 0.48 mW | 3.2% (5.66 of 174.63 mW), **above the 4.96 mW of the allowance** | top-power-15, top-power-16 |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30, 19 of 20 (102 is caught by make bench); lane 30 of 30, 20 of 20 | top-mutants-1, lane-mutants-1 |
-| Coverage | 90% lines and branches | top 894/894 lines, 369/369 branches; lane 363/363, 147/147 | top-ci-1, lane-ci-1 |
-| Scan chains | every flop on a chain but the spares, flushed | 12 chains of the placed top with its lanes; 274 spare registers off the chains at the top (its own and its lanes'), 21 in the lane | make scan-flush-top, release-make-11 and CI |
-| Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.020 ns, hold +0.245 ns; fast hold +0.032 ns; lane boundary paths +4.210 ns or more (setup, slow) and +0.466 ns or more (hold, fast) | flat-sta-17 (flat-sta-16 stopped, see above) |
-| Control outputs after reset | no unknown value | none unknown in 7,526 cycles (Icarus, RTL) | the xcheck step of release-make-11 |
+| Core clock, setup at slow 1.08 V 125 C | 8.333 ns, slack >= 0; top at least +0.10 ns | lane +0.092 ns against the split of release 1.4 (1.3: +0.973 ns against 3.0 ns budgets); top +0.150 ns (1.3: +0.020 ns) | lane-signoff-25, top-signoff-18 |
+| Hold at every corner | slack >= 0 | lane +0.044 ns; top +0.051 ns (fast), +0.124 ns (typical), +0.232 ns (slow), both modes | lane-signoff-25, top-signoff-18 |
+| Placed slack before routing | within 5% of the period (-0.42 ns) | lane +0.23 ns; top +0.05 ns (slow corner with 1.12 times the wire capacitance) | the placement stages of lane-layout-12 and release-make-14 |
+| Spare cells | groups within 150 um of every standard cell; about 1% of the top's cell area; lane at most 59.8% | top 93 groups, 25,311 um2, 2.58%, largest distance 134.7 um at placement; lane 23 groups, 414 cells, 59.7%, 133.9 um; on the final top 280.1 um | the floorplan step of release-make-17, the spare lists of the views |
+| Clock slew at every clock network pin | the SDCs' 150 ps at every corner, both modes | lane: every pin, worst 129.3 ps; **top: 9 pins over at slow, 7 at typical, 4 at fast, worst 523 ps at an ECO repeater's input** (release 1.3: 10, 3 and 1, 426 ps); register clock pins 122.1, 82.9, 67.2 ps; sign-off's figure 82.9 ps | clock-slew-4, top-signoff-18 |
+| Mean arrival of `clk` | at most 3.3 ns at slow | sign-off's mean over every register 3.221 ns (typical 2.050, fast 1.395; release 1.3: 3.257); the port registers 3.058 ns | top-signoff-18, view-arcs-3 |
+| Port-register clock arrivals | within 0.5 ns of the mean (with macros) | top 0.391 ns at the worst corner | top-signoff-18 |
+| Clock skew, sign-off's figure | none set | 1.053 ns (release 1.3: 0.867) | top-signoff-18 |
+| Views' clock-tree arcs | span the port registers at every corner | both levels, every clock and corner match within 1 ps | view-arcs-3 |
+| AXI4-Lite clock | 60 MHz, related to clk; port registers within 0.1 ns of `clk`'s at slow | port registers 3.119 against 3.058 ns (+0.061 ns); sign-off's means over every register 3.172 against 3.221 ns | view-arcs-3, top-signoff-18 |
+| Window render time | 60,000 cycles | workload 56,770 cycles; **the `lockstep` windows 81,986 cycles each, a listed miss** | top-signoff-18, bench-lockstep-1 and `make bench` |
+| Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | the latency step of release-make-17 |
+| Lane port split | the top within its share at every lane port, slow and fast | **scan inputs 1.277 ns over their 4.2 ns at slow** (lane 3's `scan_in[0]`, from the top's `scan_in[6]`); every other group inside, the update outputs by 0.489 ns; with the split of commit 2d5b666 (6.583 ns for `scan_in`) every group inside, the scan inputs by 1.106 ns | lane-budgets-2, lane-budgets-3 |
+| Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-18 |
+| Lane outline | aspect <= 1.5, 58% utilization | 869.76 x 782.46 um (1.11), 59.7% placed with the spares, 59.0% without | the floorplan step of release-make-17 |
+| Channels between partitions | at most 50 um | 18 channels of 50 um or less, 16 wider ones holding logic | the floorplan step of release-make-17 |
+| Cells, lane | 34,000 (x1.5 synthesized) | 22,025 (20,535 without buffers and ties) | lane-signoff-25 |
+| Cells, top | 30,000 (x1.5 synthesized) | 45,869 (42,551 without buffers and ties) | top-signoff-18 |
+| Delay cells, final top | at most 1,900 | 282 (release 1.3: 291) | the final netlist of release-make-17 |
+| Global route overflow, top | none | none | release-make-14 |
+| Detailed route, top | no violations | none | release-make-14, top-eco-28, top-antenna-1 |
+| DRC and LVS, top | clean | DRC PASS, 0 violations; LVS PASS | top-signoff-18 |
+| Antenna | no gate over the kit's Ant.b limit of 200 | sign-off's check passes at both levels; the stricter reading finds no item at either level | top-signoff-18, antenna-strict-9 |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | none over at either level | lane-signoff-25, top-signoff-18 |
+| Final netlist against RTL | proved | lane: rtl and equiv pass. Top: rtl and equiv pass | lane-signoff-25, top-signoff-18 |
+| Static IR drop | 3% per rail (top 2%, lane 1%) | lane 0.065%; top 0.105% (release 1.3: 0.066% and 0.073%) | lane-signoff-25, top-signoff-18 |
+| Power, full load | none set | top 168.4 mW with its lanes' 21.7 mW each counted apart (release 1.3: 169.1 and 21.7 mW) | top-signoff-18, lane-signoff-25 |
+| Idle standard-cell power | 15% of full load, typical corner; at most release 1.0's 6.89 mW; release 1.2's 4.48 mW plus an allowance of 0.48 mW | 3.0% (5.20 of 173.96 mW), **above the 4.96 mW of the allowance** | top-power-17 |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30, 19 of 20 (102 survives the draw); lane 30 of 30, 20 of 20 | top-signoff-18, lane-signoff-25 |
+| Coverage | 90% lines and branches | 100% lines and branches at both levels | top-signoff-18, lane-signoff-25 |
+| Scan chains | every flop on a chain but the spares, flushed | the top's chains with its lanes flushed; 278 spare registers off the chains (the top's 186 and its lanes' 92) | the scan flush steps of release-make-17 |
+| Flat timing | no setup or hold miss, both modes and corners | PASS: func slow setup +0.095 ns, hold +0.232 ns; fast hold +0.041 ns; lane boundary paths +0.877 ns or more (setup, slow) and +0.041 ns or more (hold, fast) | flat-sta-18 |
+| Control outputs after reset | no unknown value | none unknown in 7,526 cycles (Icarus, RTL) | the xcheck step of release-make-17 |
+
+### Release 1.3 against release 1.4
+
+The following table compares the two layouts from their `make signoff`
+runs. Release 1.4 lays out both levels again from synthesis.
+
+| Figure | Release 1.3 (commit 1df249c, release-make-11) | Release 1.4 (commit 4eee950, release-make-14, -16 and -17) |
+|---|---|---|
+| FILTER taken | two `clk` edges after the window-start handshake | at the handshake |
+| Lane port split, top / lane | 3.0 ns for the top at every port | inputs 4.2 / 3.883 ns, outputs 7.083 / 1.0 ns, `scan_out` 6.583 / 1.5 ns |
+| Lane supply straps | Metal1 rails and TopMetal1 | Metal1 rails, Metal5 and TopMetal1 |
+| Lane setup / hold (slow / fast) | +0.973 / +0.047 ns | +0.092 / +0.044 ns |
+| Top setup / hold, slow | +0.020 / +0.254 ns | +0.150 / +0.232 ns |
+| Top setup / hold, typical | +2.051 / +0.130 ns | +1.813 / +0.124 ns |
+| Top setup / hold, fast | +2.712 / +0.051 ns | +2.553 / +0.051 ns |
+| Flat timing, setup / hold | +0.020 / +0.032 ns (flat-sta-17) | +0.095 / +0.041 ns (flat-sta-18) |
+| Lane boundary in flat timing, setup slow / hold fast | +0.096 / +0.045 ns | +0.877 / +0.041 ns |
+| Clock network pins over 0.15 ns, top, slow / typical / fast | 10 / 3 / 1, worst 0.426 ns | 9 / 7 / 4, worst 0.523 ns |
+| Mean `clk` arrival, sign-off, slow | 3.257 ns | 3.221 ns |
+| Spare groups, top / lane | 95 / 21 | 93 / 23 |
+| Delay cells, final top | 291 | 282 |
+| Cells of the top, placed | 67,877 | 66,619 |
+| Static IR drop, top / lane | 0.073% / 0.066% | 0.105% / 0.065% |
+| Standard-cell power, full load / idle | 174.63 / 5.66 mW | 173.96 / 5.20 mW |
+| Antenna stage after the ECO stage | none | 1 diode on 1 net |
 
 ### Release 1.2 against release 1.3
 
@@ -388,14 +439,14 @@ tests, and `rumur` runs the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (37 minutes from a clean clone of 8f5ec27 with an empty HOME, beside a release run; ci-8f5ec27) |
-| `make signoff` | both levels from synthesis to GDS with the ECO stage and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, the stricter antenna reading, a step added after release 1.0, the clock slew check, added in release 1.2, the view arc check, added in release 1.3, and the lane port split check, added in release 1.4), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
+| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (38 minutes from a clean clone of 2d5b666 with an empty HOME, beside a release run; ci-2d5b666) |
+| `make signoff` | both levels from synthesis to GDS with the ECO and antenna stages and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, the stricter antenna reading, a step added after release 1.0, the clock slew check, added in release 1.2, the view arc check, added in release 1.3, and the lane port split check, added in release 1.4), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make views`, `make budgets` | hand-off views of both levels in build/views, with the lists of spare cells, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | builds and runs the bench runs of design.json, the extra run `random55` (4,096 different triangles of 55 steps) and the runs listed as misses in tb/tb.mk, which must fail |
 | `make model` | the Murphi models of the bank pipeline and the window handover |
 | `make final-lane views-lane` | the lane from synthesis to GDS, netlist, SPEF, SDC, LEF and Liberty |
-| `make place-top`, `make cts-top`, `make groute-top`, `make route-top`, `make final-top THREADS=8` | the top's stages, each rebuilt when the content of its inputs changes (the thread count is part of the route's and the ECO's inputs); `final-top` runs the ECO stage and writes GDS, DEF, netlist, SPEF and SDC |
+| `make place-top`, `make cts-top`, `make groute-top`, `make route-top`, `make final-top THREADS=8` | the top's stages, each rebuilt when the content of its inputs changes (the thread count is part of the route's and the ECO's inputs); `final-top` runs the ECO stage and the antenna stage after it and writes GDS, DEF, netlist, SPEF and SDC |
 | `signoff run signoff/vsr_lane.toml`, then `signoff run signoff/sterna_vsr.toml` | the full sign-off of each level in both modes (the top's takes about 45 minutes) |
 | `make latency`, `make xcheck`, `make scan-flush-top`, `make power`, `make flat-sta FLAT_FROM=signoff` | the project's own checks of latency, unknown outputs, scan chains, idle power and flat timing; each fails on a miss |
 | `make antenna-strict`, `make antenna-strict-demo` | a stricter copy of the kit's antenna deck, written into the build folder, on the final GDS of both levels (Ant.b ratio at most the kit's 200 since release 1.1's work; release 1.0 was judged against 220; about 23 minutes), and the same check on a small layout that must fail (run record "clean-checkout sign-off, 1.0", section 6.2) |
@@ -437,11 +488,19 @@ in the flow, with SIGNOFF PASS since release 1.1; hand-off views of both
 levels (`make views`); the update latency, four-state, scan flush,
 idle-power, flat-timing, rtl stand-in, stricter antenna, clock slew and
 view arc checks, each failing on a bad input; spare cells at both levels;
-`make signoff`; release 1.0; release 1.1; release 1.2; release 1.3. For
-release 1.4's work: the FILTER edge mend with its test, the lane port
-split in both levels' constraints with `make lane-budgets` and its failing
-demonstration, the lane's Metal5 straps, and the interface
-specification's port figures.
+`make signoff`; release 1.0; release 1.1; release 1.2; release 1.3;
+release 1.4 with the FILTER edge mend and its test, the lane port split in
+both levels' constraints with `make lane-budgets` and its failing
+demonstration, the lane's Metal5 straps, the interface specification's
+port figures and the antenna stage after the ECO stage.
+
+Release 1.4 (commit 4eee950, release-make-14, -16 and -17; run record
+"release 1.4", section 5): both levels are signed off (lane-signoff-25,
+lane-release-11, top-signoff-18, top-release-8), and the figures were
+recorded with `--record` in runs/signoff.csv. `make signoff` failed on two
+own checks: the clock slew check (9 top pins over 0.15 ns) and `make
+lane-budgets` on the scan inputs, whose split commit 2d5b666 corrects for
+the next layout. The window time with the lanes in step is missed.
 
 Release 1.3 (commit 1df249c, release-make-11; run record "release 1.3",
 section 7): both levels are signed off (lane-signoff-19, lane-release-9,
@@ -491,78 +550,68 @@ stand-in `make check-top-rtl-synth` stays a step of `make signoff`.
 
 Known weaknesses and open items:
 
-* Release 1.4 is not marked. Its layout (commit 6627f8b) has a signed-off
-  lane (lane-signoff-23, lane-release-10), but its `make signoff`
-  (release-make-14) ended in the top's ECO stage with the session, so the
-  top's sign-off run, the checks that read the final top, flat timing and
-  `make lane-budgets` have not run on it (run record "release 1.4",
-  section 5). `make lane-budgets` has run only in parts: its lane
-  sessions on lane-signoff-21's outputs; its top session has not met a
-  routed top.
 * The window time with the four lanes walking one order of banks is
   missed: 81,986 cycles for each `lockstep` window against 60,000. A
   merge store of about 16 updates a lane meets it on the bench but fits
-  neither the top's centre nor the locked lane outline (run record
-  "release 1.4", section 1). The run is a listed miss of `make bench`.
+  neither the top's centre nor the locked lane outline at the lane's
+  utilization band (run record "release 1.4", section 1). The run is a
+  listed miss of `make bench`.
+* The lane port split of release 1.4's layout leaves the top 4.2 ns ahead
+  of `scan_in`, and the top takes 5.477 ns into lane 3 (lane-budgets-2).
+  The constraints after the release (commit 2d5b666) give `scan_in` 6.583
+  ns; the lane as laid out meets them (lane-split-1, +0.239 ns), but no
+  layout has been built from them.
 * The lane's update outputs keep 0.092 ns of their 1.0 ns share at the
-  slow corner (lane-signoff-23); the lane's setup margin was +0.973 ns
-  against release 1.3's 3.0 ns budgets.
-
-* Clock slew: 10 pins of the top's clock network are over the SDCs'
-  0.15 ns at the slow corner, 3 at typical and 1 at fast (release 1.2: 23,
-  4 and 1), worst 0.426 ns at the input of a repeater that the ECO stage
-  put on an H-tree branch, whose routed input wire runs longer than the
-  line it was placed on. The others are H-tree inputs (0.186 ns), the
-  repeaters on the arms' gate buffers, the first trim stage toward lane 2
-  with the diode beside it, and an arm gate's output into its buffer
-  (0.150 ns, the gate has one drive strength). Every register, SRAM and
+  slow corner (lane-signoff-25).
+* The ECO stage gives a gate pin one antenna diode and writes its database
+  even when a violation is left; the antenna stage after it repairs and
+  fails on what is left. On release 1.4 it put 1 diode on 1 net
+  (top-antenna-1).
+* Clock slew: 9 pins of the top's clock network are over the SDCs' 0.15
+  ns at the slow corner, 7 at typical and 4 at fast (release 1.3: 10, 3
+  and 1), all of them buffer inputs, worst 0.523 ns at the input of the
+  repeater that the ECO stage put on an H-tree branch
+  (`clock_repeater_eco1_1_clknet_2_1_0_clk_0`). Every register, SRAM and
   lane clock pin passes, and so does the whole lane. Three attempts are
   recorded (run record "release 1.3", sections 4 and 7).
-* The ECO stage's repeaters are not trimmed again: arm 0's channels came
-  0.4 ns after the other groups on the flow's final arrivals, and
-  `sram_root_0_0`'s lead fell to 0.53 ns (designed 0.8 ns, release 1.2
-  0.74 to 0.92 ns). Its paths pass.
-* Top setup at the slow corner is +0.020 ns (release 1.2: +0.079 ns,
-  target +0.10 ns). The ECO stage stopped on its no-gain test after three
-  rounds (+0.017 then +0.020 ns). The worst path runs in the streamer
-  through sg13g2_buf_1 fanout buffers and a sg13g2_a221oi_1 at 1.94 ns of
-  slew (runs/release13_paths.rst).
-* Clock power: the clock network at full load is 52.5 mW, 6.9% above
-  release 1.2's 49.1 mW against a bar of 5%, and idle standard-cell power
-  is 5.66 mW against the 4.96 mW of release 1.2's figure and the allowance
-  (still below release 1.0's 6.89 mW and 3.2% of full load). The trunk now
-  holds 29 cells against 14, most of them repeaters, and 30 spare
-  registers are on `clk`.
-* Spare distance: at placement every cell lies within 134.5 um of a group,
-  but on the final top a clock buffer of lane 1's copies' tree, placed by
-  the tree builder in the channel between bank 15 and lane 1, lies 281.6
-  um from the nearest group. The floorplan step measures at placement; the
-  spare list of the views reports the final figure.
+* Idle standard-cell power is 5.20 mW, 3.0% of full load, against the
+  4.96 mW of release 1.2's figure and its allowance (below release 1.0's
+  6.89 mW). The clock network's power by part (`make clock-power`) was not
+  read on release 1.4; on release 1.3 it was 52.5 mW at full load, 6.9%
+  above release 1.2's.
+* The ECO stage's repeaters are not trimmed again. On release 1.3 arm 0's
+  channels came 0.4 ns after the other groups and `sram_root_0_0`'s lead
+  fell to 0.53 ns (designed 0.8 ns); release 1.4's group means were not
+  read.
+* Spare distance: at placement every cell lies within 134.7 um of a group,
+  but on the final top one cell, at (1,939.9, 402.6) um, lies 280.1 um
+  from the nearest group (release 1.3: 281.6 um, a clock buffer of a
+  lane-copy tree). The floorplan step measures at placement; the spare
+  list of the views reports the final figure.
 * The views' max `clk` arc at the top is set by the lanes' clock pins
-  (scan chains enter the lanes directly) and lies 0.67 ns above the port
+  (scan chains enter the lanes directly) and lies 0.62 ns above the port
   registers' mean at the slow corner; the integration notes name the mean
   as the figure to balance against.
-* Lane boundary hold at the fast corner: `rst_n` +0.466 ns (release 1.2:
-  +0.471 ns), `clk_en` +0.746 ns (+0.836 ns), both far inside.
-* Sign-off's own mean `clk` arrival over every register is 3.257 ns at
-  the slow corner, inside the 3.3 ns bar by 0.043 ns; `lite_clk`'s is
-  0.163 ns earlier by that measure (the port registers are within 0.008
-  ns).
-* No routed trial with the spares ran before the release for the
-  `constrained` and `electrical` checks; the release run's sign-off is
-  their first reading (both pass).
+* Sign-off's own mean `clk` arrival over every register is 3.221 ns at
+  the slow corner, inside the 3.3 ns bar by 0.079 ns.
+* Lane boundary hold at the fast corner in flat timing: `rst_n` +0.429 ns
+  (release 1.3: +0.466 ns), `clk_en` +0.811 ns (+0.746 ns).
 * Top mutant 102 survives the sign-off draw and is caught by `make
   bench`. The four-state simulation runs on the RTL only.
 * The analysis targets (`make hold-classes`, `make image-top-route`,
   `make budgets`) read the final databases as they stand and are to be
   called with the thread count of the build (`THREADS=8` for `make
-  signoff`). The delay cells of release 1.3 were counted, not classed.
+  signoff`). The delay cells of releases 1.3 and 1.4 were counted, not
+  classed.
 
-The figures of the targets table and of release 1.3's column come from
-the runs named in them, on commit 1df249c (release 1.3), with the idle
-power and flat timing checks of commit 2171195; release 1.2's column from
-its runs on commit 9827eb2, release 1.1's on f665e5c and release 1.0's on
-367dcd0. The lane figures of release 1.4's work come from lane-signoff-23
-on commit 6627f8b. CI (`bash .ci/run`) passed from a clean clone of commit
-8f5ec27 with an empty HOME in 37 minutes (ci-8f5ec27), and before it from
-clean clones of 1df249c, 9827eb2, cca83f6 and c9b5d27.
+The figures of the targets table and of release 1.4's column come from
+the runs named in them, on commit 4eee950 (release 1.4), whose stages up
+to the ECO stage are those of commit 6627f8b; lane-split-1 and
+lane-budgets-3 read the same build with the lane constraints of commit
+2d5b666. Release 1.3's column comes from its runs on commit 1df249c with
+the idle power and flat timing checks of commit 2171195, release 1.2's
+from commit 9827eb2, release 1.1's from f665e5c and release 1.0's from
+367dcd0. The commits after 2d5b666 change records and documents only. CI
+(`bash .ci/run`) passed from a clean clone of commit 2d5b666 with an
+empty HOME in 38 minutes (ci-2d5b666), and before it from clean clones of
+8f5ec27, 1df249c, 9827eb2, cca83f6 and c9b5d27.
