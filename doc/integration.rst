@@ -17,22 +17,20 @@ and the top-level logic. The controller sees the top level only. The lane's
 views are handed over as well, because the top's views rest on them and
 flat timing reads them.
 
-These notes describe release 1.3, the layout built by ``make signoff``
-from a clean checkout of commit 1df249c (run release-make-11). Both levels
-are signed off: the lane with SIGNOFF PASS (lane-signoff-19, release run
-lane-release-9) and the top with SIGNOFF PASS (top-signoff-16). Release
-1.3 adds spare cells at both levels (section 7.1 lists them) and rewrites
-the views' clock-tree arcs (section 2); the pins, outlines and port
-budgets are release 1.2's. The figures of sections 2 and 4 come from
-top-signoff-16, lane-signoff-19, flat-sta-17 and the budget tables of
-budgets-5 in that run's build; the supply figures of section 6 and the
-view checks of section 7.3 are release 1.2's (top-signoff-15,
-release-make-10) where a run of release 1.2 is named. Section 9 lists
-what is estimated or still open, and section 7.4 gives the command that
-prints the budget tables again from a later run. Section 4.2 gives the
-lane port split of the release 1.4 work, measured on its lane (lane
-sign-off run lane-signoff-23); the top's figures stay release 1.3's until
-release 1.4's top is signed off.
+These notes describe release 1.4, the layout built by ``make signoff`` in
+one clean checkout (runs release-make-14, -16 and -17, commit 4eee950).
+Both levels are signed off: the lane with SIGNOFF PASS (lane-signoff-25,
+release run lane-release-11) and the top with SIGNOFF PASS
+(top-signoff-18). Release 1.4 takes FILTER at the window-start handshake,
+splits the cycle at every lane port between the lane and the top (section
+4.2) and adds Metal5 straps to the lane's grid; the pins and outlines are
+release 1.3's. The figures of sections 2 and 4 come from top-signoff-18,
+lane-signoff-25, flat-sta-18, view-arcs-3 and the budget tables of
+budgets-7 in that run's build; the supply figures of section 6 and the
+view checks of section 7.3 are those of earlier releases where a run of
+them is named. Section 9 lists what is estimated or still open, and
+section 7.4 gives the command that prints the budget tables again from a
+later run.
 
 2. Clocks
 =========
@@ -63,37 +61,37 @@ and these arcs span the port registers (the first register behind each
 input and the last ahead of each output), not every register of the
 block. The arcs and the port registers' arrivals are given in the
 following table (ns, rise), from ``make view-arcs`` on the final databases
-of release-make-11.
+of release-make-17 (view-arcs-3).
 
 ========== ======== ====== ============ =========== ============
 Level      Clock    Corner Arcs         Port mean   Port pins
 ========== ======== ====== ============ =========== ============
-sterna_vsr clk      slow   2.861-3.703  3.033       932
-sterna_vsr clk      typ    1.774-2.465  1.916       932
-sterna_vsr clk      fast   1.197-1.749  1.302       932
-sterna_vsr lite_clk slow   3.031-3.050  3.041       44
-sterna_vsr lite_clk typ    1.880-1.895  1.888       44
-sterna_vsr lite_clk fast   1.272-1.285  1.279       44
-vsr_lane   clk      slow   1.267-1.322  1.300       586
-vsr_lane   clk      typ    0.799-0.839  0.820       586
-vsr_lane   clk      fast   0.533-0.563  0.546       586
+sterna_vsr clk      slow   2.776-3.678  3.058       940
+sterna_vsr clk      typ    1.719-2.462  1.922       940
+sterna_vsr clk      fast   1.159-1.753  1.299       940
+sterna_vsr lite_clk slow   3.111-3.131  3.119       44
+sterna_vsr lite_clk typ    1.934-1.946  1.939       44
+sterna_vsr lite_clk fast   1.313-1.322  1.317       44
+vsr_lane   clk      slow   1.145-1.339  1.315       586
+vsr_lane   clk      typ    0.726-0.848  0.831       586
+vsr_lane   clk      fast   0.485-0.567  0.554       586
 ========== ======== ====== ============ =========== ============
 
 A parent that balances its clock tree against one number per clock pin
 balances against the mean of the port registers in this table, which is
-the midpoint of the arcs to within 0.03 ns at the lane and within 0.25 ns
+the midpoint of the arcs to within 0.08 ns at the lane and within 0.17 ns
 at the top. The top's max arc is set by the lanes' clock pins with the
 lanes' own arcs added, because scan chains 0 to 7 enter and leave the
 lanes directly; the top's own port registers end earlier. The top reads the lane's views by the same rule: its clock tree
 stage balances each lane's clock pin against the lane's
 ``max_clock_tree_path`` arc, which spans the lane's port registers. The
-block's other registers spread further than its port registers: at the
-slow corner the groups of the top's ``clk`` lie between 3.13 and
-3.93 ns on the flow's final arrivals (the SRAM roots 0.53 to 0.86 ns
-ahead, designed 0.8 ns), and sign-off's
-clock skew figure over every register is 0.867 ns (top-signoff-16).
+block's other registers spread further than its port registers: on
+release 1.3 the groups of the top's ``clk`` lay between 3.13 and 3.93 ns
+at the slow corner on the flow's final arrivals (the SRAM roots 0.53 to
+0.86 ns ahead, designed 0.8 ns; not read on release 1.4), and sign-off's
+clock skew figure over every register is 1.053 ns (top-signoff-18).
 Sign-off's own mean over every ``clk`` register, with the SDC's input
-driver and derates, is 3.257 ns at the slow corner.
+driver and derates, is 3.221 ns at the slow corner.
 
 Before release 1.3 the views' arcs spanned every register, and
 ``write_timing_model`` took a hardened lane's pin arrival without the
@@ -102,27 +100,27 @@ ns against port registers at 1.18 to 1.43 ns. A parent tree balanced to
 release 1.2's views must be trimmed again.
 
 The block's ``lite_clk`` port registers receive their clock at a mean of
-3.041 ns and its ``clk`` port registers at a mean of 3.033 ns at the slow
-corner (1.279 and 1.302 ns at the fast corner), so ``lite_clk`` arrives
-0.008 ns after ``clk`` at the slow corner (release 1.2: 0.003 ns). The
-worst crossing paths of top-signoff-16 (func mode, printed by budgets-5)
-are given in the following table (ns).
+3.119 ns and its ``clk`` port registers at a mean of 3.058 ns at the slow
+corner (1.317 and 1.299 ns at the fast corner), so ``lite_clk`` arrives
+0.061 ns after ``clk`` at the slow corner (view-arcs-3). The worst
+crossing paths of top-signoff-18 (func mode, printed by budgets-7) are
+given in the following table (ns).
 
 ============= ====== ===== =====
 Crossing      Corner Setup Hold
 ============= ====== ===== =====
-clk->lite_clk slow   2.857 1.052
-clk->lite_clk fast   6.006 0.475
-lite_clk->clk slow   2.852 0.758
-lite_clk->clk fast   6.302 0.204
+clk->lite_clk slow   3.114 1.161
+clk->lite_clk fast   6.132 0.459
+lite_clk->clk slow   2.889 0.687
+lite_clk->clk fast   6.284 0.278
 ============= ====== ===== =====
 
 A lag of ``lite_clk`` behind ``clk`` at the pins adds to the setup slack
 of the paths into ``lite_clk`` and to the hold slack of the paths out of
 it, and takes the same from the other two. With these figures every
 crossing passes at the slow and fast corners with ``lite_clk`` lagging
-``clk`` at the pins by -0.204 to +0.475 ns, which holds the aligned edges
-that the specification states with at least 0.20 ns to spare on either
+``clk`` at the pins by -0.278 to +0.459 ns, which holds the aligned edges
+that the specification states with at least 0.27 ns to spare on either
 side.
 
 3. Resets
@@ -185,39 +183,39 @@ scan_en, scan_in, scan_out in shift          both     10.0        10
 ============================================ ======== =========== =========
 
 The measured slack of each interface in the functional mode is given in
-the following table (ns, run top-signoff-16). Setup and hold are the worst
-paths from the inputs or to the outputs at each corner, with the budgets
-above, the sign-off extraction and 5% derates.
+the following table (ns, run top-signoff-18, printed by budgets-7). Setup
+and hold are the worst paths from the inputs or to the outputs at each
+corner, with the budgets above, the sign-off extraction and 5% derates.
 
 =================== === ======== ===== ====== ========== ========= ========== =========
 Interface           Dir Clock    Ports Budget Setup slow Hold slow Setup fast Hold fast
 =================== === ======== ===== ====== ========== ========= ========== =========
-Core reset          in  clk      1     4.2    2.078      0.938     3.092      0.402
-Triangle stream     in  clk      130   4.2    0.992      0.369     2.712      0.182
-Triangle stream     out clk      1     4.2    2.203      0.492     3.399      0.093
-Window start        in  clk      10    4.2    1.782      0.396     2.980      0.189
-Window start        out clk      1     4.2    2.207      0.445     3.403      0.076
-Pixel stream        in  clk      1     3.3    0.225      0.626     3.077      0.201
-Pixel stream        out clk      66    3.3    3.762      0.307     4.431      0.081
-Register reset      in  lite_clk 1     7.5    7.328      0.727     8.287      0.246
-AXI4-Lite           in  lite_clk 65    7.5    4.252      0.254     7.219      0.062
-AXI4-Lite           out lite_clk 41    7.5    6.552      0.465     8.029      0.153
+Core reset          in  clk      1     4.2    2.584      0.492     3.312      0.211
+Triangle stream     in  clk      130   4.2    1.209      0.451     2.835      0.213
+Triangle stream     out clk      1     4.2    1.622      0.550     3.211      0.107
+Window start        in  clk      10    4.2    0.599      0.432     2.553      0.206
+Window start        out clk      1     4.2    1.560      0.545     3.178      0.105
+Pixel stream        in  clk      1     3.3    0.150      0.679     3.037      0.240
+Pixel stream        out clk      66    3.3    3.374      0.431     4.346      0.120
+Register reset      in  lite_clk 1     7.5    7.446      0.539     8.389      0.120
+AXI4-Lite           in  lite_clk 65    7.5    4.259      0.243     7.237      0.061
+AXI4-Lite           out lite_clk 41    7.5    6.384      0.455     7.977      0.152
 Scan enable         in  both     1     3.0    none       none      none       none
-Scan chains 0 to 10 in  clk      11    3.0    1.391      0.541     3.494      0.085
-Scan chains 0 to 10 out clk      11    3.0    1.543      0.829     3.530      0.288
-Scan chain 11       in  lite_clk 1     3.0    10.645     1.590     12.428     0.498
-Scan chain 11       out lite_clk 1     3.0    11.782     1.374     12.597     0.673
+Scan chains 0 to 10 in  clk      11    3.0    1.693      0.373     3.664      0.080
+Scan chains 0 to 10 out clk      11    3.0    2.445      0.879     3.659      0.285
+Scan chain 11       in  lite_clk 1     3.0    12.135     0.419     12.887     0.145
+Scan chain 11       out lite_clk 1     3.0    11.889     1.273     12.696     0.582
 =================== === ======== ===== ====== ========== ========= ========== =========
 
 Every budget is met at both corners. The tightest are ``pix_tready``
-(0.225 ns of setup at the slow corner, into the streamer's FIFO
-registers), the AXI4-Lite inputs (0.062 ns of hold at the fast corner, at
-``axil_awaddr[5]``) and the scan inputs (0.085 ns of hold at the fast
-corner). The port registers' clocks lie within 0.341 ns of the mean
-arrival that the budgets count from at every corner (run top-signoff-16).
-``scan_en`` is held by case analysis in both modes, so no path is timed
-from it. In shift mode the scan ports have at least 26.437 ns of setup
-slack and 0.093 ns of hold slack.
+(0.150 ns of setup at the slow corner, into the streamer's FIFO
+registers, which is the block's worst path), the AXI4-Lite inputs (0.061
+ns of hold at the fast corner, at ``axil_wdata[3]``) and the scan inputs
+(0.080 ns of hold at the fast corner). The port registers' clocks lie
+within 0.391 ns of the mean arrival that the budgets count from at every
+corner (run top-signoff-18). ``scan_en`` is held by case analysis in both
+modes, so no path is timed from it. In shift mode the scan ports have at
+least 26.360 ns of setup slack and 0.080 ns of hold slack.
 
 4.2 Lane
 --------
@@ -231,8 +229,8 @@ uncertainty leaves. The lane is
 constrained with the top's share as its external delay, and ``make
 lane-budgets`` holds the top to it on the two sign-off runs. In shift mode
 the scan ports have 10.0 ns. The lane's measured slack in the functional
-mode is given in the following table (ns, run budgets-6 on the outputs of
-lane-signoff-23, and for ``scan_in`` run lane-split-1 on the same lane with
+mode is given in the following table (ns, run budgets-7 on the outputs of
+lane-signoff-25, and for ``scan_in`` run lane-split-1 on the same lane with
 its 6.583 ns share).
 
 ====================== === ===== ===== ===== ========== ========= ========== =========
@@ -356,8 +354,8 @@ and belongs to the controller's own budget.
 ========== ===== ====================== ==============
 Level      Share Worst drop             Run
 ========== ===== ====================== ==============
-sterna_vsr 2%    0.177% VDD, 0.092% VSS top-signoff-15
-vsr_lane   1%    0.065% VDD, 0.056% VSS lane-signoff-18
+sterna_vsr 2%    0.090% VDD, 0.105% VSS top-signoff-18
+vsr_lane   1%    0.065% VDD, 0.056% VSS lane-signoff-25
 ========== ===== ====================== ==============
 
 7. Views
@@ -556,8 +554,15 @@ The following items are open:
   There the kit's antenna deck passes, and so does a stricter reading of
   it, in which a diffusion protects a gate only from the metal step that
   joins it (``make antenna-strict``, bar 200): it finds no item at either
-  level of release 1.1 (antenna-strict-6) or of release 1.2
-  (antenna-strict-7). Release 1.0's top had one net at 200.5.
+  level of release 1.1 (antenna-strict-6), release 1.2
+  (antenna-strict-7) or release 1.4 (antenna-strict-9). Release 1.0's top
+  had one net at 200.5.
+* Release 1.4's lane was laid out with 4.2 ns for the top ahead of
+  ``scan_in``, which the top misses by 1.277 ns (section 4.2). The lane
+  meets the share of 6.583 ns that these notes give, but its sign-off run
+  was made with the older constraints.
+* The window time at the supported load is missed when the four lanes
+  walk one order of banks (Sterna-VSR specification, sections 5.3 and 6).
 * The top's Liberty models give clock tree path arcs that do not hold the
   measured mean arrival at the fast corner (section 2); the ports are
   timed from the measured mean.
