@@ -24,10 +24,10 @@ from `make signoff SIGNOFF_RECORD=1` at 8 threads in one clean clone with
 one build folder, run three times, since the stages follow content stamps:
 release-make-14 (commit 6627f8b) ended with the session in the top's ECO
 stage, release-make-16 ran the ECO stage and stopped when the top's
-sign-off run failed one antenna violation, and release-make-17 (commit
+sign-off run failed on one antenna violation, and release-make-17 (commit
 4eee950, 20:39 to 22:23 UTC) ran the new antenna stage after the ECO
-stage and everything after it. The RTL, the constraints and the stages up
-to the ECO stage are those of commit 6627f8b.
+stage and everything after it. The RTL, the constraints and every stage
+up to the ECO stage, that stage included, are those of commit 6627f8b.
 
 * The lane is signed off: SIGNOFF PASS with 28 checks (lane-signoff-25),
   and its release run, SIGNOFF PASS with 29 checks, the record check
