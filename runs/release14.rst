@@ -233,8 +233,14 @@ The release runs of both levels ran on the same build. lane-release-11,
 started after the lane's sign-off run had recorded its figures, passed
 with 29 checks, the record check among them. top-release-8 started at
 22:11 UTC, while the top's sign-off run was in its DRC check, eight
-minutes before that run recorded its figures, and was still running when
-this record was written.
+minutes before that run recorded its figures, and ended at 22:50 UTC with
+SIGNOFF PASS, 31 checks passing, its record check among them (20 of 20
+figures equal to those recorded)::
+
+   SIGNOFF PASS sterna_vsr: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both levels of release 1.4 are therefore signed off with their release
+runs, and release 1.4 is marked on commit 4eee950.
 
 The top side of ``make lane-budgets`` ran for the first time in
 lane-budgets-1, on the routed top before its ECO stage, and found the

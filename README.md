@@ -33,7 +33,8 @@ up to the ECO stage, that stage included, are those of commit 6627f8b.
   and its release run, SIGNOFF PASS with 29 checks, the record check
   among them (lane-release-11).
 * The top is signed off: SIGNOFF PASS with 30 checks (top-signoff-18),
-  and its release run (top-release-8) was running when this was written.
+  and its release run, SIGNOFF PASS with 31 checks, the record check
+  among them (20 of 20, top-release-8).
 * The own checks of latency, four-state simulation, scan flushes, the rtl
   stand-in, floorplan targets, idle power (top-power-17, 3.0%), the
   stricter antenna reading (antenna-strict-9), the views' clock-tree arcs
