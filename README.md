@@ -206,9 +206,11 @@ candidate-make-1 (commit 6205eb7) failed the top's antenna check on 5
 crossbar nets that the ECO stage's reroutes had made (run record "release
 1.1", sections 7, 8 and 10).
 
-The commits after 1df249c change the idle power and flat timing checks
-(a driver on a one-pin net counted apart) and add records and documents;
-they change no design or layout stage. The commits from f665e5c to 2835216 add records, documents and the
+The commits after 4eee950 change the lane's constraints and sign-off
+budgets of `scan_in` for the next layout (commit 2d5b666) and add records
+and documents. The commits from 1df249c to 2171195 change the idle power
+and flat timing checks (a driver on a one-pin net counted apart) and add
+records and documents; they change no design or layout stage. The commits from f665e5c to 2835216 add records, documents and the
 analysis scripts of flow/reports, and make `make hold-classes` and `make
 image-top-route` read the final database without rebuilding it; they
 change no design or layout stage. The commits after 9827eb2 add records
