@@ -302,6 +302,9 @@ Cells placed                   26,595                  26,629
 * ``make signoff`` exited 1 on the clock slew and lane port split checks.
 * The clock network's power by part and the group means of the clock
   trees were not read on release 1.4.
+* The antenna stage has run on one database only, where it repaired its
+  one violation. Its stops on a violation or a routing violation left have
+  not been seen to fire.
 * The merge designs were judged on the bench and at placement or the
   lane's layout only; none was signed off.
 * The probe simulation of the interface figures did not assert a reset
