@@ -539,11 +539,17 @@ with the fixes of release 1.4.
        lanes ask it for 0.73 updates a cycle against the 0.5 that a
        read-modify-write bank sustains.
      - serious
-     - Open. Merging a lane's updates of one word closes the windows on
-       the bench, but the merge stores tried filled the top's centre or
-       grew the lane's outline (run record "release 1.4", section 1).
-     - the bench run ``lockstep``, a listed miss of ``make bench``, which
-       prints both windows' cycles (bench-lockstep-1)
+     - Open. A window takes at least twice its busiest bank's updates,
+       and a shape with eight distinct words on one bank keeps 65,616
+       cycles, so no merge store closes every window of the supported
+       load with the present bank map, and no map does without a store
+       that merges a word's updates whatever their mask. More bank
+       capacity or such a store is needed, which the requirements' macros
+       and the locked outlines leave no room for (run record "bank load
+       with the lanes in step").
+     - the bench runs ``lockstep`` and ``lockstep_shapes``, listed misses
+       of ``make bench``, which print every window's cycles
+       (bench-shapes-1)
    * - Y2
      - A FILTER write accepted at the ``lite_clk`` edge after the
        window-start handshake changes the window, because the distributor

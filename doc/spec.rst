@@ -337,17 +337,37 @@ updates a cycle, and 16 banks give 8 against at most 4 from the lanes.
 
 The six planes of a triangle cut it along nearly the same line, so a lane
 updates many words once for each plane, and one bank can take a fifth of
-its updates. When the four lanes walk such triangles in the same order of
-banks, that bank is asked for more than it sustains. The triangle of the
-``lockstep`` case puts 10 of its 55 updates on one bank, so four lanes ask
-it for 0.73 updates a cycle and, without merging, run at 2.75 updates a
-cycle between them (81,986 cycles for the window, run bench-lockstep-1).
-Only merging updates for one word before they reach the bank can close
-such a window within the limit of section 6, and the design does not merge
-them, so the ``lockstep`` windows miss it. A merge store must cover a
-plane's segment of a lane's updates (up to 14), and the ones that met the
-limit on the bench did not fit the locked outlines (run record "release
-1.4", section 1).
+its updates. When the four lanes walk triangles of one bank pattern, every
+lane asks that bank for the same share, and the window takes at least twice
+as many cycles as its busiest bank has updates, whatever the arbitration.
+The bench windows in the following table were built to do so. Each deals
+one triangle of at most 55 pixel steps 4,096 times, or, in
+``lockstep_rows``, four copies 16 rows apart in turn.
+
+============== ============= =================== ============ ============
+Window         Busiest bank  Updates on the bank Bound        Measured
+============== ============= =================== ============ ============
+lockstep       5             40,960              81,920       81,986
+lockstep_rows  5             40,960              81,920       81,986
+shape_load     9             53,248              106,496      106,562
+shape_mask     12            36,864              73,728       73,806
+shape_words    11            32,768              65,536       65,616
+============== ============= =================== ============ ============
+
+The bounds come from ``model/bank_load.py`` (run bank-load-1) and the
+measured cycles from the bench runs ``lockstep`` and ``lockstep_shapes``
+(bench-shapes-1). A store that merges a lane's updates of one word lowers a
+bank's accesses only where the lane revisits that word. The triangle of
+``shape_words`` has eight distinct words on bank 11, so no merge store
+brings its window below 65,536 cycles. A queue of 16 in each lane port that
+merged updates of one word and mask closed the ``lockstep`` windows in
+56,713 and 56,698 cycles but left ``shape_mask`` and ``shape_words`` at
+73,806 and 65,612 (bench-shapes-2). No bank map closes every shape either,
+since any map puts two words of a block of 9 rows and 3 word columns in one
+bank, and a triangle of 54 steps can revisit both on each of its six
+planes. The design merges no updates, so the limit of section 6 holds with
+the lanes in step only where no bank takes more than about 29,960 of the
+window's updates.
 
 Each lane receives at most one grant a cycle. A lane's first choice is the
 oldest entry of its skid that the ordering rules allow and whose bank is
@@ -427,8 +447,9 @@ pixel step a cycle and receives a quarter of the triangles.
 The supported load is 4,096 triangles a window with at most 55 pixel steps a
 triangle over the six planes, about 225,000 pixel steps a window. A window
 at that load closes within 60,000 cycles, counted from the window-start
-handshake to the first pixel beat of the window. The design misses this
-when the four lanes walk the same order of banks (section 5.3). Streaming a window takes at
+handshake to the first pixel beat of the window. With the four lanes walking
+triangles of one bank pattern, a window takes at least twice its busiest
+bank's updates and can miss this (section 5.3). Streaming a window takes at
 least 4,096 cycles and overlaps the next window.
 
 7. Timing budgets

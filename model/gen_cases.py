@@ -17,6 +17,7 @@ import vsr_model as model
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FRACTION = 256
 UNIT = 16
+SUPPORTED_STEPS = 55
 
 # ---------------------------------------------------------------------------
 # Geometry in integers
@@ -497,7 +498,7 @@ def random55_case():
             vertices.append(point(clamp(radius + rng.randrange(-224, 225), 1, 2040), angle,
                                   clamp(z + rng.randrange(-224, 225), -2048, 2047)))
         triangle = model.Triangle(tuple(vertices), rng.randrange(0x08, 0x60))
-        if model.culled(triangle, planes) or triangle_steps(triangle, planes) != 55:
+        if model.culled(triangle, planes) or triangle_steps(triangle, planes) != SUPPORTED_STEPS:
             continue
         triangles.append(triangle)
     case = Case("random55", 0x40)
@@ -505,9 +506,39 @@ def random55_case():
     return case
 
 
+def busiest_shape(case, key):
+    s0, triangles, _ = case.windows[0]
+    planes = model.window_planes(s0)
+    best = None
+    for triangle in triangles:
+        if triangle is None or model.culled(triangle, planes):
+            continue
+        updates, steps = model.updates_for_triangle(triangle, planes, case.weight)
+        load = model.busiest_bank(updates, key)
+        if steps <= SUPPORTED_STEPS and (best is None or load > best[0]):
+            best = (load, triangle)
+    return s0, best[1]
+
+
+def lockstep_shapes_case():
+    # Three shapes of the supported load, each dealt 4,096 times. The first
+    # loads one bank most, the second most after merging updates of one word
+    # and mask, and the third has the most distinct words on one bank, so
+    # that no merge of a lane's updates reduces its accesses.
+    case = Case("lockstep_shapes", 0x40)
+    random55 = random55_case()
+    workload = workload_case()
+    for source, key in ((random55, model.MERGE_KEYS["none"]),
+                        (random55, model.MERGE_KEYS["word and mask"]),
+                        (workload, model.MERGE_KEYS["word"])):
+        s0, triangle = busiest_shape(source, key)
+        case.add(s0, [triangle] * 4096)
+    return case
+
+
 CASES = (workload_case, small_case, hotword_case, spread_case, windows_case,
          culled_tail_case, sweep_case, lockstep_case, filter_edge_case,
-         random55_case)
+         random55_case, lockstep_shapes_case)
 
 # ---------------------------------------------------------------------------
 # Output

@@ -2,6 +2,7 @@
 # vsr_model.py : bit-exact reference model of Sterna-VSR
 # ===========================================================================
 
+import collections
 import math
 from typing import NamedTuple
 
@@ -290,6 +291,22 @@ def bank_of(z, c):
     z3 = (z >> 3) & 1
     low = (c & 3) ^ (((z3 ^ z2) << 1) | z3)
     return ((z & 3) << 2) | low
+
+
+MERGE_KEYS = {
+    "none": None,
+    "word and mask": lambda update: (update.z, update.c, update.mask),
+    "word": lambda update: (update.z, update.c),
+}
+
+
+def busiest_bank(updates, key=None):
+    # Accesses of the busiest bank: one an update, or with a key one for
+    # each distinct key, as a store that merges updates of that key gives
+    accesses = collections.defaultdict(set)
+    for index, update in enumerate(updates):
+        accesses[bank_of(update.z, update.c)].add(index if key is None else key(update))
+    return max((len(keys) for keys in accesses.values()), default=0)
 
 
 def address_of(z, c, half):

@@ -20,7 +20,7 @@ EXTRA_RUNS  ?= random55
 
 # Runs that fail on the present RTL and stay listed until the design meets
 # them. A listed run that passes fails the target, so the list stays true.
-MISSES      ?= lockstep
+MISSES      ?= lockstep lockstep_shapes
 
 KIT_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

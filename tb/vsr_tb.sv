@@ -1113,22 +1113,34 @@ module vsr_tb;
   // The supported load with the four lanes in step: window 0 deals one
   // triangle 4,096 times, window 1 four copies 16 rows apart in turn. The
   // windows run one after another, so each closes on its own render.
-  task automatic run_lockstep();
+  // Every window runs to its first pixel beat before the limit is judged,
+  // so that a miss prints the cycles of each window
+  task automatic run_lockstep(input string name);
     int    entry;
     int    window_cycles;
-    string names[2] = '{"lockstep", "lockstep_rows"};
-    watchdog_limit = 250000;
-    load_case("lockstep");
+    string missed;
+    string names[3];
+    if (name == "lockstep") begin
+      names          = '{"lockstep", "lockstep_rows", ""};
+      watchdog_limit = 250000;
+    end else begin
+      names          = '{"shape_load", "shape_mask", "shape_words"};
+      watchdog_limit = 450000;
+    end
+    load_case(name);
     setup_filter();
-    for (int w = 0; w < 2; w++) begin
+    missed = "";
+    for (int w = 0; w < case_windows; w++) begin
       stage = $sformatf("%s window", names[w]);
-      render_one(w, 100000, entry);
+      render_one(w, 150000, entry);
       window_cycles = plan_first[entry] - plan_start[entry];
       note($sformatf("FIGURE %s_window_cycles %0d", names[w], window_cycles));
       if (window_cycles > 60000)
-        fail($sformatf("%s window_cycles %0d above the limit of 60000", names[w], window_cycles));
+        missed = {missed, $sformatf(" %s %0d", names[w], window_cycles)};
     end
-    final_counts(2, 1);
+    if (missed != "")
+      fail($sformatf("window_cycles above the limit of 60000:%s", missed));
+    final_counts(case_windows, case_windows - 1);
   endtask
 
   task automatic run_render(input string name, input int gap_pct, input int ready_pct, input int limit,
@@ -1578,8 +1590,8 @@ module vsr_tb;
 
     if (test_name == "workload")
       run_workload();
-    else if (test_name == "lockstep")
-      run_lockstep();
+    else if (test_name == "lockstep" || test_name == "lockstep_shapes")
+      run_lockstep(test_name);
     else if (test_name == "random55")
       run_workload("random55");
     else if (test_name == "backpressure")

@@ -52,21 +52,31 @@ up to the ECO stage, that stage included, are those of commit 6627f8b.
   runs (lane-budgets-3); it is laid out with the next layout, since the
   lane's constraints are an input of its synthesis stamp.
 
-**The window time when the four lanes walk one order of banks is missed
-in release 1.4's layout.** The bench run `lockstep` takes 81,986 cycles
-for each of its windows against the limit of 60,000: one bank takes 10 of
-the triangle's 55 updates, so four lanes ask it for 0.73 updates a cycle
-against the 0.5 that it sustains. `make bench` lists the run as a miss.
-Merging a lane's updates of one word closes the windows on the bench: a
-queue of 16 updates in each lane's port (commits fbf1df4 and 3aa78a0)
-gave 56,713 and 56,698 cycles (bench-lmerge-2). But that queue made the
-lane floorplan, which sizes the outline from the lane's cells, draw a die
-of 940.32 x 846.72 um against the locked 869.76 x 782.46 um, and in the
-locked core the lane would be at about 71% against the specification's
-58% +/- 2 (lane-layout-16). The merge stores tried in the crossbar filled
-the top's centre fence to 90.5% and 77.4% (release-make-12 and -13). The
-queue was therefore reverted (commit 717729a), and the window time stays
-open until the outlines or the utilization band allow a merge store.
+**The window time when the four lanes walk one order of banks is missed,
+and the locked memory organization cannot meet it for every triangle of the
+supported load.** A bank sustains 0.5 updates a cycle, so when every lane
+walks triangles of one bank pattern a window takes at least twice its
+busiest bank's updates. On release 1.4's RTL the bench run `lockstep`
+takes 81,986 cycles for each of its windows against the limit of 60,000
+(one bank takes 10 of the triangle's 55 updates), and the run
+`lockstep_shapes` takes 106,562, 73,806 and 65,616 cycles for three more
+shapes, each within 90 cycles of that bound (bench-shapes-1). Merging a
+lane's updates of one word helps only where the lane revisits words: a
+queue of 16 in each lane's port (commit 3aa78a0) closes both `lockstep`
+windows and the first shape but leaves the other two at 73,806 and 65,612
+cycles (bench-shapes-2), and the third shape has eight distinct words on
+one bank, so that no merge store can close it (run record "bank load with
+the lanes in step"). That queue also did not fit the locked lane outline
+at the specification's 58% +/- 2 (lane-layout-16), and the merge stores
+tried in the crossbar filled the top's centre fence to 90.5% and 77.4%
+(release-make-12 and -13). No bank map alone helps either, since any map
+puts two words of a small block in one bank and a triangle can revisit
+both on each of its six planes. A mend needs more bank capacity, which the
+requirements' 16 single-port macros and the locked die fix, or a store that
+merges every update of a word whatever its mask, with each pixel's
+increments, together with a map that spreads a shape's words; that store
+was not tried and is larger than those that did not fit. `make bench`
+lists both runs as misses.
 
 Release 1.3 is commit 1df249c, from one `make signoff SIGNOFF_RECORD=1`
 of a clean clone of that commit (release-make-11, 00:02 to 03:29 UTC on
@@ -207,8 +217,10 @@ crossbar nets that the ECO stage's reroutes had made (run record "release
 1.1", sections 7, 8 and 10).
 
 The commits after 4eee950 change the lane's constraints and sign-off
-budgets of `scan_in` for the next layout (commit 2d5b666) and add records
-and documents. The commits from 1df249c to 2171195 change the idle power
+budgets of `scan_in` for the next layout (commit 2d5b666), add the bench
+run `lockstep_shapes` with its case and the bank load script
+`model/bank_load.py`, and add records and documents; the RTL is release
+1.4's. The commits from 1df249c to 2171195 change the idle power
 and flat timing checks (a driver on a one-pin net counted apart) and add
 records and documents; they change no design or layout stage. The commits from f665e5c to 2835216 add records, documents and the
 analysis scripts of flow/reports, and make `make hold-classes` and `make
@@ -293,7 +305,7 @@ release-make-16's, in the same build.
 | Clock skew, sign-off's figure | none set | 1.053 ns (release 1.3: 0.867) | top-signoff-18 |
 | Views' clock-tree arcs | span the port registers at every corner | both levels, every clock and corner match within 1 ps | view-arcs-3 |
 | AXI4-Lite clock | 60 MHz, related to clk; port registers within 0.1 ns of `clk`'s at slow | port registers 3.119 against 3.058 ns (+0.061 ns); sign-off's means over every register 3.172 against 3.221 ns | view-arcs-3, top-signoff-18 |
-| Window render time | 60,000 cycles | workload 56,770 cycles; **the `lockstep` windows 81,986 cycles each, a listed miss** | top-signoff-18, bench-lockstep-1 and `make bench` |
+| Window render time | 60,000 cycles | workload 56,770 cycles; **the `lockstep` windows 81,986 cycles each and the `lockstep_shapes` windows 106,562, 73,806 and 65,616, listed misses** | top-signoff-18, bench-shapes-1 and `make bench` |
 | Update written into its macro | 7 cycles at every bank | 7 cycles at all 16 banks from all 4 lanes | the latency step of release-make-17 |
 | Lane port split | the top within its share at every lane port, slow and fast | **scan inputs 1.277 ns over their 4.2 ns at slow** (lane 3's `scan_in[0]`, from the top's `scan_in[6]`); every other group inside, the update outputs by 0.489 ns; with the split of commit 2d5b666 (6.583 ns for `scan_in`) every group inside, the scan inputs by 1.106 ns | lane-budgets-2, lane-budgets-3 |
 | Top outline | rectangle, aspect 1.0 to 1.25 | 2,854.60 x 2,649.32 um, 1.08 | top-signoff-18 |
@@ -446,6 +458,7 @@ tests, and `rumur` runs the Murphi models.
 | `make signoff` | both levels from synthesis to GDS with the ECO and antenna stages and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, the stricter antenna reading, a step added after release 1.0, the clock slew check, added in release 1.2, the view arc check, added in release 1.3, and the lane port split check, added in release 1.4), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make views`, `make budgets` | hand-off views of both levels in build/views, with the lists of spare cells, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
+| `make bank-load` | the busiest bank of each bench window, and of each triangle shape of at most 55 steps without merging and with ideal merge stores, with the window time that it bounds when the lanes walk in step (run record "bank load with the lanes in step") |
 | `make bench` | builds and runs the bench runs of design.json, the extra run `random55` (4,096 different triangles of 55 steps) and the runs listed as misses in tb/tb.mk, which must fail |
 | `make model` | the Murphi models of the bank pipeline and the window handover |
 | `make final-lane views-lane` | the lane from synthesis to GDS, netlist, SPEF, SDC, LEF and Liberty |
@@ -554,11 +567,14 @@ stand-in `make check-top-rtl-synth` stays a step of `make signoff`.
 Known weaknesses and open items:
 
 * The window time with the four lanes walking one order of banks is
-  missed: 81,986 cycles for each `lockstep` window against 60,000. A
-  merge store of about 16 updates a lane meets it on the bench but fits
-  neither the top's centre nor the locked lane outline at the lane's
-  utilization band (run record "release 1.4", section 1). The run is a
-  listed miss of `make bench`.
+  missed: 81,986 cycles for each `lockstep` window and up to 106,562 for
+  the `lockstep_shapes` windows against 60,000. A window takes at least
+  twice its busiest bank's updates, and one shape puts eight distinct
+  words on one bank, so no merge store closes every window of the
+  supported load with the present bank map, and no map closes it without
+  a store that merges a word's updates whatever their mask (run record
+  "bank load with the lanes in step"). Both runs are listed misses of
+  `make bench`.
 * The lane port split of release 1.4's layout leaves the top 4.2 ns ahead
   of `scan_in`, and the top takes 5.477 ns into lane 3 (lane-budgets-2).
   The constraints after the release (commit 2d5b666) give `scan_in` 6.583
