@@ -454,7 +454,7 @@ tests, and `rumur` runs the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (38 minutes from a clean clone of 2d5b666 with an empty HOME, beside a release run; ci-2d5b666) |
+| `bash .ci/run` (runs `make ci`) | the test command: model tests; sign-off of lock, design, bench, coverage and mutants of both levels; the lane and the top through placement with their checks; `signoff run --early` on both levels; the latency test, the four-state simulation, the scan flushes, the bench with its lane clock enable check, the flat-timing verdict cases and the antenna demonstration (41 minutes from a clean clone of 8a12993 with an empty HOME, beside a release run; ci-8a12993) |
 | `make signoff` | both levels from synthesis to GDS with the ECO and antenna stages and the hand-off views, both full sign-off runs and the own checks (latency, four-state, scan flushes, floorplan targets, the rtl stand-in, flat timing, idle power, the stricter antenna reading, a step added after release 1.0, the clock slew check, added in release 1.2, the view arc check, added in release 1.3, and the lane port split check, added in release 1.4), with thread counts pinned; it fails if any step fails. A sign-off run that ends SIGNOFF OPEN counts as open, not failed, only if every pending row of its level is a 'tool:' row; an open level is not signed off (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make views`, `make budgets` | hand-off views of both levels in build/views, with the lists of spare cells, and the partition budget tables of the integration notes |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -630,7 +630,10 @@ lane-budgets-3 read the same build with the lane constraints of commit
 2d5b666. Release 1.3's column comes from its runs on commit 1df249c with
 the idle power and flat timing checks of commit 2171195, release 1.2's
 from commit 9827eb2, release 1.1's from f665e5c and release 1.0's from
-367dcd0. The commits after 2d5b666 change records and documents only. CI
-(`bash .ci/run`) passed from a clean clone of commit 2d5b666 with an
-empty HOME in 38 minutes (ci-2d5b666), and before it from clean clones of
-8f5ec27, 1df249c, 9827eb2, cca83f6 and c9b5d27.
+367dcd0. The commits after 2d5b666 change the bench, its cases, the
+model's scripts, records and documents; the bench windows of
+`lockstep_shapes` and the bank figures come from bench-shapes-1 and -2 and
+bank-load-1 on commit 8a12993. CI (`bash .ci/run`) passed from a clean
+clone of commit 8a12993 with an empty HOME in 41 minutes (ci-8a12993),
+and before it from clean clones of 2d5b666, 8f5ec27, 1df249c, 9827eb2,
+cca83f6 and c9b5d27.
