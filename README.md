@@ -50,7 +50,12 @@ up to the ECO stage, that stage included, are those of commit 6627f8b.
   `scan_out` (6.583 ns at the top), which the lane of this layout meets
   (lane-split-1) and with which the check passes on the same sign-off
   runs (lane-budgets-3); it is laid out with the next layout, since the
-  lane's constraints are an input of its synthesis stamp.
+  lane's constraints are an input of its synthesis stamp. That layout,
+  release-make-18 (a clean clone of commit 0a39a0b), was under way when
+  these figures were written: its lane is signed off (lane-signoff-26,
+  SIGNOFF PASS with 28 checks, setup +0.050 ns, hold +0.080 ns) and its
+  top was routed with 0 violations (top-route-14) and was in the ECO
+  stage (top-eco-29).
 
 **The window time when the four lanes walk one order of banks is missed,
 and the locked memory organization cannot meet it for every triangle of the
@@ -578,8 +583,9 @@ Known weaknesses and open items:
 * The lane port split of release 1.4's layout leaves the top 4.2 ns ahead
   of `scan_in`, and the top takes 5.477 ns into lane 3 (lane-budgets-2).
   The constraints after the release (commit 2d5b666) give `scan_in` 6.583
-  ns; the lane as laid out meets them (lane-split-1, +0.239 ns), but no
-  layout has been built from them.
+  ns; the lane as laid out meets them (lane-split-1, +0.239 ns). The
+  layout built from them (release-make-18) has a signed-off lane
+  (lane-signoff-26) and a top that had not reached sign-off.
 * The lane's update outputs keep 0.092 ns of their 1.0 ns share at the
   slow corner (lane-signoff-25).
 * The ECO stage gives a gate pin one antenna diode and writes its database
