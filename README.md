@@ -55,7 +55,8 @@ up to the ECO stage, that stage included, are those of commit 6627f8b.
   these figures were written: its lane is signed off (lane-signoff-26,
   SIGNOFF PASS with 28 checks, setup +0.050 ns, hold +0.080 ns) and its
   top was routed with 0 violations (top-route-14) and was in the ECO
-  stage (top-eco-29).
+  stage, whose third round read +0.126 ns of setup and +0.023 ns of hold
+  (top-eco-29).
 
 **The window time when the four lanes walk one order of banks is missed,
 and the locked memory organization cannot meet it for every triangle of the
