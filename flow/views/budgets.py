@@ -56,7 +56,8 @@ LANE_GROUPS = [
     ("Triangle port", "out", "clk", "tri_ready"),
     ("Update port", "in", "clk", "upd_ready"),
     ("Update port", "out", "clk", "upd_valid upd_data[*] upd_marker"),
-    ("Scan", "in", "clk", "scan_en scan_in[*]"),
+    ("Scan enable", "in", "clk", "scan_en"),
+    ("Scan", "in", "clk", "scan_in[*]"),
     ("Scan", "out", "clk", "scan_out[*]"),
 ]
 
