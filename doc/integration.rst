@@ -17,16 +17,16 @@ and the top-level logic. The controller sees the top level only. The lane's
 views are handed over as well, because the top's views rest on them and
 flat timing reads them.
 
-These notes describe release 1.4, the layout built by ``make signoff`` in
-one clean checkout (runs release-make-14, -16 and -17, commit 4eee950).
-Both levels are signed off: the lane with SIGNOFF PASS (lane-signoff-25,
-release run lane-release-11) and the top with SIGNOFF PASS
-(top-signoff-18). Release 1.4 takes FILTER at the window-start handshake,
-splits the cycle at every lane port between the lane and the top (section
-4.2) and adds Metal5 straps to the lane's grid; the pins and outlines are
-release 1.3's. The figures of sections 2 and 4 come from top-signoff-18,
-lane-signoff-25, flat-sta-18, view-arcs-3 and the budget tables of
-budgets-7 in that run's build; the supply figures of section 6 and the
+These notes describe release 1.5, the layout built by ``make signoff`` in
+one clean checkout (run release-make-19, commit e6ddcef). Both levels are
+signed off: the lane with SIGNOFF PASS (lane-signoff-27, release run
+lane-release-12) and the top with SIGNOFF PASS (top-signoff-19). Release
+1.5 holds the split of the cycle at every lane port between the lane and
+the top (section 4.2) in the constraints and sign-off of both levels; the
+pins and outlines are release 1.3's. The figures of sections 2 and 4 come
+from top-signoff-19, lane-signoff-27, flat-sta-19, view-arcs-4,
+lane-budgets-4 and the budget tables of budgets-8 in that run's build,
+and those of section 6 from the two sign-off runs; the
 view checks of section 7.3 are those of earlier releases where a run of
 them is named. Section 9 lists what is estimated or still open, and
 section 7.4 gives the command that prints the budget tables again from a
@@ -61,25 +61,25 @@ and these arcs span the port registers (the first register behind each
 input and the last ahead of each output), not every register of the
 block. The arcs and the port registers' arrivals are given in the
 following table (ns, rise), from ``make view-arcs`` on the final databases
-of release-make-17 (view-arcs-3).
+of release-make-19 (view-arcs-4).
 
 ========== ======== ====== ============ =========== ============
 Level      Clock    Corner Arcs         Port mean   Port pins
 ========== ======== ====== ============ =========== ============
-sterna_vsr clk      slow   2.776-3.678  3.058       940
-sterna_vsr clk      typ    1.719-2.462  1.922       940
-sterna_vsr clk      fast   1.159-1.753  1.299       940
-sterna_vsr lite_clk slow   3.111-3.131  3.119       44
-sterna_vsr lite_clk typ    1.934-1.946  1.939       44
-sterna_vsr lite_clk fast   1.313-1.322  1.317       44
-vsr_lane   clk      slow   1.145-1.339  1.315       586
-vsr_lane   clk      typ    0.726-0.848  0.831       586
-vsr_lane   clk      fast   0.485-0.567  0.554       586
+sterna_vsr clk      slow   2.766-3.769  3.083       940
+sterna_vsr clk      typ    1.712-2.531  1.943       940
+sterna_vsr clk      fast   1.154-1.803  1.315       940
+sterna_vsr lite_clk slow   3.113-3.135  3.121       44
+sterna_vsr lite_clk typ    1.935-1.950  1.940       44
+sterna_vsr lite_clk fast   1.314-1.325  1.317       44
+vsr_lane   clk      slow   1.143-1.349  1.320       586
+vsr_lane   clk      typ    0.722-0.852  0.831       586
+vsr_lane   clk      fast   0.480-0.566  0.552       586
 ========== ======== ====== ============ =========== ============
 
 A parent that balances its clock tree against one number per clock pin
 balances against the mean of the port registers in this table, which is
-the midpoint of the arcs to within 0.08 ns at the lane and within 0.17 ns
+the midpoint of the arcs to within 0.08 ns at the lane and within 0.19 ns
 at the top. The top's max arc is set by the lanes' clock pins with the
 lanes' own arcs added, because scan chains 0 to 7 enter and leave the
 lanes directly; the top's own port registers end earlier. The top reads the lane's views by the same rule: its clock tree
@@ -88,10 +88,11 @@ stage balances each lane's clock pin against the lane's
 block's other registers spread further than its port registers: on
 release 1.3 the groups of the top's ``clk`` lay between 3.13 and 3.93 ns
 at the slow corner on the flow's final arrivals (the SRAM roots 0.53 to
-0.86 ns ahead, designed 0.8 ns; not read on release 1.4), and sign-off's
-clock skew figure over every register is 1.053 ns (top-signoff-18).
+0.86 ns ahead, designed 0.8 ns; not read on releases 1.4 and 1.5), and
+sign-off's clock skew figure over every register is 1.117 ns
+(top-signoff-19).
 Sign-off's own mean over every ``clk`` register, with the SDC's input
-driver and derates, is 3.221 ns at the slow corner.
+driver and derates, is 3.239 ns at the slow corner.
 
 Before release 1.3 the views' arcs spanned every register, and
 ``write_timing_model`` took a hardened lane's pin arrival without the
@@ -100,27 +101,27 @@ ns against port registers at 1.18 to 1.43 ns. A parent tree balanced to
 release 1.2's views must be trimmed again.
 
 The block's ``lite_clk`` port registers receive their clock at a mean of
-3.119 ns and its ``clk`` port registers at a mean of 3.058 ns at the slow
-corner (1.317 and 1.299 ns at the fast corner), so ``lite_clk`` arrives
-0.061 ns after ``clk`` at the slow corner (view-arcs-3). The worst
-crossing paths of top-signoff-18 (func mode, printed by budgets-7) are
+3.121 ns and its ``clk`` port registers at a mean of 3.083 ns at the slow
+corner (1.317 and 1.315 ns at the fast corner), so ``lite_clk`` arrives
+0.038 ns after ``clk`` at the slow corner (view-arcs-4). The worst
+crossing paths of top-signoff-19 (func mode, printed by budgets-8) are
 given in the following table (ns).
 
 ============= ====== ===== =====
 Crossing      Corner Setup Hold
 ============= ====== ===== =====
-clk->lite_clk slow   3.114 1.161
-clk->lite_clk fast   6.132 0.459
-lite_clk->clk slow   2.889 0.687
-lite_clk->clk fast   6.284 0.278
+clk->lite_clk slow   3.224 1.177
+clk->lite_clk fast   6.193 0.485
+lite_clk->clk slow   3.052 0.698
+lite_clk->clk fast   6.358 0.280
 ============= ====== ===== =====
 
 A lag of ``lite_clk`` behind ``clk`` at the pins adds to the setup slack
 of the paths into ``lite_clk`` and to the hold slack of the paths out of
 it, and takes the same from the other two. With these figures every
 crossing passes at the slow and fast corners with ``lite_clk`` lagging
-``clk`` at the pins by -0.278 to +0.459 ns, which holds the aligned edges
-that the specification states with at least 0.27 ns to spare on either
+``clk`` at the pins by -0.280 to +0.485 ns, which holds the aligned edges
+that the specification states with at least 0.28 ns to spare on either
 side.
 
 3. Resets
@@ -183,39 +184,39 @@ scan_en, scan_in, scan_out in shift          both     10.0        10
 ============================================ ======== =========== =========
 
 The measured slack of each interface in the functional mode is given in
-the following table (ns, run top-signoff-18, printed by budgets-7). Setup
+the following table (ns, run top-signoff-19, printed by budgets-8). Setup
 and hold are the worst paths from the inputs or to the outputs at each
 corner, with the budgets above, the sign-off extraction and 5% derates.
 
 =================== === ======== ===== ====== ========== ========= ========== =========
 Interface           Dir Clock    Ports Budget Setup slow Hold slow Setup fast Hold fast
 =================== === ======== ===== ====== ========== ========= ========== =========
-Core reset          in  clk      1     4.2    2.584      0.492     3.312      0.211
-Triangle stream     in  clk      130   4.2    1.209      0.451     2.835      0.213
-Triangle stream     out clk      1     4.2    1.622      0.550     3.211      0.107
-Window start        in  clk      10    4.2    0.599      0.432     2.553      0.206
-Window start        out clk      1     4.2    1.560      0.545     3.178      0.105
-Pixel stream        in  clk      1     3.3    0.150      0.679     3.037      0.240
-Pixel stream        out clk      66    3.3    3.374      0.431     4.346      0.120
-Register reset      in  lite_clk 1     7.5    7.446      0.539     8.389      0.120
-AXI4-Lite           in  lite_clk 65    7.5    4.259      0.243     7.237      0.061
-AXI4-Lite           out lite_clk 41    7.5    6.384      0.455     7.977      0.152
+Core reset          in  clk      1     4.2    2.565      0.510     3.305      0.217
+Triangle stream     in  clk      130   4.2    1.148      0.472     2.812      0.221
+Triangle stream     out clk      1     4.2    1.533      0.517     3.186      0.095
+Window start        in  clk      10    4.2    0.614      0.454     2.560      0.211
+Window start        out clk      1     4.2    1.455      0.506     3.145      0.093
+Pixel stream        in  clk      1     3.3    0.180      0.658     3.060      0.220
+Pixel stream        out clk      66    3.3    2.657      0.454     4.117      0.140
+Register reset      in  lite_clk 1     7.5    7.367      0.602     8.361      0.142
+AXI4-Lite           in  lite_clk 65    7.5    4.166      0.246     7.212      0.062
+AXI4-Lite           out lite_clk 41    7.5    6.395      0.440     7.981      0.147
 Scan enable         in  both     1     3.0    none       none      none       none
-Scan chains 0 to 10 in  clk      11    3.0    1.693      0.373     3.664      0.080
-Scan chains 0 to 10 out clk      11    3.0    2.445      0.879     3.659      0.285
-Scan chain 11       in  lite_clk 1     3.0    12.135     0.419     12.887     0.145
-Scan chain 11       out lite_clk 1     3.0    11.889     1.273     12.696     0.582
+Scan chains 0 to 10 in  clk      11    3.0    1.325      0.402     3.483      0.073
+Scan chains 0 to 10 out clk      11    3.0    2.161      0.924     3.548      0.265
+Scan chain 11       in  lite_clk 1     3.0    12.150     0.408     12.892     0.141
+Scan chain 11       out lite_clk 1     3.0    12.009     1.163     12.792     0.496
 =================== === ======== ===== ====== ========== ========= ========== =========
 
 Every budget is met at both corners. The tightest are ``pix_tready``
-(0.150 ns of setup at the slow corner, into the streamer's FIFO
-registers, which is the block's worst path), the AXI4-Lite inputs (0.061
-ns of hold at the fast corner, at ``axil_wdata[3]``) and the scan inputs
-(0.080 ns of hold at the fast corner). The port registers' clocks lie
-within 0.391 ns of the mean arrival that the budgets count from at every
-corner (run top-signoff-18). ``scan_en`` is held by case analysis in both
-modes, so no path is timed from it. In shift mode the scan ports have at
-least 26.360 ns of setup slack and 0.080 ns of hold slack.
+(0.180 ns of setup at the slow corner, into the streamer's FIFO
+registers), the AXI4-Lite inputs (0.062 ns of hold at the fast corner, at
+``axil_wdata[3]``) and the scan inputs (0.073 ns of hold at the fast
+corner). The port registers' clocks lie within 0.419 ns of the mean
+arrival that the budgets count from at every corner (run
+top-signoff-19). ``scan_en`` is held by case analysis in both modes, so
+no path is timed from it. In shift mode the scan ports have at least
+25.992 ns of setup slack and 0.073 ns of hold slack.
 
 4.2 Lane
 --------
@@ -229,28 +230,27 @@ uncertainty leaves. The lane is
 constrained with the top's share as its external delay, and ``make
 lane-budgets`` holds the top to it on the two sign-off runs. In shift mode
 the scan ports have 10.0 ns. The lane's measured slack in the functional
-mode is given in the following table (ns, run budgets-7 on the outputs of
-lane-signoff-25, and for ``scan_in`` run lane-split-1 on the same lane with
-its 6.583 ns share).
+mode is given in the following table (ns, run budgets-8 on the outputs of
+lane-signoff-27).
 
 ====================== === ===== ===== ===== ========== ========= ========== =========
 Interface              Dir Clock Ports Top   Setup slow Hold slow Setup fast Hold fast
 ====================== === ===== ===== ===== ========== ========= ========== =========
-Reset and clock enable in  clk   2     4.2   1.308      0.734     2.974      0.232
-Coefficient bus        in  clk   21    4.2   0.722      0.385     2.719      0.120
-Triangle port          in  clk   118   4.2   1.093      0.280     2.833      0.083
-Triangle port          out clk   1     7.083 0.357      0.527     0.745      0.179
-Update port            in  clk   1     4.2   1.137      0.576     2.819      0.199
-Update port            out clk   34    7.083 0.092      0.459     0.665      0.155
+Reset and clock enable in  clk   2     4.2   1.277      0.730     2.957      0.231
+Coefficient bus        in  clk   21    4.2   0.979      0.411     2.778      0.128
+Triangle port          in  clk   118   4.2   1.077      0.298     2.827      0.089
+Triangle port          out clk   1     7.083 0.366      0.520     0.746      0.178
+Update port            in  clk   1     4.2   1.106      0.559     2.806      0.192
+Update port            out clk   34    7.083 0.050      0.443     0.653      0.148
 Scan enable            in  clk   1     4.2   none       none      none       none
-Scan                   in  clk   2     6.583 0.239      0.218     0.995      0.044
-Scan                   out clk   2     6.583 0.720      0.534     1.162      0.183
+Scan                   in  clk   2     6.583 0.214      0.724     0.973      0.277
+Scan                   out clk   2     6.583 0.714      0.553     1.158      0.192
 ====================== === ===== ===== ===== ========== ========= ========== =========
 
 Every lane port meets its share. The update outputs are the tightest, with
-0.092 ns of their 1.0 ns at the slow corner. ``scan_en`` is held by case
+0.050 ns of their 1.0 ns at the slow corner. ``scan_en`` is held by case
 analysis, so no path is timed from it. In shift mode the lane's scan
-ports have 28.489 ns of setup slack and 0.044 ns of hold slack.
+ports have 28.464 ns of setup slack and 0.192 ns of hold slack.
 
 ``make lane-budgets`` times the top's side as if every lane port used its
 whole share: it takes the top's setup slack at each lane pin from the
@@ -258,25 +258,25 @@ top's sign-off run and subtracts the lane's own slack at that port, at the
 slow and fast corners, and fails on a negative figure. Hold at the
 boundary is timed against the lane's own early arcs, in the top's sign-off
 run and in flat timing. The top's margin in each group at the slow corner
-is given in the following table (ns, run lane-budgets-3 on the sign-off
-runs of release 1.4 with the shares above).
+is given in the following table (ns, run lane-budgets-4 on the sign-off
+runs of release 1.5).
 
 ====================== === ===== ========== ========== ============= ====================
 Interface              Dir Top   Top slack  Lane slack Top at budget Worst pin
 ====================== === ===== ========== ========== ============= ====================
-Reset and clock enable in  4.2   5.205      1.813      3.393         ``u_lane0/clk_en``
-Coefficient bus        in  4.2   4.153      2.406      1.747         ``u_lane3/coef_data[8]``
-Triangle port          in  4.2   3.543      2.272      1.271         ``u_lane1/tri_data[25]``
-Triangle port          out 7.083 0.922      0.357      0.565         ``u_lane2/tri_ready``
-Update port            in  4.2   4.071      1.137      2.934         ``u_lane3/upd_ready``
-Update port            out 7.083 0.924      0.435      0.489         ``u_lane2/upd_data[3]``
-Scan                   in  6.583 1.925      0.819      1.106         ``u_lane3/scan_in[0]``
-Scan                   out 6.583 2.548      0.854      1.694         ``u_lane2/scan_out[0]``
+Reset and clock enable in  4.2   4.670      1.277      3.393         ``u_lane2/rst_n``
+Coefficient bus        in  4.2   4.147      2.406      1.741         ``u_lane3/coef_data[8]``
+Triangle port          in  4.2   4.002      2.478      1.525         ``u_lane1/tri_data[61]``
+Triangle port          out 7.083 0.738      0.366      0.371         ``u_lane2/tri_ready``
+Update port            in  4.2   4.126      1.106      3.020         ``u_lane3/upd_ready``
+Update port            out 7.083 0.884      0.452      0.432         ``u_lane2/upd_data[3]``
+Scan                   in  6.583 1.325      0.254      1.070         ``u_lane1/scan_in[0]``
+Scan                   out 6.583 2.161      0.714      1.447         ``u_lane2/scan_out[1]``
 ====================== === ===== ========== ========== ============= ====================
 
 Every group keeps its split at the slow corner and at the fast corner,
-where the least margin is 2.436 ns. Release 1.4's layout was built with
-4.2 ns for the top ahead of ``scan_in``, against which the top misses by
+where the least margin is 2.390 ns. Release 1.4's layout was built with
+4.2 ns for the top ahead of ``scan_in``, against which its top missed by
 1.277 ns (lane-budgets-2).
 
 4.3 Lane boundary in flat timing
@@ -284,24 +284,24 @@ where the least margin is 2.436 ns. Release 1.4's layout was built with
 
 Flat timing joins the netlists and extraction of both levels and times the
 paths across the lane boundary directly, without the lane's Liberty view.
-The worst boundary paths of run flat-sta-18 (release 1.4) are given in the
+The worst boundary paths of run flat-sta-19 (release 1.5) are given in the
 following table (ns).
 
 ===== ====== ================= ================ =================== ==================
 Mode  Corner Into lanes, setup Into lanes, hold Out of lanes, setup Out of lanes, hold
 ===== ====== ================= ================ =================== ==================
-func  slow   1.187             0.506            0.877               0.533
-func  fast   3.462             0.041            3.677               0.125
-shift slow   25.854            0.506            27.106              0.533
-shift fast   28.129            0.041            28.344              0.125
+func  slow   0.781             0.601            0.670               0.618
+func  fast   3.285             0.026            3.572               0.171
+shift slow   25.448            0.601            26.837              0.618
+shift fast   27.952            0.026            28.239              0.171
 ===== ====== ================= ================ =================== ==================
 
 Every boundary path passes. The tightest are the lanes' outputs into the
-top at the slow corner (0.877 ns of setup) and the lane inputs at the fast
-corner (0.041 ns of hold). Each lane's ``rst_n`` and ``clk_en`` come from
-its own copy beside the pins, with at least 0.429 and 0.811 ns of hold at
-the fast corner in both modes (flat-sta-18, build/flat/boundary.txt of the
-run).
+top at the slow corner (0.670 ns of setup) and the lane inputs at the fast
+corner (0.026 ns of hold, from the distributor into lane 2's triangle
+port). Each lane's ``rst_n`` and ``clk_en`` come from its own copy beside
+the pins, with at least 0.419 and 0.771 ns of hold at the fast corner in
+both modes (flat-sta-19, build/flat/boundary.txt of the run).
 
 5. Pins and layers
 ==================
@@ -354,8 +354,8 @@ and belongs to the controller's own budget.
 ========== ===== ====================== ==============
 Level      Share Worst drop             Run
 ========== ===== ====================== ==============
-sterna_vsr 2%    0.090% VDD, 0.105% VSS top-signoff-18
-vsr_lane   1%    0.065% VDD, 0.056% VSS lane-signoff-25
+sterna_vsr 2%    0.090% VDD, 0.104% VSS top-signoff-19
+vsr_lane   1%    0.065% VDD, 0.057% VSS lane-signoff-27
 ========== ===== ====================== ==============
 
 7. Views
@@ -499,13 +499,12 @@ each level, mode and corner, and takes about one minute. It first checks
 that the lane's Liberty views are those that the top's run read. The run
 names only label the output. The tables of these notes were printed by::
 
-   make budgets THREADS=4 BUDGETS_TOP_RUN=top-signoff-15 \
-     BUDGETS_LANE_RUN=lane-signoff-18 BUDGETS_FLAT_RUN=flat-sta-15
+   make budgets THREADS=8 BUDGETS_TOP_RUN=top-signoff-19 \
+     BUDGETS_LANE_RUN=lane-signoff-27 BUDGETS_FLAT_RUN=flat-sta-19
 
-in the build of ``make signoff`` (release-make-10), with the sign-off runs'
-default output folders (run budgets-4). ``make budgets`` starts no layout
-stage. Release 1.0's tables were printed by the same command in
-release-make-6's and release-make-7's builds.
+in the build of ``make signoff`` (release-make-19), with the sign-off runs'
+default output folders (run budgets-8). ``make budgets`` starts no layout
+stage.
 
 8. Scan
 =======
@@ -517,7 +516,7 @@ top's ``scan_in`` and ``scan_out`` as given in the following table.
 Chains   Registers                           Length
 ======== =================================== ==============================
 0 to 7   lane L owns chains 2L and 2L+1       1,558 flip-flops each
-8 to 10  top level, clk domain               2,458, 2,458 and 2,457
+8 to 10  top level, clk domain               2,463, 2,463 and 2,462
 11       top level, lite_clk domain          75
 ======== =================================== ==============================
 
@@ -555,12 +554,8 @@ The following items are open:
   it, in which a diffusion protects a gate only from the metal step that
   joins it (``make antenna-strict``, bar 200): it finds no item at either
   level of release 1.1 (antenna-strict-6), release 1.2
-  (antenna-strict-7) or release 1.4 (antenna-strict-9). Release 1.0's top
-  had one net at 200.5.
-* Release 1.4's lane was laid out with 4.2 ns for the top ahead of
-  ``scan_in``, which the top misses by 1.277 ns (section 4.2). The lane
-  meets the share of 6.583 ns that these notes give, but its sign-off run
-  was made with the older constraints.
+  (antenna-strict-7), release 1.4 (antenna-strict-9) or release 1.5
+  (antenna-strict-10). Release 1.0's top had one net at 200.5.
 * The window time at the supported load is missed when the four lanes
   walk one order of banks (Sterna-VSR specification, sections 5.3 and 6).
 * The top's Liberty models give clock tree path arcs that do not hold the
