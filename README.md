@@ -230,7 +230,7 @@ and the bank figures from bench-shapes-1 and bank-load-1 on commit
 8a12993, whose RTL is release 1.5's. The commits after e6ddcef add
 records and documents and give `scan_en` a group of its own in the lane
 tables of `make budgets`; they change no design or layout stage. CI
-(`bash .ci/run`) passed from a clean clone of commit e6ddcef with an empty
-HOME in 1,103 s on 5 cores (ci-e6ddcef), and before it from clean
-clones of 8a12993, 2d5b666, 8f5ec27, 1df249c, 9827eb2, cca83f6 and
-c9b5d27.
+(`bash .ci/run`) passed from a clean clone of commit 6025d8e with an empty
+HOME in 1,016 s on 8 cores (ci-6025d8e), and before it from clean clones
+of e6ddcef (ci-e6ddcef), 8a12993, 2d5b666, 8f5ec27, 1df249c, 9827eb2,
+cca83f6 and c9b5d27.
