@@ -303,6 +303,240 @@ proc row_point {x y} {
   return $best
 }
 
+# ---------------------------------------------------------------------------
+# Clock paths round the macros
+# ---------------------------------------------------------------------------
+# The SRAMs leave a wire only Metal5 and the lanes none, so a clock wire
+# whose straight line crosses a macro is routed round it. Cells placed
+# along that straight line landed in the arm channels, from which the
+# routed wires ran round the arms: 1,620 um where the placement estimate
+# read 449 um, and 0.468 ns of slew at the slow corner on the global route
+# (clkbuf_2_1_1_clk/A, the trunk in the west arm, run top-groute-43). Such
+# a path takes an L whose two legs cross no macro, or else the shortest way
+# round the macros on a grid.
+proc macro_boxes {} {
+  if {![info exists ::macro_boxes]} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    # A gap under 30 um between two macros holds no rows and few tracks,
+    # such as the 15 um between an arm's two macro pairs, and counts as
+    # a macro too
+    set narrow [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set gaps {}
+    foreach a $boxes {
+      lassign $a ax0 ay0 ax1 ay1
+      foreach b $boxes {
+        lassign $b bx0 by0 bx1 by1
+        set x0 [expr {max($ax0, $bx0)}]
+        set x1 [expr {min($ax1, $bx1)}]
+        set y0 [expr {max($ay0, $by0)}]
+        set y1 [expr {min($ay1, $by1)}]
+        if {$x1 > $x0 && $by0 > $ay1 && $by0 - $ay1 < $narrow} {
+          lappend gaps [list $x0 $ay1 $x1 $by0]
+        }
+        if {$y1 > $y0 && $bx0 > $ax1 && $bx0 - $ax1 < $narrow} {
+          lappend gaps [list $ax1 $y0 $bx0 $y1]
+        }
+      }
+    }
+    set ::macro_boxes [concat $boxes $gaps]
+    utl::info FLW 218 "clock paths avoid [llength $boxes] macros and [llength $gaps] narrow gaps between them"
+  }
+  return $::macro_boxes
+}
+
+# The centre square {x0 y0 x1 y1}: between the lanes' inner corners
+proc centre_square {} {
+  if {![info exists ::centre_square]} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set mid_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set mid_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x0 y0 x1 y1
+    set lanes 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "vsr_lane"} continue
+      set box [$inst getBBox]
+      if {[$box xMax] <= $mid_x} {
+        set x0 [expr {max($x0, [$box xMax])}]
+      } else {
+        set x1 [expr {min($x1, [$box xMin])}]
+      }
+      if {[$box yMax] <= $mid_y} {
+        set y0 [expr {max($y0, [$box yMax])}]
+      } else {
+        set y1 [expr {min($y1, [$box yMin])}]
+      }
+      incr lanes
+    }
+    if {$lanes != 4} {
+      utl::error FLW 215 "$lanes lanes found for the centre square, not 4"
+    }
+    set ::centre_square [list $x0 $y0 $x1 $y1]
+  }
+  return $::centre_square
+}
+
+# Nearest point of the centre square, 10 um inside its edge
+proc centre_point {x y} {
+  lassign [centre_square] x0 y0 x1 y1
+  set inset [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [list [expr {min(max($x, $x0 + $inset), $x1 - $inset)}] \
+               [expr {min(max($y, $y0 + $inset), $y1 - $inset)}]]
+}
+
+proc in_centre {x y} {
+  lassign [centre_square] x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+# 1 where the straight line between two points passes over a macro or a
+# narrow gap, more than 1 um inside it
+proc crosses_macro {x0 y0 x1 y1} {
+  set inset [[ord::get_db_block] getDbUnitsPerMicron]
+  set steps 128
+  for {set step 0} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+    set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+    foreach box [macro_boxes] {
+      lassign $box bx0 by0 bx1 by1
+      if {$x > $bx0 + $inset && $x < $bx1 - $inset && $y > $by0 + $inset && $y < $by1 - $inset} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Shortest path on a 10 um grid round the macros and narrow gaps, as
+# corner points from start to end, or an empty list where none is found
+proc grid_path {sx sy x y} {
+  set block [ord::get_db_block]
+  set step [expr {10 * [$block getDbUnitsPerMicron]}]
+  set die [$block getDieArea]
+  set nx [expr {int(ceil(double([$die xMax] - [$die xMin]) / $step))}]
+  set ny [expr {int(ceil(double([$die yMax] - [$die yMin]) / $step))}]
+  if {![info exists ::grid_blocked]} {
+    array set ::grid_blocked {}
+    foreach box [macro_boxes] {
+      lassign $box bx0 by0 bx1 by1
+      for {set i [expr {max(0, ($bx0 - [$die xMin]) / $step)}]} {$i < min($nx, ($bx1 - [$die xMin]) / $step + 1)} {incr i} {
+        set cx [expr {[$die xMin] + ($i + 0.5) * $step}]
+        if {$cx <= $bx0 || $cx >= $bx1} continue
+        for {set j [expr {max(0, ($by0 - [$die yMin]) / $step)}]} {$j < min($ny, ($by1 - [$die yMin]) / $step + 1)} {incr j} {
+          set cy [expr {[$die yMin] + ($j + 0.5) * $step}]
+          if {$cy > $by0 && $cy < $by1} {
+            set ::grid_blocked([expr {$j * $nx + $i}]) 1
+          }
+        }
+      }
+    }
+  }
+  set si [expr {min($nx - 1, max(0, ($sx - [$die xMin]) / $step))}]
+  set sj [expr {min($ny - 1, max(0, ($sy - [$die yMin]) / $step))}]
+  set ti [expr {min($nx - 1, max(0, ($x - [$die xMin]) / $step))}]
+  set tj [expr {min($ny - 1, max(0, ($y - [$die yMin]) / $step))}]
+  set source [expr {$sj * $nx + $si}]
+  set target [expr {$tj * $nx + $ti}]
+  array set parent [list $source -1]
+  set queue [list $source]
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    if {$cell == $target} break
+    set i [expr {$cell % $nx}]
+    set j [expr {$cell / $nx}]
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      if {$ni < 0 || $nj < 0 || $ni >= $nx || $nj >= $ny} continue
+      set next [expr {$nj * $nx + $ni}]
+      if {[info exists parent($next)]} continue
+      if {[info exists ::grid_blocked($next)] && $next != $target} continue
+      set parent($next) $cell
+      lappend queue $next
+    }
+  }
+  if {![info exists parent($target)]} {
+    return {}
+  }
+  set cells {}
+  for {set cell $target} {$cell != -1} {set cell $parent($cell)} {
+    set cells [linsert $cells 0 $cell]
+  }
+  # Corner points where the path turns, with the exact start and end
+  set points [list $sx $sy]
+  set last_di {}
+  set last_dj {}
+  foreach from [lrange $cells 0 end-1] to [lrange $cells 1 end] {
+    set di [expr {$to % $nx - $from % $nx}]
+    set dj [expr {$to / $nx - $from / $nx}]
+    if {$last_di ne "" && ($di != $last_di || $dj != $last_dj)} {
+      lappend points [expr {round([$die xMin] + ($from % $nx + 0.5) * $step)}] \
+                     [expr {round([$die yMin] + ($from / $nx + 0.5) * $step)}]
+    }
+    set last_di $di
+    set last_dj $dj
+  }
+  lappend points $x $y
+  return $points
+}
+
+# Corner points of a clock wire's path, start and end included: the
+# straight line, else an L of two clear legs, else the shortest way round
+# on the grid, else the way by the centre
+proc clock_path {sx sy x y} {
+  if {![crosses_macro $sx $sy $x $y]} {
+    return [list $sx $sy $x $y]
+  }
+  foreach {cx cy} [list $sx $y $x $sy] {
+    if {![crosses_macro $sx $sy $cx $cy] && ![crosses_macro $cx $cy $x $y]} {
+      return [list $sx $sy $cx $cy $x $y]
+    }
+  }
+  set points [grid_path $sx $sy $x $y]
+  if {[llength $points]} {
+    return $points
+  }
+  set points [list $sx $sy]
+  if {![in_centre $sx $sy]} {
+    lappend points {*}[centre_point $sx $sy]
+  }
+  if {![in_centre $x $y]} {
+    lappend points {*}[centre_point $x $y]
+  }
+  lappend points $x $y
+  return $points
+}
+
+# The point at a fraction of a path's length, rounded to the DBU
+proc path_point {points fraction} {
+  set lengths {}
+  set total 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+    lappend lengths $length
+    set total [expr {$total + $length}]
+  }
+  set goal [expr {$total * $fraction}]
+  set index 0
+  foreach length $lengths {
+    lassign [lrange $points [expr {2 * $index}] [expr {2 * $index + 3}]] x0 y0 x1 y1
+    if {$goal <= $length || $index == [llength $lengths] - 1} {
+      set part [expr {$length > 0 ? min(1.0, $goal / $length) : 0.0}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $part)}] [expr {round($y0 + ($y1 - $y0) * $part)}]]
+    }
+    set goal [expr {$goal - $length}]
+    incr index
+  }
+}
+
 proc driver_location {net} {
   set driver [$net getFirstOutput]
   if {$driver != "NULL"} {
@@ -342,8 +576,7 @@ proc insert_clock_delay {iterm count name} {
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
     set fraction [expr {($stage + 1.0) / ($count + 1.0)}]
-    lassign [row_point [expr {round($sx + ($x - $sx) * $fraction)}] \
-                       [expr {round($sy + ($y - $sy) * $fraction)}]] bx by
+    lassign [row_point {*}[path_point [clock_path $sx $sy $x $y] $fraction]] bx by
     $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
     set source $net
@@ -527,8 +760,7 @@ proc repair_clock_wires {target {passes 2} {tag ""}} {
         [$repeater findITerm A] connect $source
         [$repeater findITerm X] connect $out
         set fraction [expr {($index + 1.0) / ($count + 1.0)}]
-        lassign [row_point [expr {round($dx + ($cx - $dx) * $fraction)}] \
-                           [expr {round($dy + ($cy - $dy) * $fraction)}]] rx ry
+        lassign [row_point {*}[path_point [clock_path $dx $dy $cx $cy] $fraction]] rx ry
         $repeater setLocation $rx $ry
         $repeater setPlacementStatus PLACED
         set source $out

@@ -364,6 +364,48 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 141 "$resized tree buffers below the roots set to sg13g2_buf_8"
 
+# ---------------------------------------------------------------------------
+# Trunk buffers out of the arms
+# ---------------------------------------------------------------------------
+# The tree builder places the ungated trunk's branch points by geometry
+# alone, and two of them stood in the west arm's channels, one above the
+# other with two SRAMs between them. Their wire ran round the arm through
+# the centre: 1,620 um routed against 449 um estimated, 0.468 ns of slew at
+# the slow corner on the global route (run top-groute-43), and the worst
+# clock pins at sign-off on the branch below (release 1.5). With every
+# buffer of the trunk outside the arms and the cells below placed along
+# paths round the macros, the global route read 0.157 ns at worst, at an
+# arm gate's output (run top-groute-45). Every buffer of the trunk that
+# stands inside an arm moves to the nearest point of the centre square,
+# from which each of its loads is reached without crossing a macro.
+proc trunk_out_of_arms {} {
+  set block [ord::get_db_block]
+  set arms {}
+  foreach arm {0 1 2 3} {
+    lappend arms [arm_box $arm]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_[0-9]+(_[0-9]+_[0-9]+)?_clk$} [$inst getName]]} continue
+    lassign [[$inst findITerm A] getAvgXY] ok x y
+    foreach box $arms {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        lassign [row_point {*}[centre_point $x $y]] nx ny
+        $inst setLocation $nx $ny
+        $inst setPlacementStatus PLACED
+        utl::info FLW 216 [format "trunk buffer %s moved from %.1f %.1f to %.1f %.1f" [$inst getName] \
+          [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$nx / 1000.0}] [expr {$ny / 1000.0}]]
+        incr moved
+        break
+      }
+    }
+  }
+  utl::info FLW 217 "$moved trunk buffers moved out of the arms"
+}
+source [file join [file dirname [info script]] clock_groups.tcl]
+trunk_out_of_arms
+
 set_propagated_clock [all_clocks]
 
 # The SDC is read again, now that the port delays find their reference pins
@@ -663,7 +705,6 @@ feed_strip_root
 # Clock buffers are sized up ahead of the trim, so that the trim sees the
 # final drivers, and once more after it for the chains
 set clock_slew_target 0.11
-source [file join [file dirname [info script]] clock_groups.tcl]
 set resized [repair_clock_slew $clock_slew_target]
 utl::info FLW 152 "$resized clock buffers sized up for slew"
 
