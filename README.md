@@ -35,8 +35,18 @@ straps in the lane's supply grid. The RTL is release 1.4's.
   and the lane port split, every group inside its share at both corners
   (lane-budgets-4).
 * `make signoff` exited 1 on the clock slew check alone: 7 pins of the
-  top's clock network are over 0.15 ns at the slow corner (clock-slew-5,
-  in signoff/pending).
+  top's clock network are over 0.15 ns at the slow corner (clock-slew-5),
+  listed under the open items below.
+
+Commit 2a5aaec changes the top's clock tree stage so that no trunk buffer
+stands inside an arm and every trim stage and clock repeater is placed
+along a path round the macros (run record "clock paths round the
+macros"). At the global route it leaves 4 clock pins over 0.15 ns, worst
+0.157 ns at an arm gate's output, where release 1.5's scripts left 10,
+worst 0.468 ns (top-groute-45 against top-groute-43). Its build,
+release-make-20, was in the top's detailed route when this README was
+written, so none of its routed or sign-off figures is given here, and
+release 1.5 remains the released layout.
 
 **The window time with the four lanes walking one order of banks is
 missed, and the locked memory organization cannot meet it for every
@@ -175,9 +185,8 @@ checks, each seen to fail on a bad input; spare cells at both levels;
 with `scan_in` at the split of `scan_out`, laid out and held at both
 levels.
 
-Pending (signoff/pending): one row of the project's own, `clock-slew`,
-with its figure and the attempts behind it. No sign-off check of either
-level is pending.
+Pending (signoff/pending): none. No sign-off check of either level is
+pending.
 
 Open items and known weaknesses:
 
@@ -185,13 +194,25 @@ Open items and known weaknesses:
   missed: 81,986 cycles for each `lockstep` window and up to 106,562 for
   the `lockstep_shapes` windows against 60,000 (see above). Both runs are
   listed misses of `make bench`.
-* Clock slew: 7 pins of the top's clock network are over the SDCs' 0.15
-  ns at the slow corner, 4 at typical and 1 at fast, all of them buffer
-  inputs, worst 0.644 ns at the input of the repeater that the ECO stage
-  put on an H-tree branch (`clock_repeater_eco1_1_clknet_2_1_0_clk_0`).
-  Every register, SRAM and lane clock pin passes, and so does the whole
-  lane. Three attempts are recorded (run record "release 1.3", sections 4
-  and 7).
+* Clock slew, release 1.5. The top's clock network misses the SDCs' clock
+  slew limit of 0.15 ns. The project's clock slew check on release 1.5
+  (clock-slew-5) read, in its functional rows, 7 pins over at the slow
+  corner, 4 at typical and 1 at fast, worst 0.644 ns at the input of the
+  repeater that the ECO stage put on a trunk branch
+  (`clock_repeater_eco1_1_clknet_2_1_0_clk_0`); its shift rows were not
+  kept with the record. Every register, SRAM and lane clock pin passes,
+  and so does the whole lane. Sign-off's own electrical check passed on
+  release 1.5 and does not show these pins. The misses stand under these
+  names of sign-off's electrical check, and two more of its items:
+  * `sterna_vsr:electrical:slew/func/slow_1p08V_125C`
+  * `sterna_vsr:electrical:slew/func/typ_1p20V_25C`
+  * `sterna_vsr:electrical:slew/func/fast_1p32V_m40C`
+  * `sterna_vsr:electrical:slew/shift/slow_1p08V_125C`
+
+  The cause is the trunk's branch buffers in the west arm and the cells
+  below them placed across the SRAMs (run record "clock paths round the
+  macros", section 1). Commit 2a5aaec is the mend; its routed and
+  sign-off figures were not read.
 * Idle standard-cell power is 5.20 mW, 3.0% of full load, against the
   4.96 mW of release 1.2's figure and its allowance (below release 1.0's
   6.89 mW). The clock network's power by part (`make clock-power`) was not
@@ -229,7 +250,8 @@ commit e6ddcef (release 1.5), and the bench windows of `lockstep_shapes`
 and the bank figures from bench-shapes-1 and bank-load-1 on commit
 8a12993, whose RTL is release 1.5's. The commits after e6ddcef add
 records and documents and give `scan_en` a group of its own in the lane
-tables of `make budgets`; they change no design or layout stage. CI
+tables of `make budgets`, and commit 2a5aaec changes the top's clock tree
+stage (above); the figures of the targets table were not made with it. CI
 (`bash .ci/run`) passed from a clean clone of commit 6025d8e with an empty
 HOME in 1,016 s on 8 cores (ci-6025d8e), and before it from clean clones
 of e6ddcef (ci-e6ddcef), 8a12993, 2d5b666, 8f5ec27, 1df249c, 9827eb2,
