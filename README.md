@@ -252,7 +252,8 @@ and the bank figures from bench-shapes-1 and bank-load-1 on commit
 records and documents and give `scan_en` a group of its own in the lane
 tables of `make budgets`, and commit 2a5aaec changes the top's clock tree
 stage (above); the figures of the targets table were not made with it. CI
-(`bash .ci/run`) passed from a clean clone of commit 6025d8e with an empty
-HOME in 1,016 s on 8 cores (ci-6025d8e), and before it from clean clones
-of e6ddcef (ci-e6ddcef), 8a12993, 2d5b666, 8f5ec27, 1df249c, 9827eb2,
+(`bash .ci/run`) ran from a clean clone of commit 7f2cd97 with an empty
+HOME on 5 cores beside release-make-20 and ended after 2,469 s with no
+failed step in its log (ci-7f2cd97); before it, it passed from clean clones
+of 6025d8e in 1,016 s on 8 cores (ci-6025d8e), e6ddcef (ci-e6ddcef), 8a12993, 2d5b666, 8f5ec27, 1df249c, 9827eb2,
 cca83f6 and c9b5d27.
