@@ -116,7 +116,29 @@ pins over at the clock tree stage on placement parasitics, 4 over at the
 global route (worst 0.157 ns), setup +0.03 ns and hold +0.03 ns after
 repair, no overflow.
 
-The detailed route stage (top-route-17) started at 01:18 UTC. Its first
-pass took 25 minutes and left 56,782 violations for the later passes.
-This record was written while it ran; the routed, ECO and sign-off
-figures were not read.
+The detailed route stage (top-route-17) ran from 01:18 to 04:11 UTC. Its
+first route took until about 03:05 (56,782 violations after the first
+pass), and its three antenna rounds (142, 21 and 3 nets) each routed
+again to 0 violations, with no antenna violation left.
+
+The ECO stage (top-eco-31) extracts the routed database and reads every
+clock network pin before its first repair, at the slow and fast corners
+in functional mode (reports/5_eco_clock_slew_1.rpt)::
+
+   Scene slow   clock buffer   3206 pins   1 over   0.1507 ns  sram_root_3_0/A
+                clock gate       14 pins   0 over   0.1340 ns  g_arm_gate[0].u_gate/u_gate/GCLK
+                trim stage      218 pins   0 over   0.1489 ns  trim_cts1_sram_root_3_0_0/X
+                register clock 7649 pins   0 over   0.1259 ns
+   Scene fast   all           11109 pins   0 over   0.0622 ns  clock_repeater_1_clk_pin_1/A
+
+The one pin over is the input of an SRAM clock root, driven by the last
+stage of its trim chain (``sg13g2_buf_4``), which the ECO stage's sizing
+of clock buffers whose loads read over 0.13 ns takes up. The arm gates'
+outputs read 0.134 ns routed, against 0.155 ns on the global route. The
+ECO stage's first round read setup -0.134 ns and hold -0.020 ns before
+its repair (release-make-19's first round: +0.098 and +0.007 ns).
+
+This record was written while the ECO stage ran. The figures after the
+ECO stage, the hand-off views, the project's clock slew check in both
+modes at all three corners and the sign-off runs of release-make-20 were
+not read.

@@ -44,8 +44,12 @@ along a path round the macros (run record "clock paths round the
 macros"). At the global route it leaves 4 clock pins over 0.15 ns, worst
 0.157 ns at an arm gate's output, where release 1.5's scripts left 10,
 worst 0.468 ns (top-groute-45 against top-groute-43). Its build,
-release-make-20, was in the top's detailed route when this README was
-written, so none of its routed or sign-off figures is given here, and
+release-make-20, routed the top with no violation (top-route-17), and the
+ECO stage's reading of the extracted route before its first repair had 1
+clock pin over 0.15 ns at the slow corner, 0.1507 ns at an SRAM clock
+root's input, and none at the fast corner (top-eco-31). The ECO stage was
+running when this README was written, so no figure after it, neither the
+clock slew check of the views nor either sign-off run, is given here, and
 release 1.5 remains the released layout.
 
 **The window time with the four lanes walking one order of banks is
