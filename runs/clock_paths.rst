@@ -138,7 +138,19 @@ outputs read 0.134 ns routed, against 0.155 ns on the global route. The
 ECO stage's first round read setup -0.134 ns and hold -0.020 ns before
 its repair (release-make-19's first round: +0.098 and +0.007 ns).
 
-This record was written while the ECO stage ran. The figures after the
-ECO stage, the hand-off views, the project's clock slew check in both
-modes at all three corners and the sign-off runs of release-make-20 were
-not read.
+After its first round (184 nets rerouted, 22 new and 39 resized cells),
+the ECO stage's second reading of the extracted route
+(reports/5_eco_clock_slew_2.rpt) has no clock network pin over 0.15 ns at
+either corner::
+
+   [INFO FLW-0091] round 2: setup 0.070 ns, hold 0.051 ns, shift hold 0.051 ns, lite_clk lag 0.050 ns
+   [INFO FLW-0159] 0 clock network pins over 0.15 ns of slew, 0 clock buffers to size up
+   Scene slow   all   11113 pins   0 over   0.1340 ns  gate_buf_g_arm_gate_0__u_gate_u_gate/A
+   Scene fast   all   11113 pins   0 over   0.0622 ns  clock_repeater_1_clk_pin_1/A
+
+The second round then repaired setup toward its 0.10 ns margin with 4
+nets rerouted. This record was written during that round. The figures
+after the ECO stage, the hand-off views, the project's clock slew check
+in both modes at all three corners (the ECO stage reads the functional
+mode at the slow and fast corners only) and the sign-off runs of
+release-make-20 were not read.

@@ -47,9 +47,13 @@ worst 0.468 ns (top-groute-45 against top-groute-43). Its build,
 release-make-20, routed the top with no violation (top-route-17), and the
 ECO stage's reading of the extracted route before its first repair had 1
 clock pin over 0.15 ns at the slow corner, 0.1507 ns at an SRAM clock
-root's input, and none at the fast corner (top-eco-31). The ECO stage was
-running when this README was written, so no figure after it, neither the
-clock slew check of the views nor either sign-off run, is given here, and
+root's input, and none at the fast corner (top-eco-31). After the ECO
+stage's first round its second reading had no clock pin over at either
+corner, worst 0.134 ns at the slow corner, with setup +0.070 ns and hold
++0.051 ns (top-eco-31). The ECO stage was still running when this README
+was written, so no figure after that reading, neither the clock slew
+check of the views in both modes at all three corners nor either sign-off
+run, is given here, and
 release 1.5 remains the released layout.
 
 **The window time with the four lanes walking one order of banks is
