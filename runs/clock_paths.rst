@@ -149,8 +149,19 @@ either corner::
    Scene fast   all   11113 pins   0 over   0.0622 ns  clock_repeater_1_clk_pin_1/A
 
 The second round then repaired setup toward its 0.10 ns margin with 4
-nets rerouted. This record was written during that round. The figures
-after the ECO stage, the hand-off views, the project's clock slew check
-in both modes at all three corners (the ECO stage reads the functional
-mode at the slow and fast corners only) and the sign-off runs of
-release-make-20 were not read.
+nets rerouted. The ECO stage reads the functional mode at the slow and
+fast corners only.
+
+The ECO stage ended at its third reading with setup +0.110 ns and hold
++0.051 ns and no repair needed, and the antenna stage added no diode. The
+clock-slew step of release-make-20 (clock-slew-6, 05:05 to 05:09 UTC)
+read the hand-off views of both levels in both modes at all three corners
+and passed in all 12 sessions (build/clock_slew/summary.txt)::
+
+   sterna_vsr func  slow  0.1500 ... 28485  0 PASS  gate_buf_g_arm_gate_0__u_gate_u_gate/A (buffer) 0.1340 ns
+   sterna_vsr func  typ   0.1500 ... 28485  0 PASS  gate_buf_g_arm_gate_0__u_gate_u_gate/A (buffer) 0.0895 ns
+   sterna_vsr func  fast  0.1500 ... 28485  0 PASS  clock_repeater_1_clk_pin_1/A (buffer) 0.0622 ns
+   sterna_vsr shift slow/typ/fast: the same figures as func
+   vsr_lane   func and shift: 0 over, worst 0.1285, 0.0866 and 0.0593 ns
+
+The sign-off runs of release-make-20 were running when this was written.

@@ -50,10 +50,15 @@ clock pin over 0.15 ns at the slow corner, 0.1507 ns at an SRAM clock
 root's input, and none at the fast corner (top-eco-31). After the ECO
 stage's first round its second reading had no clock pin over at either
 corner, worst 0.134 ns at the slow corner, with setup +0.070 ns and hold
-+0.051 ns (top-eco-31). The ECO stage was still running when this README
-was written, so no figure after that reading, neither the clock slew
-check of the views in both modes at all three corners nor either sign-off
-run, is given here, and
++0.051 ns (top-eco-31). The ECO stage ended at its third reading with
+setup +0.110 ns and hold +0.051 ns, and the antenna stage added no diode.
+On the hand-off views of that layout, the project's clock slew check
+passed in all 12 sessions, both levels in both modes at the slow, typical
+and fast corners, with the demonstration failing as it must: the top's
+worst pin is 0.134 ns at the slow corner, 0.090 ns at typical and 0.062
+ns at fast (clock-slew-6, the clock-slew step of release-make-20). Both
+sign-off runs of release-make-20 were still running when this README was
+written, so no sign-off figure of the new layout is given here, and
 release 1.5 remains the released layout.
 
 **The window time with the four lanes walking one order of banks is
@@ -219,8 +224,10 @@ Open items and known weaknesses:
 
   The cause is the trunk's branch buffers in the west arm and the cells
   below them placed across the SRAMs (run record "clock paths round the
-  macros", section 1). Commit 2a5aaec is the mend; its routed and
-  sign-off figures were not read.
+  macros", section 1). Commit 2a5aaec mends it: on release-make-20's
+  layout every clock network pin of both levels is within 0.15 ns in both
+  modes at all three corners (clock-slew-6). The item stays listed until
+  that layout is signed off and released.
 * Idle standard-cell power is 5.20 mW, 3.0% of full load, against the
   4.96 mW of release 1.2's figure and its allowance (below release 1.0's
   6.89 mW). The clock network's power by part (`make clock-power`) was not
