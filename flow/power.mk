@@ -117,8 +117,10 @@ $(POWER_CELLS): $(POWER_CELL_LIB)
 # Simulation
 # ---------------------------------------------------------------------------
 # Yosys names most cells _N_, which Verilator traces only with
-# --trace-underscore.
-POWER_VFLAGS := --binary --timing --trace-vcd --trace-underscore -j $(POWER_THREADS) --threads 1 \
+# --trace-underscore. Parameters are left out of the dump, because the
+# bench's real parameters give value lines that OpenSTA's read_vcd cannot
+# parse, and it fails with "stoll" when such a line's code starts with #.
+POWER_VFLAGS := --binary --timing --trace-vcd --trace-underscore --no-trace-params -j $(POWER_THREADS) --threads 1 \
                 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
                 --top-module vsr_power_tb -Mdir $(POWER_WORK)/obj
 
