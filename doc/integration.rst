@@ -17,15 +17,15 @@ and the top-level logic. The controller sees the top level only. The lane's
 views are handed over as well, because the top's views rest on them and
 flat timing reads them.
 
-These notes describe release 1.5, the layout built by ``make signoff`` in
-one clean checkout (run release-make-19, commit e6ddcef). Both levels are
-signed off: the lane with SIGNOFF PASS (lane-signoff-27, release run
-lane-release-12) and the top with SIGNOFF PASS (top-signoff-19). Release
-1.5 holds the split of the cycle at every lane port between the lane and
+These notes describe release 1.6 (commit 84725d7), whose layout
+``make signoff`` built in run release-make-20 and signed off in run
+release-make-21 on the same build. Both levels are signed off: the lane
+with SIGNOFF PASS (lane-signoff-29, release run lane-release-13) and the
+top with SIGNOFF PASS (top-signoff-20). Release 1.6 holds the split of the cycle at every lane port between the lane and
 the top (section 4.2) in the constraints and sign-off of both levels; the
 pins and outlines are release 1.3's. The figures of sections 2 and 4 come
-from top-signoff-19, lane-signoff-27, flat-sta-19, view-arcs-4,
-lane-budgets-4 and the budget tables of budgets-8 in that run's build,
+from top-signoff-20, lane-signoff-29, flat-sta-20, view-arcs-5,
+lane-budgets-5 and the budget tables of budgets-9 in that run's build,
 and those of section 6 from the two sign-off runs; the
 view checks of section 7.3 are those of earlier releases where a run of
 them is named. Section 9 lists what is estimated or still open, and
@@ -61,17 +61,17 @@ and these arcs span the port registers (the first register behind each
 input and the last ahead of each output), not every register of the
 block. The arcs and the port registers' arrivals are given in the
 following table (ns, rise), from ``make view-arcs`` on the final databases
-of release-make-19 (view-arcs-4).
+of release-make-20 (view-arcs-5).
 
 ========== ======== ====== ============ =========== ============
 Level      Clock    Corner Arcs         Port mean   Port pins
 ========== ======== ====== ============ =========== ============
-sterna_vsr clk      slow   2.766-3.769  3.083       940
-sterna_vsr clk      typ    1.712-2.531  1.943       940
-sterna_vsr clk      fast   1.154-1.803  1.315       940
-sterna_vsr lite_clk slow   3.113-3.135  3.121       44
-sterna_vsr lite_clk typ    1.935-1.950  1.940       44
-sterna_vsr lite_clk fast   1.314-1.325  1.317       44
+sterna_vsr clk      slow   2.769-3.098  2.938       940
+sterna_vsr clk      typ    1.723-1.940  1.851       940
+sterna_vsr clk      fast   1.160-1.317  1.252       940
+sterna_vsr lite_clk slow   2.977-2.995  2.986       44
+sterna_vsr lite_clk typ    1.851-1.863  1.857       44
+sterna_vsr lite_clk fast   1.257-1.265  1.261       44
 vsr_lane   clk      slow   1.143-1.349  1.320       586
 vsr_lane   clk      typ    0.722-0.852  0.831       586
 vsr_lane   clk      fast   0.480-0.566  0.552       586
@@ -79,20 +79,16 @@ vsr_lane   clk      fast   0.480-0.566  0.552       586
 
 A parent that balances its clock tree against one number per clock pin
 balances against the mean of the port registers in this table, which is
-the midpoint of the arcs to within 0.08 ns at the lane and within 0.19 ns
-at the top. The top's max arc is set by the lanes' clock pins with the
-lanes' own arcs added, because scan chains 0 to 7 enter and leave the
-lanes directly; the top's own port registers end earlier. The top reads the lane's views by the same rule: its clock tree
-stage balances each lane's clock pin against the lane's
-``max_clock_tree_path`` arc, which spans the lane's port registers. The
-block's other registers spread further than its port registers: on
-release 1.3 the groups of the top's ``clk`` lay between 3.13 and 3.93 ns
-at the slow corner on the flow's final arrivals (the SRAM roots 0.53 to
-0.86 ns ahead, designed 0.8 ns; not read on releases 1.4 and 1.5), and
-sign-off's clock skew figure over every register is 1.117 ns
-(top-signoff-19).
-Sign-off's own mean over every ``clk`` register, with the SDC's input
-driver and derates, is 3.239 ns at the slow corner.
+the midpoint of the arcs to within 0.08 ns at the lane and within 0.02 ns
+at the top. The top's max arc is set by a streamer mouth register
+(``u_streamer/mouth_data[354]``). The top reads the lane's views by the
+same rule: its clock tree stage balances each lane's clock pin against the
+lane's ``max_clock_tree_path`` arc, which spans the lane's port registers.
+The block's other registers spread further than its port registers:
+sign-off's clock skew figure over every register is 0.624 ns
+(top-signoff-20), and the groups of the top's ``clk`` were not read on
+releases 1.4 to 1.6. Sign-off's own mean over every ``clk`` register,
+with the SDC's input driver and derates, is 3.045 ns at the slow corner.
 
 Before release 1.3 the views' arcs spanned every register, and
 ``write_timing_model`` took a hardened lane's pin arrival without the
@@ -101,27 +97,27 @@ ns against port registers at 1.18 to 1.43 ns. A parent tree balanced to
 release 1.2's views must be trimmed again.
 
 The block's ``lite_clk`` port registers receive their clock at a mean of
-3.121 ns and its ``clk`` port registers at a mean of 3.083 ns at the slow
-corner (1.317 and 1.315 ns at the fast corner), so ``lite_clk`` arrives
-0.038 ns after ``clk`` at the slow corner (view-arcs-4). The worst
-crossing paths of top-signoff-19 (func mode, printed by budgets-8) are
+2.986 ns and its ``clk`` port registers at a mean of 2.938 ns at the slow
+corner (1.261 and 1.252 ns at the fast corner), so ``lite_clk`` arrives
+0.048 ns after ``clk`` at the slow corner (view-arcs-5). The worst
+crossing paths of top-signoff-20 (func mode, printed by budgets-9) are
 given in the following table (ns).
 
 ============= ====== ===== =====
 Crossing      Corner Setup Hold
 ============= ====== ===== =====
-clk->lite_clk slow   3.224 1.177
-clk->lite_clk fast   6.193 0.485
-lite_clk->clk slow   3.052 0.698
-lite_clk->clk fast   6.358 0.280
+clk->lite_clk slow   3.044 1.345
+clk->lite_clk fast   6.140 0.467
+lite_clk->clk slow   3.319 0.561
+lite_clk->clk fast   6.436 0.226
 ============= ====== ===== =====
 
 A lag of ``lite_clk`` behind ``clk`` at the pins adds to the setup slack
 of the paths into ``lite_clk`` and to the hold slack of the paths out of
 it, and takes the same from the other two. With these figures every
 crossing passes at the slow and fast corners with ``lite_clk`` lagging
-``clk`` at the pins by -0.280 to +0.485 ns, which holds the aligned edges
-that the specification states with at least 0.28 ns to spare on either
+``clk`` at the pins by -0.226 to +0.467 ns, which holds the aligned edges
+that the specification states with at least 0.22 ns to spare on either
 side.
 
 3. Resets
@@ -184,39 +180,39 @@ scan_en, scan_in, scan_out in shift          both     10.0        10
 ============================================ ======== =========== =========
 
 The measured slack of each interface in the functional mode is given in
-the following table (ns, run top-signoff-19, printed by budgets-8). Setup
+the following table (ns, run top-signoff-20, printed by budgets-9). Setup
 and hold are the worst paths from the inputs or to the outputs at each
 corner, with the budgets above, the sign-off extraction and 5% derates.
 
 =================== === ======== ===== ====== ========== ========= ========== =========
 Interface           Dir Clock    Ports Budget Setup slow Hold slow Setup fast Hold fast
 =================== === ======== ===== ====== ========== ========= ========== =========
-Core reset          in  clk      1     4.2    2.565      0.510     3.305      0.217
-Triangle stream     in  clk      130   4.2    1.148      0.472     2.812      0.221
-Triangle stream     out clk      1     4.2    1.533      0.517     3.186      0.095
-Window start        in  clk      10    4.2    0.614      0.454     2.560      0.211
-Window start        out clk      1     4.2    1.455      0.506     3.145      0.093
-Pixel stream        in  clk      1     3.3    0.180      0.658     3.060      0.220
-Pixel stream        out clk      66    3.3    2.657      0.454     4.117      0.140
-Register reset      in  lite_clk 1     7.5    7.367      0.602     8.361      0.142
-AXI4-Lite           in  lite_clk 65    7.5    4.166      0.246     7.212      0.062
-AXI4-Lite           out lite_clk 41    7.5    6.395      0.440     7.981      0.147
+Core reset          in  clk      1     4.2    2.143      0.907     3.156      0.355
+Triangle stream     in  clk      130   4.2    1.223      0.362     2.832      0.143
+Triangle stream     out clk      1     4.2    1.299      0.723     3.056      0.207
+Window start        in  clk      10    4.2    0.812      0.359     2.669      0.139
+Window start        out clk      1     4.2    1.266      0.694     3.035      0.196
+Pixel stream        in  clk      1     3.3    0.185      0.472     3.136      0.112
+Pixel stream        out clk      66    3.3    2.715      0.444     4.111      0.162
+Register reset      in  lite_clk 1     7.5    7.428      0.578     8.384      0.134
+AXI4-Lite           in  lite_clk 65    7.5    4.277      0.259     7.250      0.068
+AXI4-Lite           out lite_clk 41    7.5    6.309      0.441     7.952      0.149
 Scan enable         in  both     1     3.0    none       none      none       none
-Scan chains 0 to 10 in  clk      11    3.0    1.325      0.402     3.483      0.073
-Scan chains 0 to 10 out clk      11    3.0    2.161      0.924     3.548      0.265
-Scan chain 11       in  lite_clk 1     3.0    12.150     0.408     12.892     0.141
-Scan chain 11       out lite_clk 1     3.0    12.009     1.163     12.792     0.496
+Scan chains 0 to 10 in  clk      11    3.0    1.498      0.407     3.558      0.087
+Scan chains 0 to 10 out clk      11    3.0    3.001      1.092     4.096      0.374
+Scan chain 11       in  lite_clk 1     3.0    12.158     0.425     12.898     0.146
+Scan chain 11       out lite_clk 1     3.0    11.955     1.209     12.762     0.521
 =================== === ======== ===== ====== ========== ========= ========== =========
 
 Every budget is met at both corners. The tightest are ``pix_tready``
-(0.180 ns of setup at the slow corner, into the streamer's FIFO
-registers), the AXI4-Lite inputs (0.062 ns of hold at the fast corner, at
-``axil_wdata[3]``) and the scan inputs (0.073 ns of hold at the fast
-corner). The port registers' clocks lie within 0.419 ns of the mean
+(0.185 ns of setup at the slow corner, into the streamer's FIFO
+registers), the AXI4-Lite inputs (0.068 ns of hold at the fast corner, at
+``axil_wdata[3]``) and the scan inputs (0.087 ns of hold at the fast
+corner). The port registers' clocks lie within 0.207 ns of the mean
 arrival that the budgets count from at every corner (run
-top-signoff-19). ``scan_en`` is held by case analysis in both modes, so
+top-signoff-20). ``scan_en`` is held by case analysis in both modes, so
 no path is timed from it. In shift mode the scan ports have at least
-25.992 ns of setup slack and 0.073 ns of hold slack.
+26.165 ns of setup slack and 0.087 ns of hold slack.
 
 4.2 Lane
 --------
@@ -230,8 +226,8 @@ uncertainty leaves. The lane is
 constrained with the top's share as its external delay, and ``make
 lane-budgets`` holds the top to it on the two sign-off runs. In shift mode
 the scan ports have 10.0 ns. The lane's measured slack in the functional
-mode is given in the following table (ns, run budgets-8 on the outputs of
-lane-signoff-27).
+mode is given in the following table (ns, run budgets-9 on the outputs of
+lane-signoff-29).
 
 ====================== === ===== ===== ===== ========== ========= ========== =========
 Interface              Dir Clock Ports Top   Setup slow Hold slow Setup fast Hold fast
@@ -258,24 +254,24 @@ top's sign-off run and subtracts the lane's own slack at that port, at the
 slow and fast corners, and fails on a negative figure. Hold at the
 boundary is timed against the lane's own early arcs, in the top's sign-off
 run and in flat timing. The top's margin in each group at the slow corner
-is given in the following table (ns, run lane-budgets-4 on the sign-off
-runs of release 1.5).
+is given in the following table (ns, run lane-budgets-5 on the sign-off
+runs of release 1.6).
 
 ====================== === ===== ========== ========== ============= ====================
 Interface              Dir Top   Top slack  Lane slack Top at budget Worst pin
 ====================== === ===== ========== ========== ============= ====================
-Reset and clock enable in  4.2   4.670      1.277      3.393         ``u_lane2/rst_n``
-Coefficient bus        in  4.2   4.147      2.406      1.741         ``u_lane3/coef_data[8]``
-Triangle port          in  4.2   4.002      2.478      1.525         ``u_lane1/tri_data[61]``
-Triangle port          out 7.083 0.738      0.366      0.371         ``u_lane2/tri_ready``
-Update port            in  4.2   4.126      1.106      3.020         ``u_lane3/upd_ready``
-Update port            out 7.083 0.884      0.452      0.432         ``u_lane2/upd_data[3]``
-Scan                   in  6.583 1.325      0.254      1.070         ``u_lane1/scan_in[0]``
-Scan                   out 6.583 2.161      0.714      1.447         ``u_lane2/scan_out[1]``
+Reset and clock enable in  4.2   5.043      1.845      3.198         ``u_lane3/clk_en``
+Coefficient bus        in  4.2   4.423      2.406      2.017         ``u_lane3/coef_data[8]``
+Triangle port          in  4.2   4.168      2.493      1.675         ``u_lane1/tri_data[66]``
+Triangle port          out 7.083 1.116      0.366      0.749         ``u_lane1/tri_ready``
+Update port            in  4.2   4.118      1.106      3.012         ``u_lane0/upd_ready``
+Update port            out 7.083 0.643      0.452      0.191         ``u_lane3/upd_data[3]``
+Scan                   in  6.583 1.498      0.254      1.243         ``u_lane3/scan_in[0]``
+Scan                   out 6.583 3.192      0.833      2.359         ``u_lane2/scan_out[0]``
 ====================== === ===== ========== ========== ============= ====================
 
 Every group keeps its split at the slow corner and at the fast corner,
-where the least margin is 2.390 ns. Release 1.4's layout was built with
+where the least margin is 2.571 ns. Release 1.4's layout was built with
 4.2 ns for the top ahead of ``scan_in``, against which its top missed by
 1.277 ns (lane-budgets-2).
 
@@ -284,24 +280,25 @@ where the least margin is 2.390 ns. Release 1.4's layout was built with
 
 Flat timing joins the netlists and extraction of both levels and times the
 paths across the lane boundary directly, without the lane's Liberty view.
-The worst boundary paths of run flat-sta-19 (release 1.5) are given in the
+The worst boundary paths of run flat-sta-20 (release 1.6) are given in the
 following table (ns).
 
 ===== ====== ================= ================ =================== ==================
 Mode  Corner Into lanes, setup Into lanes, hold Out of lanes, setup Out of lanes, hold
 ===== ====== ================= ================ =================== ==================
-func  slow   0.781             0.601            0.670               0.618
-func  fast   3.285             0.026            3.572               0.171
-shift slow   25.448            0.601            26.837              0.618
-shift fast   27.952            0.026            28.239              0.171
+func  slow   1.012             0.891            0.580               0.792
+func  fast   3.388             0.325            4.085               0.278
+shift slow   25.679            0.891            27.795              0.793
+shift fast   28.055            0.325            28.752              0.278
 ===== ====== ================= ================ =================== ==================
 
 Every boundary path passes. The tightest are the lanes' outputs into the
-top at the slow corner (0.670 ns of setup) and the lane inputs at the fast
-corner (0.026 ns of hold, from the distributor into lane 2's triangle
-port). Each lane's ``rst_n`` and ``clk_en`` come from its own copy beside
-the pins, with at least 0.419 and 0.771 ns of hold at the fast corner in
-both modes (flat-sta-19, build/flat/boundary.txt of the run).
+top at the slow corner (0.580 ns of setup, from lane 3's update port into
+the crossbar) and the lanes' outputs at the fast corner (0.278 ns of hold,
+from lane 1's update port into a crossbar skid). Each lane's ``rst_n`` and
+``clk_en`` come from its own copy beside the pins, with at least 0.442 and
+0.807 ns of hold at the fast corner in both modes (flat-sta-20,
+build/flat/boundary.txt of the run).
 
 5. Pins and layers
 ==================
@@ -354,8 +351,8 @@ and belongs to the controller's own budget.
 ========== ===== ====================== ==============
 Level      Share Worst drop             Run
 ========== ===== ====================== ==============
-sterna_vsr 2%    0.090% VDD, 0.104% VSS top-signoff-19
-vsr_lane   1%    0.065% VDD, 0.057% VSS lane-signoff-27
+sterna_vsr 2%    0.090% VDD, 0.104% VSS top-signoff-20
+vsr_lane   1%    0.065% VDD, 0.057% VSS lane-signoff-29
 ========== ===== ====================== ==============
 
 7. Views
@@ -499,11 +496,11 @@ each level, mode and corner, and takes about one minute. It first checks
 that the lane's Liberty views are those that the top's run read. The run
 names only label the output. The tables of these notes were printed by::
 
-   make budgets THREADS=8 BUDGETS_TOP_RUN=top-signoff-19 \
-     BUDGETS_LANE_RUN=lane-signoff-27 BUDGETS_FLAT_RUN=flat-sta-19
+   make budgets THREADS=8 BUDGETS_TOP_RUN=top-signoff-20 \
+     BUDGETS_LANE_RUN=lane-signoff-29 BUDGETS_FLAT_RUN=flat-sta-20
 
-in the build of ``make signoff`` (release-make-19), with the sign-off runs'
-default output folders (run budgets-8). ``make budgets`` starts no layout
+in the build of ``make signoff`` (release-make-20 and release-make-21),
+with the sign-off runs' default output folders (run budgets-9). ``make budgets`` starts no layout
 stage.
 
 8. Scan
@@ -554,8 +551,8 @@ The following items are open:
   it, in which a diffusion protects a gate only from the metal step that
   joins it (``make antenna-strict``, bar 200): it finds no item at either
   level of release 1.1 (antenna-strict-6), release 1.2
-  (antenna-strict-7), release 1.4 (antenna-strict-9) or release 1.5
-  (antenna-strict-10). Release 1.0's top had one net at 200.5.
+  (antenna-strict-7), release 1.4 (antenna-strict-9), release 1.5
+  (antenna-strict-10) or release 1.6 (antenna-strict-11). Release 1.0's top had one net at 200.5.
 * The window time at the supported load is missed when the four lanes
   walk one order of banks (Sterna-VSR specification, sections 5.3 and 6).
 * The top's Liberty models give clock tree path arcs that do not hold the

@@ -906,10 +906,18 @@ corner, the latest group's mean latency after the tree (about 3.2 ns on
 placement parasitics with the slow corner's wire capacitance). A group
 that arrives more than 0.1 ns earlier gets a chain of ``sg13g2_buf_4`` at
 its root, in up to three passes, with the stage delay measured across the
-chains themselves. The stages of a chain are placed along the line from
+chains themselves. The stages of a chain are placed along the path from
 the source's driver to the root, so that each drives a share of the wire:
 placed at the root, the first stage took the whole wire (up to 0.22 ns in
-release 1.2). A register outside every root's box, such as an arm's
+release 1.2). The path is the straight line where that crosses no macro
+and no gap of less than 30 um between macros, else an L, else the
+shortest path on a 10 um grid, and the clock repeaters are placed on it
+the same way. Only horizontal Metal5 crosses the west and east arms'
+SRAMs, and the lanes and the north and south SRAMs block every layer, so
+cells placed on a straight line across them got routes of up to 3.6 times
+its length. For the same reason the clock tree stage moves every buffer
+of the ungated trunk that the tree builder leaves inside an arm to the
+nearest point 10 um inside the centre square. A register outside every root's box, such as an arm's
 reset copy at the arm's gate or the reset synchronizer just outside the
 west strip, joins the root of its own clock whose sinks lie nearest, so
 that no group of one sink stays untrimmed (release 1.2's synchronizer
