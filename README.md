@@ -235,9 +235,10 @@ of d8131a7 (release-make-21), whose design, constraints and layout
 scripts equal those of 84725d7 (release 1.6), and the bench windows of
 `lockstep_shapes` and the bank figures from bench-shapes-1 and bank-load-1
 on commit 8a12993, whose RTL is release 1.6's. CI
-(`bash .ci/run`) ran from a clean clone of commit 7f2cd97 with an empty
+(`bash .ci/run`) passed from a clean clone of commit baf160d with an empty
+HOME, pinned to 5 cores beside release-make-22: exit 0 after 2,284 s
+(ci-baf160d). Before it, it ran from a clean clone of commit 7f2cd97 with an empty
 HOME on 5 cores beside release-make-20 and ended after 2,469 s with no
-failed step in its log, its exit status not captured (ci-7f2cd97). Before
-it, it passed from clean clones of 6025d8e in 1,016 s on 8 cores
+failed step in its log, its exit status not captured (ci-7f2cd97), and it passed from clean clones of 6025d8e in 1,016 s on 8 cores
 (ci-6025d8e), e6ddcef (ci-e6ddcef), 8a12993, 2d5b666, 8f5ec27, 1df249c,
 9827eb2, cca83f6 and c9b5d27.
