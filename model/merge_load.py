@@ -182,16 +182,59 @@ class Store:
             self.send(next(iter(self.entries)))
 
 
-def lane_sends(walks, size, replace="fifo", tag="weight"):
+class MaskStore:
+    # Keeps the present update: an entry holds one word and pixel mask with
+    # the four slice increments, and an update of the same word and mask
+    # adds its increments, saturated at 15, which leaves every pixel exact.
+    def __init__(self, size):
+        self.size = size
+        self.entries = collections.OrderedDict()
+        self.sent = []
+
+    def take(self, number, walked, plane, update):
+        key = (update.z, update.c, update.mask)
+        if key in self.entries:
+            held = self.entries[key]
+            self.entries[key] = held._replace(
+                inc=tuple(min(model.PIXEL_MAX, a + b) for a, b in zip(held.inc, update.inc)))
+            return
+        if self.size == 0:
+            self.sent.append(update)
+            return
+        if len(self.entries) == self.size:
+            self.sent.append(self.entries.popitem(last=False)[1])
+        self.entries[key] = update
+
+    def flush(self):
+        while self.entries:
+            self.sent.append(self.entries.popitem(last=False)[1])
+
+
+def split(entry):
+    # One present-format update for each distinct set of planes that covers
+    # a pixel of the word, with the pixels of that set as its mask
+    groups = collections.defaultdict(int)
+    for j in range(4):
+        planes = tuple((entry.mask >> (4 * plane + j)) & 1 for plane in range(model.PLANES))
+        if any(planes):
+            groups[planes] |= sum(1 << (4 * plane + j) for plane in range(model.PLANES))
+    return [Entry(entry.z, entry.c, entry.full, entry.fraction, entry.triangle, entry.mask & bits)
+            for bits in groups.values()]
+
+
+def lane_sends(walks, size, replace="fifo", tag="weight", payload="planes"):
     # Lane L takes dealt triangles L, L+4 and so on, as with every lane ready
     sends = []
     for lane in range(LANES):
-        store = Store(size, replace, tag)
+        store = MaskStore(size) if payload == "mask" else Store(size, replace, tag)
         for number in range(lane, len(walks), LANES):
             for plane, update in walks[number].updates:
                 store.take(number, walks[number], plane, update)
         store.flush()
-        sends.extend(store.sent)
+        if payload == "split":
+            sends.extend(part for entry in store.sent for part in split(entry))
+        else:
+            sends.extend(store.sent)
     return sends
 
 # ---------------------------------------------------------------------------
@@ -214,6 +257,9 @@ def decode(mask, full, fraction):
 
 def apply(image, entry):
     k = model.word_index(entry.z, entry.c)
+    if isinstance(entry, model.Update):
+        image[k] = model.merge(image[k], entry.mask, entry.inc)
+        return
     word = image[k]
     for shift, increment in decode(entry.mask, entry.full, entry.fraction):
         value = min(model.PIXEL_MAX, ((word >> shift) & 0xF) + increment)
@@ -270,7 +316,7 @@ def print_table(title, header, rows):
     print()
 
 
-def report_windows(names, maps, sizes, replace, tag, check):
+def report_windows(names, maps, sizes, replace, tag, payload, check):
     header = ["window", "map", "walk", "test"] + [f"N={size}" for size in sizes]
     rows = []
     for name in names:
@@ -279,7 +325,7 @@ def report_windows(names, maps, sizes, replace, tag, check):
             walks = dealt(triangles, model.window_planes(s0), weight)
             label = WINDOW_NAMES.get(name, ())
             label = label[number] if number < len(label) else f"{name}/{number}"
-            sends = {size: lane_sends(walks, size, replace, tag) for size in sizes}
+            sends = {size: lane_sends(walks, size, replace, tag, payload) for size in sizes}
             if check:
                 for size, entries in sends.items():
                     assert image_matches(entries, image), f"{label} N={size}: image differs"
@@ -287,7 +333,8 @@ def report_windows(names, maps, sizes, replace, tag, check):
                 bank = MAPS[map_name]
                 cells = [f"{busiest(sends[size], bank)}/{2 * busiest(sends[size], bank)}" for size in sizes]
                 rows.append([label, map_name, walk_bound(walks), test_bound(walks)] + cells)
-    print_table(f"Busiest bank accesses / bound in cycles, {replace} replacement, tag {tag}",
+    print_table(f"Busiest bank accesses / bound in cycles, {payload} payload, "
+                f"{replace} replacement, tag {tag}",
                 header, rows)
 
 
@@ -320,6 +367,7 @@ def main():
     parser.add_argument("--sizes", nargs="*", type=int, default=list(SIZES))
     parser.add_argument("--replace", choices=("fifo", "lru"), default="fifo")
     parser.add_argument("--tag", choices=("weight", "triangle"), default="weight")
+    parser.add_argument("--payload", choices=("planes", "split", "mask"), default="planes")
     parser.add_argument("--no-check", action="store_true")
     args = parser.parse_args()
 
@@ -329,7 +377,8 @@ def main():
               f"stream words k and k+2 in different banks {stream}")
     print()
     if args.windows:
-        report_windows(args.windows, args.maps, args.sizes, args.replace, args.tag, not args.no_check)
+        report_windows(args.windows, args.maps, args.sizes, args.replace, args.tag,
+                       args.payload, not args.no_check)
     if args.shapes:
         report_shapes(args.shapes, args.maps, args.sizes, args.replace, args.tag)
 

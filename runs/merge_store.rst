@@ -252,3 +252,73 @@ The following were not checked: timing of the lane, the crossbar or the
 banks with the wider payload, the lane's 12 added output pins, the latency,
 x-check, scan and formal benches, and ``model/test_model.py``, whose
 ``bank_of`` still gives the present map.
+
+7. Stores that keep the present update
+======================================
+
+A store that leaves the crossbar and the banks as they are needs only the
+skewed map at the top. Two such stores were modelled (merge-load-2,
+``model/merge_load.py --payload mask`` and ``--payload split``). The first
+merges updates of one word and pixel mask by adding their slice increments,
+saturated at 15, which is exact because saturating adds of non-negative
+increments commute. The second is the store of section 1, whose entries
+leave as one present-format update for each distinct set of planes that
+covers a pixel of the word. The decoded image equals ``image.hex`` in every
+window for every N and both payloads. The bounds with the skewed map are
+given in the following table, in cycles.
+
+============= ============ ======= ======= ======= ======= =======
+Window        Payload      N = 0   N = 4   N = 8   N = 12  N = 16
+============= ============ ======= ======= ======= ======= =======
+lockstep      mask         49,152  49,152  49,152  32,768  24,576
+lockstep      split        49,152  49,152  40,968  24,584  24,576
+shape_load    mask         65,536  57,352  49,160  36,864  24,576
+shape_load    split        65,536  57,352  49,160  40,968  24,576
+shape_mask    either       49,152  49,152  49,152  49,152  49,152
+shape_words   either       40,960  40,960  40,960  40,960  40,960
+============= ============ ======= ======= ======= ======= =======
+
+Neither payload brings ``shape_mask`` below 49,152 cycles, the bound at
+which ``lockstep`` took 61,509 cycles with the skewed map alone (section 4).
+Its busiest bank takes six accesses from every triangle at any N, one for
+each distinct pair of word and pixel set. The smallest store that brings the other windows to about 41,000
+cycles or less holds 12 entries of 33 bits (mask) or 37 bits (split).
+
+8. Room in the lane
+===================
+
+The lane of release 1.6's RTL was placed again on this machine
+(lane-place-7, ``make place-lane THREADS=4``). It repeats the release's
+placement, with worst slack +0.23 ns and a design area of 397,931 um2,
+59.7% of the 666,538 um2 core with the spare groups. The band's 60% leaves
+1,992 um2. The twelve entries of section 7 hold 396 or 444 flip-flops, and
+at the 49 um2 of the lane's ``sg13g2_dfrbpq_1`` their flip-flops alone take
+19,400 um2 or more, about ten times that room.
+
+Flip-flops are half of the lane's synthesized area (152,649 of 302,548 um2,
+3,116 cells), so a saving would have to come from them. None was found that
+keeps the function and the timing. The plane test's two multiply-add units
+are busy in every cycle at ``TEST_INTERVAL`` 3. The reciprocal's nine
+stages of two quotient bits hold 450 flip-flops and the delay that matches
+them another 747, and fewer stages would need three bits a stage. The
+worst reciprocal stage at placement already takes 6.61 ns of its 7.72 ns,
+about 3 ns a quotient bit, as the following line of the report shows.
+
+.. code-block:: text
+
+   u_edge_cross.g_path[0].u_reciprocal.remainder[0][89]$_DFF_P_/D (sg13g2_sdfrbpq_1)    7.72    6.61    1.11 (MET)
+
+The same stores at the top, one for each lane at the crossbar's inputs,
+would add 1,584 flip-flops or more, against the 1,220 cells left between
+the top's 43,780 cells of flow synthesis and its limit of 45,000.
+
+9. Result of the follow-up
+==========================
+
+No store that closes the five windows fits the lane's locked outline
+within the band, whichever payload it sends, and the one payload that
+closes ``shape_mask`` also passes the top's cell limit (section 5). The
+design is therefore unchanged. Closing the window time with the lanes in
+step needs a larger lane outline or a higher lane utilization, and for the
+mask of planes also a higher cell limit at the top. Those are limits of the
+specification and stay as they are.

@@ -147,8 +147,9 @@ the change at the update outputs were not analysed further.
   release-make-20's, made in a checkout of 2a5aaec with the same layout
   inputs as 84725d7. A build of a clean clone
   of 84725d7 with the lock beside it (release-make-22, 8 threads, from
-  07:53 UTC) was in the top's detailed route when this record was
-  written.
+  07:53 UTC) passed the lane's sign-off step with the same figures and was
+  in the top's detailed route when this record was written. Its log was
+  lost with its machine, so whether it finished is not known.
 * The ECO stage's repeatability across builds was not checked on this
   layout, since only one build of it reached the ECO stage.
 * The clock network's power by part and the group means of the clock

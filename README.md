@@ -57,6 +57,14 @@ run record "word merge store and skewed bank map"). It does not fit: the
 lane would reach about 64.6% of its locked core against 58% +/- 2, and the
 top would pass its cell limit (merge-synth-1). The design is therefore
 unchanged, and the prototype is kept as a patch beside that record.
+Stores that keep the present update, so that only the bank map changes at
+the top, leave `shape_mask` at 49,152 cycles of bank bound, and the
+smallest that brings the other windows to about 41,000 holds 12 entries,
+some 19,400 um2 of flip-flops against the 1,992 um2 that the lane has left
+below 60% of its core (merge-load-2, lane-place-7). No mend found fits the
+locked lane outline within the utilization band, so this item stays open
+until the lane's outline or utilization, and for the mask of planes the
+top's cell limit, are set again in the specification.
 
 The releases are given in the following table. Each run record compares
 its release with the one before.
@@ -212,7 +220,9 @@ Open items and known weaknesses:
 * Release 1.6 was not built from a clean clone: its layout was made in a
   checkout of 2a5aaec and signed off in a checkout of d8131a7 on the same
   build folder. A build of a clean clone of 84725d7
-  (release-make-22) was running when this README was written.
+  (release-make-22) passed the lane's sign-off step with release-make-21's
+  figures. Its log was lost with its machine, so the top's stages after
+  the global route were not read.
 * The ECO stage writes its database even when an antenna violation is
   left; the antenna stage after it repairs and fails on what is left. On
   release 1.6 it found none (top-antenna-3).
