@@ -312,6 +312,27 @@ The same stores at the top, one for each lane at the crossbar's inputs,
 would add 1,584 flip-flops or more, against the 1,220 cells left between
 the top's 43,780 cells of flow synthesis and its limit of 45,000.
 
+The prototype itself was taken through the flow in a worktree of commit
+84725d7 with ``runs/merge_store/prototype.patch`` applied and the store's
+file added to the lane's file list, with ``make place-lane abstract-lane
+synth-top THREADS=4 LANE_ABSTRACT_SOURCE=3_place`` (merge-place-1). The
+flow's figures, against the same command on release 1.6's RTL
+(lane-place-7 and its top synthesis), are given in the following table.
+
+=============================== ============ ============ ============
+Figure                          Release 1.6  Prototype    Change
+=============================== ============ ============ ============
+Lane synthesized area (um2)     324,790      361,846      +37,056
+Lane placed area (um2)          397,931      447,095      +49,164
+Lane placed share of the core   59.7%        67.1%        +7.4 points
+Lane worst slack at placement   +0.23 ns     +0.18 ns     --
+Top synthesized cells           45,889       56,636       +10,747
+Top cells without buffers, ties 42,571       52,493       +9,922
+=============================== ============ ============ ============
+
+The flow's figures are larger than the projection of section 5 (64.6%
+and 7,969 cells).
+
 9. Result of the follow-up
 ==========================
 

@@ -53,9 +53,10 @@ store of 8 entries in each lane that merges every update of a word
 whatever its mask, carried as a mask of planes by pixels with the
 triangle's two weights, closes all five windows within 56,832 cycles with
 a skewed bank map, and every image of the bench stays exact (merge-bench-1,
-run record "word merge store and skewed bank map"). It does not fit: the
-lane would reach about 64.6% of its locked core against 58% +/- 2, and the
-top would pass its cell limit (merge-synth-1). The design is therefore
+run record "word merge store and skewed bank map"). It does not fit. Taken
+through the flow, the lane places at 67.1% of its locked core against 58%
++/- 2, and the top synthesizes to 52,493 cells without buffers and ties
+against its limit of 45,000 (merge-place-1). The design is therefore
 unchanged, and the prototype is kept as a patch beside that record.
 Stores that keep the present update, so that only the bank map changes at
 the top, leave `shape_mask` at 49,152 cycles of bank bound, and the
